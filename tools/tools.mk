@@ -49,15 +49,17 @@ endef
 # Layout
 # ============================================================================
 
-# The router takes OpenROAD's command line.
+# The router takes OpenROAD's command line. The Makefile gives each stage
+# its thread count, corners and the views of the partitions it reads.
 # $(1) stage, $(2) level, $(3) corner of a view
 define layout_stage
 	mkdir -p build/$(2)/logs
 	DESIGN=$(2) BUILD_DIR=build/$(2) NETLIST=build/$(2)/synth.v \
 	SDC=constraints/$(2)/func.sdc SHIFT_SDC=constraints/$(2)/shift.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" \
-	THREADS=$(THREADS) CORNER=$(3) $(if $(filter views,$(1)),TIMING_VIEWS=1) \
-	laypnr -exit -threads $(THREADS) flow/$(1).tcl > build/$(2)/logs/$(1)$(if $(3),_$(3)).log 2>&1 \
+	THREADS=$(call stage_threads,$(1)) CORNER=$(3) CORNERS="$(call stage_corners,$(1))" \
+	BLOCK_VIEWS=$(call stage_block_views,$(1)) VIEWS_FROM=$(VIEWS_FROM) $(if $(filter views,$(1)),TIMING_VIEWS=1) \
+	laypnr -exit -threads $(call stage_threads,$(1)) flow/$(1).tcl > build/$(2)/logs/$(1)$(if $(3),_$(3)).log 2>&1 \
 	|| { tail -30 build/$(2)/logs/$(1)$(if $(3),_$(3)).log; exit 1; }
 endef
 
