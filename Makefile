@@ -77,16 +77,30 @@ build/%/synth.v: build/%/synth.key
 # Placement runs its step scripts in turn, each reading the step before it
 # from build/LEVEL/place, and ends with place.odb, place.def and place.v.
 # Each stage's key holds the key of the stage before it, so a change reruns
-# every stage after it.
-layout_inputs  = $(sort $(wildcard flow/*.tcl flow/*.py flow/$(1)/*)) constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
-# Until the partitions are routed, the top is placed against slow-corner
-# views of the placed partitions.
-block_products = $(foreach block,$(BOXES_$(1)),build/$(block)/place_views.done)
-block_keys     = $(foreach block,$(BOXES_$(1)),build/$(block)/place_views.key)
+# every stage after it, and the scripts of later stages are not in it.
+PLACE_STEPS := floorplan pdn scan_swap place scan_stitch detail_place
 
-build/%/place.key: FORCE build/%/synth.v $$(call block_products,$$*)
-	@scripts/stage_key $@ build/$*/synth.key $(call block_keys,$*) $(call layout_inputs,$*) \
-	    $(call recipe,layout_stage,$*) $(call level_settings,$*) "vt=$(LAYOUT_VT)" "layout_version=$(LAYOUT_VERSION)"
+layout_common  = flow/setup.tcl $(sort $(wildcard flow/$(1)/*)) constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
+stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl) $(call recipe,layout_stage,$(1))
+
+# Runs repeat exactly only at a fixed thread count. Placement is timed at
+# the slow corner alone, and from the clock tree on hold is repaired at the
+# fast corner too.
+stage_threads     = $(if $(filter route final,$(1)),8,4)
+stage_corners     = $(if $(filter cts route final,$(1)),slow fast)
+stage_block_views = $(if $(filter $(PLACE_STEPS),$(1)),place_views,views)
+
+# Until the partitions are routed, the top is placed against slow-corner
+# views of the placed partitions, and from its clock tree on it reads the
+# views of the routed ones.
+block_place_views = $(foreach block,$(BOXES_$(1)),build/$(block)/place_views.done)
+block_place_keys  = $(foreach block,$(BOXES_$(1)),build/$(block)/place_views.key)
+block_views       = $(foreach block,$(BOXES_$(1)),build/$(block)/views.done)
+block_view_keys   = $(foreach block,$(BOXES_$(1)),build/$(block)/views.key)
+
+build/%/place.key: FORCE build/%/synth.v $$(call block_place_views,$$*)
+	@scripts/stage_key $@ build/$*/synth.key $(call block_place_keys,$*) $(call stage_inputs,$*,$(PLACE_STEPS)) \
+	    $(call level_settings,$*) "vt=$(LAYOUT_VT)" "layout_version=$(LAYOUT_VERSION)"
 
 build/%/place.odb: build/%/place.key
 	$(call layout_stage,floorplan,$*)
@@ -96,14 +110,14 @@ build/%/place.odb: build/%/place.key
 	$(call layout_stage,scan_stitch,$*)
 	$(call layout_stage,detail_place,$*)
 
-build/%/cts.key: FORCE build/%/place.odb
-	@scripts/stage_key $@ build/$*/place.key $(call layout_inputs,$*)
+build/%/cts.key: FORCE build/%/place.odb $$(call block_views,$$*)
+	@scripts/stage_key $@ build/$*/place.key $(call block_view_keys,$*) $(call stage_inputs,$*,cts)
 
 build/%/route.key: FORCE build/%/cts.odb
-	@scripts/stage_key $@ build/$*/cts.key $(call layout_inputs,$*)
+	@scripts/stage_key $@ build/$*/cts.key $(call stage_inputs,$*,route)
 
 build/%/final.key: FORCE build/%/route.odb
-	@scripts/stage_key $@ build/$*/route.key $(call layout_inputs,$*)
+	@scripts/stage_key $@ build/$*/route.key $(call stage_inputs,$*,final)
 
 build/%/cts.odb: build/%/cts.key
 	$(call layout_stage,cts,$*)
@@ -116,7 +130,7 @@ build/%/final.odb: build/%/final.key
 
 # Written by the same step as the database
 build/%/place.def build/%/place.v: build/%/place.odb ;
-build/%/final.def build/%/final.v: build/%/final.odb ;
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
 place-%: build/%/place.odb ;
 cts-%:   build/%/cts.odb ;
@@ -137,24 +151,26 @@ picture-%: build/%/place.def
 
 # One session a corner, because a session with several corners loaded writes
 # the slow clock-to-output into every view.
-build/%/views.key: FORCE build/%/final.odb
-	@scripts/stage_key $@ build/$*/final.key $(call layout_inputs,$*)
-
 build/%/place_views.key: FORCE build/%/place.odb
-	@scripts/stage_key $@ build/$*/place.key $(call layout_inputs,$*)
+	@scripts/stage_key $@ build/$*/place.key $(call stage_inputs,$*,views)
 
+build/%/place_views.done: VIEWS_FROM = place
 build/%/place_views.done: build/%/place_views.key
 	$(call layout_stage,views,$*,slow)
 	touch $@
 
+build/%/views.key: FORCE build/%/final.odb
+	@scripts/stage_key $@ build/$*/final.key $(call stage_inputs,$*,views)
+
+build/%/views.done: VIEWS_FROM = final
 build/%/views.done: build/%/views.key
 	$(call layout_stage,views,$*,slow)
 	$(call layout_stage,views,$*,typical)
 	$(call layout_stage,views,$*,fast)
 	touch $@
 
-build/%/gds.key: FORCE build/%/final.odb
-	@scripts/stage_key $@ build/$*/final.key $(call layout_inputs,$*)
+build/%/gds.key: FORCE build/%/final.odb $$(foreach block,$$(BOXES_$$*),build/$$(block)/final.gds)
+	@scripts/stage_key $@ build/$*/final.key flow/gds.py $(foreach block,$(BOXES_$*),build/$(block)/gds.key)
 
 build/%/final.gds: build/%/gds.key
 	$(PYTHON_EXE) flow/gds.py $* > build/$*/logs/gds.log 2>&1 || { tail -20 build/$*/logs/gds.log; exit 1; }

@@ -121,7 +121,7 @@ tapcell \
     -distance       25 \
     -tapcell_master $tap_master \
     -endcap_master  $tap_master \
-    -halo_width_x   $macro_halo \
+    -halo_width_x   $macro_halo_x \
     -halo_width_y   $macro_halo
 
 # ============================================================================

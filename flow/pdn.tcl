@@ -50,8 +50,10 @@ if {[llength $sram_masters]} {
 
 # A partition's M6 supply pins meet the top's M7 straps. pdngen spaces its
 # V6 cuts closer than the rule deck allows unless the cut pitch is given.
+# The top's M6 straps stop short of each partition, so that they leave the
+# M6 pins on its edge free to be reached.
 if {[llength $block_masters]} {
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_masters
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_masters -halo $block_grid_halo
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $block_cut_pitch
 }
 

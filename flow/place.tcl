@@ -13,7 +13,7 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # ============================================================================
 # Port registers

@@ -253,9 +253,9 @@ while {[llength $nets]} {
         if {[$iterm isOutputSignal]} continue
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set output [[$inst findITerm Y] getNet]
-            lappend nets [list $output [expr {$inversions + [string match INV* $master]}]]
+            lappend nets [list $output [expr {$inversions + [string match *INV* $master]}]]
             lappend old_buffers $inst
         } elseif {$inversions % 2} {
             error "[$inst getName] takes scan_en inverted"
@@ -298,6 +298,39 @@ puts "scan_en tree: $level levels, [llength $old_buffers] placement buffers repl
 # Scan pins
 # ============================================================================
 
+# place_pin takes a spot that another pin holds without a warning, which
+# global routing then refuses. Each try steps one track further along the
+# edge, alternately each way, until the spot is free.
+proc place_free_pin {port layer location edge} {
+    global block
+    set pitch [microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+    set along [expr {$edge in {left right} ? 1 : 0}]
+    for {set try 0} {$try < 400} {incr try} {
+        set step  [expr {($try + 1) / 2 * ($try % 2 ? 1 : -1) * $pitch}]
+        set where [lreplace $location $along $along [expr {[lindex $location $along] + $step}]]
+        place_pin -pin_name $port -layer $layer -location $where -force_to_die_boundary
+        set mine [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+        set gap   [database_units $pitch]
+        set clash 0
+        foreach other [$block getBTerms] {
+            if {[$other getName] eq $port} continue
+            foreach bpin [$other getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box getTechLayer] eq [$mine getTechLayer] &&
+                        [$box xMin] < [$mine xMax] + $gap && [$mine xMin] - $gap < [$box xMax] &&
+                        [$box yMin] < [$mine yMax] + $gap && [$mine yMin] - $gap < [$box yMax]} {
+                        set clash 1
+                    }
+                }
+            }
+        }
+        if {!$clash} {
+            return
+        }
+    }
+    error "no free spot for $port near $location"
+}
+
 # The pin placer put the scan pins before any chain existed. Each now moves
 # along its edge to the end of its chain, since functional mode times the
 # scan ports against the port budget.
@@ -316,7 +349,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             bottom { set location [list $x 0] }
             top    { set location [list $x [microns [$die yMax]]] }
         }
-        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        place_free_pin $port $layer $location [pin_edge $box $die]
     }
 }
 

@@ -20,8 +20,9 @@ set lib_dir   $platform/lib/NLDM
 
 file mkdir $place_dir
 
-# Runs repeat exactly only at one thread count.
-set_thread_count 4
+# Runs repeat exactly only at a fixed thread count, which make pins for
+# each stage.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 source $flow_dir/$design/settings.tcl
 
@@ -29,34 +30,54 @@ source $flow_dir/$design/settings.tcl
 # Technology and cells
 # ============================================================================
 
-# Placement is timed at the slow corner. A partition's views are written at
-# each corner in turn, one a session.
-set corner     [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "slow"}]
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+# Placement is timed at the slow corner. From the clock tree on, the slow
+# and fast corners are loaded together, so that hold is repaired at both.
+# A partition's views are written at each corner in turn, one a session.
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) :
+                   [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "slow"}]}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+
+proc corner_option {name} {
+    global corners
+    expr {[llength $corners] > 1 ? [list -corner $name] : {}}
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(VT) {
     read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
 }
-foreach vt $::env(VT) {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
-}
-
 foreach macro $sram_masters {
-    read_lef     $platform/lef/$macro.lef
-    read_liberty $lib_dir/$macro.lib
+    read_lef $platform/lef/$macro.lef
 }
 
 # A partition enters its parent as the abstract and timing model that its
-# own views step wrote.
+# own views step wrote: from its placement until it is routed, and from its
+# final database after that.
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne "" ? $::env(BLOCK_VIEWS) : "views"}]
 foreach block $block_masters {
-    set views [file dirname $build_dir]/$block/views
-    read_lef     $views/$block.lef
-    read_liberty $views/${block}_$corner.lib
+    read_lef [file dirname $build_dir]/$block/$block_views/$block.lef
+}
+
+foreach name $corners {
+    set tag [dict get {slow SS typical TT fast FF} $name]
+    foreach vt $::env(VT) {
+        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+
+    # The SRAMs have a typical view only, which serves every corner.
+    foreach macro $sram_masters {
+        read_liberty {*}[corner_option $name] $lib_dir/$macro.lib
+    }
+    foreach block $block_masters {
+        read_liberty {*}[corner_option $name] [file dirname $build_dir]/$block/$block_views/${block}_$name.lib
+    }
 }
 
 # Repairs keep to the cells that synthesis may use, and flip-flops stay
@@ -122,7 +143,7 @@ proc port_register {port} {
             if {[string match TIE* $master]} {
                 return ""
             }
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 foreach other [$inst getITerms] {
                     set next [$other getNet]
                     if {[$other getSigType] eq "SIGNAL" && $next ne "NULL" && $next ni $seen} {

@@ -5,14 +5,22 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set views_dir $build_dir/views
+# Until the partition is routed, the parent is placed against views of the
+# placed database, which are kept apart from those of the final one.
+set source    $::env(VIEWS_FROM)
+set views_dir $build_dir/[dict get {place place_views final views} $source]
 file mkdir $views_dir
 
-# Until the partition is routed, its views come from the placed database.
-set source [expr {[file exists $build_dir/final.odb] ? "final" : "place"}]
 puts "views of $design at the $corner corner from $source.odb"
 read_db $build_dir/$source.odb
 source $platform/setRC.tcl
+
+# The routed partition is timed on its own extraction, read before the
+# constraints, whose port budgets count from the propagated clock arrivals.
+if {$source eq "final"} {
+    set ::clock_tree_built 1
+    read_spef $build_dir/final.spef
+}
 
 # ============================================================================
 # Constraints
@@ -29,9 +37,7 @@ puts $model_sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving
 close $model_sdc
 read_constraints $views_dir/model_$corner.sdc
 
-if {$source eq "final"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
+if {$source eq "place"} {
     estimate_parasitics -placement
 }
 

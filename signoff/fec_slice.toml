@@ -41,6 +41,11 @@ input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
+name      = "res_valid"
+modes     = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.6]

@@ -31,6 +31,11 @@ sdc  = ["constraints/fec_stats/shift.sdc"]
 # its clock's period. The resets keep the core budget in every mode, because
 # each also feeds a synchronizer of the other clock under the 1 ns bound.
 [[timing.port]]
+name     = ["rst_n", "res_valid*", "ctl_release"]
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
 name     = ["rst_n", "ring_rst_n"]
 input_ns = [0.0, 0.6]
 

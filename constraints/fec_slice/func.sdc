@@ -56,9 +56,14 @@ set core_inputs [get_ports {cw_* res_ready frz_valid frz_seq* ctl_release}]
 set_input_delay {*}$core_clock -max 600 $core_inputs
 set_input_delay {*}$core_clock -min 0   $core_inputs
 
-set core_outputs [get_ports {res_valid res_last res_data*}]
+set core_outputs [get_ports {res_last res_data*}]
 set_output_delay {*}$core_clock -max 600 $core_outputs
 set_output_delay {*}$core_clock -min 0   $core_outputs
+
+# res_valid opens the root clock gate of fec_stats, which keeps 700 ps of
+# the period, so it leaves the slice within 300 ps.
+set_output_delay {*}$core_clock -max 700 [get_ports res_valid]
+set_output_delay {*}$core_clock -min 0   [get_ports res_valid]
 
 # ============================================================================
 # Register ring (ring_clk)

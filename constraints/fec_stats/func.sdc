@@ -52,9 +52,16 @@ set_load 10 [all_outputs]
 # partition keeps 0.4 of it inside.
 set core_clock [at_mean_arrival clk]
 
-set core_inputs [get_ports {res_valid* res_last* res_data* ctl_armed ctl_release}]
+set core_inputs [get_ports {res_last* res_data* ctl_armed}]
 set_input_delay {*}$core_clock -max 600 $core_inputs
 set_input_delay {*}$core_clock -min 0   $core_inputs
+
+# These inputs open the root clock gate, whose clock runs about 250 ps ahead
+# of the mean arrival. Their drivers are flip-flops across the 9 um channel
+# or beside the partition, so the outside takes 300 ps.
+set gate_inputs [get_ports {res_valid* ctl_release}]
+set_input_delay {*}$core_clock -max 300 $gate_inputs
+set_input_delay {*}$core_clock -min 0   $gate_inputs
 
 set core_outputs [get_ports {res_ready* frz_valid frz_seq* sum_* trig_*}]
 set_output_delay {*}$core_clock -max 600 $core_outputs
@@ -80,8 +87,9 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
 # Each reset also feeds the other domain's synchronizer in the ring stop,
 # whose crossing is bounded to 1000 ps, so both take the core budget. Their
-# distribution registers in the top stand beside the partition.
-set_input_delay {*}$core_clock -max 600 [get_ports rst_n]
+# distribution registers in the top stand beside the partition. rst_n also
+# opens the root clock gate and takes the budget of the gate inputs.
+set_input_delay {*}$core_clock -max 300 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0   [get_ports rst_n]
 set_input_delay {*}$ring_clock -max 600 [get_ports ring_rst_n]
 set_input_delay {*}$ring_clock -min 0   [get_ports ring_rst_n]

@@ -25,10 +25,10 @@ set block_masters    {fec_slice fec_stats}
 # meet the top's tracks.
 #                     instance    x         y         orientation
 set macro_places {
-                      u_slice0      8.640   217.536   R0
-                      u_slice1      8.640   146.688   R0
-                      u_slice2      8.640    75.840   R0
-                      u_slice3      8.640     4.992   R0
+                      u_slice0     13.824   217.536   R0
+                      u_slice1     13.824   146.688   R0
+                      u_slice2     13.824    75.840   R0
+                      u_slice3     13.824     4.992   R0
                       u_stats     305.280     4.992   R0
 }
 set macro_grid         {0.576 0.192}
@@ -36,8 +36,10 @@ set macro_orientations {R0}
 set macro_channel_min   9.000
 
 # Rows stop this far from every partition, which leaves the channels most
-# of their width for the top's own cells.
+# of their width for the top's own cells. On the pin edges, west and east,
+# they stop further out, where the M6 straps end short of the pins.
 set macro_halo         0.540
+set macro_halo_x       1.620
 
 # ============================================================================
 # Pins
@@ -76,6 +78,7 @@ set grid_connects {
                       M6      M7      0.078
 }
 set block_cut_pitch  0.078
+set block_grid_halo  {1.500 0.500}
 
 # ============================================================================
 # Scan
@@ -98,5 +101,33 @@ set scan_lane_width  10.0
 
 set place_density    0.60
 
+# The west strip carries the beat to four slices past the channel mouths,
+# where global routing overflowed on a placement by timing alone.
+set place_options    {-routability_driven}
+
 # Port registers stand at their pins.
 set port_registers   {cw_* sum_* trig_*}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_sink_slew   60
+set clock_skew        25
+set setup_margin      10
+set hold_margin       10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set clock_layers       {M4 M7}
+set routing_adjustment 0.15
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set fill_masters {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -35,6 +35,7 @@ set macro_channel_min  10.000
 # The strip in front of hist2's pins also holds the room that the
 # saturation change of the ECO needs, about 100 cells.
 set macro_halo         2.000
+set macro_halo_x       $macro_halo
 set pin_strip_width    4.000
 set pin_strip_density 50
 
@@ -107,4 +108,29 @@ set scan_lane_width  10.0
 # ============================================================================
 
 set place_density    0.60
+set place_options    {}
 set port_registers   {}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_sink_slew   60
+set clock_skew        25
+set setup_margin      10
+set hold_margin       10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set clock_layers       {M4 M6}
+set routing_adjustment 0.25
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set fill_masters {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

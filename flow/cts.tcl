@@ -1,0 +1,71 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, port budgets on the tree, repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 6_detail
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# The platform prices clock wires at 51 ohm/um, but the tree is routed on
+# M5 and above, which have about 19.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+    -root_buf         $clock_root_buffer \
+    -buf_list         $clock_buffers \
+    -max_sink_slew    $clock_sink_slew \
+    -max_skew         $clock_skew \
+    -apply_ndr        root_only
+
+# Port budgets count from the mean arrival at the registers, which the
+# constraints find once the tree stands.
+set ::clock_tree_built 1
+read_constraints
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set reports $place_dir
+report_clock_skew                                                > $reports/cts_skew.rpt
+report_clock_latency                                             > $reports/cts_latency.rpt
+report_checks -path_delay max -group_path_count 20 -digits 1     > $reports/cts_setup.rpt
+foreach name $corners {
+    report_checks -path_delay min -group_path_count 10 -digits 1 -scenes $name > $reports/cts_hold_$name.rpt
+}
+
+report_clock_skew
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+foreach name $corners {
+    report_checks -path_delay min -scenes $name -format end -group_path_count 1
+}
+
+write_stage 7_cts
+write_db $build_dir/cts.odb
