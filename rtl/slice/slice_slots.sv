@@ -98,9 +98,17 @@ module slice_slots (
   logic [15:0] capture_low;
   logic [11:0] capture_low_next;
 
+  // capture_seq is read back in STATUS, whose reset value is 0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_seq <= 16'd0;
+    end else if (freeze_go) begin
+      capture_seq <= freeze_seq;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (freeze_go) begin
-      capture_seq <= freeze_seq;
       capture_low <= freeze_seq - WINDOW_BEFORE;
     end
   end
