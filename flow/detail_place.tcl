@@ -13,6 +13,9 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 # Repair and legalization
 # ============================================================================
 
+# Sign-off wants a buffer at every port that switches.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

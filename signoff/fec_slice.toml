@@ -70,6 +70,11 @@ load_ff = 10.0
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# The histogram SRAM is simulated only, in the top's bench.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 # ============================================================================
 # Scan
 # ============================================================================

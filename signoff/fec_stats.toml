@@ -70,6 +70,11 @@ load_ff = 10.0
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# The slices' ring SRAM is simulated only, in the top's bench.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
 # ============================================================================
 # Structure
 # ============================================================================
