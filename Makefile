@@ -224,6 +224,60 @@ early-%: $$(call early_input,$$*)
 early: $(LEVELS:%=early-%)
 
 # ============================================================================
+# Scan shift and four-state simulation
+# ============================================================================
+
+include tools/sim.mk
+
+.PHONY: sim-checks
+
+# scan-shift-LEVEL and four-state-LEVEL run on the final netlists, and
+# scan-shift-place-LEVEL and four-state-place-LEVEL on the placed ones, scan
+# stitched. A top's runs take its partitions' netlists of the same stage.
+# Each self-test runs first, so that its check is seen to fail on a bad
+# input before it is trusted.
+sim_check_inputs = scripts/scan_shift.py scripts/four_state.py $(wildcard tb/checks/*.sv rtl/models/*.sv) \
+                   $(call sources,$(1)) $(call recipe,scan_shift,$(1)) $(call recipe,four_state,$(1)) \
+                   "sim_version=$(SIM_VERSION)"
+
+build/%/sim_checks_place.key: FORCE build/%/place.odb $$(foreach block,$$(BOXES_$$*),build/$$(block)/place.odb)
+	@scripts/stage_key $@ build/$*/place.key $(foreach block,$(BOXES_$*),build/$(block)/place.key) \
+	    $(call sim_check_inputs,$*)
+
+build/%/sim_checks_final.key: FORCE build/%/final.odb $$(foreach block,$$(BOXES_$$*),build/$$(block)/final.odb)
+	@scripts/stage_key $@ build/$*/final.key $(foreach block,$(BOXES_$*),build/$(block)/final.key) \
+	    $(call sim_check_inputs,$*)
+
+build/%/scan_shift_place.pass: build/%/sim_checks_place.key
+	$(call scan_shift,$*,place,--self-test,scan_shift_self_test_place)
+	$(call scan_shift,$*,place,,scan_shift_place)
+	touch $@
+
+build/%/scan_shift_final.pass: build/%/sim_checks_final.key
+	$(call scan_shift,$*,final,--self-test,scan_shift_self_test_final)
+	$(call scan_shift,$*,final,,scan_shift_final)
+	touch $@
+
+build/%/four_state_place.pass: build/%/sim_checks_place.key
+	$(call four_state,$*,place,--self-test,four_state_self_test_place)
+	$(call four_state,$*,rtl,,four_state_rtl_place)
+	$(call four_state,$*,place,,four_state_place)
+	touch $@
+
+build/%/four_state_final.pass: build/%/sim_checks_final.key
+	$(call four_state,$*,final,--self-test,four_state_self_test_final)
+	$(call four_state,$*,rtl,,four_state_rtl_final)
+	$(call four_state,$*,final,,four_state_final)
+	touch $@
+
+scan-shift-place-%: build/%/scan_shift_place.pass ;
+four-state-place-%: build/%/four_state_place.pass ;
+scan-shift-%:       build/%/scan_shift_final.pass ;
+four-state-%:       build/%/four_state_final.pass ;
+
+sim-checks: $(LEVELS:%=scan-shift-%) $(LEVELS:%=four-state-%)
+
+# ============================================================================
 # Tests
 # ============================================================================
 
