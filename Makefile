@@ -51,8 +51,9 @@ level_settings = "macros=$(MACROS_$(1))" "boxes=$(BOXES_$(1))" "resets=$(RESETS)
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/checks.mk
 
-.PHONY: all synth place equiv early test check-model signoff views FORCE
+.PHONY: all synth place equiv early test check-model signoff views handoff FORCE
 all: views
 
 # ============================================================================
@@ -180,6 +181,25 @@ views-%: build/%/views.done build/%/final.gds ;
 views: $(LEVELS:%=views-%)
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+# The views that chip integration receives for each level: GDS, abstract,
+# timing models at each corner, final netlist, parasitics and constraints.
+handoff-%: views-%
+	rm -rf build/handoff/$*
+	mkdir -p build/handoff/$*
+	cp build/$*/final.gds build/$*/views/$*.lef build/handoff/$*/
+	cp $(foreach corner,$(CORNERS),build/$*/views/$*_$(corner).lib) build/handoff/$*/
+	cp build/$*/final.v build/handoff/$*/$*.v
+	cp build/$*/final.spef build/handoff/$*/$*.spef
+	cp constraints/$*/func.sdc build/handoff/$*/$*_func.sdc
+	cp constraints/$*/shift.sdc build/handoff/$*/$*_shift.sdc
+	cd build/handoff/$* && sha256sum * > SHA256SUMS
+
+handoff: $(LEVELS:%=handoff-%)
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 
@@ -278,6 +298,40 @@ four-state-%:       build/%/four_state_final.pass ;
 sim-checks: $(LEVELS:%=scan-shift-%) $(LEVELS:%=four-state-%)
 
 # ============================================================================
+# Timing, power, Vt and floorplan checks
+# ============================================================================
+
+# Flat timing across the hierarchy, insertion delay, idle power, SLVT share
+# and the final floorplan, each on the final layout of every level.
+.PHONY: checks check-flat check-insertion check-power check-vt check-floorplan-final check-self-test
+
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+checks: check-flat check-insertion check-power check-vt check-floorplan-final
+
+check-flat: $(FLAT_RUNS:%=check-flat-%)
+
+check-flat-%: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v $(CHECK_BUILD)/$(level)/$(CHECK_STAGE).spef)
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+check-insertion: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v $(CHECK_BUILD)/$(level)/$(CHECK_STAGE).spef)
+	$(call insertion_delay)
+
+check-power: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v $(CHECK_BUILD)/$(level)/$(CHECK_STAGE).spef)
+	$(call power_activity,workload)
+	$(call power_activity,idle)
+	$(call idle_power)
+
+check-vt: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).def)
+	$(PYTHON) scripts/vt_share.py --build $(CHECK_BUILD) --stage $(CHECK_STAGE) $(if $(filter 1,$(CHECK_SELF_TEST)),--self-test)
+
+check-floorplan-final: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/final.def)
+	$(PYTHON) scripts/check_floorplan.py --build $(CHECK_BUILD) --stage final $(if $(filter 1,$(CHECK_SELF_TEST)),--self-test)
+
+check-self-test: CHECK_SELF_TEST = 1
+check-self-test: check-flat-func-slow check-flat-func-fast check-insertion check-power check-vt check-floorplan-final
+
+# ============================================================================
 # Tests
 # ============================================================================
 
@@ -293,7 +347,10 @@ check-model:
 # Sign-off
 # ============================================================================
 
+# Each level's sign-off runs alone, the partitions first, and the project's
+# own checks follow on the same layouts.
 signoff: $(LEVELS:%=signoff-%)
+	$(MAKE) sim-checks checks check-self-test
 
 signoff-dunite_fec: $(PARTITIONS:%=signoff-%)
 

@@ -809,7 +809,22 @@ clk ports          func    0 to 600 ps (0.6 x 1 ns)     0 to 600 ps (0.6 x 1 ns)
 ring_clk ports     func    0 to 6 ns (0.6 x 10 ns)      0 to 6 ns (0.6 x 10 ns)
 all other ports    shift   0 to 6 ns (0.6 x 10 ns)      0 to 6 ns (0.6 x 10 ns)
 rst_n, ring_rst_n  both    0 to 600 ps
+gate inputs        func    0 to 300 ps
+slice res_valid    func                                 0 to 700 ps
 =================  ======  ===========================  ===========================
+
+The gate inputs are rst_n, res_valid and ctl_release of fec_stats. Where two
+rows name a port, the later one holds in func mode.
+
+The inputs of fec_stats that open its root clock gate (res_valid of each
+slice, ctl_release and rst_n) reach the gate's enable, whose clock arrives
+about 250 ps ahead of the mean arrival at the partition's registers. With
+the general budget the enable logic had 49 ps and missed by 84 ps after
+routing. These inputs come from flip-flops across the 9.216 um channel or
+beside the partition, so they take 300 ps outside in func mode, and the
+slice's res_valid leaves within 300 ps of its mean arrival (an output delay
+of 700 ps). The top still times the whole path with both partitions'
+models.
 
 Each partition reset also feeds the other domain's synchronizer in the ring
 stop, a crossing bounded to 1 ns. rst_n and ring_rst_n therefore take 600 ps
@@ -930,12 +945,15 @@ scan swap                 +408.5 um2                +139.6 um2
 macros                    5 x 361.2 = 1,805.8 um2   4 x 702.2 = 2,809.0 um2
 utilization               46%                       52%
 core needed               16,924 um2                7,882 um2
-core                      285.264 x 59.400 um       28.998 x 271.890 um
-outline                   287.424 x 61.560 um       31.158 x 274.050 um
+core                      280.080 x 59.400 um       28.998 x 271.890 um
+outline                   282.240 x 61.560 um       31.158 x 274.050 um
 ========================  ========================  ========================
 
 The slice core is 220 rows high, the height at which the die comes out at
-1.2:1, and its width follows from the area. fec_stats spans the height
+1.2:1, and its width follows from the area. The first routing of the top
+needed a wider west strip (section 8.2), so the slice was narrowed from
+287.424 um to 282.24 um and the die kept its outline. The slice core then
+needs 46.8% for the cells of the first synthesis. fec_stats spans the height
 between the bands and is narrow because its logic came out at less than half
 its planned size. The slice's current netlist (section 1.2) is smaller, with
 5,726 um2 of standard cells after the swap. Its placement (section 6.7) fills
@@ -949,8 +967,8 @@ die is built up as below.
 ==================  ===============  =====================
 Item                Width (um)       Height (um)
 ==================  ===============  =====================
-west strip          8.640
-slices              287.424          4 x 61.560
+west strip          13.824
+slices              282.240          4 x 61.560
 channels            9.216            3 x 9.288
 fec_stats           31.158
 bands               5.00 (east)      4.99 (south) + 5.42
@@ -969,9 +987,9 @@ Data flows from west to east. The regions are placed as below.
 ===================  ==========================================  =====================
 Region               Place                                       Size (um)
 ===================  ==========================================  =====================
-top, west strip      along the west edge                         8.64 x 284.52
+top, west strip      along the west edge                         13.824 x 284.52
 top, bands           along the north, south and east edges       4.99 to 5.42 wide
-slices 0 to 3        one column, slice 0 at the north            287.424 x 61.560 each
+slices 0 to 3        one column, slice 0 at the north            282.240 x 61.560 each
 fec_stats            east of the slices, between the north and   31.158 x 274.050
                      south bands
 channels             between the slices, and beside fec_stats    9.288, and 9.216
@@ -979,7 +997,11 @@ channels             between the slices, and beside fec_stats    9.288, and 9.21
 
 A channel is at most 12 um wide. The west strip holds the port registers,
 the distributor and the four registered copies of the beat, each beside its
-slice. Each slice takes its beats on its west edge and sends results from its
+slice. Each copy takes the whole beat, so about 1,000 nets run north and
+south in the strip beside a slice. At 8.64 um the strip had 738 tracks across
+that run and global routing overflowed, so it is 13.824 um wide. Rows stop
+1.62 um from the partitions' west and east edges, where the top's M6 straps
+end short of the partitions' M6 pins. Each slice takes its beats on its west edge and sends results from its
 east edge across the channel to fec_stats, which sends summaries and triggers
 to the east pins. Inside a slice the five ring SRAMs stand in three columns
 at the west end, and the syndrome unit, the solver and the Chien and Forney

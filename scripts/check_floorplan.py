@@ -23,6 +23,10 @@ CHAIN_LIMIT = 400
 UTILIZATION_TOLERANCE = 3.0
 PORT_REGISTER_DISTANCE = 30.0
 
+# Filler and decap cells fill the rows after routing and count in no
+# utilization or strip density.
+FILL = re.compile(r"^(FILLER|DECAP)")
+
 TARGETS = {
     "fec_slice": {
         "utilization": 46.0,
@@ -35,7 +39,7 @@ TARGETS = {
     "dunite_fec": {
         "ratio": 1.2,
         "channel": (9.0, 12.0),
-        "margins": {"left": (8.0, 10.0), "right": (4.0, 6.0), "top": (4.0, 6.0), "bottom": (4.0, 6.0)},
+        "margins": {"left": (13.0, 15.0), "right": (4.0, 6.0), "top": (4.0, 6.0), "bottom": (4.0, 6.0)},
         "sides": {"left": ["cw_*"], "right": ["sum_*", "trig_*"], "top": ["ring_*"], "bottom": ["scan_*"]},
         "port_registers": ["cw_*", "sum_*", "trig_*"],
     },
@@ -74,6 +78,11 @@ def matches(name, patterns):
     return any(glob_regex(pattern).match(name) for pattern in patterns)
 
 
+def plain(name):
+    # A final DEF escapes the brackets of register names.
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def read_def(path):
     text = Path(path).read_text()
     design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}}
@@ -90,7 +99,7 @@ def read_def(path):
         return [statement.split() for statement in found.group(1).split(";") if statement.strip()]
 
     for words in section("COMPONENTS"):
-        name, master = words[1], words[2]
+        name, master = plain(words[1]), words[2]
         for status in ("PLACED", "FIXED", "FIRM", "COVER"):
             if status in words:
                 at = words.index(status)
@@ -124,9 +133,12 @@ def read_def(path):
             if word in ("ROUTED", "NEW"):
                 design["special_layers"].add(words[at + 1])
 
+    # A routed net lists its wires after the first "+", whose points would
+    # read as connections.
     for words in section("NETS"):
-        joined = " ".join(words)
-        design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", joined)
+        joined = " ".join(words).split(" + ")[0]
+        design["nets"][plain(words[1])] = [(plain(instance), pin)
+                                           for instance, pin in re.findall(r"\( (\S+) (\S+) \)", joined)]
     return design
 
 
@@ -188,10 +200,10 @@ def pin_edge(location, die):
 # Checks
 # ============================================================================
 
-def check(level, folder, views):
+def check(level, folder, views, stage="place"):
     settings = Settings(ROOT / "flow" / level / "settings.tcl")
     target = TARGETS[level]
-    design = read_def(folder / "place.def")
+    design = read_def(folder / f"{stage}.def")
     sizes = read_sizes(views)
     results = []
 
@@ -209,17 +221,26 @@ def check(level, folder, views):
 
     macro_masters = settings.words("sram_masters") + settings.words("block_masters")
     macros = {name: component for name, component in components.items() if component[0] in macro_masters}
-    cells = {name: component for name, component in components.items() if component[0] not in macro_masters}
+    cells = {name: component for name, component in components.items()
+             if component[0] not in macro_masters and not FILL.match(component[0])}
 
     # Utilization
     if "utilization" in target:
-        boxes = [outline(component, sizes) for component in components.values()]
+        boxes = [outline(component, sizes) for component in components.values() if not FILL.match(component[0])]
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         utilization = 100.0 * area / core_area
-        report("utilization", abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
-               f"{utilization:.1f}% of {core_area:.0f} um2, target {target['utilization']:.0f}% "
-               f"+-{UTILIZATION_TOLERANCE:.0f}")
+        # The targets are starting utilizations, judged on the placement.
+        # The clock tree and repairs add to them later, so the final figure
+        # is only reported.
+        if stage == "place":
+            report("utilization", abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
+                   f"{utilization:.1f}% of {core_area:.0f} um2, target {target['utilization']:.0f}% "
+                   f"+-{UTILIZATION_TOLERANCE:.0f}")
+        else:
+            report("utilization", True,
+                   f"{utilization:.1f}% of {core_area:.0f} um2 after the clock tree and repairs, "
+                   f"reported only (starting target {target['utilization']:.0f}%)")
 
     # Macro places and orientation
     places = settings.words("macro_places")
@@ -426,7 +447,7 @@ def check(level, folder, views):
             broken.append(f"{chain}:scan_out")
         for _, name, clock in entries:
             net, source = net_of.get((name, "CLK")), None
-            for _ in range(20):
+            for _ in range(64):
                 pins = design["nets"].get(net, [])
                 ports = [pin for instance, pin in pins if instance == "PIN"]
                 if ports:
@@ -445,10 +466,10 @@ def check(level, folder, views):
     return results
 
 
-def run(level, build):
-    results = check(level, build / level, build)
+def run(level, build, stage):
+    results = check(level, build / level, build, stage)
     for name, ok, detail in results:
-        print(f"{'PASS' if ok else 'FAIL'} {level} {name}: {detail}")
+        print(f"{'PASS' if ok else 'FAIL'} {level} {stage} {name}: {detail}")
     return all(ok for _, ok, _ in results)
 
 
@@ -463,13 +484,13 @@ def write_chains(chains, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def self_test(level, build):
+def self_test(level, build, stage):
     folder = build / level
-    if not (folder / "place.def").exists() or not (folder / "place" / "scan_chains.txt").exists():
-        print(f"FAIL self-test {level}: {folder} holds no placed design to start from")
+    if not (folder / f"{stage}.def").exists() or not (folder / "place" / "scan_chains.txt").exists():
+        print(f"FAIL self-test {level}: {folder} holds no {stage}.def and scan chains to start from")
         return False
-    good_def = (folder / "place.def").read_text()
-    design = read_def(folder / "place.def")
+    good_def = (folder / f"{stage}.def").read_text()
+    design = read_def(folder / f"{stage}.def")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", good_def).group(1))
     first_stage = re.compile(r"(^|\.)stage1($|\$|\[)")
 
@@ -479,6 +500,12 @@ def self_test(level, build):
         statement = re.compile(r"(- %s \+ NET .*?\+ (?:PLACED|FIXED) \( )(\d+)( \d+ \))" % re.escape(name), re.S)
         x = int(design["die"][2] * units) - int(statement.search(text).group(2))
         return statement.sub(lambda match: match.group(1) + str(x) + match.group(3), text, count=1)
+
+    def die_narrowed(text):
+        found = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        x0, y0, x1, y1 = (int(value) for value in found.groups())
+        narrowed = f"DIEAREA ( {x0} {y0} ) ( {x0 + (x1 - x0) * 2 // 3} {y1} )"
+        return text[:found.start()] + narrowed + text[found.end():]
 
     def macro_turned(text):
         return re.sub(r"(- \S+ (?:fakeram\S+|fec_slice|fec_stats) \+ FIXED \( \d+ \d+ \) )\w+", r"\1S", text, count=1)
@@ -495,7 +522,17 @@ def self_test(level, build):
     def links_swapped(chains):
         chains[1][1], chains[1][2] = chains[1][2], chains[1][1]
 
-    cases = [
+    # A final partition's utilization is only reported, so its narrowed die
+    # is left to the placement's self-test.
+    cases = []
+    if "utilization" not in TARGETS[level]:
+        cases.append(("die narrowed by a third", "die ratio", die_narrowed, None))
+    elif stage == "place":
+        cases.append(("die narrowed by a third", "utilization", die_narrowed, None))
+    else:
+        print(f"NOTE self-test {level} {stage} die narrowed by a third: not tried, since the final "
+              f"utilization is only reported")
+    cases += [
         ("pin moved to the east edge", "pin sides", pin_moved, None),
         ("macro turned to R180", "macro orientation", macro_turned, None),
         ("chain of 401 flip-flops", "chain length", None, long_chain),
@@ -507,15 +544,15 @@ def self_test(level, build):
         with tempfile.TemporaryDirectory() as temporary:
             bad = Path(temporary)
             (bad / "place").mkdir()
-            (bad / "place.def").write_text(change_def(good_def) if change_def else good_def)
+            (bad / f"{stage}.def").write_text(change_def(good_def) if change_def else good_def)
             chains = read_chains(folder / "place" / "scan_chains.txt")
             if change_chains:
                 change_chains(chains)
             write_chains(chains, bad / "place" / "scan_chains.txt")
-            failed = [name for name, ok, _ in check(level, bad, build) if not ok]
+            failed = [name for name, ok, _ in check(level, bad, build, stage) if not ok]
         caught = expected in failed
         caught_all &= caught
-        print(f"{'PASS' if caught else 'FAIL'} self-test {level} {title}: "
+        print(f"{'PASS' if caught else 'FAIL'} self-test {level} {stage} {title}: "
               f"{'caught by ' + expected if caught else 'not caught'}")
     return caught_all
 
@@ -525,9 +562,11 @@ def self_test(level, build):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed level against the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check a placed or final level against the floorplan and scan targets.")
     parser.add_argument("levels", nargs="*", default=list(TARGETS))
     parser.add_argument("--build", type=Path, default=ROOT / "build")
+    parser.add_argument("--stage", choices=("place", "final"), default="place",
+                        help="read LEVEL/place.def or LEVEL/final.def")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if "FLOW_HOME" not in os.environ:
@@ -539,9 +578,9 @@ def main():
             print(f"FAIL {level}: no such level")
             passed = False
         elif arguments.self_test:
-            passed &= self_test(level, arguments.build)
+            passed &= self_test(level, arguments.build, arguments.stage)
         else:
-            passed &= run(level, arguments.build)
+            passed &= run(level, arguments.build, arguments.stage)
     return 0 if passed else 1
 
 
