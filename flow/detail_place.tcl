@@ -13,8 +13,21 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 # Repair and legalization
 # ============================================================================
 
-# Sign-off wants a buffer at every port that switches.
+# Sign-off wants a buffer at every port that switches. Timing repair
+# would take some of them out again, so they are kept as placed.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
 buffer_ports -inputs -outputs
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "[llength $port_buffers] port buffers kept"
 
 estimate_parasitics -placement
 repair_design
