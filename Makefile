@@ -87,8 +87,8 @@ stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl
 # Runs repeat exactly only at a fixed thread count. Placement is timed at
 # the slow corner alone, and from the clock tree on hold is repaired at the
 # fast corner too.
-stage_threads     = $(if $(filter route final,$(1)),8,4)
-stage_corners     = $(if $(filter cts route final,$(1)),slow fast)
+stage_threads     = $(if $(filter route eco final,$(1)),8,4)
+stage_corners     = $(if $(filter cts route eco final,$(1)),slow fast)
 stage_block_views = $(if $(filter $(PLACE_STEPS),$(1)),place_views,views)
 
 # Until the partitions are routed, the top is placed against slow-corner
@@ -117,14 +117,21 @@ build/%/cts.key: FORCE build/%/place.odb $$(call block_views,$$*)
 build/%/route.key: FORCE build/%/cts.odb
 	@scripts/stage_key $@ build/$*/cts.key $(call stage_inputs,$*,route)
 
-build/%/final.key: FORCE build/%/route.odb
-	@scripts/stage_key $@ build/$*/route.key $(call stage_inputs,$*,final)
+build/%/eco.key: FORCE build/%/route.odb
+	@scripts/stage_key $@ build/$*/route.key $(call stage_inputs,$*,eco)
+
+build/%/final.key: FORCE build/%/eco.done
+	@scripts/stage_key $@ build/$*/eco.key $(call stage_inputs,$*,final)
 
 build/%/cts.odb: build/%/cts.key
 	$(call layout_stage,cts,$*)
 
 build/%/route.odb: build/%/route.key
 	$(call layout_stage,route,$*)
+
+build/%/eco.done: build/%/eco.key
+	$(call layout_stage,eco,$*)
+	touch $@
 
 build/%/final.odb: build/%/final.key
 	$(call layout_stage,final,$*)
@@ -136,6 +143,7 @@ build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 place-%: build/%/place.odb ;
 cts-%:   build/%/cts.odb ;
 route-%: build/%/route.odb ;
+eco-%:   build/%/eco.done ;
 final-%: build/%/final.odb ;
 
 place: $(LEVELS:%=place-%)

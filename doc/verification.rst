@@ -234,36 +234,110 @@ bad input before it is trusted.
      - Checks
      - Status
    * - scan shift simulation
-     - On each level's stitched netlist with scan_en at 1, a pattern shifted
-       through each chain comes out after as many cycles as the chain has
-       flip-flops.
-     - planned
+     - Each level's final netlist, and at the top the partitions' final
+       netlists with it, is simulated in four states with scan_en at 1, as
+       in the shift constraints. Both clocks are pulsed together with random
+       scan inputs until every chain has been filled and flushed, and then
+       each clock alone for 48 shifts. Each scan output must repeat its input
+       exactly as many edges of its own clock later as its chain in the
+       placement's chain list has flip-flops, inverted where that number is
+       odd, and must hold while only the other clock runs. A scan output
+       without a chain, and a netlist whose scan flip-flops differ in number
+       from its chain list, fail too. The self-test takes one flip-flop out
+       of the level's first clk chain in a copy of the netlist, and the
+       check must fail on that chain alone.
+     - written
    * - four-state reset simulation
-     - From an all-unknown start with the clock gates closed, both resets at
-       their minimum lengths leave no control output unknown (sum_valid,
-       trig_fire, ring_out_frame, ring_out_data), and a ring read afterwards
-       is answered.
-     - planned
-   * - flat timing
-     - The final netlists and parasitics of all levels in one timing session,
-       setup and hold at SS and FF in both modes across the partition
-       boundaries, which sign-off times only against the partitions' models.
-     - planned
+     - The final netlist, and in a second run the RTL, starts with every
+       register, latch and memory unknown, both resets low, scan_en at 0 and
+       the other inputs at 0. The top's pins rise after 40 ns and 60 ns, and
+       a partition's ports after the 39 clk and 5 ring_clk cycles that the
+       top makes of those pulses. From 8 edges of its clock on, no control
+       output may be unknown. These are sum_valid, trig_fire, ring_out_frame
+       and ring_out_data at the top, res_valid, ring_out_frame and
+       ring_out_data of a slice, and res_ready, frz_valid, sum_valid,
+       trig_fire, ring_out_frame and ring_out_data of fec_stats. res_last,
+       res_data, frz_seq, sum_data and trig_cause count only while their
+       valid is 1. Register 0x0000 of every stop is then read over the ring,
+       and each answer must be known and hold the reset value. The
+       self-test cuts rst_n from its loads in a copy of the netlist, and the
+       check must find a clk-domain control output unknown.
+     - written
+   * - GDS merge
+     - The final DEF is streamed with the platform's layer map, and the
+       standard cells' layouts and, at the top, the partitions' GDS are
+       merged in. The merge fails on a cell without a LEF or a layout, the
+       two SRAMs aside, and on a via of the DEF that is not placed as a via
+       cell with shapes. It was seen to fail on a DEF with one via renamed,
+       a DEF with one cell renamed and a partition GDS without its cell.
+     - written
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - The final netlists of the three levels are linked into one
+       hierarchy, each partition copy with its own parasitics, and timed
+       with the top's constraints in func and shift mode, one corner a
+       session. The partitions' 10% derate on the typical-only SRAM views
+       is added, since the top's constraints meet no SRAM. Setup is judged
+       at SS and hold at SS and FF on paths between registers and SRAMs,
+       and the worst slack through the ports of each partition is reported.
+       Port paths are reported and not judged, because their budgets count
+       from a mean clock arrival that the flat session takes over every
+       register of the block, while the top's sign-off takes it over the
+       top's own registers and judges them. A loaded driver without
+       parasitics or an untimed endpoint fails the check. Its self-test
+       delays the net into the worst setup endpoint and the clock of the
+       worst hold endpoint by 100 ps beyond their slack, and each is caught.
+     - written
+   * - insertion delay (``scripts/insertion_delay.tcl``)
+     - In the flat SS session, the insertion delay of every clk register
+       (SRAMs and clock gates left out) is taken midway between its early
+       and late arrival, which removes the 5% derates. Each register must
+       see at most 595 ps. A partition's clk port, a hierarchical pin, is
+       timed at the first cell input behind it, and must see at most 240 ps,
+       and the registers at most 320 ps beyond it. The report gives the
+       maximum, minimum and mean of each level and the spread over the
+       block. Its self-test gives the root clock gate of fec_stats a delay
+       of 400 ps, which is caught inside fec_stats.
+     - written
+   * - idle power (``scripts/idle_power.py``, ``scripts/idle_power.tcl``)
+     - The idle and workload runs of the testbench are simulated on the RTL
+       with registers starting at 0, once to find their windows
+       (idle_start_ns to idle_end_ns, and workload_start_ns to
+       workload_end_ns) and once more to dump the design under test in that
+       window. The toggles and high times of every register, clock gate
+       pin, SRAM pin and input of the final netlists are mapped by their RTL
+       names, and any netlist pin that the dump lacks fails the check. The
+       flat session at the typical corner propagates them through the
+       logic, and standard-cell power (SRAMs excluded) of the idle window
+       must be at most 15% of that of the workload window. Its self-test
+       holds the five root clock gates open in the idle activity, which is
+       caught.
+     - written
+   * - SLVT share (``scripts/vt_share.py``)
+     - Standard cells in each final DEF, without filler, decap and tap
+       cells, and for the whole block with each partition counted once a
+       copy. At most 35% may be SLVT at each level and for the block. Its
+       self-test makes 36% of the cells of fec_slice SLVT, which is caught
+       at that level, and then all of them, which is caught for the block.
+     - written
    * - floorplan and scan check (CI)
      - Die size and aspect ratio, partition outlines and utilization, channel
-       widths of at most 12 um, pin sides and layers, routing layers of each
-       level, macro orientation and keep-outs, chain count and length, chains
-       that mix clocks or end on a synchronizer's first stage. Its self-test
-       makes bad inputs from the placed design (a pin on the wrong edge, a
-       turned macro, a chain of 401, a chain ending on a synchronizer's first
-       stage, a chain out of its wired order) and fails on each.
+       widths of at most 12 um, the top's bands, pin sides and layers,
+       routing layers of each level, macro orientation and keep-outs, chain
+       count and length, chains that mix clocks or end on a synchronizer's
+       first stage. It runs on the placed DEF in CI and with ``--stage
+       final`` on the final DEF, where filler and decap cells count in no
+       utilization or strip density. Its self-test makes bad inputs from
+       the design (a pin on the wrong edge, a turned macro, a chain of 401,
+       a chain ending on a synchronizer's first stage, a chain out of its
+       wired order) and fails on each. The utilization targets are starting figures, so a
+       final partition's utilization is reported and not judged. The
+       self-test adds a die narrowed by a third, caught by the utilization
+       of a placed partition and the ratio of the top.
      - written
-   * - target check
-     - Insertion delay at most 595 ps with its split, idle standard-cell power
-       at most 15% of full load from the idle and workload runs, at most 35%
-       SLVT cells at each level, 150 ps of setup slack on the hist2 increment
-       path, and the partition port budgets of the specification, section 6.4,
-       in each partition's constraints.
+   * - port budgets and ECO reserve
+     - The partition port budgets of the specification, section 6.4, in each
+       partition's constraints, and 150 ps of setup slack on the hist2
+       increment path.
      - planned
 
 The ECO revision adds a run that presets a hist2 word near full scale over the

@@ -21,6 +21,7 @@ clock_tree_synthesis \
     -root_buf         $clock_root_buffer \
     -buf_list         $clock_buffers \
     -max_sink_slew    $clock_sink_slew \
+    -max_slew         $clock_max_slew \
     -max_skew         $clock_skew \
     -apply_ndr        root_only
 

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-read_stage 9_route
+read_stage 9_eco
 
 # ============================================================================
 # Fill

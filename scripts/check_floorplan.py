@@ -375,7 +375,7 @@ def check(level, folder, views, stage="place"):
                     if master.startswith("TIE"):
                         tied = True
                         break
-                    if re.match(r"(BUF|HB|INV)", master):
+                    if re.match(r"(BUF|HB|INV|CKINV)", master):
                         nets += [other for _, other in pins_of[instance] if other not in seen]
             if tied:
                 continue
@@ -429,7 +429,7 @@ def check(level, folder, views, stage="place"):
             seen.add(net)
             for instance, pin in design["nets"].get(net, []):
                 master = components.get(instance, ("",))[0]
-                if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                if re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
                     nets.append((net_of.get((instance, "Y")), inversions + master.startswith("INV")))
                 else:
                     reached[(instance, pin)] = inversions % 2

@@ -106,6 +106,10 @@ set port_registers   {}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_sink_slew   60
+
+# Leaves aim at a slew of 70 ps at SS, about 50 ps at the typical corner,
+# where sign-off allows 60. That took a level out of the slice's tree.
+set clock_max_slew    70
 set clock_skew        25
 set setup_margin      10
 set hold_margin       10
@@ -122,3 +126,12 @@ set routing_adjustment 0.25
 # ============================================================================
 
 set fill_masters {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ============================================================================
+# Routed repair
+# ============================================================================
+
+# Margins that the last repairs keep at either corner, for what sign-off's
+# own extraction reads differently.
+set eco_setup_margin   5
+set eco_hold_margin    5

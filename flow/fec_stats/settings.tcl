@@ -46,8 +46,11 @@ set pin_strip_density 50
 set pin_layers       {M6 M5}
 
 #                     ports                                              region
+# The clock pin faces the channel between slices 1 and 2, where the top's
+# trunk arrives straight from the west edge.
 set pin_sides {
-                      {clk rst_n frz_* ctl_*}                            left:*
+                      {clk}                                              left:136.000-138.000
+                      {rst_n frz_* ctl_*}                                left:*
                       {sum_* trig_*}                                     right:*
                       {ring_clk ring_rst_n ring_out_*}                   top:*
                       {ring_in_* scan_*}                                 bottom:*
@@ -118,6 +121,10 @@ set port_registers   {}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_sink_slew   60
+
+# Leaves aim at a slew of 70 ps at SS, about 50 ps at the typical corner,
+# where sign-off allows 60. That took a level out of the slice's tree.
+set clock_max_slew    70
 set clock_skew        25
 set setup_margin      10
 set hold_margin       10
@@ -134,3 +141,12 @@ set routing_adjustment 0.25
 # ============================================================================
 
 set fill_masters {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ============================================================================
+# Routed repair
+# ============================================================================
+
+# Margins that the last repairs keep at either corner, for what sign-off's
+# own extraction reads differently.
+set eco_setup_margin   5
+set eco_hold_margin    5
