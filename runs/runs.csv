@@ -12,3 +12,9 @@ place-06,dunite_fec,detailed placement,52.9,0.0,-6.8,0.0979,-,81250.1,3bbad4a wi
 place-07,fec_slice,detailed placement,60.2,0.0,-10.7,0.0994,-,7714.8,a613ff6
 place-07,fec_stats,detailed placement,58.4,0.0,21.5,0.0995,-,4277.3,a613ff6
 place-07,dunite_fec,detailed placement,221.1,0.0,-5.4,0.0986,-,80966.9,a613ff6
+route-01,fec_slice,final,21.3,0.0,11.5,0,0,8000.0,20b2501
+route-01,fec_stats,final,55.7,0.0,13.5,0,0,4335.0,20b2501
+route-01,dunite_fec,final,126.0,0.0,11.3,0,0,80060.0,20b2501
+signoff-01,fec_stats,sign-off,30.0,0.0,9.0,0,0,1470.4,21242d6
+signoff-01,fec_slice,sign-off,21.0,0.0,11.4,0,0,6135.9,20b2501
+signoff-01,dunite_fec,sign-off,93.2,0.0,12.4,0,0,1802.1,28b0505

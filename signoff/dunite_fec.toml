@@ -102,9 +102,15 @@ to     = ["u_ring_reset_sync.u_sync.stage1"]
 reason = "asynchronous reset pin into the two-flop synchronizer on ring_clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["top_reset*", "top_ring_reset*"]
-reason = "each domain's distributed reset, synchronized into the other domain's half of the top's ring stop"
+scheme = "reset"
+from   = ["top_ring_rst_n", "top_rst_n"]
+reason = "the top's synchronized resets, each into the other domain's two-flop synchronizer in the top's ring stop"
+
+[[crossing]]
+scheme = "other"
+from   = ["stats_rst_n", "stats_ring_rst_n", "slice_ring_rst_n"]
+to     = ["u_stats.rst_n", "u_stats.ring_rst_n", "u_slice*.ring_rst_n"]
+reason = "distributed resets into partition reset pins, which each partition synchronizes into its other domain inside; the partitions' own sign-off judges those synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
