@@ -343,3 +343,14 @@ bad input before it is trusted.
 The ECO revision adds a run that presets a hist2 word near full scale over the
 ring and checks the saturation and the ECO_OVERFLOW bit. It is planned with
 the ECO.
+
+
+6 Results of the project scripts
+================================
+
+The scripts of section 5 were last run on the final layouts of commit
+28b0505 (run checks-01, recorded in runs/). The scan shift, four-state,
+flat timing, idle power, SLVT share and floorplan checks passed. The flat
+insertion delay is 610.0 ps against the 595 ps target, which stays open in
+signoff/pending. The run record gives each figure and the cause of the
+miss.
