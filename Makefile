@@ -150,9 +150,14 @@ place: $(LEVELS:%=place-%)
 
 # The picture is drawn by OpenROAD's viewer, which the router lacks.
 picture-%: build/%/place.def
-	DESIGN=$* BUILD_DIR=build/$* NETLIST=build/$*/synth.v SDC=constraints/$*/func.sdc \
+	DESIGN=$* BUILD_DIR=build/$* NETLIST=build/$*/synth.v SDC=constraints/$*/func.sdc PICTURE_STAGE=place \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/picture.tcl > build/$*/logs/picture.log 2>&1 || { tail -20 build/$*/logs/picture.log; exit 1; }
+
+picture-final-%: build/%/final.def
+	DESIGN=$* BUILD_DIR=build/$* NETLIST=build/$*/synth.v SDC=constraints/$*/func.sdc PICTURE_STAGE=final \
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/picture.tcl > build/$*/logs/picture_final.log 2>&1 || { tail -20 build/$*/logs/picture_final.log; exit 1; }
 
 # ============================================================================
 # Views and GDS

@@ -1,11 +1,12 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of the placed design
+# Layout picture of a placed or routed design
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_def $build_dir/place.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_def $build_dir/$stage.def
 
 set resolution [expr {max($die_width, $die_height) / 1600.0}]
 
@@ -17,6 +18,6 @@ set view [join [list \
     {gui::set_display_controls "Tracks/*"          visible false} \
     {gui::set_display_controls "Misc/Scale bar"    visible true} \
     {gui::fit} \
-    "save_image -resolution $resolution $place_dir/$design.png" \
+    "save_image -resolution $resolution $place_dir/${design}_$stage.png" \
 ] "\n"]
 gui::show $view false
