@@ -865,6 +865,13 @@ partition's clk pin and at most 320 ps inside a partition, with 35 ps spare
 (240 + 320 + 35 = 595). ring_clk has no insertion target, and its tree is
 built for skew alone.
 
+The routed trees miss this split. A slice's tree takes about 330 ps, with
+eight to eleven levels across its 282 um, and the top's tree balances every
+register to its slowest branch, about 290 ps to fec_stats' clock pin 300 um
+east of the top's. Both clock pins therefore face the channel between
+slices 1 and 2. The flat insertion delay came out at 610 ps at SS, 15 ps
+over the target, and stays open.
+
 6.7 Timing at placement
 -----------------------
 
