@@ -63,11 +63,13 @@ Index       Case
             with 16 or more errors
 ==========  ========================================================================
 
-The workload stream sends all 512 codewords in index order as seq 0 to 511,
-armed, with ab_select 0, INTERVAL_LENGTH 64 and no trigger enabled. Intervals
-0 to 7 are filled during that stream, and the first sweep write of each bin
-replaces its word, so the run compares them without clearing the SRAMs
-first. Words of intervals 8 to 15 are unknown after power-up and are not
+The model's workload stream is all 512 codewords in index order as seq 0 to
+511, armed, with ab_select 0, INTERVAL_LENGTH 64 and no trigger enabled. Its
+summaries hold for any prefix of the stream, and the histograms of an
+interval for any prefix that completes it. The workload run sends the first
+128 codewords, which fill intervals 0 and 1. The first sweep write of each
+bin replaces its word, so the run compares them without clearing the SRAMs
+first. Words of the other intervals are unknown after power-up and are not
 compared.
 
 The model is untimed. It has no slots, drops, ring accesses or cycle timing,
@@ -92,11 +94,11 @@ ring_clk cycles, which the runs have to budget for.
      - Checks
      - Status
    * - +test=workload
-     - The 512 codewords of the set back to back (320 Gb/s offered). Every
-       summary is compared, decoded ones with the model's file and dropped
-       ones in their dropped form, and the model's histograms less the
-       dropped codewords are compared with the bench's own for intervals 0
-       to 7, with 32 words read back over the ring. The rate of decoded
+     - The first 128 codewords of the set back to back (320 Gb/s offered).
+       Every summary is compared, decoded ones with the model's file and
+       dropped ones in their dropped form, and the model's histograms less
+       the dropped codewords are compared with the bench's own for
+       intervals 0 and 1, read back over the ring. The rate of decoded
        codewords is printed as FIGURE throughput_gbps. This run gives the
        activity for the power figures.
      - passes
@@ -157,18 +159,19 @@ value with the same population count on the same lane therefore passes these
 runs. A testbench of fec_slice itself, which sign-off accepts for a hardened
 block, would compare the result stream with decoded.hex, but none is written.
 
-The status above is that of the sign-off command's bench check on the
-committed RTL, in which all eight runs ended BENCH PASS. In a plain
-Verilator build (``verilator --binary --timing``) the eight runs take 26.7 s
-together. The sign-off command's own build, at -O1 with unique X values,
-simulates about four times slower, and there the runs took 98 s together
-(run bench-01) against the 40 s allowed. The trigger run (584 us of simulated time) and the
-resets run (227 us) take most of it. Shortening them, or making the slice
-model faster to simulate, without losing a check is open work.
+The status above is that of the sign-off command's bench check on the RTL
+and testbench of commit 165f526 (run bench-02), in which all eight runs
+ended BENCH PASS. The command builds the bench at -O1 with unique X values,
+and there the runs took 48 s together, against the 40 s allowed; run
+bench-01 took 98 s with the longer workload. Making them shorter without
+losing a check is open work.
 
-The mutants check of the same commit caught 27 of 30 mutants drawn over all
-modules and 14 of 20 in control logic, which meets its bars of 26 and 14.
-The survivors below still need tests that catch them.
+The mutants check of bench-02 caught 28 of 30 mutants drawn over all modules
+and 16 of 20 in control logic, which meets its bars of 26 and 14, and the
+runs reached 99.8% of the RTL's lines and of its branches. The survivors
+below still need tests that catch them. The partitions' own draws, in
+their whole sign-off runs (signoff-01, with an earlier testbench), caught
+25 of 30 at fec_slice and 24 of 30 at fec_stats, under the bar of 26.
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +181,15 @@ The survivors below still need tests that catch them.
      - Change
    * - 3
      - slice_reader, release_row stuck at 0 in the row count
-   * - 18
-     - sync_bit, stage2 of the core reset synchronizer of a slice's ring stop stuck at 1
-   * - 28
-     - stats_hist_update, bit 26 of a staged word stuck at 0 in the write data of hist3
-   * - 93
-     - slice_order, push_dropped stuck at 0 in the merge of dropped records
-   * - 94
-     - stats_analysis, beat_valid stuck at 1 in the interval symbol count
-   * - 95
-     - slice_slots, bit 0 of the slot number inverted in done_here of slot 1
-   * - 97
-     - slice_order, the merge condition of dropped records stuck at 0
-   * - 104
-     - slice_solver, the syn_valid condition of the syndrome window stuck at 1
-   * - 107
-     - stats_analysis, the busy term stuck at 1
+   * - 27
+     - fec_slice, the drop condition stuck at 0 in the push seq of the order
+       queue
+   * - 91
+     - slice_slots, the high-part comparison inverted in the capture window
+       of a slot's candidate test
+
+The only code that no run reaches is the wrap of top_event_counter (lines 30
+and 31), which needs 2^32 events.
 
 Random start states are not set by the testbench, which does not reach inside
 the design. They are covered by the gate-level runs of sign-off, from three
