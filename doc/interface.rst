@@ -421,7 +421,7 @@ Addr            Name             Access  Reset  Content
 0x0009          UNCORRECTABLE    RO      0      uncorrectable codewords
 0x000A          FRAMING          RO      0      framing summaries
 0x000B          DROPPED          RO      0      dropped summaries
-0x000F          ECO_OVERFLOW     RO      0      0 in the base revision. In the ECO revision bits 15:0
+0x000F          ECO_OVERFLOW     RO      0      0 in the base revision. In the second stepping bits 15:0
                                                 hold the sticky overflow of hist2, one bit a lane.
 0x1xxx          HIST_WORD        RW             address 0x1000 + (sram << 9) + (interval << 5) +
                                                 (bin << 1) + half, with sram 0 to 3, interval 0
@@ -439,8 +439,9 @@ words.
 Software therefore reads and writes the low half first and the high half of
 the same word next.
 
-In the ECO revision a hist2 count saturates at 2^48 - 1 and sets its lane's
-bit in ECO_OVERFLOW, which only a core reset clears.
+In the second stepping a hist2 count saturates at 2^48 - 1 and sets its
+lane's bit in ECO_OVERFLOW, which only a core reset clears (specification,
+section 11.2). A write to ECO_OVERFLOW is accepted and changes nothing.
 
 
 7 Where requests meet
@@ -487,6 +488,43 @@ resource, or state that their order is free.
    * - A read of the old interval while its boundary flush runs
      - Bins not yet flushed lack their last counts. Once INTERVAL shows the
        new pointer, the words of the old interval are final.
+
+In the second stepping the cases below apply to hist2 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A sweep visit whose sum of word and accumulator exceeds 2^48 - 1
+     - The word becomes 2^48 - 1 and the lane's bit of ECO_OVERFLOW is set.
+       A sum of exactly 2^48 - 1 is written and sets nothing.
+   * - A ring write (preset) of a hist2 word while the bin's counts arrive
+     - The word becomes the written value V in the ring slot and no flag is
+       set. The bin's next visit adds its accumulator to V, saturating at
+       2^48 - 1, and sets the lane's flag only if that sum exceeds
+       2^48 - 1.
+   * - A preset of bin 15 of the current interval in the ring slot, which
+       falls between that bin's read and its write
+     - V replaces the word just read as the base of the sum, so the write
+       that follows is V plus the accumulator, saturated, and sets the flag
+       if that sum exceeds 2^48 - 1.
+   * - A read of ECO_OVERFLOW in the cycle in which a flag is set
+     - The read returns the flags as they stand at its core access. A flag
+       set in that same clk cycle may read 0 or 1. The order is free. Every
+       read whose core access comes later returns 1 for it.
+   * - An interval boundary, or its flush sweep, with a hist2 word at or near
+       full scale
+     - The flush sweep adds to the old interval's words and saturates like
+       any sweep. The first visit of each bin in the new interval replaces
+       the word by the accumulator, which never saturates. The flags are
+       kept.
+   * - A core reset alone
+     - Every flag returns to 0. Histogram words are kept, as in the base
+       revision.
+   * - A ring reset alone
+     - The flags are kept.
 
 7.2 Intervals and configuration
 -------------------------------

@@ -1142,9 +1142,13 @@ The functional ECO makes the per-lane bit-error counts in hist2 saturate at
 2^48 - 1 instead of wrapping, and sets a sticky overflow flag per lane, which
 is readable in ECO_OVERFLOW (fec_stats, address 0x000F, bits 15:0). The change
 is about 70 gates and a few flip-flops on the increment path between the
-histogram SRAMs' read register and their write data.
+histogram SRAMs' read register and their write data. The revision with the
+change is the second stepping. Both steppings are delivered.
 
-The base revision provides for it now:
+11.1 Base revision
+------------------
+
+The base revision provides for the change now:
 
 * ECO_OVERFLOW reads 0, and bits 63:48 of a histogram word read 0.
 * The hist2 increment path keeps at least 150 ps of setup slack at SS.
@@ -1152,6 +1156,39 @@ The base revision provides for it now:
   cells.
 * The scan chain and the clock-gate leaf that the new flip-flops will join are
   chosen and recorded with the fec_stats layout.
+
+11.2 Second stepping
+--------------------
+
+Each visit of a hist2 bin in a sweep forms the sum of the word read and the
+bin's accumulator (section 4.3.4). Where that sum exceeds 2^48 - 1, the word
+written is 2^48 - 1 and the lane's bit of ECO_OVERFLOW is set. Bin n of hist2
+is lane n, so bit n belongs to lane n. A word at 2^48 - 1 stays there while
+counts arrive, and a visit whose sum does not exceed 2^48 - 1 writes the sum
+as in the base revision. The other SRAMs still wrap.
+
+The rules below complete the behaviour. The interface specification gives the
+outcome where ring accesses meet these updates.
+
+* A sum of exactly 2^48 - 1 is written and does not set the flag.
+* The flag is sticky. Only the core reset clears it. The ring reset, a read of
+  ECO_OVERFLOW, a write to it, an interval boundary and a ring write of a
+  histogram word leave it unchanged.
+* The first visit of a bin in a new interval replaces the word by the
+  accumulator (at most 511), so it neither saturates nor sets a flag. The
+  flush sweep at an interval boundary adds to the old interval's words and
+  saturates like any other sweep.
+* A ring write (preset) of a hist2 word sets no flag, whatever its value. The
+  next visit of the bin adds its accumulator to the preset value and
+  saturates from there.
+* A core reset clears every flag and leaves the histogram words as they are.
+
+The flags are 16 flip-flops on the partition's gated core clock. A flag is set
+in the cycle in which the bin's sum is loaded into the write data register, so
+it can be set only while a sweep runs, when the root clock gate is open.
+
+11.3 ECO flow
+-------------
 
 The ECO is a script on the routed fec_stats database, with its RTL change as
 a patch that the build applies to a copy. The clock tree, macros, pins and
