@@ -43,8 +43,9 @@ define flat_timing
 	$(call flat_session,flat_timing,$(1),$(2),flat_$(1)_$(2))
 endef
 
+# $(1) corner
 define insertion_delay
-	$(call flat_session,insertion_delay,func,slow,insertion_delay)
+	$(call flat_session,insertion_delay,func,$(1),insertion_delay_$(1))
 endef
 
 # ============================================================================
