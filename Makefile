@@ -330,7 +330,8 @@ check-flat-%: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v
 	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
 check-insertion: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v $(CHECK_BUILD)/$(level)/$(CHECK_STAGE).spef)
-	$(call insertion_delay)
+	$(call insertion_delay,slow)
+	$(call insertion_delay,fast)
 
 check-power: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v $(CHECK_BUILD)/$(level)/$(CHECK_STAGE).spef)
 	$(call power_activity,workload)

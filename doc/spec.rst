@@ -865,7 +865,8 @@ acknowledge toggle, core to ring       sync_bit on ring_clk, with core_rdata
 
 The core clock enters on the west edge. A top-level trunk feeds each
 partition's clk pin and the top's own registers, balanced so that registers in
-all partitions and in the top see one insertion delay within 50 ps. In each
+all partitions and in the top see about one insertion delay, within the spread
+bound given below. In each
 partition the clock passes the root clock gate first, so that an idle slice or
 an idle fec_stats stops its whole tree. Registers with a common enable share
 further clock gates.
@@ -884,10 +885,23 @@ clock pins at 175 to 223 ps and at most 279 ps inside a partition (run
 checks-02). The split above is met. Both clock pins face the channel between
 slices 1 and 2, so that the trunk runs straight along it to fec_stats.
 
-The earliest and the latest register are 84 ps apart flat, more than the
-50 ps aimed at, because the top's tree balances its own registers coarsely.
-Flat timing closes with this spread, with +60.7 ps of setup slack at SS
-and +6.8 ps of hold slack at FF (run checks-02).
+The earliest and the latest register are 83.9 ps apart flat at SS and
+51.5 ps apart at FF (run checks-03). The first aim was 50 ps, which
+cannot be met by balancing alone: the partitions' registers already span
+410.5 to 454.0 ps at SS, the top's own registers 400.2 to 484.1 ps, and the
+stats clock pin may take at most 17 ps more before it breaks the 240 ps split
+above. The spread is therefore bounded from flat timing instead.
+
+A spread between two trees matters only on a path that crosses between them,
+which is a path through a partition port. Flat timing gives the least slack of
+these paths as +204.4 ps of setup at SS and +7.7 ps of hold at FF (run
+checks-03). A wider spread can take its whole growth from such a path, so the
+bound is the present spread plus that slack. Hold at FF binds: 51.5 + 7.7 =
+59.2 ps, taken as 59 ps. Scaled to SS by the ratio of the two spreads
+(83.9 / 51.5 = 1.63), it gives 96 ps, taken as 95 ps, which also leaves
+setup through the ports 193 ps. The project's insertion-delay check holds the
+spread to 95 ps at SS and 59 ps at FF. Flat timing itself closes with
++60.7 ps of setup slack at SS and +6.8 ps of hold slack at FF.
 
 Routed, the trunk reaches the port registers beside fec_stats about 64 ps
 before the other port registers, which the placement estimate does not

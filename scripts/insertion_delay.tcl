@@ -11,12 +11,22 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 # Limits of the specification
 # ============================================================================
 
-set total_limit      595.0
-set top_limit        240.0
-set partition_limit  320.0
+# The insertion limits hold at the slow corner. The spread between the
+# earliest and the latest register is bounded at both corners.
+set spread_limits    {slow 95.0 fast 59.0}
 
-if {$corner ne "slow" || $mode ne "func"} {
-    refuse "insertion delay is judged in func mode at the slow corner, not $mode at $corner"
+if {$mode ne "func" || ![dict exists $spread_limits $corner]} {
+    refuse "insertion delay is judged in func mode at the slow and fast corners, not $mode at $corner"
+}
+set spread_limit [dict get $spread_limits $corner]
+if {$corner eq "slow"} {
+    set total_limit      595.0
+    set top_limit        240.0
+    set partition_limit  320.0
+} else {
+    set total_limit      Inf
+    set top_limit        Inf
+    set partition_limit  Inf
 }
 if {!$clocks_propagated} {
     set_propagated_clock [all_clocks]
@@ -51,7 +61,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 # ============================================================================
 
 proc evaluate {} {
-    global registers partitions total_limit top_limit partition_limit
+    global registers partitions total_limit top_limit partition_limit spread_limit
     set found {}
     foreach pin $registers {
         set instance [lindex [split [get_full_name $pin] /] 0]
@@ -101,6 +111,10 @@ proc evaluate {} {
         }
         lappend lines $line
     }
+    lassign [summary $everything] high low
+    if {$high - $low > $spread_limit} {
+        lappend problems "spread [format %.1f [expr {$high - $low}]] ps over $spread_limit"
+    }
     dict create lines $lines problems $problems all [summary $everything] count [llength $everything] \
         ports [lsort -real [dict values $ports]]
 }
@@ -109,18 +123,20 @@ set result [evaluate]
 lassign [dict get $result all] high low mean
 set ports [dict get $result ports]
 
-set report [open $reports/insertion_delay.rpt w]
-puts $report "insertion delay of clk at the slow corner, $stage netlists, in ps"
+set report [open $reports/insertion_delay_$corner.rpt w]
+puts $report "insertion delay of clk at the $corner corner, $stage netlists, in ps"
 puts $report ""
 puts $report [format "%-9s  %6s  %8s  %8s  %8s  %8s  %8s  %8s  %8s" \
                   level registers max min mean port "in max" "in min" "in mean"]
 puts $report [join [dict get $result lines] \n]
 puts $report ""
 puts $report [format "all        %6d  %8.1f  %8.1f  %8.1f" [dict get $result count] $high $low $mean]
-puts $report "spread between the earliest and latest register: [format %.1f [expr {$high - $low}]] ps"
+puts $report "spread between the earliest and latest register: [format %.1f [expr {$high - $low}]] ps (limit $spread_limit)"
 close $report
 
-set figure "max [format %.1f $high] ps (limit $total_limit), min [format %.1f $low], mean [format %.1f $mean],\
+set total_text [expr {$corner eq "slow" ? "limit $total_limit" : "not judged at $corner"}]
+set figure "max [format %.1f $high] ps ($total_text), min [format %.1f $low], mean [format %.1f $mean],\
+            spread [format %.1f [expr {$high - $low}]] ps (limit $spread_limit),\
             clk ports [format %.1f [lindex $ports 0]] to [format %.1f [lindex $ports end]] ps"
 set problems [dict get $result problems]
 if {!$clocks_propagated} {
@@ -128,20 +144,23 @@ if {!$clocks_propagated} {
 }
 set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
 set detail  [expr {[llength $problems] ? " ([join $problems {, }])" : ""}]
-puts "$verdict insertion delay ($stage): $figure$detail"
+puts "$verdict insertion delay $corner ($stage): $figure$detail"
 
 # ============================================================================
 # Self-test
 # ============================================================================
 
 # The root clock gate of fec_stats given a delay of 400 ps must make the
-# check fail inside fec_stats.
+# check fail on the spread, and at the slow corner inside fec_stats too.
 set self_test_passed 1
 if {[setting SELF_TEST 0]} {
     set gate u_stats/u_root_gate.u_cell
     set_assigned_delay -cell -from [get_pins $gate/CLK] -to [get_pins $gate/GCLK] 400
-    set problems [lsearch -all -inline [dict get [evaluate] problems] "inside u_stats *"]
-    set caught [expr {[llength $problems] > 0}]
+    set found    [dict get [evaluate] problems]
+    set spread   [lsearch -all -inline $found "spread *"]
+    set inside   [lsearch -all -inline $found "inside u_stats *"]
+    set problems [concat $spread $inside]
+    set caught   [expr {[llength $spread] > 0 && ($corner ne "slow" || [llength $inside] > 0)}]
     set self_test_passed $caught
     puts "[expr {$caught ? "PASS" : "FAIL"}] self-test insertion delay, $gate given 400 ps:\
           [expr {$caught ? "caught ([join $problems {, }])" : "not caught"}]"
