@@ -87,13 +87,20 @@ module slice_writer (
   // A beat is written in the cycle after it is registered, and nothing can
   // hold it back. A ring word read comes next, then the syndrome reader.
   // Every input of the select is a register.
-  assign ring_grant = ~cw_load_q & ring_request;
-  assign read_grant = ~cw_load_q & ~ring_request & read_request;
+  //
+  // A dropped codeword holds the port for its start beat only, because
+  // whether it has a slot is known only then. Its other 16 beats leave the
+  // port to the readers, so that drops do not slow the syndrome pass.
+  logic write_hold;
 
-  assign sram_write_enable = cw_load_q;
+  assign write_hold = cw_load_q & (cw_start_q | storing);
+  assign ring_grant = ~write_hold & ring_request;
+  assign read_grant = ~write_hold & ~ring_request & read_request;
+
+  assign sram_write_enable = write_hold;
 
   always_comb begin
-    if (cw_load_q) begin
+    if (write_hold) begin
       sram_chip_enable = {5{write_go}};
       sram_address     = cw_start_q ? next_base : write_row;
     end else if (ring_request) begin
