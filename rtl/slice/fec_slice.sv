@@ -316,6 +316,7 @@ module fec_slice #(
   // ==========================================================================
 
   logic        dec_space;
+  logic        dec_space_idle;
   logic        dec_entry_valid;
   logic [9:0]  dec_entry_position;
   logic [9:0]  dec_entry_value;
@@ -337,6 +338,7 @@ module fec_slice #(
     .sym_tag               (sym_tag),
     .syn_busy              (syn_busy),
     .dec_space             (dec_space),
+    .dec_space_idle        (dec_space_idle),
     .dec_entry_valid       (dec_entry_valid),
     .dec_entry_position    (dec_entry_position),
     .dec_entry_value       (dec_entry_value),
@@ -394,6 +396,7 @@ module fec_slice #(
     .head_framing          (head_framing),
     .pop                   (pop),
     .dec_space             (dec_space),
+    .dec_space_idle        (dec_space_idle),
     .dec_entry_valid       (dec_entry_valid),
     .dec_entry_position    (dec_entry_position),
     .dec_entry_value       (dec_entry_value),

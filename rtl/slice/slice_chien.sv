@@ -22,6 +22,7 @@ module slice_chien
   input  logic [18:0]                          loc_tag,
 
   input  logic                                 dec_space,
+  input  logic                                 dec_space_idle,
   input  logic [1:0]                           context_busy,
   input  logic                                 queue_room,
 
@@ -100,8 +101,14 @@ module slice_chien
 
   // The next codeword may load in the cycle of the last group, so passes
   // follow each other without a gap.
+  //
+  // With no codeword in this unit or the divider, one free result buffer is
+  // enough. That flag is registered, which is safe because only a start puts
+  // a codeword in flight.
+  logic idle_space;
+
   assign advance   = running && queue_room;
-  assign loc_ready = dec_space && !context_busy[next_context] && (!running || (advance && last));
+  assign loc_ready = (dec_space || idle_space) && !context_busy[next_context] && (!running || (advance && last));
 
   assign start_valid    = loc_valid && loc_ready;
   assign start_context  = next_context;
@@ -125,6 +132,14 @@ module slice_chien
       end
 
       group_valid <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_space <= 1'b0;
+    end else begin
+      idle_space <= dec_space_idle && context_busy == 2'b00 && !start_valid;
     end
   end
 

@@ -17,6 +17,7 @@ module slice_decoder #(
   output logic                               syn_busy,
 
   input  logic                               dec_space,
+  input  logic                               dec_space_idle,
   output logic                               dec_entry_valid,
   output logic [9:0]                         dec_entry_position,
   output logic [9:0]                         dec_entry_value,
@@ -138,6 +139,7 @@ module slice_decoder #(
     .loc_weight     (loc_weight),
     .loc_tag        (loc_tag),
     .dec_space      (dec_space),
+    .dec_space_idle (dec_space_idle),
     .context_busy   (context_busy),
     .queue_room     (queue_room),
     .start_valid    (start_valid),

@@ -15,6 +15,7 @@ module slice_result (
   output logic        pop,
 
   output logic        dec_space,
+  output logic        dec_space_idle,
   input  logic        dec_entry_valid,
   input  logic [9:0]  dec_entry_position,
   input  logic [9:0]  dec_entry_value,
@@ -58,8 +59,11 @@ module slice_result (
   // A codeword whose entries have started but not ended cannot be seen
   // before its first entry. Space is therefore granted only while no
   // finished codeword waits, so a codeword still in its divider tail and
-  // the one about to start each find a free buffer.
-  assign dec_space = ended == 2'b00;
+  // the one about to start each find a free buffer. dec_space_idle says
+  // that one buffer is free, which is enough while no codeword is in the
+  // Chien unit or the divider.
+  assign dec_space      = ended == 2'b00;
+  assign dec_space_idle = ended != 2'b11 & ~dec_end_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
