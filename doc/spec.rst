@@ -78,6 +78,30 @@ and its commit gives that reason. The die outline is 341.44 x 284.52 um
 (97,146 um2), with slices of 282.24 x 61.56 um and fec_stats of
 31.158 x 274.05 um (section 8.1).
 
+The RTL changes made since the freeze are listed below. Both come from a
+trace of one slice under back-to-back input (run rate-01), which took 85.3
+cycles per codeword against the 83 derived in section 5.1.
+
+=======  ================  =====================================================
+Commit   Modules           Change and reason
+=======  ================  =====================================================
+487d949  slice_writer      A dropped codeword holds the ring SRAMs for its start
+                           beat only. All of its 17 beats used to hold them, so
+                           each dropped codeword stalled the syndrome pass as a
+                           written one does, which the derivation of section
+                           5.1 does not allow for.
+8b1bd40  slice_chien,      The Chien unit starts a codeword on one free result
+         slice_result,     buffer while neither it nor the divider holds a
+         slice_decoder,    codeword (section 4.2.6). It used to wait for both
+         fec_slice         buffers, so a result waiting for the in-order merge
+                           held up the solver and the syndrome unit, and each
+                           slice's delays spread to the others.
+=======  ================  =====================================================
+
+The throughput of the testbench's workload run went from 248.3 Gb/s to
+263.7 Gb/s with these changes, and synthesis of fec_slice at SS gave 37,477
+cells against 36,483 before, with the clock met in both (run rate-01).
+
 
 2 Code conventions
 ==================
@@ -291,7 +315,9 @@ order queue         records the slice's codewords in arrival order
 The ring is five ring_sram macros (u_ring0 to u_ring4). Bits [64m+63:64m] of a
 beat go to SRAM m. The 128 rows form seven slots of 17 rows, and beat b of
 slot n is row 17n + b. Rows 119 to 127 are unused. Writes always win the
-SRAMs, because the PCS cannot be stalled.
+SRAMs, because the PCS cannot be stalled. A dropped codeword holds the SRAMs
+only in the cycle of its start beat, when the writer learns that no slot is
+free, and leaves them to the readers for its other 16 beats.
 
 At cw_start the writer takes the oldest free slot, which is the one that has
 been free longest. A codeword that finds no free slot is dropped. Its dropped
@@ -407,8 +433,11 @@ most 89 cycles. The rules of section 2.4 are applied at the end of the pass.
 The result queue holds the header and error list of two codewords. The Chien
 unit starts a codeword only while no finished codeword waits in the queue, so
 that the codeword still in the divider's tail and the one starting each find
-a buffer. For an uncorrectable codeword the queue drops the entries and sends
-the header with a count of 0.
+a buffer. It also starts while one buffer is free, from the cycle after a
+cycle in which neither it nor the divider held a codeword and no end record
+arrived. A finished codeword that waits for the in-order merge then holds up
+only the codeword after the next one. For an uncorrectable codeword the queue
+drops the entries and sends the header with a count of 0.
 
 The order queue records the slice's codewords in arrival order, and the
 result queue sends results in that order. A decode record is queued when its
@@ -640,11 +669,12 @@ cycles to write bursts. A burst of 17 beats holds all five SRAMs. At the worst
 phase the prefetch buffer holds one row (32/P cycles of work) when the burst
 starts, and the registered read adds two cycles. The pass therefore stalls
 for 19 - 32/P cycles. Each codeword written into a slice holds its SRAMs once,
-and in steady state a slice takes at most 544/P + 19 - 32/P cycles per
-codeword. The block's capacity is then 4 x 5440 bits over that time, and the
-PCS input itself is limited to one codeword in 17 cycles (320 Gb/s). A stream of
-212.5 Gb/s brings one codeword every 25.6 ns, which is one every 102.4 cycles
-for each slice. The figures for the allowed range of P are given below.
+a dropped codeword only for its start beat, and in steady state a slice takes
+at most 544/P + 19 - 32/P cycles per codeword. The block's capacity is then
+4 x 5440 bits over that time, and the PCS input itself is limited to one
+codeword in 17 cycles (320 Gb/s). A stream of 212.5 Gb/s brings one codeword
+every 25.6 ns, which is one every 102.4 cycles for each slice. The figures for
+the allowed range of P are given below.
 
 ==  ===================  =======================  ==================
 P   Stall 19 - 32/P      Worst cycles per         Capacity (Gb/s)
@@ -656,11 +686,68 @@ P   Stall 19 - 32/P      Worst cycles per         Capacity (Gb/s)
 12  16.3                 62.3                     320, input limit
 ==  ===================  =======================  ==================
 
-At P = 8 a slice has 23% margin against the 102.4 cycles. A simulation of the
-reader at the worst write phase took 83 cycles a codeword (68 + 15), as
-derived. The testbench's workload run measures the decode rate and prints it
-as FIGURE throughput_gbps, against the specification's minimum of
-212.5 Gb/s.
+At P = 8 a slice has 23% margin against the 102.4 cycles.
+
+At P = 8 the reader is granted a row every 4 cycles and keeps at most two
+rows, counting the one in flight. When a write burst begins, it therefore
+holds 4 to 7 groups of work, set by the phase of the burst's first write
+against the last row grant. The pass resumes 19 cycles after the first write
+at the earliest, and it loses exactly the cycles that the buffered work does
+not cover, as the table below gives. Phase 0 is a first write in the cycle of
+a row grant, which the write takes.
+
+=====  ===============  ===========  =========================
+Phase  Groups buffered  Stall        Syndrome pass with
+                        (cycles)     one burst (cycles)
+=====  ===============  ===========  =========================
+0      4                15           83
+1      7                12           80
+2      6                13           81
+3      5                14           82
+=====  ===============  ===========  =========================
+
+A burst is seen by the slice as cw_load, and its first write is in the cycle
+after its first cw_load. A ring word read takes the SRAMs for one cycle, and
+it delays the pass by at most one cycle, which the RTL gives but no run
+measured.
+
+At the full input rate (one codeword every 17 cycles at the cw port), each
+slice receives a burst every 68 cycles. Because 68 is a multiple of 4 and
+the stall at phase 1 is 12, phase 1 is the only phase that repeats itself. A
+pass that starts at another phase, after the ring ran empty or the input
+paused, comes back to phase 1. Once there, a slice whose syndrome unit never
+waits for the solver or for a written codeword starts a syndrome pass
+exactly every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles
+(272 Gb/s). The syndrome unit waits for the solver only when a Chien pass
+takes longer than 80 cycles, which needs more than 12 Chien stall cycles
+(section 5.2), or when the result queue is full (section 4.2.6). At the sum
+port the spacing of one slice's summaries varies around the 80 cycles with
+each codeword's latency terms (section 5.2) and with the merge order, so 80
+cycles is exact there only as the long-term mean. Other burst spacings give
+other phases, and then only the bound of 83 cycles applies.
+
+The figures below come from run rate-01. A probe bench sent the 512
+codewords of the testbench's workload run back to back into the top and
+traced slice 0 over its passes 9 to 96, before and after the changes listed
+in section 1.3. The last three rows are the testbench's own figures.
+
+================================================  ==========  ==========
+Figure                                            Before      After
+================================================  ==========  ==========
+cycles per syndrome pass, slice 0                 85.3        80.1
+write bursts that stall the pass, per pass        1.26        0.99
+write stall per pass (cycles)                     14.3        12.0
+syndrome unit waiting for the solver, per pass    3.0         0.0
+(cycles)
+workload run, FIGURE throughput_gbps              248.3       263.7
+workload run, codewords dropped of 512            100         74
+trigger run, FIGURE slice_cycles_per_codeword     80.1        78.5
+================================================  ==========  ==========
+
+The workload run's throughput counts from the first beat to the last summary,
+so it includes the filling of the pipeline and the drain at the end. The
+testbench's workload run measures the decode rate and prints it as FIGURE
+throughput_gbps, against the specification's minimum of 212.5 Gb/s.
 
 With the two-row buffer P must be at least 7. Synthesis of fec_slice at SS
 with RVT cells gave the figures below, with the SRAMs in the area.
@@ -679,22 +766,89 @@ missed 1 GHz in a trial synthesis of the decoder alone.
 5.2 Latency, freeze window and capture
 --------------------------------------
 
-The time from a codeword's last beat to its summary is made up as follows, at
-P = 8.
+Latency is counted in clk cycles at the top's ports. Cycle 0 is the cycle in
+which a codeword's last (17th) beat is on cw_data with cw_valid, so that the
+rising edge at its end takes the beat. The latency L is the number of the
+cycle in which the codeword's summary is on sum_data with sum_valid, so that
+a receiver takes the summary at the rising edge L cycles after the one that
+took the last beat.
 
-==========================================  ==================
-Step                                        Cycles
-==========================================  ==================
-wait for the previous syndrome pass         0 to 83
-syndrome pass with read latency and stall   70 to 85
-solver                                      62
-Chien pass with stalls, and the divider     75 to 96
-result queue and merge                      1 to 16
-summary and trigger                         a few
-==========================================  ==================
+A codeword is isolated when the summary of the codeword before it has left
+the sum port by cycle 0, no ring access reaches its slice from cycle 0 on,
+and no interval change is pending in fec_stats. The latency of an isolated
+codeword is exactly::
 
-The latency is about 220 cycles at the nominal rate, where a codeword finds
-its slice's syndrome unit free, and up to about 350 under back-to-back input.
+    L = 226 + N + X
+
+N is the number of error entries in its summary, 0 for an uncorrectable
+codeword. X is the delay of the end of its Chien pass by the root queue,
+which the positions of the locator's roots set as given below. The steps of
+the pipeline are listed below, each with the cycle in which it ends.
+
+=====================================================  ================
+Step                                                   Ends in cycle
+=====================================================  ================
+port register, distributor stages and beat copy, the   4
+last beat at the slice's cw_load
+slice beat register, the last beat written             5
+row fetch and 68 groups, the last group in the         78
+syndrome unit
+syndromes taken by the solver                          79
+30 iterations, locator taken by the Chien unit         140
+Chien pass, end record issued to the divider           210 + X
+divider, result queue, merge, analysis and summary     226 + N + X
+register
+=====================================================  ================
+
+Group g of the Chien pass holds positions 8g to 8g + 7. Cycles are counted
+from the cycle in which the Chien unit takes the locator as c = 0. The unit
+evaluates group 0 in cycle 1, and then one group a cycle, but it stalls in
+every cycle in which Q + r - min(Q, 1) > 7. Q is the number of roots in the
+root queue at the start of the cycle, and r is the number of roots in the
+group evaluated in the cycle before (0 after a stall). At the end of each
+cycle those r roots enter the queue, and one root leaves it for the divider
+if Q > 0. The end record is issued in the first cycle with Q = 0 that comes
+at least two cycles after the cycle that evaluated group 67, and X is that
+cycle less 70. The roots are the error positions of a correctable codeword.
+
+For roots at positions p(1) < p(2) < ... < p(N) in groups g(k) = p(k) div 8,
+with S stall cycles in all and s(k) of them before group g(k) was evaluated,
+this gives::
+
+    X = max(S, g(k) + s(k) + N - k - 66 for k = 1 to N)
+
+Without stalls, which need more than 7 roots in the queue, S and every s(k)
+are 0. X is at most 14 for 15 roots or fewer, so an isolated correctable
+codeword takes 226 to 255 cycles. The examples below were measured in run
+rate-01 and agree with the rule. 99 codewords with 0 to 15 errors in that
+run, in all four slices, met the formula with no exception.
+
+========================  ==  ==  ==  =====
+Root positions            N   S   X   L
+========================  ==  ==  ==  =====
+none                      0   0   0   226
+any one of 0 to 535       1   0   0   227
+536 or 543                1   0   1   228
+414, 417, 426             3   0   0   229
+0 to 7                    8   1   1   235
+520 to 527                8   1   6   240
+0 to 14                   15  7   7   248
+100 to 114                15  6   6   247
+528 to 542                15  1   14  255
+529 to 543                15  0   14  255
+========================  ==  ==  ==  =====
+
+An uncorrectable codeword has N = 0. Its roots are those of the locator
+that the solver found, at most 15, so its latency is 226 to 240 cycles. The
+eight uncorrectable codewords of run rate-01, with 16 to 20 random errors,
+each took 226 cycles.
+
+Under back-to-back input a codeword also waits for the syndrome passes of the
+codewords written before it in its slice, up to six of them, it may share
+the root queue with the codeword before it, and its result may wait for the
+merge. These terms are not exact. In the probe of run rate-01, with the
+workload's codewords sent back to back, the latency of decoded codewords ran
+from 240 to 379 cycles, against 240 to 427 before the changes of section 1.3.
 
 The freeze window runs from frz_seq - 7 to frz_seq + 4. The oldest codeword of
 the window must still be in its ring when the freeze arrives. Under sustained
