@@ -712,19 +712,19 @@ it delays the pass by at most one cycle, which the RTL gives but no run
 measured.
 
 At the full input rate (one codeword every 17 cycles at the cw port), each
-slice receives a burst every 68 cycles. Because 68 is a multiple of 4 and
-the stall at phase 1 is 12, phase 1 is the only phase that repeats itself. A
-pass that starts at another phase, after the ring ran empty or the input
-paused, comes back to phase 1. Once there, a slice whose syndrome unit never
-waits for the solver or for a written codeword starts a syndrome pass
-exactly every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles
-(272 Gb/s). The syndrome unit waits for the solver only when a Chien pass
-takes longer than 80 cycles, which needs more than 12 Chien stall cycles
-(section 5.2), or when the result queue is full (section 4.2.6). At the sum
-port the spacing of one slice's summaries varies around the 80 cycles with
-each codeword's latency terms (section 5.2) and with the merge order, so 80
-cycles is exact there only as the long-term mean. Other burst spacings give
-other phases, and then only the bound of 83 cycles applies.
+slice receives a burst every 68 cycles. Because 68 is a multiple of 4 and the
+stall at phase 1 is 12, phase 1 is the only phase that repeats itself. A pass
+that started at another phase, after the ring ran empty, came back to phase 1
+within two bursts in run rate-01. Once there, a slice whose syndrome unit
+never waits for the solver or for a written codeword starts a syndrome pass
+exactly every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles (272
+Gb/s). The syndrome unit waits for the solver only when a Chien pass takes
+longer than 80 cycles, which needs more than 12 Chien stall cycles (section
+5.2), or when the result queue is full (section 4.2.6). At the sum port the
+spacing of one slice's summaries varies around the 80 cycles with each
+codeword's latency terms (section 5.2) and with the merge order, so 80 cycles
+is exact there only as the long-term mean. Other burst spacings give other
+phases, and then only the bound of 83 cycles applies.
 
 The figures below come from run rate-01. A probe bench sent the 512
 codewords of the testbench's workload run back to back into the top and
