@@ -1034,34 +1034,44 @@ built for skew alone.
 The trees are built from LVT buffers. With RVT buffers a slice's tree took
 about 330 ps across its 282 um, the top's trunk about 290 ps to fec_stats'
 clock pin 300 um east of the top's, and the flat insertion delay came out at
-610 ps. With LVT buffers it is 484 ps at most at SS, with the partitions'
-clock pins at 175 to 223 ps and at most 279 ps inside a partition (run
-checks-02). The split above is met. Both clock pins face the channel between
+610 ps. With LVT buffers it is 493.0 ps at most at SS, with the partitions'
+clock pins at 201 to 232 ps and at most 282 ps inside a partition (run
+checks-04). The split above is met. Both clock pins face the channel between
 slices 1 and 2, so that the trunk runs straight along it to fec_stats.
 
-The earliest and the latest register are 83.9 ps apart flat at SS and
-51.5 ps apart at FF (run checks-03). The first aim was 50 ps, which
-cannot be met by balancing alone: the partitions' registers already span
-410.5 to 454.0 ps at SS, the top's own registers 400.2 to 484.1 ps, and the
-stats clock pin may take at most 17 ps more before it breaks the 240 ps split
-above. The spread is therefore bounded from flat timing instead.
+A spread between the trees harms only the paths that cross between them,
+which pass a partition port. Timed flat with ideal clocks, these paths keep a
+margin M: the least hold slack at FF, and the least of setup and hold slack
+at SS. A path whose ends lie S apart, with the 5% derates late on one end and
+early on the other, loses at most S + 0.1 x A, where A is the largest
+arrival. The spread between the earliest and the latest register of clk is
+therefore bounded at each corner by
 
-A spread between two trees matters only on a path that crosses between them,
-which is a path through a partition port. Flat timing gives the least slack of
-these paths as +204.4 ps of setup at SS and +7.7 ps of hold at FF (run
-checks-03). A wider spread can take its whole growth from such a path, so the
-bound is the present spread plus that slack. Hold at FF binds: 51.5 + 7.7 =
-59.2 ps, taken as 59 ps. Scaled to SS by the ratio of the two spreads
-(83.9 / 51.5 = 1.63), it gives 96 ps, taken as 95 ps, which also leaves
-setup through the ports 193 ps. The project's insertion-delay check holds the
-spread to 95 ps at SS and 59 ps at FF. Flat timing itself closes with
-+60.7 ps of setup slack at SS and +6.8 ps of hold slack at FF.
+    S <= M - 0.1 x A
 
-Routed, the trunk reaches the port registers beside fec_stats about 64 ps
-before the other port registers, which the placement estimate does not
-show. The routed-repair stage puts delay buffers ahead of the subtree that
-clocks them until they are within 15 ps of the mean, which keeps the port
-registers within the 50 ps that integration relies on.
+which the project's insertion-delay check computes from the flat netlists at
+both corners. The first aim of 50 ps was not met by balancing: the partitions'
+clock pins may not move later than their 240 ps split, and fec_stats' pin is
+the nearest to it. The figures of run checks-04 are given below.
+
+======  ==========  =======  =========  ==============
+Corner  M           A        Bound      Spread
+======  ==========  =======  =========  ==============
+SS      176.5 ps    493.0    127.2 ps   72.7 ps
+FF      86.6 ps     294.9    57.1 ps    45.2 ps
+======  ==========  =======  =========  ==============
+
+The top's routed repair balances the tree after routing. A register of the
+top that is more than 15 ps earlier than the top's mean gets a delay buffer
+ahead of the largest subtree of early registers, a round at a time, and a
+partition's clk pin gets a delay buffer while that brings its registers no
+later than the top's mean and keeps the pin within 240 ps. Each partition's
+views record the mean insertion delay of its registers behind the clk pin,
+which the top reads. Routed, the trunk had reached the port registers beside
+fec_stats about 64 ps before the others, which the placement estimate did
+not show, and the port registers now stay within the 50 ps that integration
+relies on. Flat timing closes with +68.6 ps of setup slack at SS and
++11.3 ps of hold slack at FF (run checks-04).
 
 6.7 Timing at placement
 -----------------------

@@ -60,6 +60,10 @@ proc clock_sinks {buffer} {
     return $sinks
 }
 
+# Late arrivals at the slow corner carry the constraints' 5% late derate,
+# which the partitions' recorded inside delays do not.
+set late_derate 1.05
+
 proc clock_arrival {inst} {
     get_property [get_pins [$inst getName]/CLK] arrival_max_rise
 }
@@ -86,17 +90,39 @@ proc early_subtree {register early} {
     return $top
 }
 
+# The inside delay of each partition, from the clk pin to the mean of its
+# registers, as its views recorded it at the slow corner
+proc partition_inside {block} {
+    global build_dir block_views
+    set record [file dirname $build_dir]/$block/$block_views/clock_slow.tcl
+    if {![file exists $record]} {
+        error "$record is missing"
+    }
+    source $record
+    return $clock_inside
+}
+
 # A buffer goes in ahead of each early subtree in each round, and only
 # the buffers move in legalization. The nets whose pins changed lose their wires, and the
-# router takes them again.
+# router takes them again. Every register of clk in the top is balanced,
+# the port registers among them. A partition's clk pin is delayed by a
+# buffer while that brings its registers no later than the top's mean and
+# keeps the pin within its split.
 if {[info exists port_clock_tolerance]} {
     set registers {}
-    foreach pattern $port_registers {
-        foreach port [get_ports $pattern] {
-            set register [port_register [get_name $port]]
-            if {$register ne "" && $register ni $registers} {
-                lappend registers $register
-            }
+    foreach cell [all_registers -clock clk -edge_triggered -cells] {
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || $master in $block_masters} continue
+        lappend registers $inst
+    }
+
+    set partition_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $block_masters} {
+            dict set partition_pins [$inst getName] [partition_inside [$master getName]]
         }
     }
 
@@ -109,9 +135,21 @@ if {[info exists port_clock_tolerance]} {
         set early [dict keys [dict filter $arrivals script {register arrival} {
             expr {$arrival < $mean_arrival - $port_clock_tolerance}
         }]]
-        puts [format "port registers: mean clock arrival %.1f ps, %d earlier than %.1f ps" \
+        puts [format "top registers: mean clock arrival %.1f ps, %d earlier than %.1f ps" \
                   $mean_arrival [llength $early] [expr {$mean_arrival - $port_clock_tolerance}]]
-        if {![llength $early]} {
+
+        set late_pins {}
+        dict for {instance inside} $partition_pins {
+            set clk_arrival [get_property [get_pins $instance/clk] arrival_max_rise]
+            set registers_arrival [expr {$clk_arrival + $late_derate * $inside}]
+            set room [expr {$partition_clock_limit - $clk_arrival / $late_derate}]
+            puts [format "partition %s: clk pin %.1f ps, registers %.1f ps, %.1f ps below the pin limit" \
+                      $instance $clk_arrival $registers_arrival $room]
+            if {$registers_arrival + $clock_delay_step <= $mean_arrival && $room > $clock_delay_step} {
+                lappend late_pins $instance
+            }
+        }
+        if {![llength $early] && ![llength $late_pins]} {
             break
         }
 
@@ -136,12 +174,20 @@ if {[info exists port_clock_tolerance]} {
         foreach top $subtrees {
             set sinks [lmap sink [clock_sinks $top] {expr {[dict exists $arrivals $sink] ? $sink : [continue]}}]
             set lag   [expr {$mean_arrival - [mean [lmap sink $sinks {dict get $arrivals $sink}]]}]
-            puts [format "port registers: a buffer ahead of %s, %d registers %.1f ps early" \
+            puts [format "top registers: a buffer ahead of %s, %d registers %.1f ps early" \
                       [$top getName] [llength $sinks] $lag]
             lappend touched [[$top findITerm A] getNet]
             insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$top getName]/A] \
                 -buffer_name clock_delay -net_name clock_delay
             lappend touched [[$top findITerm A] getNet]
+        }
+        foreach instance $late_pins {
+            puts "partition $instance: a buffer ahead of its clk pin"
+            set pin [[[ord::get_db_block] findInst $instance] findITerm clk]
+            lappend touched [$pin getNet]
+            insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $instance/clk] \
+                -buffer_name clock_delay -net_name clock_delay
+            lappend touched [$pin getNet]
         }
         detailed_placement
         foreach inst $locked {

@@ -47,6 +47,24 @@ if {$source eq "place"} {
 
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
+# The parent balances its tree against the mean insertion delay of the
+# partition's registers behind the clk pin, taken midway between early and
+# late arrival.
+if {$source eq "final"} {
+    set port_arrival [get_property [get_ports clk] arrival_max_rise]
+    set inside {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+        lappend inside [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    set clock_inside [expr {[tcl::mathop::+ {*}$inside] / double([llength $inside])}]
+    set record [open $views_dir/clock_$corner.tcl w]
+    puts $record "# mean clk insertion of the registers of $design at the $corner corner, written by views.tcl"
+    puts $record [format "set clock_inside %.1f" $clock_inside]
+    close $record
+}
+
 # ============================================================================
 # Abstract
 # ============================================================================

@@ -13,12 +13,9 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 
 # The insertion limits hold at the slow corner. The spread between the
 # earliest and the latest register is bounded at both corners.
-set spread_limits    {slow 95.0 fast 59.0}
-
-if {$mode ne "func" || ![dict exists $spread_limits $corner]} {
+if {$mode ne "func" || $corner ni {slow fast}} {
     refuse "insertion delay is judged in func mode at the slow and fast corners, not $mode at $corner"
 }
-set spread_limit [dict get $spread_limits $corner]
 if {$corner eq "slow"} {
     set total_limit      595.0
     set top_limit        240.0
@@ -28,9 +25,41 @@ if {$corner eq "slow"} {
     set top_limit        Inf
     set partition_limit  Inf
 }
-if {!$clocks_propagated} {
-    set_propagated_clock [all_clocks]
+# ============================================================================
+# Spread bound
+# ============================================================================
+
+# A spread between trees harms only the paths that cross between them,
+# which pass a partition port. Timed with ideal clocks, these paths keep a
+# margin at this corner: hold, and setup at the slow corner. A path whose
+# ends lie S apart, with the 5% derates late on one end and early on the
+# other, loses at most S plus a tenth of the largest arrival, so the spread
+# is held to the margin less that tenth.
+set ocv_derate 0.05
+
+proc worst_slack {side args} {
+    set ends [find_timing_paths -path_delay $side -sort_by_slack {*}$args]
+    if {![llength $ends]} {
+        return ""
+    }
+    get_property [lindex $ends 0] slack
 }
+
+unset_propagated_clock [all_clocks]
+set crossing_margin Inf
+set crossing_sides [expr {$corner eq "slow" ? {max min} : {min}}]
+foreach {instance level} $partitions {
+    set ports [get_pins $instance/* -filter "direction != internal"]
+    foreach side $crossing_sides {
+        set slack [worst_slack $side -through $ports -from [all_registers] -to [all_registers -data_pins]]
+        if {$slack eq ""} {
+            refuse "no register path passes the ports of $instance"
+        }
+        dict set crossing_slacks $instance $side $slack
+        set crossing_margin [expr {min($crossing_margin, $slack)}]
+    }
+}
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Arrivals
@@ -61,7 +90,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 # ============================================================================
 
 proc evaluate {} {
-    global registers partitions total_limit top_limit partition_limit spread_limit
+    global registers partitions total_limit top_limit partition_limit crossing_margin ocv_derate
     set found {}
     foreach pin $registers {
         set instance [lindex [split [get_full_name $pin] /] 0]
@@ -112,16 +141,18 @@ proc evaluate {} {
         lappend lines $line
     }
     lassign [summary $everything] high low
+    set spread_limit [expr {$crossing_margin - 2.0 * $ocv_derate * $high}]
     if {$high - $low > $spread_limit} {
-        lappend problems "spread [format %.1f [expr {$high - $low}]] ps over $spread_limit"
+        lappend problems "spread [format %.1f [expr {$high - $low}]] ps over [format %.1f $spread_limit]"
     }
     dict create lines $lines problems $problems all [summary $everything] count [llength $everything] \
-        ports [lsort -real [dict values $ports]]
+        ports [lsort -real [dict values $ports]] spread_limit $spread_limit
 }
 
 set result [evaluate]
 lassign [dict get $result all] high low mean
 set ports [dict get $result ports]
+set spread_limit [format %.1f [dict get $result spread_limit]]
 
 set report [open $reports/insertion_delay_$corner.rpt w]
 puts $report "insertion delay of clk at the $corner corner, $stage netlists, in ps"
@@ -132,6 +163,12 @@ puts $report [join [dict get $result lines] \n]
 puts $report ""
 puts $report [format "all        %6d  %8.1f  %8.1f  %8.1f" [dict get $result count] $high $low $mean]
 puts $report "spread between the earliest and latest register: [format %.1f [expr {$high - $low}]] ps (limit $spread_limit)"
+puts $report ""
+puts $report "least slack through partition ports with ideal clocks, in ps"
+dict for {instance slacks} $crossing_slacks {
+    puts $report [format "%-9s  %s" $instance [join [lmap {side slack} $slacks {format "%s %.1f" [dict get {max setup min hold} $side] $slack}] {  }]]
+}
+puts $report [format "spread limit: %.1f - 2 x %.2f x %.1f = %s ps" $crossing_margin $ocv_derate $high $spread_limit]
 close $report
 
 set total_text [expr {$corner eq "slow" ? "limit $total_limit" : "not judged at $corner"}]

@@ -163,5 +163,10 @@ set eco_hold_margin    5
 # show. Port registers earlier than the tolerance before the mean get a
 # delay buffer a round, ahead of the subtree that clocks them.
 set port_clock_tolerance 15
-set port_clock_rounds     4
+set port_clock_rounds     6
 set clock_delay_buffer    BUFx4_ASAP7_75t_L
+
+# A partition's clk pin may take 240 ps at SS (specification, section 6.6).
+# A delay buffer adds about 28 ps routed.
+set partition_clock_limit 240.0
+set clock_delay_step      28.0
