@@ -29,3 +29,4 @@ signoff-03,fec_slice,sign-off,64.9,0.0,12.5,0,0,6027.1,06b7e50
 signoff-03,fec_stats,sign-off,116.4,0.0,7.7,0,0,1457.7,06b7e50
 signoff-03,dunite_fec,sign-off,103.8,0.0,6.9,0,0,1902.2,06b7e50
 checks-03,dunite_fec,flat checks,60.7,0.0,6.8,-,-,-,7485ecc
+checks-04,dunite_fec,flat checks,68.6,0.0,11.3,-,-,-,77a008e
