@@ -41,7 +41,7 @@ Level       Instances             Contents                                Planne
 ==========  ====================  ======================================  =======  ===========
 dunite_fec  top                   port registers, distributor, top ring   10,000   5,846
                                   stop, reset synchronizers
-fec_slice   u_slice0 to u_slice3  codeword ring, syndrome, solver, Chien  24,000   36,796 each
+fec_slice   u_slice0 to u_slice3  codeword ring, syndrome, solver, Chien  24,000   37,477 each
                                   and Forney, result and order queues,
                                   ring stop
 fec_stats   u_stats               merge, lane and burst analysis,         19,000   8,617
@@ -49,7 +49,7 @@ fec_stats   u_stats               merge, lane and burst analysis,         19,000
                                   stop
 ==========  ====================  ======================================  =======  ===========
 
-The block holds about 162,000 cells and 24 SRAMs. The slice is about 1.5
+The block holds about 164,000 cells and 24 SRAMs. The slice is about 1.5
 times its estimate because the decoder alone takes about 27,500 cells, as
 listed below. fec_stats and the top's own logic came out well below their
 estimates.
