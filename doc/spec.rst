@@ -44,7 +44,7 @@ dunite_fec  top                   port registers, distributor, top ring   10,000
 fec_slice   u_slice0 to u_slice3  codeword ring, syndrome, solver, Chien  24,000   37,477 each
                                   and Forney, result and order queues,
                                   ring stop
-fec_stats   u_stats               merge, lane and burst analysis,         19,000   8,617
+fec_stats   u_stats               merge, lane and burst analysis,         19,000   8,586
                                   histograms, triggers, summary, ring
                                   stop
 ==========  ====================  ======================================  =======  ===========
