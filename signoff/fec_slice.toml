@@ -117,6 +117,17 @@ from   = ["u_ring_stop.read_data_hold*"]
 reason = "read data held on clk until the next request, read on the ring side behind the acknowledge synchronizer"
 
 # ============================================================================
+# Unit bench
+# ============================================================================
+
+# Result streams compared entry by entry with the model's decode, and
+# res_ready held low for longer than fec_stats ever holds it
+[[extra_bench]]
+top      = "fec_slice_tb"
+files    = ["tb/tb_fec_pkg.sv", "tb/tb_ring_master.sv", "tb/fec_slice_tb.sv"]
+plusargs = ["+test=results", "+test=backlog"]
+
+# ============================================================================
 # Power
 # ============================================================================
 
