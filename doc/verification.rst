@@ -14,8 +14,9 @@ dunite-fec verification plan
 The specification and a reference model come before the RTL. A self-checking
 testbench of the top level is written from the specification and the
 interface specification, independently of the RTL, and runs in Verilator as
-sign-off requires. fec_stats has a testbench of its own as well, for inputs
-at its ports that the slices never send (section 3.1). The sign-off command (signoff) checks each level, and a
+sign-off requires. Each partition has a testbench of its own as well, for
+inputs at its ports that the other partitions never send and outputs that
+the top's ports do not show in full (section 3.1). The sign-off command (signoff) checks each level, and a
 few scripts of the project cover what it does not measure.
 
 The vector generator was run once into a scratch folder, and its output
@@ -164,10 +165,9 @@ ring_clk cycles, which the runs have to budget for.
        script.
      - passes
 
-Error values reach the ports only through their bit counts and lanes. A wrong
-value with the same population count on the same lane therefore passes these
-runs. A testbench of fec_slice itself, which sign-off accepts for a hardened
-block, would compare the result stream with decoded.hex, but none is written.
+Error values reach the top's ports only through their bit counts and lanes,
+and a wrong value with the same population count on the same lane passes
+these runs. The testbench of fec_slice below compares them in full.
 
 fec_stats also has a testbench of its own (tb/fec_stats_tb.sv), which its
 sign-off configuration runs as an extra bench. It drives the four result
@@ -222,6 +222,38 @@ summary of the codeword before it. The interface specification, section 2.5,
 also says that res_ready rises only for the slice whose beat is taken next,
 while the intake raises it for every slice with a free buffer entry. Both
 statements are open against the documents, and no check relies on either.
+
+fec_slice has a testbench of its own as well (tb/fec_slice_tb.sv), run as an
+extra bench of that level on one slice at position 2 of the ring, with the
+other stops modelled as in fec_stats_tb. It drives the cw\_ ports as the top's
+distributor may, with seqs stepping by 4, and compares every beat of the
+result stream, header and entries, with decoded.hex. While res_valid is high
+and the beat has not moved, res_valid, res_last and res_data must hold. Its
+runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - Run
+     - Checks
+     - Status
+   * - +test=results
+     - All 512 codewords of the set, starting 120 cycles apart with idle
+       cycles between beats, so that every start finds a free slot, and
+       res_ready low in a quarter of the cycles. Every 37th codeword is cut
+       short by cw_abort at a different beat and must give a framing record.
+       DECODED, DROPPED and FRAMING over the ring.
+     - passes
+   * - +test=backlog
+     - res_ready held low while seven codewords with 15 errors fill the
+       slots and 2,396 more are started and cut short, each of which is
+       dropped. With up to 255 records an entry and none joining the head
+       entry (specification, section 4.2.6), they take all 16 entries of the
+       order queue without overflowing it. The stream of 2,403 results is
+       then taken and compared, ten more codewords follow, and the counters
+       are read. fec_stats never holds res_ready low for this long.
+     - passes
 
 3.2 Start of a run
 ------------------
@@ -445,9 +477,8 @@ below.
      - The write goes to the free entry at the write index, which is live
        only with all 16 entries taken. That needs about 1,800 records behind
        one waiting codeword (specification, section 4.2.6), which fec_stats
-       never allows. A bench of fec_slice alone could hold res_ready low
-       while about 2,300 dropped records arrive and fill the queue without
-       overflowing it, but none is written.
+       never allows. The backlog run of fec_slice_tb fills the queue so and
+       catches it.
    * - dunite_fec
      - 3
      - slice_reader, release_row stuck at 0 in the row count of slice 0
@@ -496,22 +527,35 @@ clock gate open longer. The idle power script of section 5 fails when the
 root clock gates stay open, but sign-off counts only testbench runs against
 mutants.
 
-A plain run of fec_stats counts fec_stats_tb together with the top's
-testbench in its mutants and coverage checks, where every run of both must
-pass with no mutant on. Its bench check runs the top's testbench only. A run
-with --release counts the top's testbench alone, where mutant 14 survives
-again. The checks of fec_slice and dunite_fec rest on the top's testbench
-alone.
+A plain run of a partition counts its own testbench together with the top's
+in its mutants and coverage checks, where every run of both must pass with no
+mutant on. Its bench check runs the top's testbench only. A run with
+--release counts the top's testbench alone, where mutant 14 of fec_stats and
+mutant 92 of fec_slice survive again. The checks of dunite_fec rest on the
+top's testbench alone.
 
-Run bench-05 is the sign-off command's mutants check of fec_stats at -j 3 on
-commit c5e1ab3, which adds fec_stats_tb, followed by its bench and coverage
-checks on the same commit. The draw caught 25 of 30 mutants over all
-modules, of which 24 by the top's testbench alone, and 18 of 20 in control.
-Mutant 14 was caught by the resets run, and a build of fec_stats_tb against
-the same mutated design, run by hand, failed the gaps run under it as well.
+Run bench-05 is the sign-off command's mutants check and then its bench and
+coverage checks of both partitions at -j 3, fec_stats on commit c5e1ab3,
+which adds fec_stats_tb, and fec_slice on commit 26ca7e8, which adds
+fec_slice_tb. Its figures are listed below, with those of the top's
+testbench alone in parentheses where they differ.
+
+==============================  =============  =============  ========
+Figure                          fec_slice      fec_stats      Limit
+==============================  =============  =============  ========
+unit testbench runs together    0.76 s         0.6 s
+mutants caught, all             25 (25) of 30  25 (24) of 30  26
+mutants caught, control         19 (18) of 20  18 of 20       14
+lines covered                   99.4%          100%           90%
+branches covered                100%           100%           90%
+==============================  =============  =============  ========
+
+Mutant 14 of fec_stats was caught by the resets run, and a build of
+fec_stats_tb against the same mutated design, run by hand, failed the gaps
+run under it as well. Mutant 92 of fec_slice was caught by the backlog run.
 The other survivors of run bench-03 survived again. The eight runs of the
-top's testbench passed, lines and branches stayed at 100%, and the three
-runs of fec_stats_tb took 0.6 s together in the mutants check's build.
+top's testbench passed at both levels. The times of the unit testbenches are
+the simulator's wall times in the mutants check's build.
 
 3.5 Coverage
 ------------
