@@ -557,6 +557,32 @@ The other survivors of run bench-03 survived again. The eight runs of the
 top's testbench passed at both levels. The times of the unit testbenches are
 the simulator's wall times in the mutants check's build.
 
+Run bench-05 then repeated the mutants check of fec_slice on commit 6b6a5bb,
+which brings in the two RTL changes listed in the specification, section 1.3.
+Both runs of fec_slice_tb passed on that RTL. The changes moved part of the
+draw, and it again caught 25 of 30 over all modules and 19 of 20 in control.
+The survivors are listed below by their earlier numbers where they are the
+same mutant.
+
+======  =======  ==================================================================
+Number  Earlier  Change
+======  =======  ==================================================================
+6       7        slice_order, head_valid without its reset
+11      12       the second Chien context's busy term inverted in the wake logic
+13               slice_result, ended[1] stuck at 1 in the test for one free result
+                 buffer, which only delays the start of a Chien pass
+19      19       the root clock gate's test enable stuck at 1
+23      23       slice_root_queue, the root allowance of 7 taken as 5
+91      91       slice_wake, release_pending set during reset (control)
+======  =======  ==================================================================
+
+The proofs of 6, 11, 13, 19 and 23 were left undecided. Mutant 16, which
+holds the root clock gate open, now counts as caught because the trigger run
+hung under it. Repeated by hand, that run passed in 12.1 s against 1.1 s
+without the mutant, so the catch is the check's time limit meeting a slower
+simulation with the gate always open and not a failed check. It is counted
+in the 25.
+
 3.5 Coverage
 ------------
 
