@@ -161,8 +161,15 @@ before it is lost.
 
 On the res\_ interface a beat moves in a cycle where res_valid and res_ready
 are both high. Once res_valid is high, res_valid, res_last and res_data hold
-until the beat moves. fec_stats raises res_ready only for the slice whose beat
-it takes next.
+until the beat moves. fec_stats raises res_ready for a slice while its intake
+buffer for that slice, two beats deep, has room. The merge takes results in
+seq order, so res_ready of a slice may stay low for any number of cycles while
+an earlier seq is awaited from another slice.
+
+At the partition ports, rst_n is low for at least 39 clk cycles and
+ring_rst_n for at least 5 ring_clk cycles. The top's pins take 40 ns and 60 ns
+(specification, section 3.4), and sampling at the pin shortens a pulse by at
+most one period.
 
 frz_valid reaches all slices in the same cycle, from fec_stats with no
 register in the top. ctl_release reaches fec_stats in cycle a and the slices
@@ -189,6 +196,8 @@ Bits    Header field
 23:19   error count, 0 to 15, and 0 when bit 16, 17 or 18 is set
 31:24   0
 ======  ==========================================================
+
+Exactly as many error entries follow the header as its error count gives.
 
 An error entry is laid out as below.
 

@@ -589,7 +589,10 @@ with frz_seq set to the codeword's seq, and starts a capture. Later triggers
 only pulse trig_fire and set sticky bits until ctl_release ends the capture.
 One freeze a capture is enough, and a second would hold three more slots in
 each slice and leave one to decode. fec_stats drives frz_valid no later than
-16 cycles after it accepts the last result beat of the triggering codeword.
+16 cycles after the later of two events: its acceptance of the last result
+beat of the triggering codeword, and the summary of the codeword before it
+in seq order. A result can be accepted into the intake buffer before an
+earlier seq has arrived from another slice, and then waits for it.
 
 4.3.7 Release against freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
