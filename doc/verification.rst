@@ -104,14 +104,36 @@ ring_clk cycles, which the runs have to budget for.
        with the bench's own for intervals 0 to 7, and one word of each SRAM
        and interval is read back over the ring. The rate of decoded
        codewords is printed as FIGURE throughput_gbps. This run gives the
-       activity for the power figures.
+       activity for the power figures. The decode rate of each slice is
+       taken at the sum port from its decoded summaries of seqs 64 to 511,
+       past the special cases of the set, as the mean spacing from its first
+       to its last. The specification gives a syndrome pass every 80 cycles
+       at this input rate, exact only as a mean at the sum port. With K
+       decoded summaries, each slice's mean must lie within
+       80 +- 80/(K - 1) cycles, which lets the delays of the first and last
+       summary after their passes differ by up to one pass. The means are
+       printed as FIGURE
+       workload_cycles_per_codeword_slice0 to 3, and over the four slices
+       as FIGURE workload_cycles_per_codeword.
      - passes
    * - +test=errors
      - All codewords of the set, with the summary fields that follow from
        decoded.hex (count, flags, bit errors, longest burst, lane map) for
        ab_select 0 and 1. The root-queue pairs are sent four sequence numbers
        apart, so that both codewords of a pair meet in one slice back to
-       back.
+       back. Then all 512 codewords of the set are sent isolated, as the
+       specification, section 5.2, defines it, the slices taking them in
+       turn. The 75 correctable codewords whose roots give X > 0 are sent
+       four times in a row, once to each slice, and the others once, which
+       keeps the run within its time budget. The last beat of each comes in
+       the cycle after the summary of the one before, which the monitor
+       confirms. A correctable
+       codeword, miscorrected ones included, must take exactly 226 + N + X
+       cycles, with N its entries and X from the cycle rule of the root
+       queue applied to its positions. The bench also evaluates the closed
+       form of X and fails where the two differ. An uncorrectable codeword
+       must take 226 to 240 cycles. The count of latencies checked is
+       printed as FIGURE isolated_codewords.
      - passes
    * - +test=framing
      - Codewords cut short at each beat, including while earlier codewords
