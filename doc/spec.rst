@@ -729,6 +729,15 @@ codeword's latency terms (section 5.2) and with the merge order, so 80 cycles
 is exact there only as the long-term mean. Other burst spacings give other
 phases, and then only the bound of 83 cycles applies.
 
+The testbench's workload run checks the mean spacing of each slice's decoded
+summaries over seqs 64 to 511. With K decoded summaries in that window, the
+mean must lie within 80 +- 80 / (K - 1) cycles, which allows the first and
+the last summary of the window to differ by one pass in their delay after
+their syndrome passes. That allowance is the test's choice. A summary's delay
+after its pass was seen to vary by up to about 122 cycles within the
+workload, so the check passes because the delays at the window's two ends
+are close, and a change of the workload can move them.
+
 The figures below come from run rate-01. A probe bench sent the 512
 codewords of the testbench's workload run back to back into the top and
 traced slice 0 over its passes 9 to 96, before and after the changes listed

@@ -478,11 +478,12 @@ below.
      - 23
      - slice_root_queue, the root allowance of 7 taken as 5
      - undecided
-     - (b)
+     - (a)
      - The Chien pass stalls while more than 5 roots would be queued instead
-       of 7. This lengthens passes with dense roots and shows only in a
-       codeword's latency and in the cycles per codeword, which no run
-       checks against exact figures yet.
+       of 7. This lengthens passes with dense roots and shows in a
+       codeword's latency. The errors run's exact isolated latency check
+       catches it (run bench-07: seq 68, 15 entries, took 250 cycles against
+       248).
    * - fec_slice
      - 91
      - slice_wake, release_pending set during reset
@@ -505,7 +506,7 @@ below.
      - 3
      - slice_reader, release_row stuck at 0 in the row count of slice 0
      - not kept
-     -
+     - (a)
      - The reader then requests the next row one cycle late after a row is
        released. With few errors per codeword the buffer hides the cycle,
        and the back-to-back window of the trigger run measured 79.1 cycles a
@@ -517,8 +518,11 @@ below.
        only where the syndrome pass sets the rate, which the workload's
        bursts and heavy codewords do not keep to. A probe build of this
        testbench, not a recorded run, measured 85.8 cycles a codeword and
-       slice from seq 128 to 448 of the workload without the mutant. The
-       drop count at 320 Gb/s offered has no limit in the specification.
+       slice from seq 128 to 448 of the workload without the mutant. After
+       the slice rate fix (specification, section 1.3) the workload run
+       checks each slice's mean summary spacing against 80 cycles (section
+       5.1), which catches the mutant: slices 0 and 2 took 83.06 and 82.21
+       cycles against 80 +- 0.89 (run bench-07).
    * - dunite_fec
      - 94
      - stats_analysis, the interval count added in every cycle after a
