@@ -1,5 +1,5 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index af071c6..60aaf7b 100644
+index af071c6..360cb75 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
 @@ -1864,8 +1864,8 @@ module dunite_fec_tb;
@@ -13,7 +13,7 @@ index af071c6..60aaf7b 100644
    task automatic hist2_full_scale();
      localparam int LANE = 14;
      logic [63:0] word;
-@@ -1890,14 +1890,190 @@ module dunite_fec_tb;
+@@ -1890,14 +1890,195 @@ module dunite_fec_tb;
  
      send_lane_errors(lanes, values, "hist2 count past full scale");
      ring.read_word(STOP_STATS, hist_address(2, current, LANE), word);
@@ -157,9 +157,10 @@ index af071c6..60aaf7b 100644
 +    check_hist2(1, "interval 1 after a core reset");
 +    check_hist2(2, "interval 2 after a core reset");
 +
-+    // Presets in mid-traffic. Lanes 7 and 15 go 5 below full scale and
-+    // lane 11 to full scale, and codewords with 10 bit errors on lanes 7 and
-+    // 15 keep arriving until after the presets are committed.
++    // Reads of full-scale words of interval 1 and then presets, in
++    // mid-traffic. Lanes 7 and 15 go 5 below full scale and lane 11 to full
++    // scale, and codewords with 10 bit errors on lanes 7 and 15 keep arriving
++    // until after the presets are committed.
 +    configure_stats(1'b0, 0, 4'h0, 0, 0, 0);
 +    set_armed(1'b1);
 +    lanes.delete();
@@ -175,7 +176,7 @@ index af071c6..60aaf7b 100644
 +        positions = '{lane_position(7, 0), lane_position(15, 0)};
 +        while (after_preset < 3) begin
 +          send_codeword(with_errors(positions, values), decode_of(positions, values), 1'b0, 0, 0);
-+          source.gap(150);
++          source.gap(20);
 +          if (preset_done) begin
 +            after_preset++;
 +          end
@@ -183,7 +184,11 @@ index af071c6..60aaf7b 100644
 +      end
 +      begin
 +        wait_cycles(400);
-+        ring.expect_register(STOP_STATS, STATS_ECO_OVERFLOW, 32'h0, "ECO_OVERFLOW before the presets in traffic");
++        for (int k = 0; k < 6; k++) begin
++          ring.read_word(STOP_STATS, hist_address(2, 1, 6), word);
++          check(word == HIST_FULL_SCALE, $sformatf("hist2 interval 1 lane 6 read in traffic %016h", word));
++        end
++        ring.expect_register(STOP_STATS, STATS_ECO_OVERFLOW, 32'h0, "ECO_OVERFLOW after reads of full-scale words");
 +        ring.write_word(STOP_STATS, hist_address(2, 0, 7), HIST_FULL_SCALE - 5);
 +        ring.write_word(STOP_STATS, hist_address(2, 0, 15), HIST_FULL_SCALE - 5);
 +        ring.write_word(STOP_STATS, hist_address(2, 0, 11), HIST_FULL_SCALE);
@@ -206,7 +211,7 @@ index af071c6..60aaf7b 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -2356,6 +2532,7 @@ module dunite_fec_tb;
+@@ -2356,6 +2537,7 @@ module dunite_fec_tb;
        "intervals": limit_us = 800.0;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
@@ -214,7 +219,7 @@ index af071c6..60aaf7b 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -2435,4 +2612,12 @@ module dunite_fec_tb;
+@@ -2435,4 +2617,12 @@ module dunite_fec_tb;
      end
    end
  
