@@ -377,6 +377,124 @@ top_event_counter (lines 30 and 31), which needs 2^32 events. No coverage
 exclusion is needed.
 
 
+3.6 Second stepping
+-------------------
+
+The testbench of the second stepping is this testbench with the patch
+eco/tb.patch, which the build applies to a copy together with the RTL
+change. The patch adds the run +test=saturation, makes the summary
+monitor's hist2 counts saturate at 2^48 - 1 with a sticky flag per lane that
+only a core reset clears, and changes the expectation of the ring run's
+full-scale test. The other runs are unchanged. The configuration of the
+second stepping must list +test=saturation among its runs.
+
+The ring run of the base revision ends with that full-scale test. It presets
+the hist2 word of lane 14 in the current interval to 12 below full scale,
+low half then high half, and sends two codewords with 10 bit errors on that
+lane. The word must read 2^48 - 3 after the first and 7 after the second,
+and ECO_OVERFLOW must read 0. With the patch the second read must give
+2^48 - 1 and ECO_OVERFLOW bit 14.
+
+The saturation run works in interval 1 and then, after a core reset, in
+interval 0. Each step and its checks are listed below. After every step up
+to the core reset, all 16 hist2 words of the interval are read and compared with the
+monitor, and ECO_OVERFLOW with the monitor's flags, so lanes that a step does
+not touch are checked as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Step
+     - Checks
+   * - Presets over the ring, while idle
+     - Lanes 0, 6 and 15 at 3 below full scale, lane 9 at 20 below, lane 3 at
+       1,000 below, lanes 4 and 10 at 2 below and lane 12 at full scale read
+       back as written, and no flag is set.
+   * - One codeword on lanes 0, 6, 15, 9, 3 and 1
+     - Lanes 0, 6 and 15 read 2^48 - 1 and their flags are set. Lane 9
+       meets full scale exactly and sets no flag. Lane 3 ends 970 below and
+       lane 12, visited with nothing to add, stays at full scale without a
+       flag.
+   * - More bit errors on lanes 0 and 12
+     - The saturated word stays at 2^48 - 1 with its flag, and lane 12 sets
+       its flag. The sweeps visit lane 9 at full scale with nothing to add
+       and set no flag.
+   * - One bit error on lane 9, with hist0, hist1 and hist3 words of the
+       same codeword preset to full scale
+     - Lane 9 sets its flag. The other SRAMs' words wrap to 0.
+   * - Writes of 0 and of all ones to ECO_OVERFLOW, a ring reset, presets of
+       a flagged lane to 5 and of another lane to full scale
+     - The flags are unchanged after each.
+   * - A codeword on lanes 4 and 10 that ends interval 1 through
+       INTERVAL_LENGTH
+     - Both words saturate in interval 1 and set their flags, INTERVAL reads
+       2, and the first visits of interval 2 write plain counts with no new
+       flag.
+   * - A core reset alone
+     - Every flag reads 0, and the words of intervals 1 and 2 read as
+       before.
+   * - Six ring reads of a full-scale word of interval 1, with codewords
+       on lanes 7 and 15 arriving about every 37 cycles
+     - The word reads 2^48 - 1 each time, and no flag is set.
+   * - Presets in the same traffic, lanes 7 and 15 to 5 below full scale and
+       lane 11 to full scale, with codewords after them
+     - Lanes 7 and 15 read 2^48 - 1 and only their flags are set. Lane 11
+       stays at full scale without a flag.
+
+The bench does not see which sweep carries the counts of the codeword that
+ends interval 1, the sweep in progress or the flush sweep, so a fault
+confined to the flush sweep could pass. A preset of lane 15 in traffic lands
+in the ring slot between that bin's read and its write (interface
+specification, section 7.1), but the bench does not observe that cycle, and
+the word's expected value holds for either order. A read of ECO_OVERFLOW in
+the cycle in which a flag is set has a free order and is not checked. The
+flags are checked only through their register, not in the cycle in which
+they are set.
+
+Run eco-bench-01 is the sign-off command's bench and mutants checks of
+fec_stats, run at -j 3 on a scratch copy of commit a98024b with both patches
+applied. All nine runs passed, in 5.4 s together, of which the saturation
+run took 0.9 s. The mutants check caught 24 of 30 mutants over all modules
+and 18 of 20 in control, the figures of the base revision, so it stays below
+the bar of 26 for the reasons of section 3.4. The draw put one mutant into
+the new logic, bit 10 of the flag update stuck at 0, which the saturation
+run caught. The eight survivors (numbers 6, 15, 17, 21, 25, 29, 107 and 110
+in this draw) make the same changes as the survivors of fec_stats in section
+3.4, and none is in the saturation logic. The bench check with the patched
+testbench on the base RTL failed the ring and saturation runs, and with the
+unpatched testbench on the changed RTL it failed the ring run alone, at the
+full-scale test. The unpatched testbench passed all eight runs on the base
+RTL.
+
+Two further draws of the same copy, with seeds 2 and 3, were made for the
+new logic. Only the seed-3 draw put mutants into it, two of them. The flag
+update inverted was caught by the ring run. The flag update enabled in every
+cycle instead of at the sum load survived, because it differs only when the
+read register holds a word that a ring read has just fetched while lane 15
+has counts. The reads of a full-scale word in traffic were added for it, and
+the seed-3 draw then caught it in the saturation run. The other survivors of
+these draws lie outside the logic of the second stepping.
+
+Each rule was also seen to fail once on a scratch copy of the changed RTL
+with one fault put in by hand, none of them committed, and the testbench of
+commit c99d26d. The faults and the first failure of the saturation run on
+each are listed below.
+
+============================================  ==========================================
+Fault                                         First failing check
+============================================  ==========================================
+flag set on a sum of exactly 2^48 - 1         ECO_OVERFLOW after the presets (lane 12)
+flag index one lane off                       ECO_OVERFLOW after the first codeword
+flag follows each visit instead of sticking   ECO_OVERFLOW after the first codeword
+flags cleared by a write to ECO_OVERFLOW      ECO_OVERFLOW after a write of 0
+flags cleared by the ring reset               ECO_OVERFLOW after the ring reset
+flags cleared at an interval boundary         ECO_OVERFLOW after the boundary
+flags not cleared by the core reset           ECO_OVERFLOW after the core reset
+hist0, hist1 and hist3 saturating too         hist0 word after the exact fit
+============================================  ==========================================
+
+
 4 Sign-off
 ==========
 
