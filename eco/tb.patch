@@ -1,8 +1,8 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index af071c6..360cb75 100644
+index 90c551b..13fbcce 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
-@@ -1864,8 +1864,8 @@ module dunite_fec_tb;
+@@ -1971,8 +1971,8 @@ module dunite_fec_tb;
  
    // A hist2 word preset 12 below full scale in the current interval, then
    // two codewords of 10 bit errors each on its lane. The first leaves it 2
@@ -13,7 +13,7 @@ index af071c6..360cb75 100644
    task automatic hist2_full_scale();
      localparam int LANE = 14;
      logic [63:0] word;
-@@ -1890,14 +1890,195 @@ module dunite_fec_tb;
+@@ -1997,14 +1997,195 @@ module dunite_fec_tb;
  
      send_lane_errors(lanes, values, "hist2 count past full scale");
      ring.read_word(STOP_STATS, hist_address(2, current, LANE), word);
@@ -211,7 +211,7 @@ index af071c6..360cb75 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -2356,6 +2537,7 @@ module dunite_fec_tb;
+@@ -2463,6 +2644,7 @@ module dunite_fec_tb;
        "intervals": limit_us = 800.0;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
@@ -219,7 +219,7 @@ index af071c6..360cb75 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -2435,4 +2617,12 @@ module dunite_fec_tb;
+@@ -2542,4 +2724,12 @@ module dunite_fec_tb;
      end
    end
  
@@ -233,7 +233,7 @@ index af071c6..360cb75 100644
 +
  endmodule
 diff --git a/tb/tb_summary_monitor.sv b/tb/tb_summary_monitor.sv
-index 646d777..079ec54 100644
+index 85bf3bf..15f096c 100644
 --- a/tb/tb_summary_monitor.sv
 +++ b/tb/tb_summary_monitor.sv
 @@ -48,6 +48,7 @@ module tb_summary_monitor
@@ -244,7 +244,7 @@ index 646d777..079ec54 100644
    longint      dropped_histogram[HIST_SRAMS][INTERVALS][BINS];
    bit          defined[INTERVALS];
  
-@@ -89,9 +90,14 @@ module tb_summary_monitor
+@@ -91,9 +92,14 @@ module tb_summary_monitor
      end
    endfunction
  
@@ -257,9 +257,9 @@ index 646d777..079ec54 100644
      expected.delete();
 +    overflow          = 16'h0;
      seen_summary      = 1'b0;
+     last_summary      = -1;
      ab_select         = 1'b0;
-     interval_length   = 0;
-@@ -191,6 +197,12 @@ module tb_summary_monitor
+@@ -194,6 +200,12 @@ module tb_summary_monitor
        for (int b = 0; b < BINS; b++) begin
          if (into_dropped) begin
            dropped_histogram[s][iv][b] += add[s][b];
