@@ -877,9 +877,9 @@ bad input before it is trusted.
        increment path.
      - planned
 
-The ECO revision adds a run that presets a hist2 word near full scale over the
-ring and checks the saturation and the ECO_OVERFLOW bit. It is planned with
-the ECO.
+The second stepping's testbench adds the saturation run, which presets hist2
+words near full scale over the ring and checks the saturation and the
+ECO_OVERFLOW bits (section 3.6).
 
 
 6 Results of the project scripts
