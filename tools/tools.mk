@@ -33,16 +33,16 @@ cell_libraries = $(foreach vt,$(sort $(SYNTH_VT) $(LAYOUT_VT)),$(foreach group,S
 # Synthesis
 # ============================================================================
 
-# $(1) level
+# $(1) level, eco/LEVEL for the second stepping's
 define synthesize
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
-	DESIGN=$(1) OUT=build/$(1)/synth SDC=constraints/$(1)/func.sdc \
+	DESIGN=$(notdir $(1)) OUT=build/$(1)/synth SDC=constraints/$(notdir $(1))/func.sdc \
 	SOURCES="$(call sources,$(1))" MACROS="$(MACROS_$(1))" BOXES="$(BOXES_$(1))" \
 	RESETS="$(RESETS)" VT="$(SYNTH_VT)" THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' build/$(1)/synth/synth.log
-	cp build/$(1)/synth/$(1).v build/$(1)/synth.v
+	cp build/$(1)/synth/$(notdir $(1)).v build/$(1)/synth.v
 endef
 
 # ============================================================================
@@ -63,6 +63,20 @@ define layout_stage
 	|| { tail -30 build/$(2)/logs/$(1)$(if $(3),_$(3)).log; exit 1; }
 endef
 
+# A stage of a second-stepping level runs in build/eco/LEVEL with the base
+# level's settings and constraints, and reads the base level's database
+# from BASE_DIR. $(1) stage, $(2) eco/LEVEL, $(3) corner of a view
+define revision_stage
+	mkdir -p build/$(2)/logs
+	DESIGN=$(notdir $(2)) BUILD_DIR=build/$(2) BASE_DIR=build/$(notdir $(2)) NETLIST=build/$(2)/synth.v \
+	SDC=constraints/$(notdir $(2))/func.sdc SHIFT_SDC=constraints/$(notdir $(2))/shift.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" \
+	THREADS=$(call stage_threads,$(1)) CORNER=$(3) CORNERS="$(call stage_corners,$(1))" \
+	BLOCK_VIEWS=views VIEWS_FROM=$(VIEWS_FROM) $(if $(filter views,$(1)),TIMING_VIEWS=1) \
+	laypnr -exit -threads $(call stage_threads,$(1)) flow/$(1).tcl > build/$(2)/logs/$(1)$(if $(3),_$(3)).log 2>&1 \
+	|| { tail -30 build/$(2)/logs/$(1)$(if $(3),_$(3)).log; exit 1; }
+endef
+
 # ============================================================================
 # Equivalence
 # ============================================================================
@@ -74,23 +88,23 @@ endef
 # synchronizers and distribution stages need. Where the reference has x
 # values (an index past the end of an array, say), the netlist may take any
 # value there.
-# $(1) level, $(2) netlist, $(3) folder
+# $(1) level or eco/LEVEL, $(2) netlist, $(3) folder
 define check_equivalence
 	rm -rf $(3)
 	mkdir -p $(3)/in
-	gatesyn ref --top $(1) $(foreach library,$(call cell_libraries) $(MACROS_$(1):%=$(LIB_DIR)/%.lib),--lib $(library)) \
+	gatesyn ref --top $(notdir $(1)) $(foreach library,$(call cell_libraries) $(MACROS_$(1):%=$(LIB_DIR)/%.lib),--lib $(library)) \
 	    $(foreach box,$(BOXES_$(1)),--blackbox $(box)) --remove-port scan_out \
 	    --findings $(3)/in/findings.txt -o $(3)/in/reference.v $(call sources,$(1)) > $(3)/reference.log 2>&1 \
 	    || { tail -20 $(3)/reference.log; exit 1; }
-	scripts/remove_ports $(2) $(1) scan_out > $(3)/in/netlist.v
+	scripts/remove_ports $(2) $(notdir $(1)) scan_out > $(3)/in/netlist.v
 	cp -r build/$(1)/synth/stages $(3)/in/stages
 	@golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/findings.txt && golden_x=dont_care; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: $(1)"; \
-	  echo "verilog_design2_top: $(1)"; \
+	  echo "verilog_design1_top: $(notdir $(1))"; \
+	  echo "verilog_design2_top: $(notdir $(1))"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach library,$(call cell_libraries) $(MACROS_$(1):%=$(LIB_DIR)/%.lib),'$(library)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$golden_x"; \
