@@ -65,7 +65,7 @@ synth: $(LEVELS:%=synth-%)
 synth-%: build/%/synth.v ;
 
 build/%/synth.key: FORCE
-	@scripts/stage_key $@ $(call sources,$*) constraints/$*/func.sdc tools/synth.tcl \
+	@scripts/stage_key $@ $(call sources,$*) constraints/$(notdir $*)/func.sdc tools/synth.tcl \
 	    $(call recipe,synthesize,$*) $(call level_settings,$*) "vt=$(SYNTH_VT)" "synth_version=$(SYNTH_VERSION)"
 
 build/%/synth.v: build/%/synth.key
@@ -89,8 +89,8 @@ stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl
 # Runs repeat exactly only at a fixed thread count. Placement is timed at
 # the slow corner alone, and from the clock tree on hold is repaired at the
 # fast corner too.
-stage_threads     = $(if $(filter route eco final,$(1)),8,4)
-stage_corners     = $(if $(filter cts route eco final,$(1)),slow fast)
+stage_threads     = $(if $(filter route eco final stats_eco,$(1)),8,4)
+stage_corners     = $(if $(filter cts route eco final stats_eco,$(1)),slow fast)
 stage_block_views = $(if $(filter $(PLACE_STEPS),$(1)),place_views,views)
 
 # Until the partitions are routed, the top is placed against slow-corner
@@ -194,6 +194,120 @@ build/%/final.gds: build/%/gds.key
 views-%: build/%/views.done build/%/final.gds ;
 
 views: $(LEVELS:%=views-%)
+
+# ============================================================================
+# Second stepping
+# ============================================================================
+
+# The second stepping lives in build/eco, level by level as the base does.
+# Its sources are copies of rtl/ and tb/ with the patches of eco/ applied, so
+# the base sources, scripts and databases stay as they are. Its fec_stats is
+# the routed base database changed by flow/stats_eco.tcl, its top is the
+# base top's layout with that fec_stats in it, and its slices are the base's.
+ECO_SOURCE      := build/eco/src
+ECO_RTL_PATCH   := eco/rtl.patch
+ECO_BENCH_PATCH := eco/tb.patch
+ECO_LEVELS      := eco/fec_stats eco/dunite_fec
+
+DESIGN_JSON_eco/fec_stats  := designs/fec_stats_eco.json
+DESIGN_JSON_eco/dunite_fec := design_eco.json
+
+MACROS_eco/fec_stats  := $(MACROS_fec_stats)
+MACROS_eco/dunite_fec :=
+
+BOXES_eco/fec_stats  :=
+BOXES_eco/dunite_fec := eco/fec_slice eco/fec_stats
+
+.PHONY: eco eco-source eco-bench-patch
+
+eco: views-eco/fec_stats views-eco/dunite_fec
+
+# ============================================================================
+# Second stepping: sources
+# ============================================================================
+
+build/eco/src.key: FORCE
+	@scripts/stage_key $@ $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH))
+
+# The testbench patch of the second stepping may not be there yet. Until it
+# is, the copy keeps the base testbench and says so, and sign-off of the
+# second stepping refuses to run (eco-bench-patch).
+build/eco/src.done: build/eco/src.key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$(ECO_RTL_PATCH)
+	if [[ -f $(ECO_BENCH_PATCH) ]]; then \
+	    patch -d $(ECO_SOURCE) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$(ECO_BENCH_PATCH); \
+	else \
+	    echo "$(ECO_BENCH_PATCH) is not there yet: the second stepping has the base testbench"; \
+	fi
+	touch $@
+
+eco-source: build/eco/src.done
+
+eco-bench-patch:
+	@[[ -f $(ECO_BENCH_PATCH) ]] || { echo "$(ECO_BENCH_PATCH) is missing: the second stepping is never signed off on the base testbench"; exit 1; }
+
+# The patched fec_stats is synthesized by the same script and settings as the
+# base. Its netlist is the reference that the changed layout is proved
+# against.
+build/eco/fec_stats/synth.key: build/eco/src.done
+
+# ============================================================================
+# Second stepping: fec_stats layout
+# ============================================================================
+
+# The base layout records the scan chain and clock leaf that the flags will
+# join. The step only reads the final database.
+build/fec_stats/provision.key: FORCE build/fec_stats/final.odb
+	@scripts/stage_key $@ build/fec_stats/final.key $(call stage_inputs,fec_stats,eco_provision)
+
+build/fec_stats/place/eco_provision.txt: build/fec_stats/provision.key
+	$(call layout_stage,eco_provision,fec_stats)
+
+views-fec_stats: build/fec_stats/place/eco_provision.txt
+
+# The change itself, then the base flow's routed repair, final step, views
+# and GDS, each in build/eco/fec_stats.
+revision_inputs = $(call layout_common,fec_stats) flow/$(1).tcl $(call recipe,revision_stage,eco/fec_stats)
+
+build/eco/fec_stats/route.key: FORCE build/fec_stats/final.odb build/fec_stats/place/eco_provision.txt build/eco/fec_stats/synth.v
+	@scripts/stage_key $@ build/fec_stats/final.key build/fec_stats/place/eco_provision.txt \
+	    build/fec_stats/place/scan_chains.txt build/eco/fec_stats/synth.v $(call revision_inputs,stats_eco)
+
+build/eco/fec_stats/route.odb: build/eco/fec_stats/route.key
+	$(call revision_stage,stats_eco,eco/fec_stats)
+
+build/eco/fec_stats/eco.key: FORCE build/eco/fec_stats/route.odb
+	@scripts/stage_key $@ build/eco/fec_stats/route.key $(call revision_inputs,eco)
+
+build/eco/fec_stats/eco.done: build/eco/fec_stats/eco.key
+	$(call revision_stage,eco,eco/fec_stats)
+	touch $@
+
+build/eco/fec_stats/final.key: FORCE build/eco/fec_stats/eco.done
+	@scripts/stage_key $@ build/eco/fec_stats/eco.key $(call revision_inputs,final)
+
+build/eco/fec_stats/final.odb: build/eco/fec_stats/final.key
+	$(call revision_stage,final,eco/fec_stats)
+
+build/eco/fec_stats/views.key: FORCE build/eco/fec_stats/final.odb
+	@scripts/stage_key $@ build/eco/fec_stats/final.key $(call revision_inputs,views)
+
+build/eco/fec_stats/views.done: VIEWS_FROM = final
+build/eco/fec_stats/views.done: build/eco/fec_stats/views.key
+	$(call revision_stage,views,eco/fec_stats,slow)
+	$(call revision_stage,views,eco/fec_stats,typical)
+	$(call revision_stage,views,eco/fec_stats,fast)
+	touch $@
+
+build/eco/fec_stats/gds.key: FORCE build/eco/fec_stats/final.odb
+	@scripts/stage_key $@ build/eco/fec_stats/final.key flow/gds.py
+
+build/eco/fec_stats/final.gds: build/eco/fec_stats/gds.key
+	$(PYTHON_EXE) flow/gds.py fec_stats --def build/eco/fec_stats/final.def --out $@ \
+	    > build/eco/fec_stats/logs/gds.log 2>&1 || { tail -20 build/eco/fec_stats/logs/gds.log; exit 1; }
 
 # ============================================================================
 # Hand-off
