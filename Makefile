@@ -220,7 +220,7 @@ BOXES_eco/dunite_fec := eco/fec_slice eco/fec_stats
 
 .PHONY: eco eco-source eco-bench-patch
 
-eco: views-eco/fec_stats views-eco/dunite_fec
+eco: build/eco/fec_stats/views.done build/eco/fec_stats/final.gds build/eco/dunite_fec/views.done build/eco/dunite_fec/final.gds ;
 
 # ============================================================================
 # Second stepping: sources
@@ -244,7 +244,7 @@ build/eco/src.done: build/eco/src.key
 	fi
 	touch $@
 
-eco-source: build/eco/src.done
+eco-source: build/eco/src.done ;
 
 eco-bench-patch:
 	@[[ -f $(ECO_BENCH_PATCH) ]] || { echo "$(ECO_BENCH_PATCH) is missing: the second stepping is never signed off on the base testbench"; exit 1; }
@@ -310,6 +310,48 @@ build/eco/fec_stats/final.gds: build/eco/fec_stats/gds.key
 	    > build/eco/fec_stats/logs/gds.log 2>&1 || { tail -20 build/eco/fec_stats/logs/gds.log; exit 1; }
 
 # ============================================================================
+# Second stepping: top
+# ============================================================================
+
+# The slices of the second stepping are the base's, and its top is the base
+# top's layout. Their files are links to the base's, and the top's views and
+# GDS are made again with the changed fec_stats in them.
+ECO_TOP_FILES := synth.v synth.key final.key final.odb final.def final.v final.spef place/scan_chains.txt
+
+build/eco/fec_slice:
+	mkdir -p build/eco
+	ln -sfn ../fec_slice $@
+
+build/eco/fec_slice/%: build/fec_slice/% | build/eco/fec_slice ;
+
+$(ECO_TOP_FILES:%=build/eco/dunite_fec/%): build/eco/dunite_fec/%: build/dunite_fec/%
+	mkdir -p $(@D)
+	ln -sfnr $< $@
+
+build/eco/dunite_fec/views.key: FORCE $(ECO_TOP_FILES:%=build/eco/dunite_fec/%) build/eco/fec_stats/views.done build/eco/fec_slice/views.done
+	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/views.key build/fec_slice/views.key \
+	    $(call layout_common,dunite_fec) flow/views.tcl $(call recipe,revision_stage,eco/dunite_fec)
+
+build/eco/dunite_fec/views.done: VIEWS_FROM = final
+build/eco/dunite_fec/views.done: build/eco/dunite_fec/views.key
+	$(call revision_stage,views,eco/dunite_fec,slow)
+	$(call revision_stage,views,eco/dunite_fec,typical)
+	$(call revision_stage,views,eco/dunite_fec,fast)
+	touch $@
+
+build/eco/dunite_fec/gds.key: FORCE build/eco/dunite_fec/final.def build/eco/fec_stats/final.gds build/fec_slice/final.gds
+	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/gds.key build/fec_slice/gds.key flow/gds.py
+
+build/eco/dunite_fec/final.gds: build/eco/dunite_fec/gds.key
+	mkdir -p build/eco/dunite_fec/logs
+	$(PYTHON_EXE) flow/gds.py dunite_fec --def build/dunite_fec/final.def --block fec_stats=build/eco/fec_stats/final.gds \
+	    --out $@ > build/eco/dunite_fec/logs/gds.log 2>&1 || { tail -20 build/eco/dunite_fec/logs/gds.log; exit 1; }
+
+# The changed layout is proved against the patched RTL, and its
+# reference netlist against the same RTL.
+equiv-eco: build/eco/fec_stats/equiv-synth.pass build/eco/fec_stats/equiv-final.pass ;
+
+# ============================================================================
 # Hand-off
 # ============================================================================
 
@@ -332,8 +374,8 @@ handoff: $(LEVELS:%=handoff-%)
 # Equivalence
 # ============================================================================
 
-# equiv-LEVEL proves the synthesized netlist and equiv-place-LEVEL the
-# placed one, scan stitched, against the RTL.
+# equiv-LEVEL proves the synthesized netlist, equiv-place-LEVEL the placed
+# one, scan stitched, and equiv-final-LEVEL the final one against the RTL.
 equivalence_settings = $(call recipe,check_equivalence,$*) $(call level_settings,$*) "vt=$(SYNTH_VT) $(LAYOUT_VT)" \
                        "budget=$(EQUIV_BUDGET_S)" "reset_cycles=$(EQUIV_RESET_CYCLES)" "equiv_version=$(EQUIV_VERSION)"
 
@@ -347,11 +389,19 @@ build/%/equiv-synth.pass: build/%/equiv-synth.key
 	$(call check_equivalence,$*,build/$*/synth.v,build/$*/equiv-synth)
 	touch $@
 
+build/%/equiv-final.key: FORCE build/%/final.odb
+	@scripts/stage_key $@ build/$*/final.v build/$*/synth.key $(call sources,$*) $(equivalence_settings)
+
 build/%/equiv-place.pass: build/%/equiv-place.key
 	$(call check_equivalence,$*,build/$*/place.v,build/$*/equiv-place)
 	touch $@
 
+build/%/equiv-final.pass: build/%/equiv-final.key
+	$(call check_equivalence,$*,build/$*/final.v,build/$*/equiv-final)
+	touch $@
+
 equiv-place-%: build/%/equiv-place.pass ;
+equiv-final-%: build/%/equiv-final.pass ;
 
 equiv-%: build/%/equiv-synth.pass ;
 
