@@ -218,7 +218,7 @@ MACROS_eco/dunite_fec :=
 BOXES_eco/fec_stats  :=
 BOXES_eco/dunite_fec := eco/fec_slice eco/fec_stats
 
-.PHONY: eco eco-source eco-bench-patch
+.PHONY: eco eco-source eco-bench-patch equiv-eco picture-eco
 
 eco: build/eco/fec_stats/views.done build/eco/fec_stats/final.gds build/eco/dunite_fec/views.done build/eco/dunite_fec/final.gds ;
 
@@ -346,6 +346,13 @@ build/eco/dunite_fec/final.gds: build/eco/dunite_fec/gds.key
 	mkdir -p build/eco/dunite_fec/logs
 	$(PYTHON_EXE) flow/gds.py dunite_fec --def build/dunite_fec/final.def --block fec_stats=build/eco/fec_stats/final.gds \
 	    --out $@ > build/eco/dunite_fec/logs/gds.log 2>&1 || { tail -20 build/eco/dunite_fec/logs/gds.log; exit 1; }
+
+# The picture of the changed region is drawn by OpenROAD's viewer.
+picture-eco: build/eco/fec_stats/final.def
+	DESIGN=fec_stats BUILD_DIR=build/eco/fec_stats NETLIST=build/eco/fec_stats/synth.v SDC=constraints/fec_stats/func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/eco_picture.tcl > build/eco/fec_stats/logs/picture.log 2>&1 \
+	|| { tail -20 build/eco/fec_stats/logs/picture.log; exit 1; }
 
 # The changed layout is proved against the patched RTL, and its
 # reference netlist against the same RTL.

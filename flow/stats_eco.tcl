@@ -148,6 +148,22 @@ if {$leaf eq "NULL" || $leaf_buffer eq "NULL"} {
     error "the recorded clock leaf is not in the base database"
 }
 
+# The base kept the strip in front of hist2's pins free for this change,
+# under a blockage that legalization treats as full. The blockage goes, and
+# the flags and their logic are placed in the strip.
+set room ""
+foreach blockage [$block getBlockages] {
+    set owner [$blockage getInstance]
+    if {$owner ne "NULL" && [$owner getName] eq "u_hist2.u_macro"} {
+        set room [$blockage getBBox]
+        set room [list [$room xMin] [$room yMin] [$room xMax] [$room yMax]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+if {$room eq ""} {
+    error "no blockage holds the room in front of hist2"
+}
+
 # ============================================================================
 # Timing before
 # ============================================================================
@@ -284,8 +300,9 @@ buffer_loads $saturate $forced 12 BUFx4f_ASAP7_75t_R eco_saturate_buffer
 # Flag n is set when bin n's sum saturates, which is loaded one bin behind
 # the frame position, in position 2n + 2. A core reset clears it and nothing
 # else does. The flags are clocked from the recorded leaf.
+set flag_at    [list [expr {([lindex $room 0] + [lindex $room 2]) / 2}] [lindex [center [list $leaf_buffer]] 1]]
 set reset_cell [register reset]
-set reset      [add_gate INVx2_ASAP7_75t_R eco_flag_reset [center [list $leaf_buffer]] [list A [pin_net $reset_cell QN]]]
+set reset      [add_gate INVx2_ASAP7_75t_R eco_flag_reset $flag_at [list A [pin_net $reset_cell QN]]]
 
 set position_true {}
 foreach bit {1 2 3 4} {
@@ -302,25 +319,24 @@ foreach value {0 1 2 3} {
     set first  [expr {$value & 1 ? [lindex $position_true 2] : [lindex $position 3]}]
     set second [expr {$value & 2 ? [lindex $position_true 3] : [lindex $position 4]}]
     set decoded [add_gate AND2x2_ASAP7_75t_R eco_position_high_$value $sweep_at [list A $first B $second]]
-    lappend high [add_gate AND2x2_ASAP7_75t_R eco_flag_set_$value [center [list $leaf_buffer]] [list A $decoded B $saturate]]
+    lappend high [add_gate AND2x2_ASAP7_75t_R eco_flag_set_$value $flag_at [list A $decoded B $saturate]]
 }
 
-set leaf_at   [center [list $leaf_buffer]]
 set flags     {}
 set flag_bits {}
 for {set bin 0} {$bin < 16} {incr bin} {
     set value [expr {($bin + 1) % 16}]
     set flag [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] "overflow_flags\[$bin\]\$_SDFFE_PP0P_"]
-    $flag setLocation {*}$leaf_at
+    $flag setLocation {*}$flag_at
     $flag setPlacementStatus PLACED
     lappend patch $flag
     set state [odb::dbNet_create $block eco_overflow_flag_$bin]
     join_net $flag QN $state
     join_net $flag CLK $leaf
 
-    set set_low [add_gate NAND2x1_ASAP7_75t_R eco_flag_set_low_$bin $leaf_at \
+    set set_low [add_gate NAND2x1_ASAP7_75t_R eco_flag_set_low_$bin $flag_at \
         [list A [lindex $high [expr {$value >> 2}]] B [lindex $low [expr {$value & 3}]]]]
-    set next    [add_gate AOI21x1_ASAP7_75t_R eco_flag_next_$bin $leaf_at [list A1 $state A2 $set_low B $reset]]
+    set next    [add_gate AOI21x1_ASAP7_75t_R eco_flag_next_$bin $flag_at [list A1 $state A2 $set_low B $reset]]
     join_net $flag D $next
     lappend flags $flag
     lappend flag_bits $state
