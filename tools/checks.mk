@@ -8,13 +8,14 @@
 # ============================================================================
 
 # The checks share the machine with layout runs, so they keep to a few
-# threads. They read CHECK_BUILD/LEVEL/CHECK_STAGE.v and .spef and write
-# to CHECK_DIR.
+# threads. They read CHECK_BUILD/LEVEL/CHECK_STAGE.v and .spef, simulate the
+# RTL and bench of CHECK_DESIGN, and write to CHECK_DIR.
 CHECK_THREADS   ?= 3
 CHECK_STAGE     ?= final
 CHECK_SELF_TEST ?= 0
 CHECK_BUILD     ?= build
 CHECK_DIR       ?= build/checks
+CHECK_DESIGN    ?= design.json
 
 # Registers start at 0, as in a two-state simulation, because in four
 # states the idle run reads unknown bits in the slices' STATUS registers
@@ -55,7 +56,7 @@ endef
 define power_activity
 	mkdir -p $(CHECK_DIR)/power
 	$(PYTHON) scripts/idle_power.py $(1) --simulator '$(POWER_SIMULATOR)' --work $(CHECK_DIR)/power \
-	    --build $(CHECK_BUILD) --stage $(CHECK_STAGE) $(if $(filter 1_idle,$(CHECK_SELF_TEST)_$(1)),--open-gates) \
+	    --build $(CHECK_BUILD) --stage $(CHECK_STAGE) --design $(CHECK_DESIGN) $(if $(filter 1_idle,$(CHECK_SELF_TEST)_$(1)),--open-gates) \
 	    > $(CHECK_DIR)/power_$(1).log 2>&1 || { tail -5 $(CHECK_DIR)/power_$(1).log; exit 1; }
 	cat $(CHECK_DIR)/power_$(1).log
 endef
