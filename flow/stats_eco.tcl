@@ -74,8 +74,9 @@ proc join_net {inst pin net} {
 }
 
 # A cell of the patch goes in at a location near the pins it joins, and
-# legalization later moves it to the nearest free site. Its output net
-# takes the cell's name.
+# legalization later moves it to the nearest free site. Its output net is
+# named after it, since a netlist reader refuses a net and a cell of the
+# same name.
 set patch {}
 
 proc add_cell {master name location connections} {
@@ -96,7 +97,7 @@ proc add_cell {master name location connections} {
 proc add_gate {master name location connections} {
     global block
     set cell [add_cell $master $name $location $connections]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_output]
     join_net $cell Y $net
     return $net
 }
