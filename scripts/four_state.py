@@ -43,9 +43,11 @@ PIN_RESET_NS = {"rst_n": 40.0, "ring_rst_n": 60.0}
 PORT_RESET   = {"rst_n": 39, "ring_rst_n": 5}
 FIRST_FRAME  = 8
 PARTITIONS   = {"dunite_fec": ["fec_slice", "fec_stats"]}
-DESIGN_JSON  = {"dunite_fec": "design.json",
-                "fec_slice":  "designs/fec_slice.json",
-                "fec_stats":  "designs/fec_stats.json"}
+DESIGN_JSON  = {"dunite_fec":     "design.json",
+                "fec_slice":      "designs/fec_slice.json",
+                "fec_stats":      "designs/fec_stats.json",
+                "eco/dunite_fec": "design_eco.json",
+                "eco/fec_stats":  "designs/fec_stats_eco.json"}
 
 
 # ============================================================================
@@ -93,8 +95,8 @@ def write_bench(level, ports, work):
     return bits
 
 
-def design_files(level):
-    listing = subprocess.run([str(ROOT / "scripts/design_files"), DESIGN_JSON[level]], cwd=ROOT,
+def design_files(design_json):
+    listing = subprocess.run([str(ROOT / "scripts/design_files"), design_json], cwd=ROOT,
                              stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
     if listing.returncode != 0:
         raise CheckError(f"design_files: {listing.stderr.strip()}")
@@ -105,7 +107,7 @@ def design_files(level):
 # Check
 # ============================================================================
 
-def four_state_check(level, netlists, simulator, work, timeout):
+def four_state_check(level, design_json, netlists, simulator, work, timeout):
     work.mkdir(parents=True, exist_ok=True)
     models = sorted((ROOT / "rtl/models").glob("*.sv"))
     if netlists:
@@ -123,7 +125,7 @@ def four_state_check(level, netlists, simulator, work, timeout):
             raise CheckError(f"no model for {', '.join(unknown)}")
         sources += [Path(path).resolve() for path in netlists.values()]
     else:
-        rtl = design_files(level)
+        rtl = design_files(design_json)
         top_file = next((path for path in rtl if level in defined_modules(path.read_text())), None)
         if top_file is None:
             raise CheckError(f"no RTL file defines {level}")
@@ -168,38 +170,44 @@ def cut_reset(netlist, target, port="rst_n"):
 
 def main():
     parser = argparse.ArgumentParser(description="Resets a level from an unknown state and checks its control outputs.")
-    parser.add_argument("level", choices=sorted(CONTROLS))
+    parser.add_argument("level", choices=sorted(DESIGN_JSON),
+                        help="LEVEL, or eco/LEVEL for the second stepping's, built in build/eco")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {files} for the source list and {top} for the top module")
     view = parser.add_mutually_exclusive_group()
     view.add_argument("--netlist", help="netlist of the level (default build/LEVEL/final.v)")
     view.add_argument("--rtl", action="store_true", help="simulate the RTL instead of a netlist")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
-                        help="netlist of a partition in place of build/NAME/final.v")
+                        help="netlist of a partition in place of build/NAME/final.v (NAME may be eco/NAME)")
     parser.add_argument("--work", help="folder for the bench and its log (default build/LEVEL/checks/four_state_VIEW)")
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulator may take")
     parser.add_argument("--self-test", action="store_true",
                         help="cut the core reset in a copy of the netlist and require the check to fail")
     arguments = parser.parse_args()
 
-    level = arguments.level
+    # A second-stepping level, eco/LEVEL, has its sources in its own design
+    # JSON and its netlists in build/eco.
+    design_json = DESIGN_JSON[arguments.level]
+    folder = Path("build") / Path(arguments.level).parent
+    level = Path(arguments.level).name
     if arguments.rtl and (arguments.block or arguments.self_test):
         print("four_state: --block and --self-test need a netlist", file=sys.stderr)
         return 1
     netlists = {}
     if not arguments.rtl:
-        netlists[level] = Path(arguments.netlist or f"build/{level}/final.v")
+        netlists[level] = Path(arguments.netlist or folder / level / "final.v")
         for block in PARTITIONS.get(level, []):
-            netlists[block] = Path(f"build/{block}/final.v")
+            netlists[block] = folder / block / "final.v"
         for entry in arguments.block:
             name, _, path = entry.partition("=")
+            name = Path(name).name
             if name not in netlists or name == level:
                 print(f"four_state: {name} is no partition of {level}", file=sys.stderr)
                 return 1
             netlists[name] = Path(path)
         netlists = {module: path.resolve() for module, path in netlists.items()}
     view_name = "rtl" if arguments.rtl else ("self_test" if arguments.self_test else "netlist")
-    work = Path(arguments.work or f"build/{level}/checks/four_state_{view_name}").resolve()
+    work = Path(arguments.work or folder / level / "checks" / f"four_state_{view_name}").resolve()
 
     shown = "RTL" if arguments.rtl else ", ".join(f"{module} from {path}" for module, path in netlists.items())
     print(f"four-state reset of {level}: {shown}")
@@ -211,7 +219,7 @@ def main():
             print(f"self-test: rst_n cut from {count} pins in {broken}")
             netlists[level] = broken
         passed, unknown, faults, checked, bits, seconds = four_state_check(
-            level, netlists, arguments.simulator, work, arguments.timeout)
+            level, design_json, netlists, arguments.simulator, work, arguments.timeout)
     except CheckError as error:
         print(f"four_state: {error}", file=sys.stderr)
         print("FOUR-STATE FAIL")

@@ -55,21 +55,21 @@ def fail(message):
 # Simulation
 # ============================================================================
 
-def expand(patterns):
+def expand(patterns, design_path):
     found = []
     for pattern in patterns:
         matches = sorted(glob.glob(str(ROOT / pattern), recursive=True))
         if not matches:
-            fail(f"design.json names {pattern}, which matches no file")
+            fail(f"{design_path} names {pattern}, which matches no file")
         found += [match for match in matches if match not in found]
     return found
 
 
-def prepare(work):
+def prepare(work, design_path):
     """File lists of the bench alone and of the bench with the dump module"""
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / design_path).read_text())
     models = sorted(str(path) for path in (ROOT / "rtl" / "models").glob("*.sv"))
-    files = expand(design["files"]) + models + expand(design["bench"]["files"])
+    files = expand(design["files"], design_path) + models + expand(design["bench"]["files"], design_path)
     work.mkdir(parents=True, exist_ok=True)
     (work / "power_dump.sv").write_text(DUMP_MODULE)
     (work / "bench.f").write_text("\n".join(files) + "\n")
@@ -379,7 +379,7 @@ def write_saif(path, activity, duration):
 
 def activity(arguments):
     run, work = arguments.run, arguments.work
-    period = prepare(work)
+    period = prepare(work, arguments.design)
 
     # The bench run gives the window, and a second run dumps it. The second
     # must reach the window at the same time, since both start alike.
@@ -429,6 +429,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, {files} for the file list")
     parser.add_argument("--work", type=Path, required=True, help="folder of the runs, dump and activity file")
     parser.add_argument("--build", type=Path, default=ROOT / "build")
+    parser.add_argument("--design", default="design.json", help="design JSON of the bench and RTL")
     parser.add_argument("--stage", default="final")
     parser.add_argument("--scope", default="dunite_fec_tb/dut")
     parser.add_argument("--open-gates", action="store_true",

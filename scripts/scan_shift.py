@@ -418,12 +418,12 @@ def broken_copy(netlist, chains, target):
 
 def main():
     parser = argparse.ArgumentParser(description="Shifts a pattern through every scan chain of a level's netlist.")
-    parser.add_argument("level")
+    parser.add_argument("level", help="LEVEL, or eco/LEVEL for the second stepping's, built in build/eco")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {files} for the source list and {top} for the top module")
     parser.add_argument("--netlist", help="netlist of the level (default build/LEVEL/final.v)")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
-                        help="netlist of a partition in place of build/NAME/final.v")
+                        help="netlist of a partition in place of build/NAME/final.v (NAME may be eco/NAME)")
     parser.add_argument("--work", help="folder for the bench and its log (default build/LEVEL/checks/scan_shift)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds the simulator may take")
@@ -431,19 +431,23 @@ def main():
                         help="break one link in a copy of the netlist and require the check to fail on it")
     arguments = parser.parse_args()
 
-    level = arguments.level
-    netlists = {level: Path(arguments.netlist or f"build/{level}/final.v")}
+    # A second-stepping level, eco/LEVEL, has its netlists and chain lists
+    # in build/eco, with links to the base's where it keeps them.
+    folder = Path("build") / Path(arguments.level).parent
+    level = Path(arguments.level).name
+    netlists = {level: Path(arguments.netlist or folder / level / "final.v")}
     for block, _ in PARTITION_SCAN.get(level, []):
-        netlists[block] = Path(f"build/{block}/final.v")
+        netlists[block] = folder / block / "final.v"
     for entry in arguments.block:
         name, _, path = entry.partition("=")
+        name = Path(name).name
         if name not in netlists or name == level:
             print(f"scan_shift: {name} is no partition of {level}", file=sys.stderr)
             return 1
         netlists[name] = Path(path)
-    chain_paths = {module: Path(f"build/{module}/place/scan_chains.txt") for module in netlists}
+    chain_paths = {module: folder / module / "place/scan_chains.txt" for module in netlists}
     run_name = "scan_shift_self_test" if arguments.self_test else "scan_shift"
-    work = Path(arguments.work or f"build/{level}/checks/{run_name}").resolve()
+    work = Path(arguments.work or folder / level / "checks" / run_name).resolve()
     netlists = {module: Path(path).resolve() for module, path in netlists.items()}
     chain_paths = {module: path.resolve() for module, path in chain_paths.items()}
 
