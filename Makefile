@@ -218,7 +218,7 @@ MACROS_eco/dunite_fec :=
 BOXES_eco/fec_stats  :=
 BOXES_eco/dunite_fec := eco/fec_slice eco/fec_stats
 
-.PHONY: eco eco-source eco-bench-patch equiv-eco picture-eco
+.PHONY: eco eco-source eco-bench-patch equiv-eco picture-eco signoff-fec_stats_eco signoff-dunite_fec_eco handoff-eco
 
 eco: build/eco/fec_stats/views.done build/eco/fec_stats/final.gds build/eco/dunite_fec/views.done build/eco/dunite_fec/final.gds ;
 
@@ -364,18 +364,35 @@ equiv-eco: build/eco/fec_stats/equiv-synth.pass build/eco/fec_stats/equiv-final.
 
 # The views that chip integration receives for each level: GDS, abstract,
 # timing models at each corner, final netlist, parasitics and constraints.
-handoff-%: views-%
-	rm -rf build/handoff/$*
-	mkdir -p build/handoff/$*
-	cp build/$*/final.gds build/$*/views/$*.lef build/handoff/$*/
-	cp $(foreach corner,$(CORNERS),build/$*/views/$*_$(corner).lib) build/handoff/$*/
-	cp build/$*/final.v build/handoff/$*/$*.v
-	cp build/$*/final.spef build/handoff/$*/$*.spef
-	cp constraints/$*/func.sdc build/handoff/$*/$*_func.sdc
-	cp constraints/$*/shift.sdc build/handoff/$*/$*_shift.sdc
-	cd build/handoff/$* && sha256sum * > SHA256SUMS
+# $(1) level or eco/LEVEL, $(2) folder
+define handoff_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp build/$(1)/final.gds $(2)/$(notdir $(1)).gds
+	cp build/$(1)/views/$(notdir $(1)).lef $(2)/
+	cp $(foreach corner,$(CORNERS),build/$(1)/views/$(notdir $(1))_$(corner).lib) $(2)/
+	cp build/$(1)/final.v $(2)/$(notdir $(1)).v
+	cp build/$(1)/final.spef $(2)/$(notdir $(1)).spef
+	cp constraints/$(notdir $(1))/func.sdc $(2)/$(notdir $(1))_func.sdc
+	cp constraints/$(notdir $(1))/shift.sdc $(2)/$(notdir $(1))_shift.sdc
+	cd $(2) && sha256sum * > SHA256SUMS
+endef
 
-handoff: $(LEVELS:%=handoff-%)
+handoff-%: views-%
+	$(call handoff_views,$*,build/handoff/$*)
+
+# The second stepping's hand-off holds its changed fec_stats and its top,
+# with the ECO's scripts and patches. Its slices are the base's.
+handoff-eco: eco
+	$(call handoff_views,eco/fec_stats,build/handoff/eco/fec_stats)
+	$(call handoff_views,eco/dunite_fec,build/handoff/eco/dunite_fec)
+	rm -rf build/handoff/eco/scripts
+	mkdir -p build/handoff/eco/scripts
+	cp flow/stats_eco.tcl flow/eco_provision.tcl build/fec_stats/place/eco_provision.txt \
+	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) build/handoff/eco/scripts/
+	cd build/handoff/eco/scripts && sha256sum * > SHA256SUMS
+
+handoff: $(LEVELS:%=handoff-%) handoff-eco
 
 # ============================================================================
 # Equivalence
@@ -435,7 +452,7 @@ early: $(LEVELS:%=early-%)
 
 include tools/sim.mk
 
-.PHONY: sim-checks
+.PHONY: sim-checks eco-sim-checks
 
 # scan-shift-LEVEL and four-state-LEVEL run on the final netlists, and
 # scan-shift-place-LEVEL and four-state-place-LEVEL on the placed ones, scan
@@ -482,6 +499,11 @@ scan-shift-%:       build/%/scan_shift_final.pass ;
 four-state-%:       build/%/four_state_final.pass ;
 
 sim-checks: $(LEVELS:%=scan-shift-%) $(LEVELS:%=four-state-%)
+
+# The second stepping's levels are named eco/LEVEL, as their folders.
+ECO_CHECKS := CHECK_BUILD=build/eco CHECK_DIR=build/eco/checks CHECK_DESIGN=design_eco.json
+
+eco-sim-checks: $(foreach level,$(ECO_LEVELS),build/$(level)/scan_shift_final.pass build/$(level)/four_state_final.pass) ;
 
 # ============================================================================
 # Timing, power, Vt and floorplan checks
@@ -536,15 +558,25 @@ check-model:
 # ============================================================================
 
 # Each level's sign-off runs alone, the partitions first, and the project's
-# own checks follow on the same layouts.
+# own checks follow on the same layouts. The second stepping follows the
+# base, and its checks read build/eco and its own sources.
 signoff: $(LEVELS:%=signoff-%)
+	$(MAKE) signoff-dunite_fec_eco
 	$(MAKE) sim-checks checks
 	$(MAKE) check-self-test
+	$(MAKE) eco-sim-checks
+	$(MAKE) checks $(ECO_CHECKS)
 
 signoff-dunite_fec: $(PARTITIONS:%=signoff-%)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-%: views-%
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+
+signoff-fec_stats_eco: eco eco-bench-patch
+	signoff run signoff/fec_stats_eco.toml $(SIGNOFF_FLAGS)
+
+signoff-dunite_fec_eco: signoff-fec_stats_eco
+	signoff run signoff/dunite_fec_eco.toml $(SIGNOFF_FLAGS)
 
 FORCE:

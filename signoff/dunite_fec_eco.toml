@@ -6,6 +6,10 @@
 include = "signoff/dunite_fec.limits.toml"
 design  = "design_eco.json"
 
+# The top's netlist and layout are the base top's own files, linked into
+# build/eco. Only its GDS, with the changed fec_stats merged in, and the
+# views it reads differ. A [frozen] table would compare the base layout with
+# itself, which sign-off refuses, so the top has none.
 [files]
 synth = "build/eco/dunite_fec/synth.v"
 def   = "build/eco/dunite_fec/final.def"
@@ -135,21 +139,3 @@ reason = "read data held on clk until the next request, read on the ring side be
 
 [power]
 workload = "test=workload"
-
-# ============================================================================
-# ECO
-# ============================================================================
-
-# The second stepping's top is the base top's layout with the changed
-# fec_stats in it, so nothing of the top itself may differ.
-[frozen]
-start = "build/dunite_fec/final.def"
-keep  = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
