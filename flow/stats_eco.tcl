@@ -149,22 +149,6 @@ if {$leaf eq "NULL" || $leaf_buffer eq "NULL"} {
     error "the recorded clock leaf is not in the base database"
 }
 
-# The base kept the strip in front of hist2's pins free for this change,
-# under a blockage that legalization treats as full. The blockage goes, and
-# the flags and their logic are placed in the strip.
-set room ""
-foreach blockage [$block getBlockages] {
-    set owner [$blockage getInstance]
-    if {$owner ne "NULL" && [$owner getName] eq "u_hist2.u_macro"} {
-        set room [$blockage getBBox]
-        set room [list [$room xMin] [$room yMin] [$room xMax] [$room yMax]]
-        odb::dbBlockage_destroy $blockage
-    }
-}
-if {$room eq ""} {
-    error "no blockage holds the room in front of hist2"
-}
-
 # ============================================================================
 # Timing before
 # ============================================================================
@@ -281,8 +265,10 @@ set top_bit     [add_gate INVx1_ASAP7_75t_R eco_position_top $sweep_at [list A [
 set in_range    [add_gate AO22x1_ASAP7_75t_R eco_sum_range $sweep_at \
     [list A1 $top_bit A2 $middle_zero B1 [lindex $position 5] B2 $middle_any]]
 
-set saturate    [add_gate AND4x2_ASAP7_75t_R eco_saturate [center [list [register "u_update2.write_data\[47\]"]]] \
-    [list A [lindex $position 0] B $in_range C $upper_full D $low_carry]]
+set sum_load    [add_gate AND2x2_ASAP7_75t_R eco_sum_load $sweep_at [list A [lindex $position 0] B $in_range]]
+
+set saturate    [add_gate AND3x2_ASAP7_75t_R eco_saturate [center [list [register "u_update2.write_data\[47\]"]]] \
+    [list A $sum_load B $upper_full C $low_carry]]
 
 set forced {}
 foreach inst $sum_registers {
@@ -300,8 +286,18 @@ buffer_loads $saturate $forced 12 BUFx4f_ASAP7_75t_R eco_saturate_buffer
 
 # Flag n is set when bin n's sum saturates, which is loaded one bin behind
 # the frame position, in position 2n + 2. A core reset clears it and nothing
-# else does. The flags are clocked from the recorded leaf.
-set flag_at    [list [expr {([lindex $room 0] + [lindex $room 2]) / 2}] [lindex [center [list $leaf_buffer]] 1]]
+# else does. The flags are clocked from the recorded leaf and spread over
+# its registers, each flag with its own set logic beside it.
+set sinks {}
+foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+    }
+}
+set sinks [lsort -command {apply {{a b} {
+    expr {[lindex [center [list $a]] 1] - [lindex [center [list $b]] 1]}
+}}} $sinks]
+set flag_at    [center [list $leaf_buffer]]
 set reset_cell [register reset]
 set reset      [add_gate INVx2_ASAP7_75t_R eco_flag_reset $flag_at [list A [pin_net $reset_cell QN]]]
 
@@ -327,17 +323,18 @@ set flags     {}
 set flag_bits {}
 for {set bin 0} {$bin < 16} {incr bin} {
     set value [expr {($bin + 1) % 16}]
+    set beside [center [list [lindex $sinks [expr {$bin * [llength $sinks] / 16}]]]]
     set flag [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] "overflow_flags\[$bin\]\$_SDFFE_PP0P_"]
-    $flag setLocation {*}$flag_at
+    $flag setLocation {*}$beside
     $flag setPlacementStatus PLACED
     lappend patch $flag
     set state [odb::dbNet_create $block eco_overflow_flag_$bin]
     join_net $flag QN $state
     join_net $flag CLK $leaf
 
-    set set_low [add_gate NAND2x1_ASAP7_75t_R eco_flag_set_low_$bin $flag_at \
+    set set_low [add_gate NAND2x1_ASAP7_75t_R eco_flag_set_low_$bin $beside \
         [list A [lindex $high [expr {$value >> 2}]] B [lindex $low [expr {$value & 3}]]]]
-    set next    [add_gate AOI21x1_ASAP7_75t_R eco_flag_next_$bin $flag_at [list A1 $state A2 $set_low B $reset]]
+    set next    [add_gate AOI21x1_ASAP7_75t_R eco_flag_next_$bin $beside [list A1 $state A2 $set_low B $reset]]
     join_net $flag D $next
     lappend flags $flag
     lappend flag_bits $state
@@ -488,6 +485,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 check_supply_pins
+
 
 set moved 0
 dict for {name place} $start_places {
