@@ -298,8 +298,38 @@ set sinks [lsort -command {apply {{a b} {
     expr {[lindex [center [list $a]] 1] - [lindex [center [list $b]] 1]}
 }}} $sinks]
 set flag_at    [center [list $leaf_buffer]]
-set reset_cell [register reset]
-set reset      [add_gate INVx2_ASAP7_75t_R eco_flag_reset $flag_at [list A [pin_net $reset_cell QN]]]
+# The core reset is taken from the net of its buffer tree nearest the flags,
+# so that no new wire crosses the partition to the reset register.
+set taps [list [list [pin_net [register reset] QN] 1]]
+set nets $taps
+while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set entry [list [pin_net $inst Y] [expr {$inverted ^ [string match INV* [[$inst getMaster] getName]]}]]
+            lappend nets $entry
+            lappend taps $entry
+        }
+    }
+}
+proc driver_distance {net location} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [center [list [$iterm getInst]]] x y
+            return [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+        }
+    }
+}
+set tap [lindex [lsort -command {apply {{a b} {
+    expr {[driver_distance [lindex $a 0] $::flag_at] - [driver_distance [lindex $b 0] $::flag_at]}
+}}} $taps] 0]
+lassign $tap reset_net inverted
+set reset [expr {$inverted ? [add_gate INVx2_ASAP7_75t_R eco_flag_reset $flag_at [list A $reset_net]]
+                           : [add_gate BUFx2_ASAP7_75t_R eco_flag_reset $flag_at [list A $reset_net]]}]
+puts "flag reset from [$reset_net getName], [expr {$inverted ? "inverted" : "true"}]"
+
 
 set position_true {}
 foreach bit {1 2 3 4} {
