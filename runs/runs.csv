@@ -28,3 +28,7 @@ signoff-02,dunite_fec,sign-off,103.8,0.0,6.9,0,0,1902.2,2497e20
 signoff-03,fec_slice,sign-off,64.9,0.0,12.5,0,0,6027.1,06b7e50
 signoff-03,fec_stats,sign-off,116.4,0.0,7.7,0,0,1457.7,06b7e50
 signoff-03,dunite_fec,sign-off,103.8,0.0,6.9,0,0,1902.2,06b7e50
+eco-01,fec_stats_eco,final,30.4,0.0,10.7,-,0,4354.1,b838b8a
+eco-01,fec_stats_eco,sign-off (--only),41.3,0.0,11.0,-,0,1481.5,b838b8a
+eco-01,dunite_fec_eco,sign-off (--only),92.2,0.0,6.9,-,-,1902.2,b838b8a
+eco-01,block_eco,flat timing (own check),60.7,0.0,6.8,-,-,-,b838b8a
