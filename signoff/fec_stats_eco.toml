@@ -134,6 +134,18 @@ from   = ["u_ring_stop.read_data_hold*"]
 reason = "read data held on clk until the next request, read on the ring side behind the acknowledge synchronizer"
 
 # ============================================================================
+# Unit bench
+# ============================================================================
+
+# Results with gaps inside them and in orders and spacings that the slices
+# never send, which the top's bench cannot reach
+[[extra_bench]]
+top      = "fec_stats_tb"
+files    = ["build/eco/src/tb/tb_fec_pkg.sv", "build/eco/src/tb/tb_ring_master.sv", "build/eco/src/tb/tb_summary_monitor.sv",
+            "build/eco/src/tb/fec_stats_tb.sv"]
+plusargs = ["+test=gaps", "+test=order", "+test=resets"]
+
+# ============================================================================
 # Power
 # ============================================================================
 
