@@ -1,7 +1,10 @@
 eco-01: the functional ECO of fec_stats
 =======================================
 
-eco-01 built the second stepping with ``make eco`` on commit b838b8a. It
+eco-01 built the second stepping with ``make eco`` on commit b838b8a, and
+again on the merge of main (1d61ffa and the configuration change after it),
+whose base fec_stats is the same layout. The changed fec_stats came out bit
+for bit the same both times and from an empty build/eco. It
 applied the RTL patch to a copy of the sources, synthesized the patched
 fec_stats as the reference netlist, and ran flow/stats_eco.tcl on the routed
 base database of fec_stats, then the base flow's routed repair, final step,
@@ -57,17 +60,20 @@ Increment path setup, SS           +132.1 ps   +41.3 ps    sign-off slack
 Worst setup, fec_stats, SS         +116.4 ps   +41.3 ps    sign-off slack
 Worst hold, fec_stats, FF          +7.7 ps     +11.0 ps    sign-off slack
 Clock skew, port skew              10.7, 7.8   17.7, 13.4  sign-off clocks (ps)
-Worst setup, top, SS               +103.8 ps   +92.2 ps    sign-off slack
+Worst setup, top, SS               +100.3 ps   +100.3 ps   sign-off slack
+Worst hold, top, FF                +13.5 ps    +13.5 ps    sign-off slack
+Flat setup, functional, SS         +68.6 ps    +68.6 ps    flat timing script
 Flat setup, shift mode, SS         +198.3 ps   +166.8 ps   flat timing script
-Flat hold, FF                      +6.8 ps     +6.8 ps     flat timing script
-Insertion delay, SS                484.1 ps    484.1 ps    insertion delay script
-Idle to workload power             1.8%        1.8%        idle power script
+Flat hold, FF                      +11.3 ps    +11.3 ps    flat timing script
+Insertion delay, SS, max           493.0 ps    493.0 ps    insertion delay script
+Idle to workload power             1.7%        1.7%        idle power script
 =================================  ==========  ==========  ======================
 
-The base figures of fec_stats and the top are those of signoff-03, but for
-the increment path, which came from a ``--only slack`` run on the same base
-layout. The flat figures of both steppings came from the project's scripts
-in this run.
+The base figures of fec_stats are those of signoff-03, but for the
+increment path, which came from a ``--only slack`` run on the same base
+layout. Those of the top came from a ``--only slack`` run on the base top
+of the merge, and the flat figures of both steppings from the project's
+scripts on the merge.
 
 The sign-off command ran on fec_stats_eco with ``--only design, equiv, rtl,
 frozen, placement, routing, slack, drc, lvs, goals, electrical, clocks,
@@ -84,19 +90,20 @@ structure, crossings, antenna`` and passed every check that it ran::
     PASS  goals        4 of 4 items passed, 0 s
     figures: ... setup_slack_ns=0.04129 hold_slack_ns=0.011046 eco_cells_added_moved=212
 
-The top, dunite_fec_eco, passed design, placement, macros and slack. Its
-worst path runs from stats_rst_n into fec_stats, and the changed fec_stats
-view asks 11.6 ps more setup at rst_n than the base view, as much as the top
-lost. Inside fec_stats that path ends at the root clock gate's enable, whose
-net carries 8.2 fF against 6.7 fF in the base although the patch does not
-connect to it. Wires laid or moved beside it by the router are the likely
-cause, which was not traced further.
+The top, dunite_fec_eco, passed design, placement, macros and slack, and its
+worst paths are the base top's own (sum_data outputs). The changed
+fec_stats view asks 11.6 ps more setup at rst_n than the base view. Inside
+fec_stats that path ends at the root clock gate's enable, whose net carries
+8.2 fF against 6.7 fF in the base although the patch does not connect to
+it. Wires laid or moved beside it by the router are the likely cause, which
+was not traced further. On the top before the merge this path was the
+worst, at +92.2 ps against +103.8 ps in the base.
 
 The equivalence checker proved the changed netlist equal to the patched RTL,
 and the reference netlist too. The same netlist against the base RTL was
 found not equivalent, with the 16 flags as registers without a partner. The
 scan shift script passed through all 12 chains of fec_stats (1,923
-flip-flops) and all 84 of the top (27,628). With the base chain list it
+flip-flops) and all 84 of the top (27,632). With the base chain list it
 failed on chain 2, whose output fitted a chain of 182. The four-state runs,
 the flat timing, insertion delay, idle power, SLVT share and floorplan
 scripts passed on the second stepping.

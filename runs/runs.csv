@@ -34,3 +34,6 @@ eco-01,fec_stats_eco,final,30.4,0.0,10.7,-,0,4354.1,b838b8a
 eco-01,fec_stats_eco,sign-off (--only),41.3,0.0,11.0,-,0,1481.5,b838b8a
 eco-01,dunite_fec_eco,sign-off (--only),92.2,0.0,6.9,-,-,1902.2,b838b8a
 eco-01,block_eco,flat timing (own check),60.7,0.0,6.8,-,-,-,b838b8a
+eco-01,fec_stats_eco,final,30.4,0.0,10.7,-,0,4354.1,e7f202d
+eco-01,dunite_fec_eco,sign-off (--only),100.3,0.0,13.5,-,-,1927.0,e7f202d
+eco-01,block_eco,flat timing (own check),68.6,0.0,11.3,-,-,-,e7f202d
