@@ -108,12 +108,16 @@ failed on chain 2, whose output fitted a chain of 182. The four-state runs,
 the flat timing, insertion delay, idle power, SLVT share and floorplan
 scripts passed on the second stepping.
 
+A ``--only bench,gatesim`` run of fec_stats_eco on the merge passed both
+(12 and 16 items), with the base testbench, since the second stepping's own
+testbench patch was not there yet. Those runs show that the patched RTL and
+the changed netlist keep the base behaviour, and nothing of the saturation
+itself, which no base test reaches.
+
 Not run here: the whole sign-off runs of both configurations, and with them
-the testbench, coverage, mutants, gate-level simulation, power and IR drop
-of the second stepping, and the DRC and LVS of its top. The testbench patch
-of the second stepping was not there yet, so the second stepping's sources
-carry the base testbench, and its sign-off targets refuse to run until the
-patch lands. The levels check of the top needs a whole passing run of
+coverage, mutants, power and IR drop of the second stepping, and the DRC and
+LVS of its top. The second stepping's sources carry the base testbench
+until its patch lands, and its sign-off targets refuse to run until then. The levels check of the top needs a whole passing run of
 fec_stats_eco. The top's configuration has no [frozen] table, because its
 layout is the base top's own file, which sign-off will not compare with
 itself.
