@@ -65,7 +65,7 @@ synth: $(LEVELS:%=synth-%)
 synth-%: build/%/synth.v ;
 
 build/%/synth.key: FORCE
-	@scripts/stage_key $@ $(call sources,$*) constraints/$*/func.sdc tools/synth.tcl \
+	@scripts/stage_key $@ $(call sources,$*) constraints/$(notdir $*)/func.sdc tools/synth.tcl \
 	    $(call recipe,synthesize,$*) $(call level_settings,$*) "vt=$(SYNTH_VT)" "synth_version=$(SYNTH_VERSION)"
 
 build/%/synth.v: build/%/synth.key
@@ -89,8 +89,8 @@ stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl
 # Runs repeat exactly only at a fixed thread count. Placement is timed at
 # the slow corner alone, and from the clock tree on hold is repaired at the
 # fast corner too.
-stage_threads     = $(if $(filter route eco final,$(1)),8,4)
-stage_corners     = $(if $(filter cts route eco final,$(1)),slow fast)
+stage_threads     = $(if $(filter route eco final stats_eco,$(1)),8,4)
+stage_corners     = $(if $(filter cts route eco final stats_eco,$(1)),slow fast)
 stage_block_views = $(if $(filter $(PLACE_STEPS),$(1)),place_views,views)
 
 # Until the partitions are routed, the top is placed against slow-corner
@@ -196,30 +196,210 @@ views-%: build/%/views.done build/%/final.gds ;
 views: $(LEVELS:%=views-%)
 
 # ============================================================================
+# Second stepping
+# ============================================================================
+
+# The second stepping lives in build/eco, level by level as the base does.
+# Its sources are copies of rtl/ and tb/ with the patches of eco/ applied, so
+# the base sources, scripts and databases stay as they are. Its fec_stats is
+# the routed base database changed by flow/stats_eco.tcl, its top is the
+# base top's layout with that fec_stats in it, and its slices are the base's.
+ECO_SOURCE      := build/eco/src
+ECO_RTL_PATCH   := eco/rtl.patch
+ECO_BENCH_PATCH := eco/tb.patch
+ECO_LEVELS      := eco/fec_stats eco/dunite_fec
+
+DESIGN_JSON_eco/fec_stats  := designs/fec_stats_eco.json
+DESIGN_JSON_eco/dunite_fec := design_eco.json
+
+MACROS_eco/fec_stats  := $(MACROS_fec_stats)
+MACROS_eco/dunite_fec :=
+
+BOXES_eco/fec_stats  :=
+BOXES_eco/dunite_fec := eco/fec_slice eco/fec_stats
+
+.PHONY: eco eco-source eco-bench-patch equiv-eco picture-eco signoff-fec_stats_eco signoff-dunite_fec_eco handoff-eco
+
+eco: build/eco/fec_stats/views.done build/eco/fec_stats/final.gds build/eco/dunite_fec/views.done build/eco/dunite_fec/final.gds ;
+
+# ============================================================================
+# Second stepping: sources
+# ============================================================================
+
+build/eco/src.key: FORCE
+	@scripts/stage_key $@ $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH))
+
+# The testbench patch of the second stepping may not be there yet. Until it
+# is, the copy keeps the base testbench and says so, and sign-off of the
+# second stepping refuses to run (eco-bench-patch).
+build/eco/src.done: build/eco/src.key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$(ECO_RTL_PATCH)
+	if [[ -f $(ECO_BENCH_PATCH) ]]; then \
+	    patch -d $(ECO_SOURCE) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$(ECO_BENCH_PATCH); \
+	else \
+	    echo "$(ECO_BENCH_PATCH) is not there yet: the second stepping has the base testbench"; \
+	fi
+	touch $@
+
+eco-source: build/eco/src.done ;
+
+eco-bench-patch:
+	@[[ -f $(ECO_BENCH_PATCH) ]] || { echo "$(ECO_BENCH_PATCH) is missing: the second stepping is never signed off on the base testbench"; exit 1; }
+
+# The patched fec_stats is synthesized by the same script and settings as the
+# base. Its netlist is the reference that the changed layout is proved
+# against.
+build/eco/fec_stats/synth.key: build/eco/src.done
+
+# ============================================================================
+# Second stepping: fec_stats layout
+# ============================================================================
+
+# The base layout records the scan chain and clock leaf that the flags will
+# join. The step only reads the final database.
+build/fec_stats/provision.key: FORCE build/fec_stats/final.odb
+	@scripts/stage_key $@ build/fec_stats/final.key $(call stage_inputs,fec_stats,eco_provision)
+
+build/fec_stats/place/eco_provision.txt: build/fec_stats/provision.key
+	$(call layout_stage,eco_provision,fec_stats)
+
+views-fec_stats: build/fec_stats/place/eco_provision.txt
+
+# The change itself, then the base flow's routed repair, final step, views
+# and GDS, each in build/eco/fec_stats.
+revision_inputs = $(call layout_common,fec_stats) flow/$(1).tcl $(call recipe,revision_stage,eco/fec_stats)
+
+build/eco/fec_stats/route.key: FORCE build/fec_stats/final.odb build/fec_stats/place/eco_provision.txt build/eco/fec_stats/synth.v
+	@scripts/stage_key $@ build/fec_stats/final.key build/fec_stats/place/eco_provision.txt \
+	    build/fec_stats/place/scan_chains.txt build/eco/fec_stats/synth.v $(call revision_inputs,stats_eco)
+
+build/eco/fec_stats/route.odb: build/eco/fec_stats/route.key
+	$(call revision_stage,stats_eco,eco/fec_stats)
+
+build/eco/fec_stats/eco.key: FORCE build/eco/fec_stats/route.odb
+	@scripts/stage_key $@ build/eco/fec_stats/route.key $(call revision_inputs,eco)
+
+build/eco/fec_stats/eco.done: build/eco/fec_stats/eco.key
+	$(call revision_stage,eco,eco/fec_stats)
+	touch $@
+
+build/eco/fec_stats/final.key: FORCE build/eco/fec_stats/eco.done
+	@scripts/stage_key $@ build/eco/fec_stats/eco.key $(call revision_inputs,final)
+
+build/eco/fec_stats/final.odb: build/eco/fec_stats/final.key
+	$(call revision_stage,final,eco/fec_stats)
+
+build/eco/fec_stats/views.key: FORCE build/eco/fec_stats/final.odb
+	@scripts/stage_key $@ build/eco/fec_stats/final.key $(call revision_inputs,views)
+
+build/eco/fec_stats/views.done: VIEWS_FROM = final
+build/eco/fec_stats/views.done: build/eco/fec_stats/views.key
+	$(call revision_stage,views,eco/fec_stats,slow)
+	$(call revision_stage,views,eco/fec_stats,typical)
+	$(call revision_stage,views,eco/fec_stats,fast)
+	touch $@
+
+build/eco/fec_stats/gds.key: FORCE build/eco/fec_stats/final.odb
+	@scripts/stage_key $@ build/eco/fec_stats/final.key flow/gds.py
+
+build/eco/fec_stats/final.gds: build/eco/fec_stats/gds.key
+	$(PYTHON_EXE) flow/gds.py fec_stats --def build/eco/fec_stats/final.def --out $@ \
+	    > build/eco/fec_stats/logs/gds.log 2>&1 || { tail -20 build/eco/fec_stats/logs/gds.log; exit 1; }
+
+# ============================================================================
+# Second stepping: top
+# ============================================================================
+
+# The slices of the second stepping are the base's, and its top is the base
+# top's layout. Their files are links to the base's, and the top's views and
+# GDS are made again with the changed fec_stats in them.
+ECO_TOP_FILES := synth.v synth.key final.key final.odb final.def final.v final.spef place/scan_chains.txt
+
+build/eco/fec_slice:
+	mkdir -p build/eco
+	ln -sfn ../fec_slice $@
+
+build/eco/fec_slice/%: build/fec_slice/% | build/eco/fec_slice ;
+
+$(ECO_TOP_FILES:%=build/eco/dunite_fec/%): build/eco/dunite_fec/%: build/dunite_fec/%
+	mkdir -p $(@D)
+	ln -sfnr $< $@
+
+build/eco/dunite_fec/views.key: FORCE $(ECO_TOP_FILES:%=build/eco/dunite_fec/%) build/eco/fec_stats/views.done build/eco/fec_slice/views.done
+	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/views.key build/fec_slice/views.key \
+	    $(call layout_common,dunite_fec) flow/views.tcl $(call recipe,revision_stage,eco/dunite_fec)
+
+build/eco/dunite_fec/views.done: VIEWS_FROM = final
+build/eco/dunite_fec/views.done: build/eco/dunite_fec/views.key
+	$(call revision_stage,views,eco/dunite_fec,slow)
+	$(call revision_stage,views,eco/dunite_fec,typical)
+	$(call revision_stage,views,eco/dunite_fec,fast)
+	touch $@
+
+build/eco/dunite_fec/gds.key: FORCE build/eco/dunite_fec/final.def build/eco/fec_stats/final.gds build/fec_slice/final.gds
+	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/gds.key build/fec_slice/gds.key flow/gds.py
+
+build/eco/dunite_fec/final.gds: build/eco/dunite_fec/gds.key
+	mkdir -p build/eco/dunite_fec/logs
+	$(PYTHON_EXE) flow/gds.py dunite_fec --def build/dunite_fec/final.def --block fec_stats=build/eco/fec_stats/final.gds \
+	    --out $@ > build/eco/dunite_fec/logs/gds.log 2>&1 || { tail -20 build/eco/dunite_fec/logs/gds.log; exit 1; }
+
+# The picture of the changed region is drawn by OpenROAD's viewer.
+picture-eco: build/eco/fec_stats/final.def
+	DESIGN=fec_stats BUILD_DIR=build/eco/fec_stats NETLIST=build/eco/fec_stats/synth.v SDC=constraints/fec_stats/func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/eco_picture.tcl > build/eco/fec_stats/logs/picture.log 2>&1 \
+	|| { tail -20 build/eco/fec_stats/logs/picture.log; exit 1; }
+
+# The changed layout is proved against the patched RTL, and its
+# reference netlist against the same RTL.
+equiv-eco: build/eco/fec_stats/equiv-synth.pass build/eco/fec_stats/equiv-final.pass ;
+
+# ============================================================================
 # Hand-off
 # ============================================================================
 
 # The views that chip integration receives for each level: GDS, abstract,
 # timing models at each corner, final netlist, parasitics and constraints.
-handoff-%: views-%
-	rm -rf build/handoff/$*
-	mkdir -p build/handoff/$*
-	cp build/$*/final.gds build/$*/views/$*.lef build/handoff/$*/
-	cp $(foreach corner,$(CORNERS),build/$*/views/$*_$(corner).lib) build/handoff/$*/
-	cp build/$*/final.v build/handoff/$*/$*.v
-	cp build/$*/final.spef build/handoff/$*/$*.spef
-	cp constraints/$*/func.sdc build/handoff/$*/$*_func.sdc
-	cp constraints/$*/shift.sdc build/handoff/$*/$*_shift.sdc
-	cd build/handoff/$* && sha256sum * > SHA256SUMS
+# $(1) level or eco/LEVEL, $(2) folder
+define handoff_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp build/$(1)/final.gds $(2)/$(notdir $(1)).gds
+	cp build/$(1)/views/$(notdir $(1)).lef $(2)/
+	cp $(foreach corner,$(CORNERS),build/$(1)/views/$(notdir $(1))_$(corner).lib) $(2)/
+	cp build/$(1)/final.v $(2)/$(notdir $(1)).v
+	cp build/$(1)/final.spef $(2)/$(notdir $(1)).spef
+	cp constraints/$(notdir $(1))/func.sdc $(2)/$(notdir $(1))_func.sdc
+	cp constraints/$(notdir $(1))/shift.sdc $(2)/$(notdir $(1))_shift.sdc
+	cd $(2) && sha256sum * > SHA256SUMS
+endef
 
-handoff: $(LEVELS:%=handoff-%)
+handoff-%: views-%
+	$(call handoff_views,$*,build/handoff/$*)
+
+# The second stepping's hand-off holds its changed fec_stats and its top,
+# with the ECO's scripts and patches. Its slices are the base's.
+handoff-eco: eco
+	$(call handoff_views,eco/fec_stats,build/handoff/eco/fec_stats)
+	$(call handoff_views,eco/dunite_fec,build/handoff/eco/dunite_fec)
+	rm -rf build/handoff/eco/scripts
+	mkdir -p build/handoff/eco/scripts
+	cp flow/stats_eco.tcl flow/eco_provision.tcl build/fec_stats/place/eco_provision.txt \
+	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) build/handoff/eco/scripts/
+	cd build/handoff/eco/scripts && sha256sum * > SHA256SUMS
+
+handoff: $(LEVELS:%=handoff-%) handoff-eco
 
 # ============================================================================
 # Equivalence
 # ============================================================================
 
-# equiv-LEVEL proves the synthesized netlist and equiv-place-LEVEL the
-# placed one, scan stitched, against the RTL.
+# equiv-LEVEL proves the synthesized netlist, equiv-place-LEVEL the placed
+# one, scan stitched, and equiv-final-LEVEL the final one against the RTL.
 equivalence_settings = $(call recipe,check_equivalence,$*) $(call level_settings,$*) "vt=$(SYNTH_VT) $(LAYOUT_VT)" \
                        "budget=$(EQUIV_BUDGET_S)" "reset_cycles=$(EQUIV_RESET_CYCLES)" "equiv_version=$(EQUIV_VERSION)"
 
@@ -233,11 +413,19 @@ build/%/equiv-synth.pass: build/%/equiv-synth.key
 	$(call check_equivalence,$*,build/$*/synth.v,build/$*/equiv-synth)
 	touch $@
 
+build/%/equiv-final.key: FORCE build/%/final.odb
+	@scripts/stage_key $@ build/$*/final.v build/$*/synth.key $(call sources,$*) $(equivalence_settings)
+
 build/%/equiv-place.pass: build/%/equiv-place.key
 	$(call check_equivalence,$*,build/$*/place.v,build/$*/equiv-place)
 	touch $@
 
+build/%/equiv-final.pass: build/%/equiv-final.key
+	$(call check_equivalence,$*,build/$*/final.v,build/$*/equiv-final)
+	touch $@
+
 equiv-place-%: build/%/equiv-place.pass ;
+equiv-final-%: build/%/equiv-final.pass ;
 
 equiv-%: build/%/equiv-synth.pass ;
 
@@ -264,7 +452,7 @@ early: $(LEVELS:%=early-%)
 
 include tools/sim.mk
 
-.PHONY: sim-checks
+.PHONY: sim-checks eco-sim-checks
 
 # scan-shift-LEVEL and four-state-LEVEL run on the final netlists, and
 # scan-shift-place-LEVEL and four-state-place-LEVEL on the placed ones, scan
@@ -311,6 +499,11 @@ scan-shift-%:       build/%/scan_shift_final.pass ;
 four-state-%:       build/%/four_state_final.pass ;
 
 sim-checks: $(LEVELS:%=scan-shift-%) $(LEVELS:%=four-state-%)
+
+# The second stepping's levels are named eco/LEVEL, as their folders.
+ECO_CHECKS := CHECK_BUILD=build/eco CHECK_DIR=build/eco/checks CHECK_DESIGN=design_eco.json
+
+eco-sim-checks: $(foreach level,$(ECO_LEVELS),build/$(level)/scan_shift_final.pass build/$(level)/four_state_final.pass) ;
 
 # ============================================================================
 # Timing, power, Vt and floorplan checks
@@ -366,15 +559,25 @@ check-model:
 # ============================================================================
 
 # Each level's sign-off runs alone, the partitions first, and the project's
-# own checks follow on the same layouts.
+# own checks follow on the same layouts. The second stepping follows the
+# base, and its checks read build/eco and its own sources.
 signoff: $(LEVELS:%=signoff-%)
+	$(MAKE) signoff-dunite_fec_eco
 	$(MAKE) sim-checks checks
 	$(MAKE) check-self-test
+	$(MAKE) eco-sim-checks
+	$(MAKE) checks $(ECO_CHECKS)
 
 signoff-dunite_fec: $(PARTITIONS:%=signoff-%)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-%: views-%
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+
+signoff-fec_stats_eco: eco eco-bench-patch
+	signoff run signoff/fec_stats_eco.toml $(SIGNOFF_FLAGS)
+
+signoff-dunite_fec_eco: signoff-fec_stats_eco
+	signoff run signoff/dunite_fec_eco.toml $(SIGNOFF_FLAGS)
 
 FORCE:
