@@ -139,7 +139,7 @@ build/%/final.odb: build/%/final.key
 	$(call layout_stage,final,$*)
 
 # Written by the same step as the database
-build/%/place.def build/%/place.v: build/%/place.odb ;
+build/%/place.def build/%/place.v build/%/place/scan_chains.txt: build/%/place.odb ;
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
 place-%: build/%/place.odb ;

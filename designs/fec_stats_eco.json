@@ -42,7 +42,8 @@
       "+test=trigger",
       "+test=intervals",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",
