@@ -1385,3 +1385,26 @@ a patch that the build applies to a copy. The clock tree, macros, pins and
 partition outlines stay frozen, and at most 300 cells are added or moved. The
 patched netlist is proved equivalent to the changed RTL, and fec_stats and the
 top are signed off again.
+
+The patch is built by query rather than copied from the resynthesized
+netlist, whose cones of the hist2 write data and of the ring read data reach
+back into the accumulators and the whole register read multiplexer. The
+carry out of the 48-bit sum is formed again from the read register and the
+accumulator's take, because synthesis merged the adder into the load
+multiplexer, where bit 47 arrives at about 831 ps at SS. Each write data bit
+gets an OR that forces it to 1 while a saturating sum is loaded. The 16
+flags are scan flip-flops named as synthesis names them, on the clock leaf
+recorded by the base layout, and join the recorded chain (chain 2, from 166
+to 182 flip-flops). They are read into bits 15:0 of the ring read data under
+the decode of address 0x000F.
+
+The ECO added 212 cells and moved none (run eco-01). The hist2 increment
+path kept +41.3 ps of setup slack against its 830 ps bound at SS, fec_stats
++41.3 ps in all and +11.0 ps of hold at FF.
+
+The room that section 11.1 provides did not serve as planned. The strip in
+front of hist2's pins is a partial placement blockage, which the legalizer
+and sign-off's placement check treat as full, and without it the floorplan
+has one strip too few for the four SRAMs. The strip therefore stays, and the
+patch takes free sites beside u_update2. 96 of its cells were legalized up to
+11 um from their targets.
