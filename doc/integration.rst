@@ -76,9 +76,10 @@ rst_n       asynchronous, active low             low for at least 40 ns, with bo
 ring_rst_n  asynchronous, active low             low for at least 60 ns, with both clocks running
 ==========  ===================================  ====================================================
 
-The routed block's insertion delay from the clk pin at SS is 400 to 484 ps,
-442 ps on average over its 27,307 registers (run checks-02), which the chip's
-clock tree balances against the PCS.
+The routed block's insertion delay from the clk pin at SS is 420 to 493 ps,
+473 ps on average over its 27,311 registers, and 250 to 295 ps at FF (run
+checks-04), which the chip's clock tree balances against the PCS. Both
+revisions have the same clock tree.
 
 Both clocks must run while either reset is low, because the resets are
 synchronous inside the block and each ring stop samples the other domain's
@@ -196,3 +197,27 @@ ECO_OVERFLOW, fec_stats 0x000F   reads 0                         bits 15:0 stick
 
 The ID register reads the same in both revisions, so software cannot tell
 from the block which one is fitted. The chip records the revision elsewhere.
+
+For integration the revisions differ only inside fec_stats. The top's own
+netlist, placement, clock tree and pins are the base's (the second stepping's
+sign-off holds them frozen), and so are the four slices. The items below were
+compared between the revisions (run eco-01).
+
+===============================  ==============================  ==============================
+Item                             Base revision                   ECO revision
+===============================  ==============================  ==============================
+pins, LEF outline and layers     as section 2                    the same
+port timing of the block         top setup +100.3 ps, hold       the same, the worst paths are
+                                 +13.5 ps at its pins            the top's own
+clk insertion delay              420 to 493 ps at SS             the same
+fec_stats cells                  base                            212 cells added, none moved
+hist2 increment path, SS         +132.1 ps setup slack           +41.3 ps
+idle power share                 1.7%                            1.7%
+SRAM timing views                typical only, estimates         the same
+===============================  ==============================  ==============================
+
+``make handoff`` writes the views of each level of the base revision under
+build/handoff/LEVEL, and those of the second stepping's fec_stats and top
+under build/handoff/eco, with the ECO script, its record of chain and clock
+leaf, and both patches in build/handoff/eco/scripts. The second stepping's
+slices are the base's.
