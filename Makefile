@@ -314,9 +314,8 @@ build/eco/fec_stats/final.gds: build/eco/fec_stats/gds.key
 # ============================================================================
 
 # The slices of the second stepping are the base's, and its top is the base
-# top's layout. The slices are a link to the base's. The top's files are
-# copies, so that its sign-off can hold them to the base's as frozen, and its
-# views and GDS are made again with the changed fec_stats in them.
+# top's layout. Their files are links to the base's, and the top's views and
+# GDS are made again with the changed fec_stats in them.
 ECO_TOP_FILES := synth.v synth.key final.key final.odb final.def final.v final.spef place/scan_chains.txt
 
 build/eco/fec_slice:
@@ -327,8 +326,7 @@ build/eco/fec_slice/%: build/fec_slice/% | build/eco/fec_slice ;
 
 $(ECO_TOP_FILES:%=build/eco/dunite_fec/%): build/eco/dunite_fec/%: build/dunite_fec/%
 	mkdir -p $(@D)
-	rm -f $@
-	cp $< $@
+	ln -sfnr $< $@
 
 build/eco/dunite_fec/views.key: FORCE $(ECO_TOP_FILES:%=build/eco/dunite_fec/%) build/eco/fec_stats/views.done build/eco/fec_slice/views.done
 	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/views.key build/fec_slice/views.key \

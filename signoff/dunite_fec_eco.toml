@@ -6,18 +6,15 @@
 include = "signoff/dunite_fec.limits.toml"
 design  = "design_eco.json"
 
-# The top's netlist and layout are copies of the base top's own files. Only
-# its GDS, with the changed fec_stats merged in, and the views it reads
-# differ.
+# The top's netlist and layout are the base top's own files, linked into
+# build/eco. Only its GDS, with the changed fec_stats merged in, and the
+# views it reads differ. A [frozen] table would compare the base layout with
+# itself, which sign-off refuses ("frozen.start is the final layout itself",
+# also for a byte-for-byte copy), so the top has none.
 [files]
 synth = "build/eco/dunite_fec/synth.v"
 def   = "build/eco/dunite_fec/final.def"
 gds   = "build/eco/dunite_fec/final.gds"
-
-[frozen]
-start  = "build/dunite_fec/final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the change lies inside fec_stats, so the top's own netlist, tree, placement and pins stay the base's"
 
 # ============================================================================
 # Modes
