@@ -399,11 +399,14 @@ below.
      - stats_registers, core_ack without its reset
      - undecided
      - (c)
-     - core_ack follows registers that the reset clears at its first edge,
-       so it is 0 from the second edge of a reset on, and the ring stop's
-       core half ignores it while rst_n is low. Only a reset of one or two
-       cycles could show it, and the specified minimum gives about 39
-       cycles at the partition.
+     - core_ack differs only in the cycle after the first reset edge of
+       stats_registers, one or two edges after rst_n falls, because
+       core_request, answered and the slot strobes are 0 from that edge.
+       In that cycle the ring stop's core half is in reset from the
+       unregistered rst_n port, which holds core_req, the acknowledge
+       toggle and access_done at 0. Only a reset shorter than about three
+       edges could show it, against 39 at the partition. Survived the
+       minimum-length resets of run bench-06.
    * - fec_stats
      - 107
      - ring_stop, access_done stuck at 0
@@ -421,13 +424,17 @@ below.
      - (c)
      - Power only. After a reset the gate never closes, as under mutant 6.
    * - fec_slice
-     - 7
+     - 7 (6 since bench-05)
      - slice_order, head_valid without its reset
      - undecided
      - (c)
      - The queue's indexes clear at the first edge of a reset, and
-       head_valid follows at the second. A reset of the minimum length
-       lasts about 39 edges at the slice.
+       head_valid follows at the second. In the cycle between, slice_result
+       is held by the same reset, so the extra head_valid only writes stage
+       entry 0, which is written again before it is read, and raises the
+       busy term while the gate is open anyway. A reset of the minimum
+       length lasts 39 edges at the slice. Survived run bench-06, which
+       resets the slice with the order queue full.
    * - fec_slice
      - 12
      - slice_decoder, the second Chien context's busy term inverted in the
@@ -519,6 +526,13 @@ below.
      -
      - Power only. The term feeds the idle tracking of the sweep and an
        assertion, which mutant runs leave out.
+
+Run bench-06 added resets of exactly the minimum length at the partition
+ports to both unit testbenches, at every phase of a ring access and in the
+middle of results, codewords, captures and full queues. No survivor was
+caught. In its draw of fec_slice, mutant 16 survived because the time limit
+of the top's trigger run came out at 22 s against 16 s in bench-05, so
+fec_slice stands at 24 of 30 and fec_stats at 25 of 30.
 
 The proof logs of the top's draw in run bench-04 were not kept, and its rows
 keep the reasons given then, which were not examined again, so they have no
