@@ -93,3 +93,14 @@ after about byte 2 still covers byte 8 at the stop, and the answer is then
 IN_RESET with nothing taken, as the first row of the table allows. The
 testbenches accept either outcome near the reset and check that the status and
 the register agree.
+
+The new checks were seen to fail by rerunning the mutants check's builds by
+hand with caught mutants. Under mutant 15 of fec_stats (res_ready of one
+slice inverted) the resets run failed with "4 cycles into a core reset: ...
+res_ready 4", and under mutant 17 (a bit of TH_INTERVAL's write data) it
+failed with "op 1, core reset 63 cycles after the frame: TH_INTERVAL
+3c5a9e71 after status 1". Under mutants 1 and 102 of fec_slice the results
+run failed the slot check after a reset ("SLOT_6 read 0004ffff, not FREE
+without content"). Probes with RTL changed by hand were started and stopped
+before their builds finished, so no reset-specific fault other than the
+drawn mutants was injected.
