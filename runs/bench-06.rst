@@ -90,7 +90,9 @@ byte 1 and byte 8 of a write says that the write is accepted and performed
 after the reset. At the minimum length the stop sees the reset for about four
 ring_clk cycles starting two or three cycles late, so a reset that starts
 after about byte 2 still covers byte 8 at the stop, and the answer is then
-IN_RESET with nothing taken, as the first row of the table allows. The
+IN_RESET with nothing taken, as the first row of the table allows. This
+follows from the ring stop's RTL, and which outcome each phase of the sweep
+gave was not traced. The
 testbenches accept either outcome near the reset and check that the status and
 the register agree.
 
