@@ -373,8 +373,8 @@ Addr            Name       Access  Reset  Content
 ==============  =========  ======  =====  ============================================================
 0x0000          STATUS     RO      0      bit 0 capture active, bits 31:16 frz_seq of the current or
                                           last capture
-0x0010 + n      SLOT_n     RO      0      slot n = 0 to 6, with bits 15:0 seq of the content, bit
-                                          16 content valid, bit 17 held, bits 20:18 state code
+0x0010 + n      SLOT_n     RO      see    slot n = 0 to 6, with bits 15:0 seq of the content, bit
+                                  below   16 content valid, bit 17 held, bits 20:18 state code
 0x0020          DECODED    RO      0      codewords whose decoding finished, correctable or not
 0x0021          DROPPED    RO      0      codewords dropped, for lack of a free slot or at a freeze
 0x0022          FRAMING    RO      0      framing records, codewords cut short that were not dropped
@@ -390,7 +390,9 @@ as received. Rows 119 to 127 and sram values 5 to 7 are unknown addresses and
 read 0. A dropped codeword that is cut short counts in DROPPED only, so
 FRAMING can then fall behind the top's FRAMING_ERRORS.
 
-The state codes of SLOT_n are listed below. A held slot shows its state code
+A core reset clears bits 31:16 of SLOT_n (FREE, not held, no valid content)
+and leaves bits 15:0 at the seq of the last content, which is undefined
+after power-up. The state codes of SLOT_n are listed below. A held slot shows its state code
 with bit 17 set. A slot whose freeze delay ends while it is held goes to code
 5, and so does a FREE slot that a freeze holds. Both return to code 0 at the
 release.
@@ -677,7 +679,10 @@ In the second stepping the cases below apply to hist2 as well.
        anyway, but a histogram write may or may not have reached its SRAM.
    * - A core reset that starts between byte 1 and byte 8 of a write frame
      - The stop takes the write at byte 1 and starts its handshake only after
-       byte 8, so the write is ACCEPTED and performed once, after the reset.
+       byte 8. If the stop's core side has left the reset by byte 8, the
+       write is ACCEPTED and performed once, after the reset. If the reset
+       still holds it, as a reset of the minimum length mostly does, the
+       frame answers IN_RESET and nothing is taken, as in the first row.
    * - A ring reset while an access is pending
      - The access is performed once or not at all. The read state is cleared.
    * - A frame in the ring when the ring reset asserts, or sent during it

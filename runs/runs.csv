@@ -37,3 +37,4 @@ eco-01,block_eco,flat timing (own check),60.7,0.0,6.8,-,-,-,b838b8a
 eco-01,fec_stats_eco,final,30.4,0.0,10.7,-,0,4354.1,e7f202d
 eco-01,dunite_fec_eco,sign-off (--only),100.3,0.0,13.5,-,-,1927.0,e7f202d
 eco-01,block_eco,flat timing (own check),68.6,0.0,11.3,-,-,-,e7f202d
+bench-06,fec_stats,bench and mutants,-,-,-,-,-,-,6f5e4fa and 8a81941
