@@ -374,7 +374,7 @@ Addr            Name       Access  Reset  Content
 0x0000          STATUS     RO      0      bit 0 capture active, bits 31:16 frz_seq of the current or
                                           last capture
 0x0010 + n      SLOT_n     RO      see    slot n = 0 to 6, with bits 15:0 seq of the content, bit
-                                  below   16 content valid, bit 17 held, bits 20:18 state code
+                                   below  16 content valid, bit 17 held, bits 20:18 state code
 0x0020          DECODED    RO      0      codewords whose decoding finished, correctable or not
 0x0021          DROPPED    RO      0      codewords dropped, for lack of a free slot or at a freeze
 0x0022          FRAMING    RO      0      framing records, codewords cut short that were not dropped
