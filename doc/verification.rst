@@ -899,9 +899,13 @@ ECO_OVERFLOW bits (section 3.6).
 6 Results of the project scripts
 ================================
 
-The scripts of section 5 were last run on the final layouts of commit
-28b0505 (run checks-01, recorded in runs/). The scan shift, four-state,
-flat timing, idle power, SLVT share and floorplan checks passed. The flat
-insertion delay is 610.0 ps against the 595 ps target, which stays open in
-signoff/pending. The run record gives each figure and the cause of the
-miss.
+The scripts of section 5 last ran in run signoff-04, the ``make signoff``
+run of both revisions, on the final layouts of commit e09b442 and of its
+second stepping. Every check passed on both revisions, and every self-test
+made its check fail as required. The base revision gave flat setup +68.6 ps
+at SS and hold +11.3 ps at FF, an insertion delay of 493.0 ps at most, a
+register spread of 72.7 ps at SS and 45.2 ps at FF against bounds of 127.2
+and 57.1 ps, idle power of 1.7% and no SLVT cell. The second stepping gave
+the same but for shift-mode setup (+166.8 against +198.3 ps), the spread
+(71.7 and 44.7 ps) and fec_stats' chain 2, which holds 182 flip-flops with
+the 16 flags. The run record gives the figures of each level.

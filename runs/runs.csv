@@ -38,3 +38,8 @@ eco-01,fec_stats_eco,final,30.4,0.0,10.7,-,0,4354.1,e7f202d
 eco-01,dunite_fec_eco,sign-off (--only),100.3,0.0,13.5,-,-,1927.0,e7f202d
 eco-01,block_eco,flat timing (own check),68.6,0.0,11.3,-,-,-,e7f202d
 bench-06,fec_stats,bench and mutants,-,-,-,-,-,-,6f5e4fa and 8a81941
+signoff-04,fec_slice,sign-off,78.8,0.0,8.9,0,0,6115.8,e09b442
+signoff-04,fec_stats,sign-off,116.4,0.0,7.7,0,0,1457.7,e09b442
+signoff-04,dunite_fec,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
+signoff-04,fec_stats_eco,sign-off,41.3,0.0,11.0,0,0,1481.5,e09b442
+signoff-04,dunite_fec_eco,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
