@@ -81,7 +81,7 @@ build/%/synth.v: build/%/synth.key
 # every stage after it, and the scripts of later stages are not in it.
 # Placement's key holds the netlist itself, so that an RTL change which
 # synthesis maps to the same netlist reruns no layout.
-PLACE_STEPS := floorplan pdn scan_swap place scan_stitch detail_place
+PLACE_STEPS := floorplan pdn scan_swap spares place scan_stitch detail_place
 
 layout_common  = flow/setup.tcl $(sort $(wildcard flow/$(1)/*)) constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
 stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl) $(call recipe,layout_stage,$(1))
@@ -109,6 +109,7 @@ build/%/place.odb: build/%/place.key
 	$(call layout_stage,floorplan,$*)
 	$(call layout_stage,pdn,$*)
 	$(call layout_stage,scan_swap,$*)
+	$(call layout_stage,spares,$*)
 	$(call layout_stage,place,$*)
 	$(call layout_stage,scan_stitch,$*)
 	$(call layout_stage,detail_place,$*)

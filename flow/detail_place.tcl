@@ -44,6 +44,24 @@ estimate_parasitics -placement
 # Checks
 # ============================================================================
 
+# Spare flip-flops have their clock pin tied low and stay unclocked, so
+# check_setup lists those pins, which are counted apart.
+proc spare_clock {name pin} {
+    if {![regexp {(^|/)spare_[^/]*/CLK$} $name]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Every endpoint timed and every register clocked. check_setup also lists
 # endpoints that only a set_max_delay bounds, such as the reset pins'
 # synchronizers, so an endpoint counts as untimed only if no path reaches it
@@ -51,15 +69,21 @@ estimate_parasitics -placement
 tee -quiet -variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock}
 puts $setup_report
 set untimed {}
+set spare_clocks 0
 foreach line [split $setup_report \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set escaped [string map {[ \\[ ] \\]} $name]
     set object  [expr {[string first / $name] >= 0 ? [get_pins $escaped] : [get_ports $escaped]}]
+    if {[spare_clock $name $object]} {
+        incr spare_clocks
+        continue
+    }
     tee -quiet -variable path [list report_checks -to $object -format end]
     if {![regexp {slack|MET|VIOLATED} $path]} {
         lappend untimed $name
     }
 }
+puts "$spare_clocks spare flip-flop clock pins tied low"
 if {[llength $untimed]} {
     error "[llength $untimed] endpoints or clock pins are untimed, such as [lrange $untimed 0 4]"
 }

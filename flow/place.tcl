@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 3_scan_swap
+read_stage 3_spares
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 

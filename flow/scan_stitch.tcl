@@ -156,8 +156,9 @@ proc output_net {inst pin} {
 
 set ring_flops {}
 set core_flops {}
+# Spare flip-flops are unclocked and join no chain.
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_source [$inst findITerm CLK]]
     set flop  [concat [list [$inst getName]] [center $inst]]
     switch -- $clock {

@@ -179,15 +179,38 @@ foreach line [split $annotation \n] {
     }
 }
 
+# Spare flip-flops have their clock pin tied low and stay unclocked, so
+# check_setup lists those pins, which are counted apart.
+proc spare_clock {name pin} {
+    if {![regexp {(^|/)spare_[^/]*/CLK$} $name]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # An endpoint that check_setup lists counts as untimed only if no path
 # reaches it with a required time, since a set_max_delay alone bounds the
 # reset synchronizers.
 tee -quiet -variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock}
 set untimed {}
+set spare_clocks 0
 foreach line [split $setup_report \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set escaped [string map {[ \\[ ] \\]} $name]
     set object  [expr {[string first / $name] >= 0 ? [get_pins $escaped] : [get_ports $escaped]}]
+    if {[spare_clock $name $object]} {
+        incr spare_clocks
+        continue
+    }
     tee -quiet -variable path [list report_checks -to $object -format end]
     if {![regexp {slack|MET|VIOLATED} $path]} {
         lappend untimed $name
@@ -278,6 +301,7 @@ puts $report [format "%-10s  %12s  %12s" outputs {*}[lmap value [lrange $port_sl
 puts $report ""
 puts $report "unannotated drivers with loads: [llength $missing] [lrange $missing 0 9]"
 puts $report "untimed endpoints: [llength $untimed] [lrange $untimed 0 9]"
+puts $report "spare flip-flop clock pins tied low: $spare_clocks"
 close $report
 
 report_checks -path_delay max -from $registers -to $data_pins -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report_file
