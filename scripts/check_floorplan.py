@@ -27,6 +27,12 @@ PORT_REGISTER_DISTANCE = 30.0
 # utilization or strip density.
 FILL = re.compile(r"^(FILLER|DECAP)")
 
+# Spare flip-flops stay unclocked and off every chain until a later
+# metal-only fix uses them, so they are told apart by name and counted on
+# their own.
+SPARE_PREFIX = "spare_"
+SPARE_PINS = ("CLK", "D", "SI", "SE")
+
 TARGETS = {
     "fec_slice": {
         "utilization": 46.0,
@@ -200,7 +206,12 @@ def pin_edge(location, die):
 # Checks
 # ============================================================================
 
-def check(level, folder, views, stage="place"):
+def spare_flops(components):
+    return {name for name, component in components.items()
+            if component[0].startswith("SDF") and name.startswith(SPARE_PREFIX)}
+
+
+def check(level, folder, views, stage="place", spares=None):
     settings = Settings(ROOT / "flow" / level / "settings.tcl")
     target = TARGETS[level]
     design = read_def(folder / f"{stage}.def")
@@ -409,8 +420,11 @@ def check(level, folder, views, stage="place"):
            else f"chains {ending} end on one")
     stitched = [flop for entries in chains.values() for _, flop, _ in entries]
     flops = {name for name, component in components.items() if component[0].startswith("SDF")}
-    report("chain coverage", sorted(stitched) == sorted(flops),
-           f"{len(stitched)} of {len(flops)} scan flops, each once")
+    if spares is None:
+        spares = spare_flops(components)
+    ordinary = flops - spares
+    report("chain coverage", sorted(stitched) == sorted(ordinary),
+           f"{len(stitched)} of {len(ordinary)} scan flops, each once, and {len(spares)} spares apart")
 
     # The chains as the layout wires them, through any buffers that repairs
     # put into a link, and the clock that reaches each flip-flop through
@@ -463,6 +477,29 @@ def check(level, folder, views, stage="place"):
            if not broken else f"{len(broken)} broken, such as {broken[:3]}")
     report("chain clock sources", not misclocked, "each flip-flop clocked from its chain's clock port"
            if not misclocked else f"{len(misclocked)} wrong, such as {misclocked[:3]}")
+
+    # Spare flip-flops, off the chains with their inputs held by tie cells,
+    # directly or through buffers
+    def tie_source(net):
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            pins = design["nets"].get(net, [])
+            tie = next((instance for instance, pin in pins
+                        if pin in ("H", "L") and components.get(instance, ("",))[0].startswith("TIE")), None)
+            if tie:
+                return tie
+            buffer = next((instance for instance, pin in pins
+                           if pin == "Y" and re.match(r"(BUF|HB)", components.get(instance, ("",))[0])), None)
+            net = net_of.get((buffer, "A")) if buffer else None
+        return None
+
+    chained = sorted(spares & set(stitched))
+    untied = [f"{name}/{pin}" for name in sorted(spares) for pin in SPARE_PINS
+              if tie_source(net_of.get((name, pin))) is None]
+    report("spare flip-flops", not (chained or untied),
+           f"{len(spares)} off the chains with CLK, D, SI and SE tied, unclocked for a later metal-only fix"
+           if not (chained or untied) else f"on a chain: {chained[:3]} not tied: {untied[:3]} of {len(untied)}")
     return results
 
 
@@ -522,25 +559,60 @@ def self_test(level, build, stage):
     def links_swapped(chains):
         chains[1][1], chains[1][2] = chains[1][2], chains[1][1]
 
+    spares = spare_flops(design["components"])
+    spare = min(spares) if spares else None
+
+    def spare_left_out(names):
+        return names - {spare}
+
+    def spare_chained(chains):
+        chains[1].append((len(chains[1]), spare, "clk"))
+
+    # The spare's scan input leaves its tie net for the first untied net
+    # that reaches the D pin of another cell.
+    def spare_rewired(text):
+        start, end = text.index("\nNETS "), text.index("\nEND NETS")
+        nets, count = re.subn(r"\s\( %s SI \)" % re.escape(spare), "", text[start:end], count=1)
+        for statement in re.finditer(r"^    - \S+ ((?:\( \S+ \S+ \)\s*)+)", nets, re.M):
+            pins = re.findall(r"\( (\S+) (\S+) \)", statement.group(1))
+            if any(pin == "D" and not instance.startswith(SPARE_PREFIX) for instance, pin in pins) and \
+               not any(pin in ("H", "L") for _, pin in pins):
+                at = statement.start(1)
+                nets = nets[:at] + f"( {spare} SI ) " + nets[at:]
+                break
+        else:
+            count = 0
+        if count != 1:
+            raise SystemExit(f"FAIL self-test {level}: the scan input of {spare} could not be moved")
+        return text[:start] + nets + text[end:]
+
     # A final partition's utilization is only reported, so its narrowed die
     # is left to the placement's self-test.
     cases = []
     if "utilization" not in TARGETS[level]:
-        cases.append(("die narrowed by a third", "die ratio", die_narrowed, None))
+        cases.append(("die narrowed by a third", "die ratio", die_narrowed, None, None))
     elif stage == "place":
-        cases.append(("die narrowed by a third", "utilization", die_narrowed, None))
+        cases.append(("die narrowed by a third", "utilization", die_narrowed, None, None))
     else:
         print(f"NOTE self-test {level} {stage} die narrowed by a third: not tried, since the final "
               f"utilization is only reported")
     cases += [
-        ("pin moved to the east edge", "pin sides", pin_moved, None),
-        ("macro turned to R180", "macro orientation", macro_turned, None),
-        ("chain of 401 flip-flops", "chain length", None, long_chain),
-        ("chain ending on a synchronizer", "chain ends", None, ends_on_first_stage),
-        ("chain listed out of its wired order", "chain links", None, links_swapped),
+        ("pin moved to the east edge", "pin sides", pin_moved, None, None),
+        ("macro turned to R180", "macro orientation", macro_turned, None, None),
+        ("chain of 401 flip-flops", "chain length", None, long_chain, None),
+        ("chain ending on a synchronizer", "chain ends", None, ends_on_first_stage, None),
+        ("chain listed out of its wired order", "chain links", None, links_swapped, None),
     ]
+    if spare:
+        cases += [
+            (f"spare {spare} left out of the spare list", "chain coverage", None, None, spare_left_out),
+            (f"spare {spare} added to a chain", "spare flip-flops", None, spare_chained, None),
+            (f"spare {spare} scan input on a data net", "spare flip-flops", spare_rewired, None, None),
+        ]
+    else:
+        print(f"NOTE self-test {level} {stage} spare cases: not tried, since the layout holds no spare flip-flop")
     caught_all = True
-    for title, expected, change_def, change_chains in cases:
+    for title, expected, change_def, change_chains, change_spares in cases:
         with tempfile.TemporaryDirectory() as temporary:
             bad = Path(temporary)
             (bad / "place").mkdir()
@@ -549,7 +621,8 @@ def self_test(level, build, stage):
             if change_chains:
                 change_chains(chains)
             write_chains(chains, bad / "place" / "scan_chains.txt")
-            failed = [name for name, ok, _ in check(level, bad, build, stage) if not ok]
+            case_spares = change_spares(spares) if change_spares else None
+            failed = [name for name, ok, _ in check(level, bad, build, stage, case_spares) if not ok]
         caught = expected in failed
         caught_all &= caught
         print(f"{'PASS' if caught else 'FAIL'} self-test {level} {stage} {title}: "

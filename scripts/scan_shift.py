@@ -29,6 +29,14 @@ NOT_CELLS        = {"module", "input", "output", "inout", "wire", "reg", "assign
 SINGLE_STEPS     = 48
 EXTRA_STEPS      = 64
 DIAGNOSED_CHAINS = 8
+TIE_CELL         = re.compile(r"TIE(HI|LO)")
+TIE_BUFFER       = re.compile(r"(BUF|HB)")
+SPARE_PINS       = ("CLK", "D", "SI", "SE")
+
+# Spare flip-flops stay unclocked and off every chain until a later
+# metal-only fix uses them, so they are told apart by name and counted on
+# their own.
+SPARE_PREFIX     = "spare_"
 
 
 class CheckError(Exception):
@@ -75,6 +83,25 @@ def instance_masters(path):
         if master not in NOT_CELLS:
             masters[master] = masters.get(master, 0) + 1
     return masters
+
+
+INSTANCE   = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^(){}\s,]*)\s*\)")
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# Instances of a netlist by plain name, each with its master and the net on
+# each single-bit pin
+def read_cells(path):
+    cells = {}
+    for master, name, body in INSTANCE.findall(Path(path).read_text()):
+        if master in NOT_CELLS:
+            continue
+        cells[plain(name)] = (master, {pin: plain(net) for pin, net in CONNECTION.findall(body)})
+    return cells
 
 
 def defined_modules(text):
@@ -230,6 +257,70 @@ def level_chains(level, chain_paths):
 
 
 # ============================================================================
+# Chain lists against the netlists
+# ============================================================================
+
+def spare_flops(cells):
+    return {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master) and name.startswith(SPARE_PREFIX)}
+
+
+# Tie cells and buffers by the net they drive
+def net_drivers(cells):
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        outputs = ("H", "L") if TIE_CELL.match(master) else ("Y",) if TIE_BUFFER.match(master) else ()
+        for pin in outputs:
+            if pins.get(pin):
+                drivers[pins[pin]] = name
+    return drivers
+
+
+# The tie cell that holds a net, through buffers, or None
+def tie_source(cells, drivers, net):
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        master, pins = cells[driver]
+        if TIE_CELL.match(master):
+            return driver
+        net = pins.get("A")
+    return None
+
+
+# Faults of one netlist against its chain list: every scan flip-flop but
+# the spares on exactly one chain, and every spare on none, with its clock,
+# data, scan input and scan enable tied.
+def list_faults(module, cells, chains, spares):
+    faults = []
+    flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    places = {}
+    for chain in chains.values():
+        for position, name in enumerate(chain.flops):
+            places.setdefault(name, []).append(f"{chain.port}:{position}")
+
+    def fault(what, names):
+        if names:
+            shown = ", ".join(sorted(names)[:3])
+            faults.append(f"{module}: {what} ({len(names)}), such as {shown}")
+
+    fault("scan flip-flops on no chain", flops - spares - set(places))
+    fault("flip-flops listed more than once", {name for name, listed in places.items() if len(listed) > 1})
+    fault("chain entries missing from the netlist", set(places) - flops)
+    fault("spare flip-flops on a chain", spares & set(places))
+
+    drivers = net_drivers(cells)
+    untied = []
+    for name in sorted(spares):
+        pins = cells[name][1]
+        untied += [f"{name}/{pin}" for pin in SPARE_PINS if tie_source(cells, drivers, pins.get(pin)) is None]
+    fault("spare flip-flop pins not held by a tie cell", set(untied))
+    return faults
+
+
+# ============================================================================
 # Expected outputs
 # ============================================================================
 
@@ -320,13 +411,13 @@ def shift_check(level, netlists, chain_paths, simulator, work, seed, timeout):
         faults.append(f"chain of scan bit {port}: {level} has no such scan port")
 
     masters = {}
+    spare_counts = {}
     for module, path in netlists.items():
-        cells = instance_masters(path)
-        flops = sum(count for master, count in cells.items() if SCAN_FLOP.match(master))
-        listed = sum(chain.length for chain in read_chains(chain_paths[module]).values())
-        if flops != listed:
-            faults.append(f"{module}: {flops} scan flip-flops in {path}, {listed} on its chain list")
-        for master, count in cells.items():
+        cells = read_cells(path)
+        spares = spare_flops(cells)
+        spare_counts[module] = len(spares)
+        faults += list_faults(module, cells, read_chains(chain_paths[module]), spares)
+        for master, count in instance_masters(path).items():
             masters[master] = masters.get(master, 0) + count
 
     models, defined = cell_library(masters, work)
@@ -377,7 +468,7 @@ def shift_check(level, netlists, chain_paths, simulator, work, seed, timeout):
                       f"{len(mismatches)} wrong bits, the first at step {index} ({phase}), "
                       f"{seen} for {expected}; {shape}")
 
-    return faults, chains, seconds
+    return faults, chains, spare_counts, seconds
 
 
 # ============================================================================
@@ -412,6 +503,44 @@ def broken_copy(netlist, chains, target):
     return chain, chain.flops[middle]
 
 
+# Bad spare lists made from the level's own, each of which the list check
+# must catch with one fault that names the spare
+def spare_cases(level, netlist, chain_path):
+    cells = read_cells(netlist)
+    spares = spare_flops(cells)
+    if not spares:
+        return []
+    chains = read_chains(chain_path)
+    spare = min(spares)
+    first = chains[min(chains)]
+    longer = dict(chains)
+    longer[min(chains)] = Chain(first.port, first.clock, first.flops + [spare], first.source)
+
+    # The spare's scan input moves to the data input net of the first
+    # chained flip-flop whose data input is not tied.
+    drivers = net_drivers(cells)
+    data = next((cells[name][1]["D"] for chain in chains.values() for name in chain.flops
+                 if name in cells and cells[name][1].get("D") and
+                 tie_source(cells, drivers, cells[name][1]["D"]) is None), None)
+    if data is None:
+        raise CheckError(f"no chained flip-flop of {netlist} has an untied data input")
+    master, pins = cells[spare]
+    rewired = dict(cells)
+    rewired[spare] = (master, dict(pins, SI=data))
+
+    cases = [
+        ("spare left out of the spare list", "on no chain", cells, chains, spares - {spare}),
+        ("spare added to the end of a chain", "spare flip-flops on a chain", cells, longer, spares),
+        ("spare scan input on a data net", "not held by a tie cell", rewired, chains, spares),
+    ]
+    results = []
+    for title, expected, case_cells, case_chains, case_spares in cases:
+        faults = list_faults(level, case_cells, case_chains, case_spares)
+        caught = len(faults) == 1 and expected in faults[0] and spare in faults[0]
+        results.append((f"{title} ({spare})", caught, faults))
+    return results
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -428,7 +557,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds the simulator may take")
     parser.add_argument("--self-test", action="store_true",
-                        help="break one link in a copy of the netlist and require the check to fail on it")
+                        help="break one link in a copy of the netlist, make bad spare lists, and require "
+                             "the check to fail on each")
     arguments = parser.parse_args()
 
     # A second-stepping level, eco/LEVEL, has its netlists and chain lists
@@ -452,15 +582,21 @@ def main():
     chain_paths = {module: path.resolve() for module, path in chain_paths.items()}
 
     print(f"scan shift of {level}: " + ", ".join(f"{module} from {path}" for module, path in netlists.items()))
+    spare_results = []
     try:
         if arguments.self_test:
+            spare_results = spare_cases(level, netlists[level], chain_paths[level])
+            if not spare_results:
+                print(f"self-test: spare cases not tried, since {level} holds no spare flip-flop")
+            for title, caught, faults in spare_results:
+                print(f"self-test: {title}: " + (f"caught, {faults[0]}" if caught else f"not caught, faults {faults}"))
             work.mkdir(parents=True, exist_ok=True)
             broken = work / f"{level}_broken.v"
             chain, skipped = broken_copy(netlists[level], read_chains(chain_paths[level]), broken)
             print(f"self-test: {skipped} bypassed in chain scan_out[{chain.port}] of {broken}")
             netlists[level] = broken
-        faults, chains, seconds = shift_check(level, netlists, chain_paths, arguments.simulator,
-                                              work, arguments.seed, arguments.timeout)
+        faults, chains, spare_counts, seconds = shift_check(level, netlists, chain_paths, arguments.simulator,
+                                                            work, arguments.seed, arguments.timeout)
     except CheckError as error:
         print(f"scan_shift: {error}", file=sys.stderr)
         print("SCAN SHIFT FAIL")
@@ -469,16 +605,23 @@ def main():
     lengths = [chains[port].length for port in sorted(chains)]
     print(f"{len(chains)} chains, {sum(lengths)} flip-flops, lengths {min(lengths)} to {max(lengths)}, "
           f"simulated in {seconds:.1f} s")
+    print(f"{sum(spare_counts.values())} spare flip-flops counted apart, unclocked for a later metal-only fix ("
+          + ", ".join(f"{module} {count}" for module, count in spare_counts.items()) + ")")
     for line in faults:
         print(f"fault: {line}")
 
     if arguments.self_test:
         named = [line for line in faults if line.startswith(f"scan_out[{chain.port}] ")]
-        if named and len(named) == len(faults):
-            print(f"SCAN SHIFT SELF-TEST PASS: the check failed on scan_out[{chain.port}] alone")
-            return 0
-        print("SCAN SHIFT SELF-TEST FAIL: the broken link was not found alone")
-        return 1
+        missed = [title for title, caught, _ in spare_results if not caught]
+        if not (named and len(named) == len(faults)):
+            print("SCAN SHIFT SELF-TEST FAIL: the broken link was not found alone")
+            return 1
+        if missed:
+            print(f"SCAN SHIFT SELF-TEST FAIL: not caught: {', '.join(missed)}")
+            return 1
+        spare_note = f" and on each of {len(spare_results)} spare cases" if spare_results else ""
+        print(f"SCAN SHIFT SELF-TEST PASS: the check failed on scan_out[{chain.port}] alone{spare_note}")
+        return 0
 
     if faults:
         print("SCAN SHIFT FAIL")
