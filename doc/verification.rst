@@ -793,10 +793,16 @@ bad input before it is trusted.
        exactly as many edges of its own clock later as its chain in the
        placement's chain list has flip-flops, inverted where that number is
        odd, and must hold while only the other clock runs. A scan output
-       without a chain, and a netlist whose scan flip-flops differ in number
-       from its chain list, fail too. The self-test takes one flip-flop out
-       of the level's first clk chain in a copy of the netlist, and the
-       check must fail on that chain alone.
+       without a chain fails too, as does a scan flip-flop of a netlist that
+       its chain list lacks or holds twice. Spare flip-flops (named spare_*)
+       stay unclocked and off the chains for a later metal-only fix, so they
+       are counted apart, and each must be on no chain with CLK, D, SI and SE
+       held by a tie cell. The self-test takes one flip-flop out of the
+       level's first clk chain in a copy of the netlist, and the check must
+       fail on that chain alone. Where the level holds spare flip-flops, the
+       self-test also leaves one out of the spare list, adds one to a chain
+       and moves the scan input of one to a data net, and the check must
+       fail on each.
      - written
    * - four-state reset simulation
      - The final netlist, and in a second run the RTL, starts with every
@@ -875,15 +881,19 @@ bad input before it is trusted.
        widths of at most 12 um, the top's bands, pin sides and layers,
        routing layers of each level, macro orientation and keep-outs, chain
        count and length, chains that mix clocks or end on a synchronizer's
-       first stage. It runs on the placed DEF in CI and with ``--stage
-       final`` on the final DEF, where filler and decap cells count in no
-       utilization or strip density. Its self-test makes bad inputs from
-       the design (a pin on the wrong edge, a turned macro, a chain of 401,
-       a chain ending on a synchronizer's first stage, a chain out of its
-       wired order) and fails on each. The utilization targets are starting figures, so a
-       final partition's utilization is reported and not judged. The
-       self-test adds a die narrowed by a third, caught by the utilization
-       of a placed partition and the ratio of the top.
+       first stage. Spare flip-flops are held apart from the chain coverage
+       and checked as in the scan shift simulation. It runs on the placed DEF
+       in CI and with ``--stage final`` on the final DEF, where filler and
+       decap cells count in no utilization or strip density. Its self-test
+       makes bad inputs from the design (a pin on the wrong edge, a turned
+       macro, a chain of 401, a chain ending on a synchronizer's first stage,
+       a chain out of its wired order, and where the layout holds spares a
+       spare flip-flop left out of the spare list, added to a chain or with
+       its scan input on a data net) and fails on each. The utilization
+       targets are starting figures, so a final partition's utilization is
+       reported and not judged. The self-test adds a die narrowed by a
+       third, caught by the utilization of a placed partition and the ratio
+       of the top.
      - written
    * - port budgets and ECO reserve
      - The partition port budgets of the specification, section 6.4, in each
