@@ -51,6 +51,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Utilization of the rows, with and without the spare cells
+set row_area 0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cell_area  0.0
+set spare_area 0.0
+set spares     0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    }
+}
+
 set summary [open $place_dir/final_summary.txt w]
 puts $summary "design     $design"
 puts $summary "wns_ps     [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
@@ -61,6 +81,39 @@ puts $summary "slvt_pct   [format %.1f [expr {100.0 * [dict get $vt_counts SL] /
 puts $summary "area_um2   [format %.1f [expr {[rsz::design_area] * 1e12}]]"
 puts $summary "drc        [detailed_route -check_only -output_drc $place_dir/final_drc.rpt]"
 puts $summary "wiring     [check_wiring]"
+
+# Reach of the spares: the distance from each register to the nearest
+# cluster's flip-flop
+set clusters {}
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set centre [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[string match spare_c* [$inst getName]]} {
+        lappend clusters $centre
+    } elseif {![string match spare_* [$inst getName]]} {
+        lappend registers $centre
+    }
+}
+set farthest 0.0
+set beyond 0
+foreach register $registers {
+    set nearest inf
+    foreach cluster $clusters {
+        set nearest [expr {min($nearest, hypot([lindex $register 0] - [lindex $cluster 0], [lindex $register 1] - [lindex $cluster 1]))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > 25.0} {
+        incr beyond
+    }
+}
+puts $summary "spare_cells      $spares"
+puts $summary [format "util_pct         %.1f" [expr {100.0 * $cell_area / $row_area}]]
+puts $summary [format "util_spare_pct   %.2f" [expr {100.0 * $spare_area / $row_area}]]
+puts $summary "spare_clusters   [llength $clusters]"
+puts $summary "spare_reach_um   [format %.1f $farthest]"
+puts $summary "spare_beyond_25  $beyond"
 close $summary
 
 # ============================================================================

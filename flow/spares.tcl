@@ -33,13 +33,10 @@ set cluster_cells {
 }
 set cluster_size [expr {[llength $cluster_cells] / 3}]
 
-set cluster_width 0
 foreach {name master tie} $cluster_cells {
-    set cell [$db findMaster $master]
-    if {$cell eq "NULL"} {
+    if {[$db findMaster $master] eq "NULL"} {
         error "no master $master"
     }
-    incr cluster_width [$cell getWidth]
 }
 
 # ============================================================================
@@ -47,8 +44,7 @@ foreach {name master tie} $cluster_cells {
 # ============================================================================
 
 # The spares come to about 1.5% of the level's cells, and no register may
-# lie more than about 25 um from a cluster. The pitch starts at the square
-# grid that reach allows and shrinks until there are enough clusters.
+# lie more than about 25 um from a cluster.
 set logic_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -67,32 +63,67 @@ foreach row [$block getRows] {
 
 set core [$block getCoreArea]
 
-# A grid point counts where a row runs within half a pitch of it. Points
-# over a macro then move to the rows beside it.
-proc grid_points {pitch} {
-    global rows core
-    set step [database_units $pitch]
+# A trial placement, undone at once, shows where the registers will lie.
+# A top's logic fills only part of its rows, so a grid over every row
+# would hold ten times the spares that its cells call for.
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+        dict set fixed [$inst getName] 1
+    }
+}
+global_placement {*}$place_options -density $place_density
+place_port_registers
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $fixed [$inst getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
+
+# The grid's cells that hold a register each get a cluster at their centre,
+# within the core.
+proc grid_points {pitch_x pitch_y} {
+    global registers core
+    set step_x [database_units $pitch_x]
+    set step_y [database_units $pitch_y]
+    set cells {}
+    foreach register $registers {
+        lassign $register x y
+        dict set cells [expr {($x - [$core xMin]) / $step_x}],[expr {($y - [$core yMin]) / $step_y}] 1
+    }
     set points {}
-    for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-        for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
-            foreach entry $rows {
-                lassign $entry row x0 y0 x1 y1
-                if {max($x0 - $x, $x - $x1, 0) <= $step / 2 && abs(($y0 + $y1) / 2 - $y) <= $step / 2} {
-                    lappend points [list $x $y]
-                    break
-                }
-            }
-        }
+    foreach cell [lsort -dictionary [dict keys $cells]] {
+        lassign [split $cell ,] column row
+        set x0 [expr {[$core xMin] + $column * $step_x}]
+        set y0 [expr {[$core yMin] + $row * $step_y}]
+        lappend points [list [expr {($x0 + min($x0 + $step_x, [$core xMax])) / 2}] \
+                             [expr {($y0 + min($y0 + $step_y, [$core yMax])) / 2}]]
     }
     return $points
 }
 
+# The square pitch shrinks from the one that reach allows until there are
+# enough clusters. The pitch across then widens as far as the count and
+# the reach allow, since the square steps are coarse on a long outline.
 set pitch [expr {$reach * sqrt(2.0)}]
-while {[llength [set points [grid_points $pitch]]] < $wanted} {
-    set pitch [expr {$pitch * 0.95}]
+while {[llength [grid_points $pitch $pitch]] < $wanted} {
+    set pitch [expr {$pitch * 0.98}]
 }
-puts [format "spares: %d cells, %d clusters wanted, pitch %.1f um, %d clusters" \
-    $logic_cells $wanted $pitch [llength $points]]
+set pitch_x $pitch
+set widest  [expr {2.0 * sqrt($reach ** 2 - ($pitch / 2) ** 2)}]
+while {$pitch_x * 1.02 <= $widest && [llength [grid_points [expr {$pitch_x * 1.02}] $pitch]] >= $wanted} {
+    set pitch_x [expr {$pitch_x * 1.02}]
+}
+set points [grid_points $pitch_x $pitch]
+puts [format "spares: %d cells, %d registers, %d clusters wanted, pitch %.1f by %.1f um, %d clusters" \
+    $logic_cells [llength $registers] $wanted $pitch_x $pitch [llength $points]]
 
 # ============================================================================
 # Free sites
@@ -145,9 +176,9 @@ proc free {row x0 x1} {
 
 # The nearest free span of the cluster's width, in the rows near the point,
 # on the site grid of its row.
-proc find_site {x y width} {
-    global rows pitch
-    set range [database_units [expr {$pitch / 2}]]
+proc find_site {x y width {reach_factor 1}} {
+    global rows pitch_x pitch
+    set range [database_units [expr {$reach_factor * max($pitch_x, $pitch) / 2}]]
     set best ""
     set best_cost inf
     foreach entry $rows {
@@ -176,25 +207,30 @@ proc find_site {x y width} {
 # Clusters
 # ============================================================================
 
+# Each cell takes the free site nearest the point, so that a cluster packs
+# around it, across several rows where a band is too narrow for all of it.
 set clusters {}
 set index 0
 foreach point $points {
     lassign $point x y
-    set place [find_site $x $y $cluster_width]
-    if {$place eq ""} {
-        puts [format "spares: no room near %.1f %.1f um" [microns $x] [microns $y]]
-        continue
-    }
-    lassign $place row start
     set prefix [format spare_c%03d $index]
     set low  [odb::dbNet_create $block ${prefix}_low]
     set high [odb::dbNet_create $block ${prefix}_high]
-    set left $start
     foreach {name master tie} $cluster_cells {
         set cell [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$name]
+        set width [[$cell getMaster] getWidth]
+        foreach factor {1 2 3 4} {
+            set place [find_site $x $y $width $factor]
+            if {$place ne ""} break
+        }
+        if {$place eq ""} {
+            error [format "no room for %s near %.1f %.1f um" [$cell getName] [microns $x] [microns $y]]
+        }
+        lassign $place row start
         $cell setOrient [$row getOrient]
-        $cell setLocation $left [[$row getBBox] yMin]
+        $cell setLocation $start [[$row getBBox] yMin]
         $cell setPlacementStatus FIRM
+        take $row $start [expr {$start + $width}]
         foreach iterm [$cell getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -206,15 +242,18 @@ foreach point $points {
                 $iterm connect $high
             }
         }
-        incr left [[$cell getMaster] getWidth]
+        if {$name eq "flop"} {
+            set box [$cell getBBox]
+            set centre [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
     }
-    take $row $start $left
-    lappend clusters [list $prefix [microns [expr {($start + $left) / 2}]] [microns [[$row getBBox] yMin]]]
-    incr index
-}
 
-if {[llength $clusters] < $wanted} {
-    error "only [llength $clusters] of $wanted spare clusters found room"
+    # Repair would give every tied pin a tie cell of its own, so the tie
+    # nets are kept as they are.
+    $low  setDoNotTouch 1
+    $high setDoNotTouch 1
+    lappend clusters [list $prefix {*}$centre]
+    incr index
 }
 
 # ============================================================================
@@ -232,7 +271,7 @@ global_connect
 check_supply_pins
 
 set record [open $place_dir/spares.txt w]
-puts $record "# spare clusters of $design: name, centre x and row y in um"
+puts $record "# spare clusters of $design: name, and centre of its flip-flop in um"
 foreach cluster $clusters {
     puts $record [format "%s %.3f %.3f" {*}$cluster]
 }
