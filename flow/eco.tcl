@@ -126,6 +126,46 @@ if {[info exists port_clock_tolerance]} {
         }
     }
 
+    # The tree builder balances a partition's clk pin like a register, so
+    # the pin can arrive later than its split allows. Such a pin moves up
+    # its branch to the nearest buffer input whose arrival leaves the split
+    # a step of margin, and the rounds below delay it again if its
+    # registers then come early.
+    set moved {}
+    dict for {instance inside} $partition_pins {
+        set pin [[[ord::get_db_block] findInst $instance] findITerm clk]
+        set arrival [get_property [get_pins $instance/clk] arrival_max_rise]
+        if {$arrival / $late_derate <= $partition_clock_limit} continue
+        set driver [clock_driver $pin]
+        while {[is_clock_buffer $driver]} {
+            set input [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+            if {$input / $late_derate + $clock_delay_step <= $partition_clock_limit} {
+                puts [format "partition %s: clk pin at %.1f ps moves to the input of %s at %.1f ps" \
+                          $instance $arrival [$driver getName] $input]
+                lappend moved [$pin getNet] [[$driver findITerm A] getNet]
+                $pin disconnect
+                $pin connect [[$driver findITerm A] getNet]
+                break
+            }
+            set driver [clock_driver [$driver findITerm A]]
+        }
+        if {![is_clock_buffer $driver]} {
+            error "partition $instance: no buffer of its clk branch arrives within the split"
+        }
+    }
+    if {[llength $moved]} {
+        global_route -start_incremental
+        foreach net [lsort -unique $moved] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $place_dir/balance_drc.rpt -verbose 0
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        read_constraints
+    }
+
     for {set round 0} {$round < $port_clock_rounds} {incr round} {
         set arrivals {}
         foreach register $registers {

@@ -31,7 +31,8 @@ if {$corner eq "slow"} {
 
 # A spread between trees harms only the paths that cross between them,
 # which pass a partition port. Timed with ideal clocks, these paths keep a
-# margin at this corner: hold, and setup at the slow corner. A path whose
+# margin at this corner: hold, and setup at the slow corner. Only paths of
+# clk count, since ring_clk has trees of its own. A path whose
 # ends lie S apart, with the 5% derates late on one end and early on the
 # other, loses at most S plus a tenth of the largest arrival, so the spread
 # is held to the margin less that tenth.
@@ -51,7 +52,7 @@ set crossing_sides [expr {$corner eq "slow" ? {max min} : {min}}]
 foreach {instance level} $partitions {
     set ports [get_pins $instance/* -filter "direction != internal"]
     foreach side $crossing_sides {
-        set slack [worst_slack $side -through $ports -from [all_registers] -to [all_registers -data_pins]]
+        set slack [worst_slack $side -through $ports -from [all_registers -clock clk] -to [all_registers -clock clk -data_pins]]
         if {$slack eq ""} {
             refuse "no register path passes the ports of $instance"
         }

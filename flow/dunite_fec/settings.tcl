@@ -167,6 +167,7 @@ set port_clock_rounds     6
 set clock_delay_buffer    BUFx4_ASAP7_75t_L
 
 # A partition's clk pin may take 240 ps at SS (specification, section 6.6).
-# A delay buffer adds about 28 ps routed.
+# A delay buffer adds 31 to 33 ps routed ahead of a slice's clk pin, with
+# the late derate.
 set partition_clock_limit 240.0
-set clock_delay_step      28.0
+set clock_delay_step      33.0
