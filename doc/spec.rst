@@ -1408,3 +1408,68 @@ and sign-off's placement check treat as full, and without it the floorplan
 has one strip too few for the four SRAMs. The strip therefore stays, and the
 patch takes free sites beside u_update2. 96 of its cells were legalized up to
 11 um from their targets.
+
+12 Spare cells
+==============
+
+12.1 Clusters
+-------------
+
+Every level carries spare cells for fixes after its masks are made. They stand
+in clusters of eleven cells, listed below. Every input is tied, so that each
+spare holds a steady output, and every output is open.
+
+==========================  ===========  ======================================
+Cell                        Inputs tied  Note
+==========================  ===========  ======================================
+INVx2, BUFx2                low
+NAND2x1, OAI21x1            high
+NOR2x1, AOI21x1, AO22x1     low
+XOR2x1                      low
+SDFHx1                      low          clock, data, scan input, scan enable
+TIELOx1, TIEHIx1                         drive the cluster's tied inputs
+==========================  ===========  ======================================
+
+The spare flip-flop is unclocked and joins no scan chain, so the clock tree,
+scan stitching and the scan shift simulation leave it out. Its tied clock pin
+is listed by the timing tools as an unclocked register pin, and the layout's
+own checks count these pins apart by name. The scan shift simulation and the
+floorplan check count the spare flip-flops apart by name in the same way.
+
+A level gets one cluster for every eleven spare cells that 1.5% of its cells
+call for, and no register may lie more than about 25 um from a cluster. The
+clusters stand on a grid over the core. The grid's pitch starts at 35.4 um,
+the square whose corners lie 25 um from its centre, and shrinks until enough
+of its squares hold a register. A trial placement, undone at once, shows
+where the registers lie, and only squares that hold one get a cluster. A top
+whose logic fills only its strips and bands therefore gets clusters there
+alone. Each cell of a cluster takes the free site nearest the square's centre,
+so that a cluster spreads over several rows of a narrow band.
+
+The clusters are placed after the power grid and before global placement as
+fixed cells. Repair, scan stitching and the clock tree leave them alone. They
+are not marked dont_touch, because the tree builder stops at such a
+flip-flop, but their tie nets are, since repair would otherwise give every
+tied pin a tie cell of its own.
+
+12.2 Count, area and reach
+--------------------------
+
+The table gives the spares of each level in the final layout. The share of
+the rows' area is the spare cells' area over the area of the standard-cell
+rows, and reach is the largest distance from a register to the nearest
+cluster's flip-flop.
+
+============  ======  ========  ========  ===========  ===========  =========
+Level         Cells   Clusters  Spares    Share of     Utilization  Reach
+                                          cells        with, w/o
+============  ======  ========  ========  ===========  ===========  =========
+fec_slice     37,472  52        572       1.53%        44.0, 43.5%  13.7 um
+fec_stats     8,582   12        132       1.54%        35.0, 34.7%  20.2 um
+dunite_fec    5,841   19        209       3.58%        14.7, 14.5%  41.4 um
+============  ======  ========  ========  ===========  ===========  =========
+
+Cells are those of the netlist before placement. The top's count follows from
+reach rather than from its cells. 34 of its 2,608 registers lie between 25
+and 29 um from a cluster, and one, a register beside fec_stats, 41.4 um,
+because the final placement differs from the trial one.

@@ -150,6 +150,9 @@ def pins_to_annotate(build, stage):
     for prefix, instances in levels.items():
         above = [prefix] if prefix else []
         for master, name, pins in instances:
+            if name.startswith("spare_"):
+                # Spare cells have every input tied and no RTL counterpart.
+                continue
             if master.startswith(("SDF", "DFF")):
                 registers += 1
                 rtl = name.rsplit("$_", 1)[0]
