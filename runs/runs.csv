@@ -43,3 +43,6 @@ signoff-04,fec_stats,sign-off,116.4,0.0,7.7,0,0,1457.7,e09b442
 signoff-04,dunite_fec,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
 signoff-04,fec_stats_eco,sign-off,41.3,0.0,11.0,0,0,1481.5,e09b442
 signoff-04,dunite_fec_eco,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
+spares-01,fec_slice,final,82.4,0.0,8.7,-,-,8038.3,f6f125a
+spares-01,fec_stats,final,117.7,0.0,8.6,-,-,4352.5,f6f125a
+spares-01,dunite_fec,final,109.6,0.0,13.0,-,-,80150.4,f6f125a
