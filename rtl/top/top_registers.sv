@@ -30,7 +30,8 @@ module top_registers (
   localparam logic [15:0] ADDRESS_FRAMING_ERRORS  = 16'h0004;
   localparam logic [15:0] ADDRESS_DISCARDED_BEATS = 16'h0005;
 
-  localparam logic [31:0] ID_VALUE                = 32'hDF0C_0001;
+  localparam logic [23:0] ID_BLOCK                = 24'hDF0C00;
+  localparam logic [7:0]  STEPPING                = 8'h01;
 
   // ==========================================================================
   // Access
@@ -59,6 +60,29 @@ module top_registers (
   end
 
   // ==========================================================================
+  // Revision field
+  // ==========================================================================
+
+  // ID bits 7:0 come from revision cells, which synthesis keeps whole, so
+  // that a later stepping can change them in metal alone. A bit reads 1 only
+  // while its value is high and its complement low. The nets keep their
+  // names for the layout script that swaps them.
+  (* keep *) logic [7:0] revision_value;
+  (* keep *) logic [7:0] revision_complement;
+  logic [7:0] stepping;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    top_revision_cell #(
+      .VALUE (STEPPING[index])
+    ) u_cell (
+      .value      (revision_value[index]),
+      .complement (revision_complement[index])
+    );
+  end
+
+  assign stepping = revision_value & ~revision_complement;
+
+  // ==========================================================================
   // Read data
   // ==========================================================================
 
@@ -67,7 +91,7 @@ module top_registers (
   always_ff @(posedge clk) begin
     if (access) begin
       case (core_address)
-        ADDRESS_ID:              core_rdata <= ID_VALUE;
+        ADDRESS_ID:              core_rdata <= {ID_BLOCK, stepping};
         ADDRESS_CONTROL:         core_rdata <= {31'd0, armed};
         ADDRESS_CODEWORDS:       core_rdata <= {16'd0, codewords};
         ADDRESS_FRAMING_ERRORS:  core_rdata <= framing_errors;
