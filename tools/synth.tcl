@@ -59,6 +59,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs [split [string trim $::env(RESETS)]]
 
+# Each revision cell stays a module of its own, with its ports as written,
+# so that its tie cells reach the ID read logic and no constant crosses into
+# the read multiplexer. A later stepping then changes a bit in metal alone.
+set_keep_hierarchy -ports top_revision_cell*
+
 foreach box $boxes {
     read_rtl -blackbox $box
 }
@@ -88,4 +93,6 @@ report_checks -path_count 20 > $out/timing.txt
 report_wns                   > $out/wns.txt
 report_tns                   > $out/tns.txt
 
-write_netlist $out/$design.v
+# One flat module, as the layout and the checks read it. Cells of a kept
+# module carry its path, as in u_registers.g_revision[0].u_cell.u_tie_high.
+write_netlist -flat -paths $out/$design.v

@@ -38,7 +38,7 @@ define synthesize
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
 	DESIGN=$(notdir $(1)) OUT=build/$(1)/synth SDC=constraints/$(notdir $(1))/func.sdc \
-	SOURCES="$(call sources,$(1))" MACROS="$(MACROS_$(1))" BOXES="$(BOXES_$(1))" \
+	SOURCES="$(call sources,$(1))" MACROS="$(MACROS_$(1))" BOXES="$(notdir $(BOXES_$(1)))" \
 	RESETS="$(RESETS)" VT="$(SYNTH_VT)" THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' build/$(1)/synth/synth.log
@@ -93,7 +93,7 @@ define check_equivalence
 	rm -rf $(3)
 	mkdir -p $(3)/in
 	gatesyn ref --top $(notdir $(1)) $(foreach library,$(call cell_libraries) $(MACROS_$(1):%=$(LIB_DIR)/%.lib),--lib $(library)) \
-	    $(foreach box,$(BOXES_$(1)),--blackbox $(box)) --remove-port scan_out \
+	    $(foreach box,$(notdir $(BOXES_$(1))),--blackbox $(box)) --remove-port scan_out \
 	    --findings $(3)/in/findings.txt -o $(3)/in/reference.v $(call sources,$(1)) > $(3)/reference.log 2>&1 \
 	    || { tail -20 $(3)/reference.log; exit 1; }
 	scripts/remove_ports $(2) $(notdir $(1)) scan_out > $(3)/in/netlist.v
