@@ -10,6 +10,22 @@ link_design $design
 read_constraints
 
 # ============================================================================
+# Revision cells
+# ============================================================================
+
+# Repair must not buffer, resize or remove a revision tie or its net, since
+# the second stepping swaps these nets in metal. The flag stays in the
+# database for every later stage.
+if {[info exists revision_ties]} {
+    set ties [get_cells -quiet $revision_ties]
+    if {[llength $ties] != 2 * $revision_bits} {
+        error "found [llength $ties] revision ties, not [expr {2 * $revision_bits}]"
+    }
+    set_dont_touch $ties
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties]]
+}
+
+# ============================================================================
 # Die and rows
 # ============================================================================
 

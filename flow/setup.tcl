@@ -179,6 +179,46 @@ proc place_port_registers {} {
     }
 }
 
+# The DEF takes brackets as bus bits, so a register named reg[3]$_DFF_P_
+# must carry them escaped, or a SPEF written from the DEF no longer finds
+# its instances. Port names keep theirs. A name that the writer escaped
+# already (g[0].u, net[0]) keeps a single backslash.
+proc escape_def_names {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+
+    set ports {}
+    foreach {- name} [regexp -all -inline -line {^\s*- (\S+) \+ NET } $text] {
+        dict set ports $name 1
+    }
+
+    set lines {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^(COMPONENTS|NETS|PINS|SPECIALNETS) } $line -> section]} {
+        } elseif {[regexp {^END } $line]} {
+            set section ""
+        } elseif {$section in {COMPONENTS NETS}} {
+            set words {}
+            set previous ""
+            foreach word [split $line " "] {
+                if {[string first {[} $word] >= 0 && ![dict exists $ports $word] && $previous in {- (}} {
+                    regsub -all {\\?([][])} $word {\\\1} word
+                }
+                lappend words $word
+                set previous $word
+            }
+            set line [join $words " "]
+        }
+        lappend lines $line
+    }
+
+    set channel [open $file w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+}
+
 # Every supply pin of every instance must sit on its net.
 proc check_supply_pins {} {
     set unconnected {}

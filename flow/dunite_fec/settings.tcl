@@ -102,6 +102,15 @@ set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_lane_width  10.0
 
 # ============================================================================
+# Revision field
+# ============================================================================
+
+# The tie cells of the revision cells, which the second stepping reconnects
+# in metal
+set revision_ties    {u_registers.g_revision*.u_cell.u_tie_*}
+set revision_bits    8
+
+# ============================================================================
 # Placement
 # ============================================================================
 
