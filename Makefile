@@ -89,8 +89,8 @@ stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl
 # Runs repeat exactly only at a fixed thread count. Placement is timed at
 # the slow corner alone, and from the clock tree on hold is repaired at the
 # fast corner too.
-stage_threads     = $(if $(filter route eco final stats_eco,$(1)),8,4)
-stage_corners     = $(if $(filter cts route eco final stats_eco,$(1)),slow fast)
+stage_threads     = $(if $(filter route eco final stats_eco top_revision,$(1)),8,4)
+stage_corners     = $(if $(filter cts route eco final stats_eco top_revision,$(1)),slow fast)
 stage_block_views = $(if $(filter $(PLACE_STEPS),$(1)),place_views,views)
 
 # Until the partitions are routed, the top is placed against slow-corner
@@ -202,8 +202,9 @@ views: $(LEVELS:%=views-%)
 # The second stepping lives in build/eco, level by level as the base does.
 # Its sources are copies of rtl/ and tb/ with the patches of eco/ applied, so
 # the base sources, scripts and databases stay as they are. Its fec_stats is
-# the routed base database changed by flow/stats_eco.tcl, its top is the
-# base top's layout with that fec_stats in it, and its slices are the base's.
+# the routed base database changed by flow/stats_eco.tcl, its top is the base
+# top's routed database changed by flow/top_revision.tcl, and its slices are
+# the base's.
 ECO_SOURCE      := build/eco/src
 ECO_RTL_PATCH   := eco/rtl.patch
 ECO_BENCH_PATCH := eco/tb.patch
@@ -220,7 +221,8 @@ BOXES_eco/dunite_fec := eco/fec_slice eco/fec_stats
 
 .PHONY: eco eco-source eco-bench-patch equiv-eco picture-eco signoff-fec_stats_eco signoff-dunite_fec_eco handoff-eco
 
-eco: build/eco/fec_stats/views.done build/eco/fec_stats/final.gds build/eco/dunite_fec/views.done build/eco/dunite_fec/final.gds ;
+eco: build/eco/fec_stats/views.done build/eco/fec_stats/final.gds build/eco/dunite_fec/synth.v \
+     build/eco/dunite_fec/views.done build/eco/dunite_fec/final.gds ;
 
 # ============================================================================
 # Second stepping: sources
@@ -313,24 +315,34 @@ build/eco/fec_stats/final.gds: build/eco/fec_stats/gds.key
 # Second stepping: top
 # ============================================================================
 
-# The slices of the second stepping are the base's, and its top is the base
-# top's layout. Their files are links to the base's, and the top's views and
-# GDS are made again with the changed fec_stats in them.
-ECO_TOP_FILES := synth.v synth.key final.key final.odb final.def final.v final.spef place/scan_chains.txt
-
+# The slices of the second stepping are the base's. Its top is the base top's
+# final database with the revision field changed in metal, timed against the
+# changed fec_stats. Its netlist for the proofs is the patched RTL
+# synthesized by the base's script and settings.
 build/eco/fec_slice:
 	mkdir -p build/eco
 	ln -sfn ../fec_slice $@
 
 build/eco/fec_slice/%: build/fec_slice/% | build/eco/fec_slice ;
 
-$(ECO_TOP_FILES:%=build/eco/dunite_fec/%): build/eco/dunite_fec/%: build/dunite_fec/%
+build/eco/dunite_fec/synth.key: build/eco/src.done
+
+build/eco/dunite_fec/place/scan_chains.txt: build/dunite_fec/place/scan_chains.txt
 	mkdir -p $(@D)
 	ln -sfnr $< $@
 
-build/eco/dunite_fec/views.key: FORCE $(ECO_TOP_FILES:%=build/eco/dunite_fec/%) build/eco/fec_stats/views.done build/eco/fec_slice/views.done
+build/eco/dunite_fec/final.key: FORCE build/dunite_fec/final.odb build/eco/fec_stats/views.done build/eco/fec_slice/views.done
 	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/views.key build/fec_slice/views.key \
-	    $(call layout_common,dunite_fec) flow/views.tcl $(call recipe,revision_stage,eco/dunite_fec)
+	    $(call layout_common,dunite_fec) flow/top_revision.tcl $(call recipe,revision_stage,eco/dunite_fec)
+
+build/eco/dunite_fec/final.odb: build/eco/dunite_fec/final.key
+	$(call revision_stage,top_revision,eco/dunite_fec)
+
+build/eco/dunite_fec/final.def build/eco/dunite_fec/final.v build/eco/dunite_fec/final.spef: build/eco/dunite_fec/final.odb ;
+
+build/eco/dunite_fec/views.key: FORCE build/eco/dunite_fec/final.odb build/eco/dunite_fec/place/scan_chains.txt
+	@scripts/stage_key $@ build/eco/dunite_fec/final.key $(call layout_common,dunite_fec) flow/views.tcl \
+	    $(call recipe,revision_stage,eco/dunite_fec)
 
 build/eco/dunite_fec/views.done: VIEWS_FROM = final
 build/eco/dunite_fec/views.done: build/eco/dunite_fec/views.key
@@ -339,12 +351,12 @@ build/eco/dunite_fec/views.done: build/eco/dunite_fec/views.key
 	$(call revision_stage,views,eco/dunite_fec,fast)
 	touch $@
 
-build/eco/dunite_fec/gds.key: FORCE build/eco/dunite_fec/final.def build/eco/fec_stats/final.gds build/fec_slice/final.gds
-	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/gds.key build/fec_slice/gds.key flow/gds.py
+build/eco/dunite_fec/gds.key: FORCE build/eco/dunite_fec/final.odb build/eco/fec_stats/final.gds build/fec_slice/final.gds
+	@scripts/stage_key $@ build/eco/dunite_fec/final.key build/eco/fec_stats/gds.key build/fec_slice/gds.key flow/gds.py
 
 build/eco/dunite_fec/final.gds: build/eco/dunite_fec/gds.key
 	mkdir -p build/eco/dunite_fec/logs
-	$(PYTHON_EXE) flow/gds.py dunite_fec --def build/dunite_fec/final.def --block fec_stats=build/eco/fec_stats/final.gds \
+	$(PYTHON_EXE) flow/gds.py dunite_fec --def build/eco/dunite_fec/final.def --block fec_stats=build/eco/fec_stats/final.gds \
 	    --out $@ > build/eco/dunite_fec/logs/gds.log 2>&1 || { tail -20 build/eco/dunite_fec/logs/gds.log; exit 1; }
 
 # The picture of the changed region is drawn by OpenROAD's viewer.
@@ -354,9 +366,9 @@ picture-eco: build/eco/fec_stats/final.def
 	openroad -exit flow/eco_picture.tcl > build/eco/fec_stats/logs/picture.log 2>&1 \
 	|| { tail -20 build/eco/fec_stats/logs/picture.log; exit 1; }
 
-# The changed layout is proved against the patched RTL, and its
-# reference netlist against the same RTL.
-equiv-eco: build/eco/fec_stats/equiv-synth.pass build/eco/fec_stats/equiv-final.pass ;
+# The changed layouts are proved against the patched RTL, and their
+# reference netlists against the same RTL.
+equiv-eco: $(foreach level,$(ECO_LEVELS),build/$(level)/equiv-synth.pass build/$(level)/equiv-final.pass) ;
 
 # ============================================================================
 # Hand-off
@@ -388,7 +400,7 @@ handoff-eco: eco
 	$(call handoff_views,eco/dunite_fec,build/handoff/eco/dunite_fec)
 	rm -rf build/handoff/eco/scripts
 	mkdir -p build/handoff/eco/scripts
-	cp flow/stats_eco.tcl flow/eco_provision.tcl build/fec_stats/place/eco_provision.txt \
+	cp flow/stats_eco.tcl flow/eco_provision.tcl flow/top_revision.tcl build/fec_stats/place/eco_provision.txt \
 	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) build/handoff/eco/scripts/
 	cd build/handoff/eco/scripts && sha256sum * > SHA256SUMS
 

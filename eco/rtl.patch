@@ -152,3 +152,16 @@ index 505a731..20bc4ae 100644
          default:                 register_value = 32'd0;
        endcase
      end
+diff --git a/rtl/top/top_registers.sv b/rtl/top/top_registers.sv
+index 64bd0e6..4efa8a1 100644
+--- a/rtl/top/top_registers.sv
++++ b/rtl/top/top_registers.sv
+@@ -31,7 +31,7 @@ module top_registers (
+   localparam logic [15:0] ADDRESS_DISCARDED_BEATS = 16'h0005;
+ 
+   localparam logic [23:0] ID_BLOCK                = 24'hDF0C00;
+-  localparam logic [7:0]  STEPPING                = 8'h01;
++  localparam logic [7:0]  STEPPING                = 8'h02;
+ 
+   // ==========================================================================
+   // Access
