@@ -28,12 +28,14 @@ CONTROLS = {
 }
 RING_OUTPUTS = {"ring_out_frame", "ring_out_data"}
 
-# Register 0x0000 of each stop after reset: the top's ID, a slice's STATUS
-# and the LANE_CONFIG of fec_stats.
+# Register 0x0000 of each stop after reset: the top's ID, whose bits 7:0
+# give the stepping, a slice's STATUS and the LANE_CONFIG of fec_stats.
 READ_WORDS = {
-    "dunite_fec": [0xDF0C0001, 0, 0, 0, 0, 0],
-    "fec_slice":  [0],
-    "fec_stats":  [0],
+    "dunite_fec":     [0xDF0C0001, 0, 0, 0, 0, 0],
+    "eco/dunite_fec": [0xDF0C0002, 0, 0, 0, 0, 0],
+    "fec_slice":      [0],
+    "fec_stats":      [0],
+    "eco/fec_stats":  [0],
 }
 
 # Pins of the top at the specification's minimum lengths (section 3.4). A
@@ -54,7 +56,7 @@ DESIGN_JSON  = {"dunite_fec":     "design.json",
 # Bench
 # ============================================================================
 
-def write_bench(level, ports, work):
+def write_bench(level, ports, work, read_words):
     widths = {name: width for _, name, width in ports}
     outputs = {name for direction, name, _ in ports if direction == "output"}
     bits = []
@@ -65,7 +67,7 @@ def write_bench(level, ports, work):
             signal = f"{name}[{index}]" if widths[name] > 1 else name
             bits.append((signal, qualifier or "1'b1", name in RING_OUTPUTS))
 
-    words = ", ".join(f"32'h{word:08X}" for word in READ_WORDS[level])
+    words = ", ".join(f"32'h{word:08X}" for word in read_words)
     synchronous = level not in PARTITIONS
     (work / "four_state_setup.svh").write_text(
         f"localparam bit          RESETS_SYNCHRONOUS = 1'b{int(synchronous)};\n"
@@ -74,7 +76,7 @@ def write_bench(level, ports, work):
         f"localparam int          CORE_RESET_CYCLES  = {PORT_RESET['rst_n']};\n"
         f"localparam int          RING_RESET_CYCLES  = {PORT_RESET['ring_rst_n']};\n"
         f"localparam int          FIRST_FRAME_EDGES  = {FIRST_FRAME};\n"
-        f"localparam int          STOPS              = {len(READ_WORDS[level])};\n"
+        f"localparam int          STOPS              = {len(read_words)};\n"
         f"localparam logic [15:0] READ_ADDRESS       = 16'h0000;\n"
         f"localparam logic [31:0] READ_WORDS [STOPS] = '{{{words}}};\n"
         f"localparam int          CONTROLS           = {len(bits)};\n")
@@ -107,7 +109,7 @@ def design_files(design_json):
 # Check
 # ============================================================================
 
-def four_state_check(level, design_json, netlists, simulator, work, timeout):
+def four_state_check(level, design_json, netlists, simulator, work, timeout, read_words):
     work.mkdir(parents=True, exist_ok=True)
     models = sorted((ROOT / "rtl/models").glob("*.sv"))
     if netlists:
@@ -132,7 +134,7 @@ def four_state_check(level, design_json, netlists, simulator, work, timeout):
         ports = read_ports(top_file, level)
         sources = rtl + models
 
-    bits = write_bench(level, ports, work)
+    bits = write_bench(level, ports, work, read_words)
     files = [f"+incdir+{work}"] + [str(path) for path in sources] + [str(ROOT / "tb/checks/four_state_tb.sv")]
     output, seconds = run_simulator(simulator, files, "four_state_tb", work, timeout)
 
@@ -219,7 +221,7 @@ def main():
             print(f"self-test: rst_n cut from {count} pins in {broken}")
             netlists[level] = broken
         passed, unknown, faults, checked, bits, seconds = four_state_check(
-            level, design_json, netlists, arguments.simulator, work, arguments.timeout)
+            level, design_json, netlists, arguments.simulator, work, arguments.timeout, READ_WORDS[arguments.level])
     except CheckError as error:
         print(f"four_state: {error}", file=sys.stderr)
         print("FOUR-STATE FAIL")
