@@ -6,11 +6,9 @@
 include = "signoff/dunite_fec.limits.toml"
 design  = "design_eco.json"
 
-# The top's netlist and layout are the base top's own files, linked into
-# build/eco. Only its GDS, with the changed fec_stats merged in, and the
-# views it reads differ. A [frozen] table would compare the base layout with
-# itself, which sign-off refuses ("frozen.start is the final layout itself",
-# also for a byte-for-byte copy), so the top has none.
+# The top's layout is the base top's final database with the revision field
+# changed in metal (flow/top_revision.tcl), and its netlist for the proofs is
+# the patched RTL synthesized again.
 [files]
 synth = "build/eco/dunite_fec/synth.v"
 def   = "build/eco/dunite_fec/final.def"
@@ -133,6 +131,34 @@ reason = "ring access latched on ring_clk and held while the request toggle is i
 scheme = "qualified"
 from   = ["u_ring_stop.read_data_hold*"]
 reason = "read data held on clk until the next request, read on the ring side behind the acknowledge synchronizer"
+
+# ============================================================================
+# Frozen against the base
+# ============================================================================
+
+# Only the connections of two revision cells and their four nets change, so
+# every cell, place and base layer is the base's.
+[frozen]
+start = "build/dunite_fec/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# At most 300 cells are added or moved, in sum.
+[[goal]]
+figure = "eco_cells_added_moved"
+value  = "cells_added + cells_moved"
+max    = 300
 
 # ============================================================================
 # Power
