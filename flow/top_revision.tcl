@@ -169,13 +169,16 @@ detailed_route \
     -output_drc $place_dir/top_revision_drc.rpt \
     -verbose 1
 
-set faults [check_wiring]
-puts "wiring faults: $faults"
-detailed_route -check_only -output_drc $place_dir/top_revision_drc.rpt
+set unrouted [lmap net $touched {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {[llength $unrouted]} {
+    error "nets left without wires: $unrouted"
+}
+
+drt::check_drc -output_file $place_dir/top_revision_drc.rpt
 set report  [open $place_dir/top_revision_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-puts "router markers: $markers"
+puts "rule violations: $markers"
 
 # ============================================================================
 # Extraction and timing
@@ -201,8 +204,7 @@ puts $summary "cells_moved        0"
 puts $summary "nets_rerouted      [llength $touched]"
 puts $summary "wns_ps             [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "hold_ps            [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
-puts $summary "drc_markers        $markers"
-puts $summary "wiring_faults      $faults"
+puts $summary "drc_violations     $markers"
 close $summary
 
 # ============================================================================
