@@ -193,14 +193,15 @@ hist2 counts, bit errors a lane  wrap at 2^48                    saturate at 2^4
 ECO_OVERFLOW, fec_stats 0x000F   reads 0                         bits 15:0 sticky overflow of
                                                                  hist2, one bit a lane, cleared
                                                                  by a core reset
+ID, top 0x0000                   0xDF0C0001                      0xDF0C0002
 ===============================  ==============================  ==============================
 
-The ID register reads the same in both revisions, so software cannot tell
-from the block which one is fitted. The chip records the revision elsewhere.
+Software tells the revisions apart by ID bits 7:0, the stepping.
 
-For integration the revisions differ only inside fec_stats. The top's own
-netlist, placement, clock tree and pins are the base's (the second stepping's
-sign-off holds them frozen), and so are the four slices. The items below were
+For integration the revisions differ inside fec_stats and, at the top, in the
+metal that connects two revision cells. The top's cells, placement, clock
+tree, pins and base layers are the base's (the second stepping's sign-off
+holds them frozen), and so are the four slices. The items below were
 compared between the revisions (run eco-01).
 
 ===============================  ==============================  ==============================

@@ -353,7 +353,8 @@ The top's registers are listed below.
 ======  ===============  ======  ===========  ========================================================
 Addr    Name             Access  Reset        Content
 ======  ===============  ======  ===========  ========================================================
-0x0000  ID               RO      0xDF0C0001   block identifier
+0x0000  ID               RO      0xDF0C0001   bits 31:8 block identifier 0xDF0C00, bits 7:0 stepping,
+                                              0x01 in the base and 0x02 in the second stepping
 0x0001  CONTROL          RW      0            bit 0 ARMED, drives ctl_armed
 0x0002  RELEASE          WO                   a write with bit 0 = 1 sends one ctl_release pulse to
                                               the slices and fec_stats

@@ -78,28 +78,34 @@ and its commit gives that reason. The die outline is 341.44 x 284.52 um
 (97,146 um2), with slices of 282.24 x 61.56 um and fec_stats of
 31.158 x 274.05 um (section 8.1).
 
-The RTL changes made since the freeze are listed below. Both come from a
-trace of one slice under back-to-back input (run rate-01), which took 85.3
-cycles per codeword against the 83 derived in section 5.1.
+The RTL changes made since the freeze are listed below. The first two come
+from a trace of one slice under back-to-back input (run rate-01), which took
+85.3 cycles per codeword against the 83 derived in section 5.1. The third
+prepares the second stepping (section 11.4).
 
-=======  ================  =====================================================
-Commit   Modules           Change and reason
-=======  ================  =====================================================
-487d949  slice_writer      A dropped codeword holds the ring SRAMs for its start
-                           beat only. All of its 17 beats used to hold them, so
-                           each dropped codeword stalled the syndrome pass as a
-                           written one does, which the derivation of section
-                           5.1 does not allow for.
-8b1bd40  slice_chien,      The Chien unit starts a codeword on one free result
-         slice_result,     buffer while neither it nor the divider holds a
-         slice_decoder,    codeword (section 4.2.6). It used to wait for both
-         fec_slice         buffers, so a result waiting for the in-order merge
-                           held up the solver and the syndrome unit, and each
-                           slice's delays spread to the others.
-=======  ================  =====================================================
+=======  ==================  =====================================================
+Commit   Modules             Change and reason
+=======  ==================  =====================================================
+487d949  slice_writer        A dropped codeword holds the ring SRAMs for its start
+                             beat only. All of its 17 beats used to hold them, so
+                             each dropped codeword stalled the syndrome pass as a
+                             written one does, which the derivation of section
+                             5.1 does not allow for.
+8b1bd40  slice_chien,        The Chien unit starts a codeword on one free result
+         slice_result,       buffer while neither it nor the divider holds a
+         slice_decoder,      codeword (section 4.2.6). It used to wait for both
+         fec_slice           buffers, so a result waiting for the in-order merge
+                             held up the solver and the syndrome unit, and each
+                             slice's delays spread to the others.
+096776d  top_registers,      ID bits 7:0 give the stepping and come from eight
+         top_revision_cell   revision cells. ID used to read 0xDF0C0001 in both
+                             steppings, so software could not tell them apart,
+                             and a constant ID folded into the read multiplexer
+                             could not be changed without new base layers.
+=======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
-263.7 Gb/s with these changes, and synthesis of fec_slice at SS gave 37,477
+263.7 Gb/s with the first two changes, and synthesis of fec_slice at SS gave 37,477
 cells against 36,483 before, with the clock met in both (run rate-01).
 
 
@@ -1408,3 +1414,53 @@ and sign-off's placement check treat as full, and without it the floorplan
 has one strip too few for the four SRAMs. The strip therefore stays, and the
 patch takes free sites beside u_update2. 96 of its cells were legalized up to
 11 um from their targets.
+
+11.4 Revision field
+-------------------
+
+Bits 7:0 of the top's ID register give the stepping, 0x01 in the base
+revision and 0x02 in the second stepping. Each bit comes from a revision cell
+(top_revision_cell in top_registers), which holds one TIEHIx1_ASAP7_75t_R and
+one TIELOx1_ASAP7_75t_R. A parameter connects one tie to the cell's value
+output and the other to its complement output, and the read logic takes the
+bit as value AND NOT complement. Swapping the two connections in metal flips
+the bit.
+
+Both outputs are used so that each tie drives a load in both steppings. A tie
+with an open output could be removed by synthesis or repair, and sign-off's
+frozen comparison may not count it as a cell, so moving a single connection
+would read as one cell added and one removed. With both connections moved no
+cell changes, and a bit with only one of them moved reads 0.
+
+The field must not be folded into the read multiplexer, or the ties would
+drive nothing that software reads. Synthesis therefore keeps each revision
+cell as a module of its own with the ports of its text, so that no constant
+crosses them, and the eight value and complement nets keep their names. A
+trial synthesis with neither keep and with cells rebuilt removed the ties and
+made ID a constant (run rev-01). Under the project's own settings the ties
+stayed even without the keeps, so the keeps guard against such a change of
+settings rather than a failure seen in the flow. The floorplan marks the 16
+ties and their nets dont_touch, so that repair neither buffers, resizes nor
+removes them, and it fails unless it finds all 16.
+
+The revision cells are named as below in the flat netlist and layout, for bit
+n from 0 to 7.
+
+==============  ===========================================
+Object          Name
+==============  ===========================================
+tie-high cell   u_registers.g_revision[n].u_cell.u_tie_high
+tie-low cell    u_registers.g_revision[n].u_cell.u_tie_low
+value net       u_registers.revision_value[n]
+complement net  u_registers.revision_complement[n]
+==============  ===========================================
+
+The second stepping's top is the base top's final database changed by a
+scripted stage. The stage checks that the base reads 0x01 with every tie and
+net under dont_touch, swaps the tie connections of bits 0 and 1, and fails if
+any cell was added, removed, resized or moved. Only the four touched nets
+lose their wires and are routed again, and fill stays as the base has it.
+The stage then extracts and writes the second stepping's final database, DEF,
+netlist and parasitics, from which its views and GDS are made. The netlist
+that it is proved against is the patched RTL synthesized again, which
+differs from the base's netlist in these four tie connections alone.
