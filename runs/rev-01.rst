@@ -83,7 +83,11 @@ bench groups on the second stepping's configuration (build/so-eco-bench)
 passed design and failed 4 of 13 bench items, the runs workload, idle, ring
 and resets, each on the first ID read, which gave 0xDF0C0002 where the testbench patch
 still expects 0xDF0C0001. The base configuration's design and bench groups
-passed every item (build/so-rev).
+passed every item (build/so-rev). On the base configuration coverage gave
+99.42% of lines and 99.82% of branches (build/so-rev-cov), and mutants 30 of
+30 and 17 of 20 in control logic, none drawn in the revision field
+(build/so-rev-mut), the figures of signoff-04. The early checks of the base
+top's synthesized netlist passed (build/so-rev-early).
 
 The base top has 282 more placed cells than release 1.0, 237 of them
 buffers, and 1.0 ps less setup slack in the flow. Synthesis added 46 cells,
