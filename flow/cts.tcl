@@ -25,6 +25,24 @@ clock_tree_synthesis \
     -max_skew         $clock_skew \
     -apply_ndr        root_only
 
+# A partition whose tree is much shorter than a slice's takes delay cells
+# at its clock port, since its registers would otherwise come far earlier
+# than the rest of the chip's and widen the spread across levels.
+if {[info exists clock_port_delay]} {
+    set index 0
+    foreach cell $clock_port_delay {
+        set net [[[ord::get_db_block] findBTerm clk] getNet]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+            -buffer_name clock_port_delay_$index -net_name clock_port_delay_$index
+        incr index
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match clock_port_delay_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+}
+
 # Port budgets count from the mean arrival at the registers, which the
 # constraints find once the tree stands.
 set ::clock_tree_built 1

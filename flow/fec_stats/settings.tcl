@@ -128,6 +128,11 @@ set clock_sink_slew   60
 # where sign-off allows 60. That took a level out of the slice's tree.
 set clock_max_slew    70
 set clock_skew        25
+
+# The tree inside fec_stats takes about 195 ps at SS against 250 ps in a
+# slice, so two delay cells at its clock port bring its registers level
+# with the slices' (specification, section 6.6).
+set clock_port_delay  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set setup_margin      10
 set hold_margin       10
 
