@@ -270,8 +270,11 @@ build/fec_stats/place/eco_provision.txt: build/fec_stats/provision.key
 views-fec_stats: build/fec_stats/place/eco_provision.txt
 
 # The change itself, then the base flow's routed repair, final step, views
-# and GDS, each in build/eco/fec_stats.
+# and GDS, each in build/eco/fec_stats. The change is metal only, so the
+# routed repair there mends nothing and the final step places no fill.
 revision_inputs = $(call layout_common,fec_stats) flow/$(1).tcl $(call recipe,revision_stage,eco/fec_stats)
+
+build/eco/fec_stats/eco.done build/eco/fec_stats/final.odb: export METAL_ONLY := 1
 
 build/eco/fec_stats/route.key: FORCE build/fec_stats/final.odb build/fec_stats/place/eco_provision.txt build/eco/fec_stats/synth.v
 	@scripts/stage_key $@ build/fec_stats/final.key build/fec_stats/place/eco_provision.txt \
@@ -281,14 +284,14 @@ build/eco/fec_stats/route.odb: build/eco/fec_stats/route.key
 	$(call revision_stage,stats_eco,eco/fec_stats)
 
 build/eco/fec_stats/eco.key: FORCE build/eco/fec_stats/route.odb
-	@scripts/stage_key $@ build/eco/fec_stats/route.key $(call revision_inputs,eco)
+	@scripts/stage_key $@ build/eco/fec_stats/route.key $(call revision_inputs,eco) "metal_only=1"
 
 build/eco/fec_stats/eco.done: build/eco/fec_stats/eco.key
 	$(call revision_stage,eco,eco/fec_stats)
 	touch $@
 
 build/eco/fec_stats/final.key: FORCE build/eco/fec_stats/eco.done
-	@scripts/stage_key $@ build/eco/fec_stats/eco.key $(call revision_inputs,final)
+	@scripts/stage_key $@ build/eco/fec_stats/eco.key $(call revision_inputs,final) "metal_only=1"
 
 build/eco/fec_stats/final.odb: build/eco/fec_stats/final.key
 	$(call revision_stage,final,eco/fec_stats)
@@ -389,7 +392,7 @@ handoff-eco: eco
 	$(call handoff_views,eco/dunite_fec,build/handoff/eco/dunite_fec)
 	rm -rf build/handoff/eco/scripts
 	mkdir -p build/handoff/eco/scripts
-	cp flow/stats_eco.tcl flow/eco_provision.tcl build/fec_stats/place/eco_provision.txt \
+	cp flow/stats_eco.tcl flow/fec_stats/eco_patch.tcl flow/eco_provision.tcl build/fec_stats/place/eco_provision.txt \
 	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) build/handoff/eco/scripts/
 	cd build/handoff/eco/scripts && sha256sum * > SHA256SUMS
 

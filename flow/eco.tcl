@@ -10,6 +10,10 @@ read_stage 9_route
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
+# A metal-only stepping may add, size or move no cell, so there the stage
+# repairs nothing and fails on any miss that repair would have to mend.
+set metal_only [expr {[info exists ::env(METAL_ONLY)] && $::env(METAL_ONLY) eq "1"}]
+
 # ============================================================================
 # Violations before
 # ============================================================================
@@ -108,7 +112,7 @@ proc partition_inside {block} {
 # the port registers among them. A partition's clk pin is delayed by a
 # buffer while that brings its registers no later than the top's mean and
 # keeps the pin within its split.
-if {[info exists port_clock_tolerance]} {
+if {[info exists port_clock_tolerance] && !$metal_only} {
     set registers {}
     foreach cell [all_registers -clock clk -edge_triggered -cells] {
         if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
@@ -216,7 +220,12 @@ puts "before: setup [lindex $before 0] ps (total [lindex $before 1]), hold [lind
 # Each round sizes or adds cells where a path or a limit still misses at
 # either corner, routes the touched nets again and extracts them. A round
 # that loses is taken back.
-if {[lindex $before 0] < $eco_setup_margin || [lindex $before 2] < $eco_hold_margin || [lindex $before 4] > 0} {
+if {$metal_only} {
+    puts "no repair: metal-only stepping"
+    if {[lindex $before 0] < 0 || [lindex $before 2] < 0 || [lindex $before 4] > 0} {
+        error "the metal-only stepping misses setup, hold or a limit, which only new or resized cells could mend"
+    }
+} elseif {[lindex $before 0] < $eco_setup_margin || [lindex $before 2] < $eco_hold_margin || [lindex $before 4] > 0} {
     repair_routed_timing \
         -setup_margin $eco_setup_margin \
         -hold_margin  $eco_hold_margin \

@@ -12,7 +12,10 @@ read_stage 9_eco
 # Fill
 # ============================================================================
 
-filler_placement $fill_masters
+# A metal-only stepping keeps the base's fill as it stands.
+if {!([info exists ::env(METAL_ONLY)] && $::env(METAL_ONLY) eq "1")} {
+    filler_placement $fill_masters
+}
 global_connect
 check_placement -verbose
 check_supply_pins
