@@ -156,24 +156,24 @@ workload = "test=workload"
 # ECO
 # ============================================================================
 
-# The second stepping is the base's routed database with the change added by
-# flow/stats_eco.tcl, so everything that the change does not touch must
-# stand as in the base.
+# The second stepping is the base's final layout with the change wired in
+# metal by flow/stats_eco.tcl from the hooks, taps and spare region of the
+# base, so every cell stands as in the base and only wires differ.
 [frozen]
 start  = "build/fec_stats/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["overflow_flags*"]
-reason = "the 16 overflow flags of hist2 are new registers, and they join the clock tree as sinks of the leaf recorded for them"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+except = ["spare_region_flop_*"]
+reason = "the 16 spare flip-flops of the region become hist2's overflow flags, and they join the clock tree as new sinks of the leaf recorded for them"
 
-# At most 300 cells are added or moved, in sum.
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 300
+max    = 0
 
+# The statement of work's bound of 300 cells added or moved, in sum
 [[goal]]
 figure = "eco_cells_added_moved"
 value  = "cells_added + cells_moved"
