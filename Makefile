@@ -313,6 +313,21 @@ build/eco/fec_stats/final.gds: build/eco/fec_stats/gds.key
 	$(PYTHON_EXE) flow/gds.py fec_stats --def build/eco/fec_stats/final.def --out $@ \
 	    > build/eco/fec_stats/logs/gds.log 2>&1 || { tail -20 build/eco/fec_stats/logs/gds.log; exit 1; }
 
+# The equivalence checker pairs registers by name, and the flags keep the
+# names of the spare flip-flops that they are in the layout. The final
+# netlist is therefore proved in a copy that gives the flags the names of
+# the patched RTL's registers, after the ECO's record of the spares used.
+build/eco/fec_stats/final_named.v: build/eco/fec_stats/final.odb scripts/name_flags
+	scripts/name_flags build/eco/fec_stats/final.v build/eco/fec_stats/place/stats_eco_spares.txt \
+	    build/eco/fec_stats/synth.v > $@
+
+build/eco/fec_stats/equiv-final.key: build/%/equiv-final.key: FORCE build/%/final_named.v
+	@scripts/stage_key $@ build/$*/final_named.v build/$*/synth.key $(call sources,$*) $(equivalence_settings)
+
+build/eco/fec_stats/equiv-final.pass: build/%/equiv-final.pass: build/%/equiv-final.key
+	$(call check_equivalence,$*,build/$*/final_named.v,build/$*/equiv-final)
+	touch $@
+
 # ============================================================================
 # Second stepping: top
 # ============================================================================
