@@ -201,7 +201,8 @@ from the block which one is fitted. The chip records the revision elsewhere.
 For integration the revisions differ only inside fec_stats. The top's own
 netlist, placement, clock tree and pins are the base's (the second stepping's
 sign-off holds them frozen), and so are the four slices. The items below were
-compared between the revisions (run eco-01).
+compared between the revisions in run eco-01, and those of fec_stats in run
+eco-02.
 
 ===============================  ==============================  ==============================
 Item                             Base revision                   ECO revision
@@ -210,14 +211,15 @@ pins, LEF outline and layers     as section 2                    the same
 port timing of the block         top setup +100.3 ps, hold       the same, the worst paths are
                                  +13.5 ps at its pins            the top's own
 clk insertion delay              420 to 493 ps at SS             the same
-fec_stats cells                  base                            212 cells added, none moved
-hist2 increment path, SS         +132.1 ps setup slack           +41.3 ps
+fec_stats cells                  base, with spares for the       none added or moved, 146
+                                 change                          spares wired in metal
+hist2 increment path, SS         +129.4 ps setup slack           +109.2 ps
 idle power share                 1.7%                            1.7%
 SRAM timing views                typical only, estimates         the same
 ===============================  ==============================  ==============================
 
 ``make handoff`` writes the views of each level of the base revision under
 build/handoff/LEVEL, and those of the second stepping's fec_stats and top
-under build/handoff/eco, with the ECO script, its record of chain and clock
-leaf, and both patches in build/handoff/eco/scripts. The second stepping's
-slices are the base's.
+under build/handoff/eco, with the ECO script and its patch logic, its record
+of chain and clock leaf, and both patches in build/handoff/eco/scripts. The
+second stepping's slices are the base's.

@@ -1338,14 +1338,83 @@ change is the second stepping. Both steppings are delivered.
 11.1 Base revision
 ------------------
 
-The base revision provides for the change now:
+The base revision provides for the change now. ECO_OVERFLOW reads 0, and bits
+63:48 of a histogram word read 0. The hist2 increment path keeps at least
+150 ps of setup slack at SS with the hooks below in it, which the constraints
+hold as a maximum delay of 830 ps (section 6.2). The fec_stats layout carries
+the cells below for the change, all of them put in before global placement.
 
-* ECO_OVERFLOW reads 0, and bits 63:48 of a histogram word read 0.
-* The hist2 increment path keeps at least 150 ps of setup slack at SS.
-* The placement around the hist2 increment path leaves room for about 100
-  cells.
-* The scan chain and the clock-gate leaf that the new flip-flops will join are
-  chosen and recorded with the fec_stats layout.
+============  ============================  ==================================
+Item          Cells                         Place
+============  ============================  ==================================
+hooks         64 OR2x2, one TIELOx1 each    beside its register
+taps          85 BUFx2                      beside the net of its signal
+spare region  186 cells, 37 tie cells       fixed, 19 rows west of hist2
+============  ============================  ==================================
+
+A hook stands in front of the D pin of each of hist2's 48 write data
+registers (u_update2.write_data, hooks eco_hook_write_0 to 47) and of the read
+data registers u_registers.core_rdata[15:0] (eco_hook_read_0 to 15). Its
+first input takes the register's old D net and its second input is tied low
+by its own tie cell (eco_hook_tie_*). The second stepping forces a register
+by moving that input onto a patch net, so the delay of the hook is paid in
+the base.
+
+A tap (eco_tap_*) is a buffer on each signal that the patch reads, with its
+output open. The second stepping reads every signal from its tap, so no net
+of the base's logic gains a load or a wire. Without the taps, the wires from
+the address registers to the region broke the slew limit, and the load on
+the word registers took 64 ps from the increment path (run eco-02).
+
+Hooks, taps, their tie cells and the nets that these drive are dont_touch,
+so that repair neither sizes, swaps nor removes them. The cells of the spare
+region (spare_region_*) are fixed but not dont_touch. Their tie nets are
+dont_touch, because repair would otherwise give every tied input a movable
+tie cell of its own.
+
+The region lies at the west end of the rows level with hist2's write data
+pins, where u_update2 is placed. It is stocked from the patch itself, which
+the layout runs once in a counting mode: every master that the patch uses,
+hooks aside, in its count plus a quarter rounded up, and the 16 flip-flops in
+their own count. The masters take turns along each row, and each row has its
+own tie cells. NAND inputs are tied high and all others low, the flip-flops'
+clock, data, scan input and scan enable included. The stock is listed below.
+
+====================  =====  =====
+Master                Patch  Stock
+====================  =====  =====
+NAND2x1_ASAP7_75t_R   24     30
+AND2x2_ASAP7_75t_R    19     24
+AOI21x1_ASAP7_75t_R   16     20
+NOR2x2_ASAP7_75t_R    16     20
+SDFHx1_ASAP7_75t_R    16     16
+OR4x1_ASAP7_75t_R     12     15
+NOR2x1_ASAP7_75t_R    9      12
+AO21x1_ASAP7_75t_R    8      10
+INVx1_ASAP7_75t_R     7      9
+AND4x1_ASAP7_75t_R    6      8
+BUFx4f_ASAP7_75t_R    4      5
+NOR3x1_ASAP7_75t_R    2      3
+AND3x1_ASAP7_75t_R    1      2
+AND3x2_ASAP7_75t_R    1      2
+AO22x1_ASAP7_75t_R    1      2
+INVx2_ASAP7_75t_R     1      2
+NAND2x2_ASAP7_75t_R   1      2
+OR2x2_ASAP7_75t_R     1      2
+OR3x1_ASAP7_75t_R     1      2
+total                 146    186
+====================  =====  =====
+
+The region takes the place of the room for about 100 cells that release 1.0
+kept around the increment path, which legalization could not use. The strip
+in front of hist2's pins stays as in front of every SRAM, for the hold
+buffers at the macro's pins and because the floorplan check expects one
+strip a macro, and the region lies west of it.
+
+The base layout records the clock leaf and scan chain that the flags will
+join. The leaf is the one of the gated core clock whose buffer lies nearest
+the region's flip-flops, and the flags follow the register on that leaf
+nearest them whose chain stays within 400 flip-flops with 16 more.
 
 11.2 Second stepping
 --------------------
@@ -1380,31 +1449,48 @@ it can be set only while a sweep runs, when the root clock gate is open.
 11.3 ECO flow
 -------------
 
-The ECO is a script on the routed fec_stats database, with its RTL change as
-a patch that the build applies to a copy. The clock tree, macros, pins and
-partition outlines stay frozen, and at most 300 cells are added or moved. The
-patched netlist is proved equivalent to the changed RTL, and fec_stats and the
-top are signed off again.
+The second stepping is the base's final fec_stats layout with the change
+wired in metal by a script, and its RTL change is a patch that the build
+applies to a copy. Each gate of the patch takes the free spare of its master
+in the region nearest the place it serves, reads its signals from the taps
+and drives a new net. The hooks' tied inputs move onto the patch nets. The 16
+spare flip-flops become the flags, with their clock on the recorded leaf and
+their scan input and scan enable in the recorded chain. No cell is added,
+moved, resized or removed, and the fill stays as the base has it. The wires
+of every net whose pins changed are removed and routed again incrementally.
+The routed repair and final steps of the second stepping repair nothing and
+place no fill, and the repair step fails on any miss that only cells could
+mend.
 
 The patch is built by query rather than copied from the resynthesized
 netlist, whose cones of the hist2 write data and of the ring read data reach
 back into the accumulators and the whole register read multiplexer. The
 carry out of the 48-bit sum is formed again from the read register and the
 accumulator's take, because synthesis merged the adder into the load
-multiplexer, where bit 47 arrives at about 831 ps at SS. Each write data bit
-gets an OR that forces it to 1 while a saturating sum is loaded. The 16
-flags are scan flip-flops named as synthesis names them, on the clock leaf
-recorded by the base layout, and join the recorded chain (chain 2, from 166
-to 182 flip-flops). They are read into bits 15:0 of the ring read data under
-the decode of address 0x000F.
+multiplexer. While a saturating sum is loaded, every write data bit is forced
+to 1 through its hook. The flags are read into bits 15:0 of the ring read
+data under the decode of address 0x000F.
 
-The ECO added 212 cells and moved none (run eco-01). The hist2 increment
-path kept +41.3 ps of setup slack against its 830 ps bound at SS, fec_stats
-+41.3 ps in all and +11.0 ps of hold at FF.
+The sign-off configuration of the second stepping freezes ports, pins, pin
+order, outline, the clock tree (with the flags as new sinks), placement and
+the base layers against the base's final layout. Its goals are no cell added
+and none moved, within the bound of 300 cells added or moved. The changed
+netlist is proved equivalent to the resynthesized patched RTL. The flags keep
+their spare names in the layout, because a renamed cell counts as removed
+and added, so the project's own equivalence check reads a copy of the
+netlist that gives them the RTL's names.
 
-The room that section 11.1 provides did not serve as planned. The strip in
-front of hist2's pins is a partial placement blockage, which the legalizer
-and sign-off's placement check treat as full, and without it the floorplan
-has one strip too few for the four SRAMs. The strip therefore stays, and the
-patch takes free sites beside u_update2. 96 of its cells were legalized up to
-11 um from their targets.
+Run eco-02 wired 146 spares and the 64 hooks, added and moved no cell and
+routed 333 nets again. The flags joined chain 3, which grew from 167 to 183
+flip-flops. Its sign-off figures at SS are compared below.
+
+=================================  ==========  ==========
+Figure                             Base        Second
+                                               stepping
+=================================  ==========  ==========
+cells added, moved                 -           0, 0
+hist2 increment path setup         +129.4 ps   +109.2 ps
+ring read data 15:0 setup          +151.9 ps   +136.7 ps
+worst setup, fec_stats             +108.8 ps   +105.0 ps
+=================================  ==========  ==========
+

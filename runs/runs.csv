@@ -43,3 +43,7 @@ signoff-04,fec_stats,sign-off,116.4,0.0,7.7,0,0,1457.7,e09b442
 signoff-04,dunite_fec,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
 signoff-04,fec_stats_eco,sign-off,41.3,0.0,11.0,0,0,1481.5,e09b442
 signoff-04,dunite_fec_eco,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
+eco-02,fec_stats,final,102.4,0.0,13.0,-,0,4404.1,b8b1e7c
+eco-02,fec_stats_eco,final,95.1,0.0,12.5,-,0,4404.1,b8b1e7c
+eco-02,fec_stats,sign-off (--only),108.8,0.0,9.7,-,-,1531.5,b8b1e7c
+eco-02,fec_stats_eco,sign-off (--only),105.0,0.0,10.4,-,0,1531.5,b8b1e7c
