@@ -129,7 +129,9 @@ crossings, antenna`` and ``drc, lvs``. Every check passed but goals::
 
 The three goals of the change passed (cells_added 0, cells_moved 0, and 0
 added or moved against 300). The fourth goal is the limits file's die area,
-whose figure comes from the placement check that this run left out. Sign-off
+whose figure comes from the placement check that this run left out. A run
+of ``--only frozen, equiv, rtl, slack, routing, placement, goals`` on the
+last commit passed all seven checks, goals with 4 of 4 items. Sign-off
 counts 580 nets rerouted, against the 333 whose wires the script removed,
 and the difference was not traced.
 
