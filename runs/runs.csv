@@ -46,3 +46,7 @@ signoff-04,dunite_fec_eco,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
 spares-01,fec_slice,final,82.4,0.0,8.7,-,-,8038.3,f6f125a
 spares-01,fec_stats,final,117.7,0.0,8.6,-,-,4352.5,f6f125a
 spares-01,dunite_fec,final,109.6,0.0,13.0,-,-,80150.4,f6f125a
+eco-02,fec_stats,final,102.4,0.0,13.0,-,0,4404.1,b8b1e7c
+eco-02,fec_stats_eco,final,95.1,0.0,12.5,-,0,4404.1,b8b1e7c
+eco-02,fec_stats,sign-off (--only),108.8,0.0,9.7,-,-,1531.5,b8b1e7c
+eco-02,fec_stats_eco,sign-off (--only),105.0,0.0,10.4,-,0,1531.5,b8b1e7c
