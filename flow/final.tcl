@@ -63,6 +63,7 @@ foreach row [[ord::get_db_block] getRows] {
 set cell_area  0.0
 set spare_area 0.0
 set spares     0
+set in_clusters 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
@@ -71,6 +72,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
         set spare_area [expr {$spare_area + $area}]
         incr spares
+        if {[string match spare_c* [$inst getName]]} {
+            incr in_clusters
+        }
     }
 }
 
@@ -112,6 +116,7 @@ foreach register $registers {
     }
 }
 puts $summary "spare_cells      $spares"
+puts $summary "cluster_cells    $in_clusters"
 puts $summary [format "util_pct         %.1f" [expr {100.0 * $cell_area / $row_area}]]
 puts $summary [format "util_spare_pct   %.2f" [expr {100.0 * $spare_area / $row_area}]]
 puts $summary "spare_clusters   [llength $clusters]"

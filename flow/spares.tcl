@@ -277,13 +277,16 @@ foreach cluster $clusters {
 }
 close $record
 
-set spare_cells 0
+set cluster_cells 0
+set region_cells 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        incr spare_cells
+    if {[string match spare_c* [$inst getName]]} {
+        incr cluster_cells
+    } elseif {[string match spare_* [$inst getName]]} {
+        incr region_cells
     }
 }
-puts [format "spares: %d clusters, %d spare cells, %.2f%% of %d cells" \
-    [llength $clusters] $spare_cells [expr {100.0 * $spare_cells / $logic_cells}] $logic_cells]
+puts [format "spares: %d clusters, %d cluster cells, %.2f%% of %d cells, and %d other spare cells" \
+    [llength $clusters] $cluster_cells [expr {100.0 * $cluster_cells / $logic_cells}] $logic_cells $region_cells]
 
 write_stage 3_spares

@@ -206,9 +206,28 @@ def pin_edge(location, die):
 # Checks
 # ============================================================================
 
-def spare_flops(components):
+# A spare flip-flop is named as one and keeps its clock tied. A spare that a
+# metal-only change puts to use is clocked and counts as an ordinary scan
+# flip-flop.
+def spare_flops(design):
+    components, nets = design["components"], design["nets"]
+    net_of = {pin: net for net, pins in nets.items() for pin in pins}
+
+    def clock_tied(name):
+        net, seen = net_of.get((name, "CLK")), set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            pins = nets.get(net, [])
+            if any(pin in ("H", "L") and components.get(instance, ("",))[0].startswith("TIE")
+                   for instance, pin in pins):
+                return True
+            buffer = next((instance for instance, pin in pins
+                           if pin == "Y" and re.match(r"(BUF|HB)", components.get(instance, ("",))[0])), None)
+            net = net_of.get((buffer, "A")) if buffer else None
+        return False
+
     return {name for name, component in components.items()
-            if component[0].startswith("SDF") and name.startswith(SPARE_PREFIX)}
+            if component[0].startswith("SDF") and name.startswith(SPARE_PREFIX) and clock_tied(name)}
 
 
 def check(level, folder, views, stage="place", spares=None):
@@ -421,7 +440,7 @@ def check(level, folder, views, stage="place", spares=None):
     stitched = [flop for entries in chains.values() for _, flop, _ in entries]
     flops = {name for name, component in components.items() if component[0].startswith("SDF")}
     if spares is None:
-        spares = spare_flops(components)
+        spares = spare_flops(design)
     ordinary = flops - spares
     report("chain coverage", sorted(stitched) == sorted(ordinary),
            f"{len(stitched)} of {len(ordinary)} scan flops, each once, and {len(spares)} spares apart")
@@ -559,7 +578,7 @@ def self_test(level, build, stage):
     def links_swapped(chains):
         chains[1][1], chains[1][2] = chains[1][2], chains[1][1]
 
-    spares = spare_flops(design["components"])
+    spares = spare_flops(design)
     spare = min(spares) if spares else None
 
     def spare_left_out(names):

@@ -260,8 +260,14 @@ def level_chains(level, chain_paths):
 # Chain lists against the netlists
 # ============================================================================
 
+# A spare flip-flop is named as one and keeps its clock tied. A spare that a
+# metal-only change puts to use is clocked and counts as an ordinary scan
+# flip-flop.
 def spare_flops(cells):
-    return {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master) and name.startswith(SPARE_PREFIX)}
+    drivers = net_drivers(cells)
+    return {name for name, (master, pins) in cells.items()
+            if SCAN_FLOP.match(master) and name.startswith(SPARE_PREFIX)
+            and tie_source(cells, drivers, pins.get("CLK")) is not None}
 
 
 # Tie cells and buffers by the net they drive
