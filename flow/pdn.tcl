@@ -29,6 +29,17 @@ foreach {layer width spacing pitch offset} $grid_straps {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# A level may add single straps where a halo cut the regular ones away.
+# With one strap of one net, the spacing and pitch given only have to pass
+# pdngen's own checks.
+if {[info exists grid_edge_straps]} {
+    set core_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
+    foreach {net layer width x} $grid_edge_straps {
+        add_pdn_stripe -grid core -layer $layer -width $width -nets $net -number_of_straps 1 \
+            -spacing $width -pitch [expr {4 * $width}] -offset [expr {$x - $core_left}]
+    }
+}
+
 foreach {lower upper cut_pitch} $grid_connects {
     if {$cut_pitch eq "-"} {
         add_pdn_connect -grid core -layers [list $lower $upper]
@@ -58,6 +69,24 @@ if {[llength $block_masters]} {
 }
 
 pdngen
+
+# pdngen leaves out, without a message, a strap that would break spacing.
+if {[info exists grid_edge_straps]} {
+    foreach {net layer width x} $grid_edge_straps {
+        set built 0
+        foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer
+                    && abs([microns [expr {[$box xMin] + [$box xMax]}]] / 2.0 - $x) < 0.001} {
+                    set built 1
+                }
+            }
+        }
+        if {!$built} {
+            error "the $net strap on $layer at x = $x um was not built"
+        }
+    }
+}
 
 # ============================================================================
 # Grid checks

@@ -74,6 +74,19 @@ set grid_straps {
                       M7      0.544   0.256   10.800   2.000
 }
 
+# The partition halo cuts away the M5 straps within 1.5 um of a partition.
+# On the west edges of the slices and of fec_stats that left the row ends
+# 5.2 um of rail from the nearest VDD strap, and beside fec_stats from the
+# nearest VSS strap too, so a strap of each missing net stands just inside
+# them, x at its centre. pdngen dropped the VDD strap beside the slices at
+# 0.12 um from the regular VSS strap, so it keeps 0.21 um.
+#                     net     layer   width   x
+set grid_edge_straps {
+                      VDD     M5      0.120    11.850
+                      VSS     M5      0.120   303.220
+                      VDD     M5      0.120   303.532
+}
+
 # pdngen spaces V6 cuts closer than the rule deck allows unless the cut
 # pitch is given.
 #                     lower   upper   cut pitch
