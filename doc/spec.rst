@@ -1130,11 +1130,15 @@ of the idle budget. The port registers take every edge.
 
 The partitions use M1 and M2 rails with M5 and M6 straps, and their supply
 pins are on M6. The top adds M7 straps across the partitions, joined to their
-M6 pins, and a supply ring in its bands. The static IR-drop limit of 3% per
-rail is shared as 1% inside a partition and 2% at the top, since the drops
-add. The analysis assumes 2 mW for each active 128x64 SRAM and 3 mW for each
-active 256x64, at the workload's activity. The top's grid is fed at points
-about 50 um apart on its M7 straps, which stand for the chip grid above.
+M6 pins, and a supply ring in its bands. The partitions' grid halo cuts the
+top's regular M5 straps within 1.5 um of a partition, so the top adds an M5
+strap of each net it lost just inside the row ends beside the west edges of
+the slices and of fec_stats, which took its drop from 0.75% to 0.37% in run
+ir-01. The static IR-drop limit of 3% per rail is shared as 1% inside a
+partition and 2% at the top, since the drops add. The analysis assumes 2 mW
+for each active 128x64 SRAM and 3 mW for each active 256x64, at the
+workload's activity. The top's grid is fed at points about 50 um apart on
+its M7 straps, which stand for the chip grid above.
 
 7.3 Threshold voltages
 ----------------------

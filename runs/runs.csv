@@ -43,3 +43,4 @@ signoff-04,fec_stats,sign-off,116.4,0.0,7.7,0,0,1457.7,e09b442
 signoff-04,dunite_fec,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
 signoff-04,fec_stats_eco,sign-off,41.3,0.0,11.0,0,0,1481.5,e09b442
 signoff-04,dunite_fec_eco,sign-off,100.3,0.0,13.5,0,0,1927.0,e09b442
+ir-01,dunite_fec,sign-off (--only),94.9,0.0,4.6,-,-,1859.7,200fbb1
