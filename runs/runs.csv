@@ -50,3 +50,4 @@ eco-02,fec_stats,final,102.4,0.0,13.0,-,0,4404.1,b8b1e7c
 eco-02,fec_stats_eco,final,95.1,0.0,12.5,-,0,4404.1,b8b1e7c
 eco-02,fec_stats,sign-off (--only),108.8,0.0,9.7,-,-,1531.5,b8b1e7c
 eco-02,fec_stats_eco,sign-off (--only),105.0,0.0,10.4,-,0,1531.5,b8b1e7c
+ir-01,dunite_fec,sign-off (--only),94.9,0.0,4.6,-,-,1859.7,200fbb1
