@@ -279,3 +279,70 @@ are limits that the design keeps, and they are listed below.
        (specification, section 4.3.5).
      - Bench run intervals prints the codewords dropped with short intervals
        under traffic (FIGURE intervals_dropped).
+
+4 Review of the release 1.1 plan
+================================
+
+The plan for release 1.1, spare cells and a second stepping in metal only,
+was reviewed in the same way before its work started. Findings R13 to R16
+came from that review and were fixed in the plan. Run signoff-05 is the
+closing sign-off run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13 A single spare region could not keep the increment path's
+       reserve
+     - hist2's 48 write data registers span about 28 um beside hist2's pin
+       strip, in rows about 74% full. From a region in the nearest free rows
+       each forced bit would run about 76 um out and back, about 80 ps at
+       SS, so the path would miss with no cell to size or add.
+     - serious
+     - The base carries 64 OR2 hooks, one beside each of the 48 write data
+       registers and the 16 read data registers of ECO_OVERFLOW, with the
+       second input tied low. The spare region holds only the rest of the
+       patch (specification, section 11.1).
+     - Run eco-02 and the fec_stats sign-off of run signoff-05: the
+       increment path's slack against its 830 ps bound in the base, with the
+       hooks, and in the second stepping.
+   * - R14 Synthesis could fold the revision field into the read
+       multiplexer
+     - With the ID value visible, synthesis reduces the read multiplexer of
+       bit 0 with the 1 built in, and the tie cells drive nothing that
+       matters. Moving their connections changes no read, and the base's
+       equivalence check still passes.
+     - serious
+     - The revision cell is a hierarchy of its own that synthesis keeps,
+       and the layout marks its cells and nets dont_touch (specification,
+       section 11.4).
+     - Run rev-01: the four-state run of the second stepping's top reads
+       0xDF0C0002. The second stepping's gate-level bench runs in the
+       dunite_fec_eco sign-off of run signoff-05.
+   * - R15 Spare flip-flops failed the scan shift simulation and the
+       floorplan check
+     - Both checks expected every scan flip-flop on exactly one chain, and
+       fec_stats with 16 region flip-flops and one in each cluster has more
+       scan flip-flops than its chains hold.
+     - serious
+     - Spare flip-flops are unclocked and outside every chain, with all
+       inputs tied, and both checks count them apart by name while their
+       clock is tied (specification, section 12.1).
+     - The scan shift simulation and the floorplan check on both steppings
+       in run signoff-05, and the self-test case of each that leaves one
+       spare out of its list.
+   * - R16 Moving a revision bit counted as cells added and removed
+     - A tie cell with no connected pin may not count as a cell in the
+       frozen comparison, so moving two bits reads as two cells added and
+       two removed at the top.
+     - minor
+     - Each tie cell drives a load in both steppings: the cell gives the
+       bit and its complement, and the register reads the bit as value and
+       not complement.
+     - The frozen check of the second stepping's top, with cells added and
+       removed at 0 (runs rev-01 and signoff-05).
