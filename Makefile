@@ -591,13 +591,16 @@ check-model:
 
 # Each level's sign-off runs alone, the partitions first, and the project's
 # own checks follow on the same layouts. The second stepping follows the
-# base, and its checks read build/eco and its own sources.
+# base, and its checks read build/eco and its own sources. Every group of
+# checks runs even where an earlier one failed, and the run fails at the end.
 signoff: $(LEVELS:%=signoff-%)
 	$(MAKE) signoff-dunite_fec_eco
-	$(MAKE) sim-checks checks
-	$(MAKE) check-self-test
-	$(MAKE) eco-sim-checks
-	$(MAKE) checks $(ECO_CHECKS)
+	failed=0; \
+	$(MAKE) -k sim-checks checks || failed=1; \
+	$(MAKE) -k check-self-test || failed=1; \
+	$(MAKE) -k eco-sim-checks || failed=1; \
+	$(MAKE) -k checks $(ECO_CHECKS) || failed=1; \
+	exit $$failed
 
 signoff-dunite_fec: $(PARTITIONS:%=signoff-%)
 
