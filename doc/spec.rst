@@ -1052,9 +1052,11 @@ built for skew alone.
 The trees are built from LVT buffers. With RVT buffers a slice's tree took
 about 330 ps across its 282 um, the top's trunk about 290 ps to fec_stats'
 clock pin 300 um east of the top's, and the flat insertion delay came out at
-610 ps. With LVT buffers it is 493.0 ps at most at SS, with the partitions'
-clock pins at 201 to 232 ps and at most 282 ps inside a partition (run
-checks-04). The split above is met. Both clock pins face the channel between
+610 ps. With LVT buffers it is 492.4 ps at most at SS, with the partitions'
+clock pins at 208 to 223 ps and at most 270 ps inside a partition (run
+checks-05). The split above is met. fec_stats' own tree takes about 195 ps,
+against about 250 ps in a slice, so two LVT delay buffers at its clock port
+bring its registers level with the slices'. Both clock pins face the channel between
 slices 1 and 2, so that the trunk runs straight along it to fec_stats.
 
 A spread between the trees harms only the paths that cross between them,
@@ -1068,28 +1070,37 @@ therefore bounded at each corner by
     S <= M - 0.1 x A
 
 which the project's insertion-delay check computes from the flat netlists at
-both corners. The first aim of 50 ps was not met by balancing: the partitions'
-clock pins may not move later than their 240 ps split, and fec_stats' pin is
-the nearest to it. The figures of run checks-04 are given below.
+both corners, over the paths of clk alone. The figures of run checks-05 are
+given below.
 
 ======  ==========  =======  =========  ==============
 Corner  M           A        Bound      Spread
 ======  ==========  =======  =========  ==============
-SS      176.5 ps    493.0    127.2 ps   72.7 ps
-FF      86.6 ps     294.9    57.1 ps    45.2 ps
+SS      104.4 ps    492.4    55.2 ps    40.7 ps
+FF      47.0 ps     294.8    17.5 ps    32.1 ps
 ======  ==========  =======  =========  ==============
 
-The top's routed repair balances the tree after routing. A register of the
-top that is more than 15 ps earlier than the top's mean gets a delay buffer
-ahead of the largest subtree of early registers, a round at a time, and a
-partition's clk pin gets a delay buffer while that brings its registers no
-later than the top's mean and keeps the pin within 240 ps. Each partition's
+Both spreads lie under the first aim of 50 ps, and the bound at FF is
+missed. M is set by the routed hold repair, which puts less delay on the
+paths from fec_stats to the top once its registers are level with the
+rest, so M fell with the spread (from 95.1 to 47.0 ps at FF). The bound
+therefore rests on the hold repair rather than on the trees. Flat timing with
+propagated clocks passes through every partition port at both corners.
+
+The top's routed repair balances the tree after routing. The tree builder
+balances a partition's clk pin like a register, so a pin that it makes later
+than 240 ps first moves up its branch to the nearest buffer input that
+leaves the split a delay step of margin. A register of the top that is more
+than 15 ps earlier than the top's mean gets a delay buffer ahead of the
+largest subtree of early registers, a round at a time, and a partition's clk
+pin gets a delay buffer while that brings its registers no later than the
+top's mean and keeps the pin within 240 ps. Each partition's
 views record the mean insertion delay of its registers behind the clk pin,
 which the top reads. Routed, the trunk had reached the port registers beside
 fec_stats about 64 ps before the others, which the placement estimate did
 not show, and the port registers now stay within the 50 ps that integration
-relies on. Flat timing closes with +68.6 ps of setup slack at SS and
-+11.3 ps of hold slack at FF (run checks-04).
+relies on. Flat timing closes with +87.4 ps of setup slack at SS and
++5.3 ps of hold slack at FF (run checks-05).
 
 6.7 Timing at placement
 -----------------------
