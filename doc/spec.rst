@@ -1611,21 +1611,23 @@ tied pin a tie cell of its own.
 12.2 Count, area and reach
 --------------------------
 
-The table gives the spares of each level in the final layout. The share of
-the rows' area is the spare cells' area over the area of the standard-cell
-rows, and reach is the largest distance from a register to the nearest
-cluster's flip-flop.
+The table gives the spares of each level in the final layout (run
+checks-05). The share of the rows' area counts every spare cell, fec_stats'
+region included, over the area of the standard-cell rows, and reach is the
+largest distance from a register to the nearest cluster's flip-flop.
 
-============  ======  ========  ========  ===========  ===========  =========
-Level         Cells   Clusters  Spares    Share of     Utilization  Reach
-                                          cells        with, w/o
-============  ======  ========  ========  ===========  ===========  =========
-fec_slice     37,472  52        572       1.53%        44.0, 43.5%  13.7 um
-fec_stats     8,582   12        132       1.54%        35.0, 34.7%  20.2 um
-dunite_fec    5,841   19        209       3.58%        14.7, 14.5%  41.4 um
-============  ======  ========  ========  ===========  ===========  =========
+============  ======  ========  ========  ======  ===========  ===========  =========
+Level         Cells   Clusters  Cluster   Share   Other        Utilization  Reach
+                                cells             spares       with, w/o
+============  ======  ========  ========  ======  ===========  ===========  =========
+fec_slice     37,472  52        572       1.53%   none         44.0, 43.5%  13.7 um
+fec_stats     8,582   12        132       1.54%   region 223   35.8, 34.9%  20.2 um
+dunite_fec    5,887   18        198       3.36%   none         14.5, 14.3%  78.4 um
+============  ======  ========  ========  ======  ===========  ===========  =========
 
 Cells are those of the netlist before placement. The top's count follows from
-reach rather than from its cells. 34 of its 2,608 registers lie between 25
-and 29 um from a cluster, and one, a register beside fec_stats, 41.4 um,
-because the final placement differs from the trial one.
+reach rather than from its cells. Of its 2,608 registers, two lone ones in
+the channel between slices 0 and 1 (release_delay[1] and stats_rst_n) lie 68 and
+78 um from a cluster, and 19 more between 25 and 27.5 um, because the final
+placement differs from the trial one. fec_stats' region (section 11.1) and
+its hooks and taps are not counted among the clusters.
