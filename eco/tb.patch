@@ -1,8 +1,8 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index 90c551b..13fbcce 100644
+index 3951796..8fc2f2e 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
-@@ -1971,8 +1971,8 @@ module dunite_fec_tb;
+@@ -1984,8 +1984,8 @@ module dunite_fec_tb;
  
    // A hist2 word preset 12 below full scale in the current interval, then
    // two codewords of 10 bit errors each on its lane. The first leaves it 2
@@ -13,7 +13,7 @@ index 90c551b..13fbcce 100644
    task automatic hist2_full_scale();
      localparam int LANE = 14;
      logic [63:0] word;
-@@ -1997,14 +1997,195 @@ module dunite_fec_tb;
+@@ -2010,14 +2010,195 @@ module dunite_fec_tb;
  
      send_lane_errors(lanes, values, "hist2 count past full scale");
      ring.read_word(STOP_STATS, hist_address(2, current, LANE), word);
@@ -211,7 +211,7 @@ index 90c551b..13fbcce 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -2463,6 +2644,7 @@ module dunite_fec_tb;
+@@ -2516,6 +2697,7 @@ module dunite_fec_tb;
        "intervals": limit_us = 800.0;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
@@ -219,7 +219,7 @@ index 90c551b..13fbcce 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -2542,4 +2724,12 @@ module dunite_fec_tb;
+@@ -2595,4 +2777,12 @@ module dunite_fec_tb;
      end
    end
  
@@ -232,8 +232,21 @@ index 90c551b..13fbcce 100644
 +  end
 +
  endmodule
+diff --git a/tb/tb_fec_pkg.sv b/tb/tb_fec_pkg.sv
+index 79f047b..e2b5353 100644
+--- a/tb/tb_fec_pkg.sv
++++ b/tb/tb_fec_pkg.sv
+@@ -52,7 +52,7 @@ package tb_fec_pkg;
+   localparam logic [15:0] TOP_CODEWORDS       = 16'h0003;
+   localparam logic [15:0] TOP_FRAMING_ERRORS  = 16'h0004;
+   localparam logic [15:0] TOP_DISCARDED_BEATS = 16'h0005;
+-  localparam logic [31:0] ID_VALUE            = 32'hDF0C_0001;
++  localparam logic [31:0] ID_VALUE            = 32'hDF0C_0002;
+ 
+   // Slice registers
+   localparam logic [15:0] SLICE_STATUS    = 16'h0000;
 diff --git a/tb/tb_summary_monitor.sv b/tb/tb_summary_monitor.sv
-index 85bf3bf..15f096c 100644
+index d98cf28..32ff3e0 100644
 --- a/tb/tb_summary_monitor.sv
 +++ b/tb/tb_summary_monitor.sv
 @@ -48,6 +48,7 @@ module tb_summary_monitor
@@ -244,7 +257,7 @@ index 85bf3bf..15f096c 100644
    longint      dropped_histogram[HIST_SRAMS][INTERVALS][BINS];
    bit          defined[INTERVALS];
  
-@@ -91,9 +92,14 @@ module tb_summary_monitor
+@@ -91,10 +92,15 @@ module tb_summary_monitor
      end
    endfunction
  
@@ -252,14 +265,15 @@ index 85bf3bf..15f096c 100644
 +  // ECO_OVERFLOW bit, and the other SRAMs wrap
 +  localparam longint HIST2_FULL_SCALE = 64'h0000_FFFF_FFFF_FFFF;
 +
-   // Core reset clears every register and count but no histogram memory
+   // Core reset clears every register and count. The SRAMs keep their words,
+   // but the first sweep visits after it replace those of interval 0.
    function automatic void core_reset();
      expected.delete();
 +    overflow          = 16'h0;
      seen_summary      = 1'b0;
      last_summary      = -1;
      ab_select         = 1'b0;
-@@ -194,6 +200,12 @@ module tb_summary_monitor
+@@ -201,6 +207,12 @@ module tb_summary_monitor
        for (int b = 0; b < BINS; b++) begin
          if (into_dropped) begin
            dropped_histogram[s][iv][b] += add[s][b];
