@@ -1,8 +1,8 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index 90c551b..13fbcce 100644
+index 3951796..6cacc93 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
-@@ -1971,8 +1971,8 @@ module dunite_fec_tb;
+@@ -1984,8 +1984,8 @@ module dunite_fec_tb;
  
    // A hist2 word preset 12 below full scale in the current interval, then
    // two codewords of 10 bit errors each on its lane. The first leaves it 2
@@ -13,7 +13,7 @@ index 90c551b..13fbcce 100644
    task automatic hist2_full_scale();
      localparam int LANE = 14;
      logic [63:0] word;
-@@ -1997,14 +1997,195 @@ module dunite_fec_tb;
+@@ -2010,14 +2010,267 @@ module dunite_fec_tb;
  
      send_lane_errors(lanes, values, "hist2 count past full scale");
      ring.read_word(STOP_STATS, hist_address(2, current, LANE), word);
@@ -133,7 +133,7 @@ index 90c551b..13fbcce 100644
 +
 +    // The fifth codeword of interval 1 ends it. Its counts reach interval 1
 +    // in the sweep in progress or in the flush sweep, whichever visits the
-+    // bin after them.
++    // bin after them. The flush trials at the end tell the two apart.
 +    ring.write_register(STOP_STATS, STATS_INTERVAL_LENGTH, 32'd5);
 +    monitor.interval_length = 5;
 +    lanes  = '{0, 5, 4, 10};
@@ -206,12 +206,84 @@ index 90c551b..13fbcce 100644
 +    check(word == HIST_FULL_SCALE, $sformatf("hist2 lane 11 preset at full scale in traffic read %016h", word));
 +    ring.expect_register(STOP_STATS, STATS_ECO_OVERFLOW, 32'h8080, "ECO_OVERFLOW after presets in traffic");
 +    check_counters();
++
++    flush_trials();
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Flush sweep at an interval boundary
++  // --------------------------------------------------------------------------
++
++  // Each trial ends interval 0 after a core reset, with hist2 lane 0 preset
++  // 3 below full scale: a clean codeword, a gap, a codeword with one 10-bit
++  // error on lane 0 that ends the interval, and a clean codeword at once. The
++  // gap moves the boundary across the phases of the sweep.
++  //
++  // The third codeword waits out the intake hold and costs 2 cycles in the
++  // merge, so the hold is the spacing of the last two summaries less 2. The
++  // sweep in progress at the boundary began 68 cycles less the hold before
++  // it, and a sweep visits bin 0 first. A hold of FLUSH_HOLD_LIMIT or less
++  // therefore puts that visit at least 4 cycles ahead of the lane 0 error,
++  // which only the flush sweep can then carry into interval 0.
++  localparam int FLUSH_GAP_STEP   = 3;
++  localparam int FLUSH_HOLD_LIMIT = 60;
++  localparam int MERGE_CLEAN      = 2;
++
++  task automatic flush_trial(input int gap, output int hold);
++    int          positions[$];
++    logic [9:0]  values[$];
++    logic [63:0] word;
++    int          first;
++
++    pulse_core_reset();
++    ring.write_register(STOP_STATS, STATS_INTERVAL_LENGTH, 32'd2);
++    monitor.interval_length = 2;
++    set_armed(1'b1);
++    preset_hist2(0, 0, HIST_FULL_SCALE - 3);
++
++    first = int'(source.next_seq);
++    send_codeword(with_errors(positions, values), decode_of(positions, values), 1'b0, 0, 0);
++    source.gap(gap);
++    positions = '{lane_position(0, 33)};
++    values    = '{10'h3FF};
++    send_codeword(with_errors(positions, values), decode_of(positions, values), 1'b0, 0, 0);
++    positions.delete();
++    values.delete();
++    send_codeword(with_errors(positions, values), decode_of(positions, values), 1'b0, 0, 0);
++    monitor.drain(LATENCY_LIMIT, "flush trial");
++    wait_cycles(HIST_SETTLE_CYCLES);
++
++    hold = monitor.summary_cycle[first + 2] - monitor.summary_cycle[first + 1] - MERGE_CLEAN;
++    check(hold >= 34 && hold <= 67, $sformatf("flush trial, gap %0d: intake held for %0d cycles", gap, hold));
++    check(monitor.interval == 1 && monitor.overflow == 16'h0001
++          && monitor.histogram[2][0][0] == HIST_FULL_SCALE, "bench: flush trial");
++    ring.read_word(STOP_STATS, hist_address(2, 0, 0), word);
++    check(word == HIST_FULL_SCALE, $sformatf("flush trial, gap %0d, hold %0d: hist2 interval 0 lane 0 read %016h", gap,
++                                             hold, word));
++    ring.expect_register(STOP_STATS, STATS_ECO_OVERFLOW, 32'h0001,
++                         $sformatf("flush trial, gap %0d, hold %0d: ECO_OVERFLOW", gap, hold));
++  endtask
++
++  task automatic flush_trials();
++    int hold;
++    int carried;
++    carried = 0;
++    for (int gap = 0; gap < 34; gap += FLUSH_GAP_STEP) begin
++      flush_trial(gap, hold);
++      if (hold <= FLUSH_HOLD_LIMIT) begin
++        carried++;
++      end
++    end
++    $display("FIGURE flush_sweep_trials %0d", carried);
++    check(carried > 0, "no flush trial left the lane 0 error to the flush sweep");
++    check_hist2(0, "interval 0 after the flush trials");
++    check_counters();
 +  endtask
 +
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -2463,6 +2644,7 @@ module dunite_fec_tb;
+@@ -2516,6 +2769,7 @@ module dunite_fec_tb;
        "intervals": limit_us = 800.0;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
@@ -219,7 +291,7 @@ index 90c551b..13fbcce 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -2542,4 +2724,12 @@ module dunite_fec_tb;
+@@ -2595,4 +2849,12 @@ module dunite_fec_tb;
      end
    end
  
@@ -232,8 +304,21 @@ index 90c551b..13fbcce 100644
 +  end
 +
  endmodule
+diff --git a/tb/tb_fec_pkg.sv b/tb/tb_fec_pkg.sv
+index efaccb1..8bb5d8b 100644
+--- a/tb/tb_fec_pkg.sv
++++ b/tb/tb_fec_pkg.sv
+@@ -52,7 +52,7 @@ package tb_fec_pkg;
+   localparam logic [15:0] TOP_CODEWORDS       = 16'h0003;
+   localparam logic [15:0] TOP_FRAMING_ERRORS  = 16'h0004;
+   localparam logic [15:0] TOP_DISCARDED_BEATS = 16'h0005;
+-  localparam logic [7:0]  STEPPING            = 8'h01;
++  localparam logic [7:0]  STEPPING            = 8'h02;
+   localparam logic [31:0] ID_VALUE            = {24'hDF0C_00, STEPPING};
+ 
+   // Slice registers
 diff --git a/tb/tb_summary_monitor.sv b/tb/tb_summary_monitor.sv
-index 85bf3bf..15f096c 100644
+index d98cf28..32ff3e0 100644
 --- a/tb/tb_summary_monitor.sv
 +++ b/tb/tb_summary_monitor.sv
 @@ -48,6 +48,7 @@ module tb_summary_monitor
@@ -244,7 +329,7 @@ index 85bf3bf..15f096c 100644
    longint      dropped_histogram[HIST_SRAMS][INTERVALS][BINS];
    bit          defined[INTERVALS];
  
-@@ -91,9 +92,14 @@ module tb_summary_monitor
+@@ -91,10 +92,15 @@ module tb_summary_monitor
      end
    endfunction
  
@@ -252,14 +337,15 @@ index 85bf3bf..15f096c 100644
 +  // ECO_OVERFLOW bit, and the other SRAMs wrap
 +  localparam longint HIST2_FULL_SCALE = 64'h0000_FFFF_FFFF_FFFF;
 +
-   // Core reset clears every register and count but no histogram memory
+   // Core reset clears every register and count. The SRAMs keep their words,
+   // but the first sweep visits after it replace those of interval 0.
    function automatic void core_reset();
      expected.delete();
 +    overflow          = 16'h0;
      seen_summary      = 1'b0;
      last_summary      = -1;
      ab_select         = 1'b0;
-@@ -194,6 +200,12 @@ module tb_summary_monitor
+@@ -201,6 +207,12 @@ module tb_summary_monitor
        for (int b = 0; b < BINS; b++) begin
          if (into_dropped) begin
            dropped_histogram[s][iv][b] += add[s][b];
