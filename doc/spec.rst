@@ -729,14 +729,18 @@ codeword's latency terms (section 5.2) and with the merge order, so 80 cycles
 is exact there only as the long-term mean. Other burst spacings give other
 phases, and then only the bound of 83 cycles applies.
 
-The testbench's workload run checks the mean spacing of each slice's decoded
-summaries over seqs 64 to 511. With K decoded summaries in that window, the
-mean must lie within 80 +- 80 / (K - 1) cycles, which allows the first and
-the last summary of the window to differ by one pass in their delay after
-their syndrome passes. That allowance is the test's choice. A summary's delay
-after its pass was seen to vary by up to about 122 cycles within the
-workload, so the check passes because the delays at the window's two ends
-are close, and a change of the workload can move them.
+The testbench's workload run measures each slice's rate from its decoded
+summaries over seqs 64 to 511. A summary's delay after its syndrome pass was
+seen to vary by up to about 122 cycles within the workload, but it never
+falls below the pipeline's fixed part, which a summary that waited for
+nothing reaches. The rate is therefore taken between the least delayed
+summary in the first quarter of the window and that in the last quarter,
+each found against a pass every 80 cycles, and not between the window's
+first and last summaries. With the two D decoded summaries apart, the rate
+must lie within 80 +- 80 / D cycles. That allowance of one pass is the
+test's choice. It also covers the passes of the window that start late, which
+put the mean pass of the four slices at 80.0 to 80.5 cycles in a trace of run
+bench-08.
 
 The figures below come from run rate-01. A probe bench sent the 512
 codewords of the testbench's workload run back to back into the top and

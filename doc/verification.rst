@@ -108,12 +108,13 @@ ring_clk cycles, which the runs have to budget for.
        codewords is printed as FIGURE throughput_gbps. This run gives the
        activity for the power figures. The decode rate of each slice is
        taken at the sum port from its decoded summaries of seqs 64 to 511,
-       past the special cases of the set, as the mean spacing from its first
-       to its last. The specification gives a syndrome pass every 80 cycles
-       at this input rate, exact only as a mean at the sum port. With K
-       decoded summaries, each slice's mean must lie within
-       80 +- 80/(K - 1) cycles, which lets the delays of the first and last
-       summary after their passes differ by up to one pass. The means are
+       past the special cases of the set. The specification gives a
+       syndrome pass every 80 cycles at this input rate. A summary's delay
+       after its pass varies by more than a pass, so the rate is taken
+       between the least delayed summary of the window's first quarter and
+       that of its last quarter (specification, section 5.1), and not from
+       the window's ends. With the two D decoded summaries apart, each
+       slice's rate must lie within 80 +- 80/D cycles. The rates are
        printed as FIGURE
        workload_cycles_per_codeword_slice0 to 3, and over the four slices
        as FIGURE workload_cycles_per_codeword.
@@ -178,7 +179,9 @@ ring_clk cycles, which the runs have to budget for.
        each cycle of a ring access, and both together. No replayed or lost
        access, IN_RESET once for a cancelled read, outputs quiet within the
        bounds of the interface specification, section 8, and an access in the
-       first cycle after each reset ends.
+       first cycle after each reset ends. Before these, 16 words of interval
+       0 are preset, a core reset and four codewords follow, and all 64 words
+       of interval 0 must hold the counts of those codewords alone.
      - passes
    * - +test=idle
      - The block disarmed with no valid input after some traffic, with a
@@ -642,7 +645,9 @@ eco/tb.patch, which the build applies to a copy together with the RTL
 change. The patch adds the run +test=saturation, makes the summary
 monitor's hist2 counts saturate at 2^48 - 1 with a sticky flag per lane that
 only a core reset clears, and changes the expectation of the ring run's
-full-scale test. The other runs are unchanged. The configuration of the
+full-scale test. It also sets the stepping in bits 7:0 of the expected ID to
+0x02, so every run that reads ID expects 0xDF0C0002 where the base expects
+0xDF0C0001. The runs are otherwise unchanged. The configuration of the
 second stepping must list +test=saturation among its runs.
 
 The ring run of the base revision ends with that full-scale test. It presets
@@ -698,10 +703,26 @@ not touch are checked as well.
        lane 11 to full scale, with codewords after them
      - Lanes 7 and 15 read 2^48 - 1 and only their flags are set. Lane 11
        stays at full scale without a flag.
+   * - Twelve flush trials, each after a core reset with lane 0 of interval
+       0 preset 3 below full scale: a clean codeword, a gap of 0 to 33
+       cycles in steps of 3, a codeword with one 10-bit error on lane 0
+       that ends interval 0 through INTERVAL_LENGTH 2, and a clean codeword
+       at once
+     - The intake hold lies within 34 to 67 cycles. Lane 0 reads 2^48 - 1
+       and ECO_OVERFLOW reads bit 0 alone after each trial. At least one
+       trial must leave the error to the flush sweep, as the hold shows.
+       All 16 words of interval 0 match the monitor after the last trial.
 
-The bench does not see which sweep carries the counts of the codeword that
-ends interval 1, the sweep in progress or the flush sweep, so a fault
-confined to the flush sweep could pass. A preset of lane 15 in traffic lands
+The flush trials tell the two sweeps apart by the intake hold. The last
+codeword of a trial waits out the hold at the intake and costs 2 cycles in
+the merge, so the hold is the spacing of the last two summaries less 2. The
+sweep in progress at the boundary began 68 cycles less the hold before the
+boundary, and a sweep visits bin 0 first. With a hold of 60 cycles or less,
+that visit ended at least 4 cycles before the lane 0 error was merged, and
+only the flush sweep can carry the error into interval 0. The gap moves the
+boundary over the phases of the sweep. The step at the end of interval 1
+does not tell the two apart, and two faults confined to the flush sweep
+passed it (run bench-08). A preset of lane 15 in traffic lands
 in the ring slot between that bin's read and its write (interface
 specification, section 7.1), but the bench does not observe that cycle, and
 the word's expected value holds for either order. A read of ECO_OVERFLOW in
@@ -750,6 +771,56 @@ flags cleared at an interval boundary         ECO_OVERFLOW after the boundary
 flags not cleared by the core reset           ECO_OVERFLOW after the core reset
 hist0, hist1 and hist3 saturating too         hist0 word after the exact fit
 ============================================  ==========================================
+
+Run bench-08 added the flush trials. Two faults confined to the flush sweep,
+put by hand into scratch copies of the changed RTL, failed every trial and
+had passed the saturation run of the earlier patch. They are listed below.
+
+============================================  ==========================================
+Fault                                         First failing check
+============================================  ==========================================
+flush sweep wraps hist2 instead of            lane 0 after the first flush trial
+saturating
+flush sweep sets no flag                      ECO_OVERFLOW after the first flush trial
+============================================  ==========================================
+
+
+3.7 Known weaknesses
+--------------------
+
+The weaknesses below are known and not closed. Each is stated with what was
+run against it.
+
+* The workload run's rate is taken between the least delayed summaries of
+  the first and last quarters of its window. Where a quarter holds no
+  summary that waited for nothing, the two delays differ and the rate
+  moves. In a trace of run bench-08, over 952 other choices of window from
+  seqs 64 to 196 up to seqs 400 to 508, the rate of slice 0 differed from
+  the traced passes by up to 1.96 cycles. In the run's own window it
+  differed by 0.21 cycles or less in every slice, where the window's first
+  and last summaries gave up to 0.54. The allowance of one pass is the
+  test's choice.
+* The flush trials rest on the sweep of the specification (34 cycles, bin 0
+  first) and on a margin of 4 cycles in classifying a trial. Only lane 0 is
+  tested in the flush sweep. A trial whose error went with the sweep in
+  progress is not classified, so that case is covered only by the step at
+  the end of interval 1, which does not tell the sweeps apart.
+* The summary monitor does not model a flush cut short by a core reset
+  (specification, section 3.3). No run reads the interval that such a flush
+  was closing, and a run that did would fail on the missing counts.
+* The replacement of interval 0 after a core reset is checked once, from
+  idle with 16 preset words and four codewords. The core resets in traffic
+  are followed by no histogram read.
+* Until the RTL change gives the second stepping's ID the stepping 0x02,
+  its testbench fails on ID in the workload, idle, ring and resets runs, as
+  it did in run bench-08.
+* From runs bench-07 and eco-bench-01: only the 75 correctable codewords
+  with X > 0 are sent isolated to every slice, the uncorrectable bound of
+  226 to 240 cycles has never been seen to fail, and the write stall by
+  phase is not checked. A preset of hist2 bin 15 in the ring slot between
+  its read and write is not observed, a read of ECO_OVERFLOW in the cycle in
+  which a flag is set is not checked, and the flags are read only through
+  their register.
 
 
 4 Sign-off
