@@ -51,3 +51,8 @@ eco-02,fec_stats_eco,final,95.1,0.0,12.5,-,0,4404.1,b8b1e7c
 eco-02,fec_stats,sign-off (--only),108.8,0.0,9.7,-,-,1531.5,b8b1e7c
 eco-02,fec_stats_eco,sign-off (--only),105.0,0.0,10.4,-,0,1531.5,b8b1e7c
 ir-01,dunite_fec,sign-off (--only),94.9,0.0,4.6,-,-,1859.7,200fbb1
+signoff-05,fec_slice,sign-off,80.8,0.0,7.3,0,0,6174.4,e1c6b5c
+signoff-05,fec_stats,sign-off,67.4,0.0,9.8,0,0,1517.2,e1c6b5c
+signoff-05,dunite_fec,sign-off,121.0,0.0,3.4,0,0,1890.0,e1c6b5c
+signoff-05,fec_stats_eco,sign-off,67.5,0.0,9.9,0,0,1517.2,e1c6b5c
+signoff-05,dunite_fec_eco,sign-off,115.6,0.0,3.4,0,0,1890.0,e1c6b5c

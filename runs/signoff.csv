@@ -5,7 +5,7 @@ dunite_fec,bench_capture_dropped_at_nominal_rate,0
 dunite_fec,bench_capture_max_latency_cycles,240
 dunite_fec,bench_cycles,33801
 dunite_fec,bench_dropped_codewords,74
-dunite_fec,bench_first_beat_after_core_reset_cycles,3
+dunite_fec,bench_first_beat_after_core_reset_cycles,2
 dunite_fec,bench_first_frame_after_ring_reset_cycles,3
 dunite_fec,bench_first_write_after_core_reset_ring_cycles,5
 dunite_fec,bench_framing_max_latency_cycles,272
@@ -17,35 +17,36 @@ dunite_fec,bench_isolated_codewords,737
 dunite_fec,bench_release_crossing_ns,147.2
 dunite_fec,bench_slice_cycles_per_codeword,78.5
 dunite_fec,bench_throughput_gbps,263.7
-dunite_fec,bench_workload_cycles_per_codeword,80.01
-dunite_fec,bench_workload_cycles_per_codeword_slice0,79.93
-dunite_fec,bench_workload_cycles_per_codeword_slice1,79.76
-dunite_fec,bench_workload_cycles_per_codeword_slice2,80.67
-dunite_fec,bench_workload_cycles_per_codeword_slice3,79.68
+dunite_fec,bench_workload_cycles_per_codeword,80.27
+dunite_fec,bench_workload_cycles_per_codeword_slice0,80.39
+dunite_fec,bench_workload_cycles_per_codeword_slice1,80.33
+dunite_fec,bench_workload_cycles_per_codeword_slice2,80.4
+dunite_fec,bench_workload_cycles_per_codeword_slice3,80.01
 dunite_fec,bench_workload_end_ns,11335
 dunite_fec,bench_workload_start_ns,2300
-dunite_fec,cell_area_um2,1927.04
+dunite_fec,cell_area_um2,1889.98
 dunite_fec,core_area_um2,95713.2
 dunite_fec,die_area_um2,97146.5
 dunite_fec,excepted_endpoints,344
 dunite_fec,exceptions,14
-dunite_fec,hold_slack_ns,0.013506
+dunite_fec,hold_slack_ns,0.003426
 dunite_fec,max_delays_ns,1
 dunite_fec,period_ns,1
-dunite_fec,power_mw,98.3465
-dunite_fec,setup_slack_ns,0.100334
-dunite_fec,synth_cells,5841
+dunite_fec,power_mw,98.3515
+dunite_fec,setup_slack_ns,0.121048
+dunite_fec,synth_cells,5887
 dunite_fec,timed_endpoints,14320
-dunite_fec,wire_length_um,158935
+dunite_fec,wire_length_um,158217
 dunite_fec_eco,bench_back_to_back_trigger_seq,36
 dunite_fec_eco,bench_cancelled_reads,3
 dunite_fec_eco,bench_capture_dropped_at_nominal_rate,0
 dunite_fec_eco,bench_capture_max_latency_cycles,240
 dunite_fec_eco,bench_cycles,33801
 dunite_fec_eco,bench_dropped_codewords,74
-dunite_fec_eco,bench_first_beat_after_core_reset_cycles,3
+dunite_fec_eco,bench_first_beat_after_core_reset_cycles,2
 dunite_fec_eco,bench_first_frame_after_ring_reset_cycles,3
 dunite_fec_eco,bench_first_write_after_core_reset_ring_cycles,5
+dunite_fec_eco,bench_flush_sweep_trials,10
 dunite_fec_eco,bench_framing_max_latency_cycles,272
 dunite_fec_eco,bench_idle_end_ns,8064
 dunite_fec_eco,bench_idle_ns,5000
@@ -55,33 +56,34 @@ dunite_fec_eco,bench_isolated_codewords,737
 dunite_fec_eco,bench_release_crossing_ns,147.2
 dunite_fec_eco,bench_slice_cycles_per_codeword,78.5
 dunite_fec_eco,bench_throughput_gbps,263.7
-dunite_fec_eco,bench_workload_cycles_per_codeword,80.01
-dunite_fec_eco,bench_workload_cycles_per_codeword_slice0,79.93
-dunite_fec_eco,bench_workload_cycles_per_codeword_slice1,79.76
-dunite_fec_eco,bench_workload_cycles_per_codeword_slice2,80.67
-dunite_fec_eco,bench_workload_cycles_per_codeword_slice3,79.68
+dunite_fec_eco,bench_workload_cycles_per_codeword,80.27
+dunite_fec_eco,bench_workload_cycles_per_codeword_slice0,80.39
+dunite_fec_eco,bench_workload_cycles_per_codeword_slice1,80.33
+dunite_fec_eco,bench_workload_cycles_per_codeword_slice2,80.4
+dunite_fec_eco,bench_workload_cycles_per_codeword_slice3,80.01
 dunite_fec_eco,bench_workload_end_ns,11335
 dunite_fec_eco,bench_workload_start_ns,2300
-dunite_fec_eco,cell_area_um2,1927.04
+dunite_fec_eco,cell_area_um2,1889.98
 dunite_fec_eco,core_area_um2,95713.2
 dunite_fec_eco,die_area_um2,97146.5
+dunite_fec_eco,eco_cells_added_moved,0
 dunite_fec_eco,excepted_endpoints,344
 dunite_fec_eco,exceptions,14
-dunite_fec_eco,hold_slack_ns,0.013506
+dunite_fec_eco,hold_slack_ns,0.003424
 dunite_fec_eco,max_delays_ns,1
 dunite_fec_eco,period_ns,1
-dunite_fec_eco,power_mw,98.3653
-dunite_fec_eco,setup_slack_ns,0.100334
-dunite_fec_eco,synth_cells,5841
+dunite_fec_eco,power_mw,98.3711
+dunite_fec_eco,setup_slack_ns,0.115588
+dunite_fec_eco,synth_cells,5887
 dunite_fec_eco,timed_endpoints,14320
-dunite_fec_eco,wire_length_um,158935
+dunite_fec_eco,wire_length_um,158217
 fec_slice,bench_back_to_back_trigger_seq,36
 fec_slice,bench_cancelled_reads,3
 fec_slice,bench_capture_dropped_at_nominal_rate,0
 fec_slice,bench_capture_max_latency_cycles,240
 fec_slice,bench_cycles,33801
 fec_slice,bench_dropped_codewords,74
-fec_slice,bench_first_beat_after_core_reset_cycles,3
+fec_slice,bench_first_beat_after_core_reset_cycles,2
 fec_slice,bench_first_frame_after_ring_reset_cycles,3
 fec_slice,bench_first_write_after_core_reset_ring_cycles,5
 fec_slice,bench_framing_max_latency_cycles,272
@@ -93,33 +95,33 @@ fec_slice,bench_isolated_codewords,737
 fec_slice,bench_release_crossing_ns,147.2
 fec_slice,bench_slice_cycles_per_codeword,78.5
 fec_slice,bench_throughput_gbps,263.7
-fec_slice,bench_workload_cycles_per_codeword,80.01
-fec_slice,bench_workload_cycles_per_codeword_slice0,79.93
-fec_slice,bench_workload_cycles_per_codeword_slice1,79.76
-fec_slice,bench_workload_cycles_per_codeword_slice2,80.67
-fec_slice,bench_workload_cycles_per_codeword_slice3,79.68
+fec_slice,bench_workload_cycles_per_codeword,80.27
+fec_slice,bench_workload_cycles_per_codeword_slice0,80.39
+fec_slice,bench_workload_cycles_per_codeword_slice1,80.33
+fec_slice,bench_workload_cycles_per_codeword_slice2,80.4
+fec_slice,bench_workload_cycles_per_codeword_slice3,80.01
 fec_slice,bench_workload_end_ns,11335
 fec_slice,bench_workload_start_ns,2300
-fec_slice,cell_area_um2,6115.76
+fec_slice,cell_area_um2,6174.44
 fec_slice,core_area_um2,16634.6
 fec_slice,die_area_um2,17374.7
 fec_slice,excepted_endpoints,356
 fec_slice,exceptions,10
-fec_slice,hold_slack_ns,0.008933
+fec_slice,hold_slack_ns,0.00727
 fec_slice,max_delays_ns,1
 fec_slice,period_ns,1
-fec_slice,power_mw,18.9757
-fec_slice,setup_slack_ns,0.078843
+fec_slice,power_mw,18.9507
+fec_slice,setup_slack_ns,0.080766
 fec_slice,synth_cells,37472
 fec_slice,timed_endpoints,23896
-fec_slice,wire_length_um,272931
+fec_slice,wire_length_um,274128
 fec_stats,bench_back_to_back_trigger_seq,36
 fec_stats,bench_cancelled_reads,3
 fec_stats,bench_capture_dropped_at_nominal_rate,0
 fec_stats,bench_capture_max_latency_cycles,240
 fec_stats,bench_cycles,33801
 fec_stats,bench_dropped_codewords,74
-fec_stats,bench_first_beat_after_core_reset_cycles,3
+fec_stats,bench_first_beat_after_core_reset_cycles,2
 fec_stats,bench_first_frame_after_ring_reset_cycles,3
 fec_stats,bench_first_write_after_core_reset_ring_cycles,5
 fec_stats,bench_framing_max_latency_cycles,272
@@ -131,35 +133,36 @@ fec_stats,bench_isolated_codewords,737
 fec_stats,bench_release_crossing_ns,147.2
 fec_stats,bench_slice_cycles_per_codeword,78.5
 fec_stats,bench_throughput_gbps,263.7
-fec_stats,bench_workload_cycles_per_codeword,80.01
-fec_stats,bench_workload_cycles_per_codeword_slice0,79.93
-fec_stats,bench_workload_cycles_per_codeword_slice1,79.76
-fec_stats,bench_workload_cycles_per_codeword_slice2,80.67
-fec_stats,bench_workload_cycles_per_codeword_slice3,79.68
+fec_stats,bench_workload_cycles_per_codeword,80.27
+fec_stats,bench_workload_cycles_per_codeword_slice0,80.39
+fec_stats,bench_workload_cycles_per_codeword_slice1,80.33
+fec_stats,bench_workload_cycles_per_codeword_slice2,80.4
+fec_stats,bench_workload_cycles_per_codeword_slice3,80.01
 fec_stats,bench_workload_end_ns,11335
 fec_stats,bench_workload_start_ns,2300
-fec_stats,cell_area_um2,1457.66
+fec_stats,cell_area_um2,1517.22
 fec_stats,core_area_um2,7884.27
 fec_stats,die_area_um2,8538.85
 fec_stats,excepted_endpoints,2644
 fec_stats,exceptions,11
-fec_stats,hold_slack_ns,0.007685
+fec_stats,hold_slack_ns,0.009819
 fec_stats,max_delays_ns,1.83
 fec_stats,period_ns,1
-fec_stats,power_mw,19.128
-fec_stats,setup_slack_ns,0.116393
+fec_stats,power_mw,19.1542
+fec_stats,setup_slack_ns,0.067373
 fec_stats,synth_cells,8582
 fec_stats,timed_endpoints,8310
-fec_stats,wire_length_um,92270
+fec_stats,wire_length_um,91832.2
 fec_stats_eco,bench_back_to_back_trigger_seq,36
 fec_stats_eco,bench_cancelled_reads,3
 fec_stats_eco,bench_capture_dropped_at_nominal_rate,0
 fec_stats_eco,bench_capture_max_latency_cycles,240
 fec_stats_eco,bench_cycles,33801
 fec_stats_eco,bench_dropped_codewords,74
-fec_stats_eco,bench_first_beat_after_core_reset_cycles,3
+fec_stats_eco,bench_first_beat_after_core_reset_cycles,2
 fec_stats_eco,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_eco,bench_first_write_after_core_reset_ring_cycles,5
+fec_stats_eco,bench_flush_sweep_trials,10
 fec_stats_eco,bench_framing_max_latency_cycles,272
 fec_stats_eco,bench_idle_end_ns,8064
 fec_stats_eco,bench_idle_ns,5000
@@ -169,24 +172,24 @@ fec_stats_eco,bench_isolated_codewords,737
 fec_stats_eco,bench_release_crossing_ns,147.2
 fec_stats_eco,bench_slice_cycles_per_codeword,78.5
 fec_stats_eco,bench_throughput_gbps,263.7
-fec_stats_eco,bench_workload_cycles_per_codeword,80.01
-fec_stats_eco,bench_workload_cycles_per_codeword_slice0,79.93
-fec_stats_eco,bench_workload_cycles_per_codeword_slice1,79.76
-fec_stats_eco,bench_workload_cycles_per_codeword_slice2,80.67
-fec_stats_eco,bench_workload_cycles_per_codeword_slice3,79.68
+fec_stats_eco,bench_workload_cycles_per_codeword,80.27
+fec_stats_eco,bench_workload_cycles_per_codeword_slice0,80.39
+fec_stats_eco,bench_workload_cycles_per_codeword_slice1,80.33
+fec_stats_eco,bench_workload_cycles_per_codeword_slice2,80.4
+fec_stats_eco,bench_workload_cycles_per_codeword_slice3,80.01
 fec_stats_eco,bench_workload_end_ns,11335
 fec_stats_eco,bench_workload_start_ns,2300
-fec_stats_eco,cell_area_um2,1481.49
+fec_stats_eco,cell_area_um2,1517.22
 fec_stats_eco,core_area_um2,7884.27
 fec_stats_eco,die_area_um2,8538.85
-fec_stats_eco,eco_cells_added_moved,212
+fec_stats_eco,eco_cells_added_moved,0
 fec_stats_eco,excepted_endpoints,2644
 fec_stats_eco,exceptions,11
-fec_stats_eco,hold_slack_ns,0.011046
+fec_stats_eco,hold_slack_ns,0.009914
 fec_stats_eco,max_delays_ns,1.83
 fec_stats_eco,period_ns,1
-fec_stats_eco,power_mw,19.1467
-fec_stats_eco,setup_slack_ns,0.04129
+fec_stats_eco,power_mw,19.1739
+fec_stats_eco,setup_slack_ns,0.067461
 fec_stats_eco,synth_cells,8671
 fec_stats_eco,timed_endpoints,8374
-fec_stats_eco,wire_length_um,95145.4
+fec_stats_eco,wire_length_um,95628.6
