@@ -13,8 +13,8 @@
 CHECK_THREADS   ?= 3
 CHECK_STAGE     ?= final
 CHECK_SELF_TEST ?= 0
-CHECK_BUILD     ?= build
-CHECK_DIR       ?= build/checks
+CHECK_BUILD     ?= $(B)
+CHECK_DIR       ?= $(B)/checks
 CHECK_DESIGN    ?= design.json
 
 # Registers start at 0, as in a two-state simulation, because in four

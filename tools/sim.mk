@@ -15,7 +15,7 @@ SIM_COMMAND := poppy sim -nospecify --threads $(SIM_THREADS) --build-threads $(S
 
 # A level's netlist of one stage and its partitions' netlists of the same
 # stage. $(1) level, $(2) stage
-sim_netlists = --netlist build/$(1)/$(2).v $(foreach block,$(BOXES_$(1)),--block $(block)=build/$(block)/$(2).v)
+sim_netlists = --netlist $(B)/$(1)/$(2).v $(foreach block,$(BOXES_$(1)),--block $(block)=$(B)/$(block)/$(2).v)
 
 # ============================================================================
 # Checks
@@ -23,19 +23,19 @@ sim_netlists = --netlist build/$(1)/$(2).v $(foreach block,$(BOXES_$(1)),--block
 
 # $(1) level, $(2) stage of the netlist, $(3) options, $(4) run name
 define scan_shift
-	mkdir -p build/$(1)/logs
+	mkdir -p $(B)/$(1)/logs
 	$(PYTHON) scripts/scan_shift.py $(1) --simulator '$(SIM_COMMAND)' $(call sim_netlists,$(1),$(2)) \
-	    --work build/$(1)/checks/$(4) $(3) > build/$(1)/logs/$(4).log 2>&1 \
-	    || { tail -20 build/$(1)/logs/$(4).log; exit 1; }
-	tail -1 build/$(1)/logs/$(4).log
+	    --work $(B)/$(1)/checks/$(4) $(3) > $(B)/$(1)/logs/$(4).log 2>&1 \
+	    || { tail -20 $(B)/$(1)/logs/$(4).log; exit 1; }
+	tail -1 $(B)/$(1)/logs/$(4).log
 endef
 
 # $(1) level, $(2) stage of the netlist, or rtl, $(3) options, $(4) run name
 define four_state
-	mkdir -p build/$(1)/logs
+	mkdir -p $(B)/$(1)/logs
 	$(PYTHON) scripts/four_state.py $(1) --simulator '$(SIM_COMMAND)' \
 	    $(if $(filter rtl,$(2)),--rtl,$(call sim_netlists,$(1),$(2))) \
-	    --work build/$(1)/checks/$(4) $(3) > build/$(1)/logs/$(4).log 2>&1 \
-	    || { tail -20 build/$(1)/logs/$(4).log; exit 1; }
-	tail -1 build/$(1)/logs/$(4).log
+	    --work $(B)/$(1)/checks/$(4) $(3) > $(B)/$(1)/logs/$(4).log 2>&1 \
+	    || { tail -20 $(B)/$(1)/logs/$(4).log; exit 1; }
+	tail -1 $(B)/$(1)/logs/$(4).log
 endef

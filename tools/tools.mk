@@ -35,14 +35,14 @@ cell_libraries = $(foreach vt,$(sort $(SYNTH_VT) $(LAYOUT_VT)),$(foreach group,S
 
 # $(1) level, eco/LEVEL for the second stepping's
 define synthesize
-	rm -rf build/$(1)/synth
-	mkdir -p build/$(1)/synth
-	DESIGN=$(notdir $(1)) OUT=build/$(1)/synth SDC=constraints/$(notdir $(1))/func.sdc \
+	rm -rf $(B)/$(1)/synth
+	mkdir -p $(B)/$(1)/synth
+	DESIGN=$(notdir $(1)) OUT=$(B)/$(1)/synth SDC=constraints/$(notdir $(1))/func.sdc \
 	SOURCES="$(call sources,$(1))" MACROS="$(MACROS_$(1))" BOXES="$(notdir $(BOXES_$(1)))" \
 	RESETS="$(RESETS)" VT="$(SYNTH_VT)" THREADS=$(THREADS) \
-	gatesyn tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' build/$(1)/synth/synth.log
-	cp build/$(1)/synth/$(notdir $(1)).v build/$(1)/synth.v
+	gatesyn tools/synth.tcl > $(B)/$(1)/synth/synth.log 2>&1 || { tail -20 $(B)/$(1)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(B)/$(1)/synth/synth.log
+	cp $(B)/$(1)/synth/$(notdir $(1)).v $(B)/$(1)/synth.v
 endef
 
 # ============================================================================
@@ -53,28 +53,28 @@ endef
 # its thread count, corners and the views of the partitions it reads.
 # $(1) stage, $(2) level, $(3) corner of a view
 define layout_stage
-	mkdir -p build/$(2)/logs
-	DESIGN=$(2) BUILD_DIR=build/$(2) NETLIST=build/$(2)/synth.v \
-	SDC=constraints/$(2)/func.sdc SHIFT_SDC=constraints/$(2)/shift.sdc \
+	mkdir -p $(B)/$(2)/logs
+	DESIGN=$(2) BUILD_DIR=$(B)/$(2) NETLIST=$(B)/$(2)/synth.v \
+	SDC=$(call constraint_dir,$(2))/func.sdc SHIFT_SDC=$(call constraint_dir,$(2))/shift.sdc OUTLINE=$(OUTLINE) \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" \
 	THREADS=$(call stage_threads,$(1)) CORNER=$(3) CORNERS="$(call stage_corners,$(1))" \
 	BLOCK_VIEWS=$(call stage_block_views,$(1)) VIEWS_FROM=$(VIEWS_FROM) $(if $(filter views,$(1)),TIMING_VIEWS=1) \
-	laypnr -exit -threads $(call stage_threads,$(1)) flow/$(1).tcl > build/$(2)/logs/$(1)$(if $(3),_$(3)).log 2>&1 \
-	|| { tail -30 build/$(2)/logs/$(1)$(if $(3),_$(3)).log; exit 1; }
+	laypnr -exit -threads $(call stage_threads,$(1)) flow/$(1).tcl > $(B)/$(2)/logs/$(1)$(if $(3),_$(3)).log 2>&1 \
+	|| { tail -30 $(B)/$(2)/logs/$(1)$(if $(3),_$(3)).log; exit 1; }
 endef
 
 # A stage of a second-stepping level runs in build/eco/LEVEL with the base
 # level's settings and constraints, and reads the base level's database
 # from BASE_DIR. $(1) stage, $(2) eco/LEVEL, $(3) corner of a view
 define revision_stage
-	mkdir -p build/$(2)/logs
-	DESIGN=$(notdir $(2)) BUILD_DIR=build/$(2) BASE_DIR=build/$(notdir $(2)) NETLIST=build/$(2)/synth.v \
-	SDC=constraints/$(notdir $(2))/func.sdc SHIFT_SDC=constraints/$(notdir $(2))/shift.sdc \
+	mkdir -p $(B)/$(2)/logs
+	DESIGN=$(notdir $(2)) BUILD_DIR=$(B)/$(2) BASE_DIR=$(B)/$(notdir $(2)) NETLIST=$(B)/$(2)/synth.v \
+	SDC=$(call constraint_dir,$(2))/func.sdc SHIFT_SDC=$(call constraint_dir,$(2))/shift.sdc OUTLINE=$(OUTLINE) \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" \
 	THREADS=$(call stage_threads,$(1)) CORNER=$(3) CORNERS="$(call stage_corners,$(1))" \
 	BLOCK_VIEWS=views VIEWS_FROM=$(VIEWS_FROM) $(if $(filter views,$(1)),TIMING_VIEWS=1) \
-	laypnr -exit -threads $(call stage_threads,$(1)) flow/$(1).tcl > build/$(2)/logs/$(1)$(if $(3),_$(3)).log 2>&1 \
-	|| { tail -30 build/$(2)/logs/$(1)$(if $(3),_$(3)).log; exit 1; }
+	laypnr -exit -threads $(call stage_threads,$(1)) flow/$(1).tcl > $(B)/$(2)/logs/$(1)$(if $(3),_$(3)).log 2>&1 \
+	|| { tail -30 $(B)/$(2)/logs/$(1)$(if $(3),_$(3)).log; exit 1; }
 endef
 
 # ============================================================================
@@ -97,7 +97,7 @@ define check_equivalence
 	    --findings $(3)/in/findings.txt -o $(3)/in/reference.v $(call sources,$(1)) > $(3)/reference.log 2>&1 \
 	    || { tail -20 $(3)/reference.log; exit 1; }
 	scripts/remove_ports $(2) $(notdir $(1)) scan_out > $(3)/in/netlist.v
-	cp -r build/$(1)/synth/stages $(3)/in/stages
+	cp -r $(B)/$(1)/synth/stages $(3)/in/stages
 	@golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/findings.txt && golden_x=dont_care; \
 	{ echo "input_paths:"; \
