@@ -26,6 +26,20 @@ BOXES_fec_slice  :=
 BOXES_fec_stats  :=
 BOXES_dunite_fec := $(PARTITIONS)
 
+# The base outline builds in build/, and the compact derivative in
+# build/compact/ with its own settings, constraints and sign-off
+# configurations, from the same RTL, scripts and flow.
+OUTLINE := $(or $(OUTLINE),base)
+ifeq ($(filter base compact,$(OUTLINE)),)
+$(error OUTLINE is base or compact, not $(OUTLINE))
+endif
+B              := build$(if $(filter base,$(OUTLINE)),,/$(OUTLINE))
+SIGNOFF_SUFFIX := $(if $(filter base,$(OUTLINE)),,_$(OUTLINE))
+
+# A level's constraints: the derivative's sources the base's and changes
+# its port budgets.
+constraint_dir = constraints/$(if $(filter base,$(OUTLINE)),,$(OUTLINE)/)$(notdir $(1))
+
 RESETS             := rst_n ring_rst_n
 THREADS            ?= 4
 SYNTH_VT           ?= RVT
@@ -44,7 +58,7 @@ sources = $(or $(shell scripts/design_files $(DESIGN_JSON_$(1))),$(error the RTL
 
 # The text of a recipe of tools.mk, kept in a file so that a stage's key
 # changes with the commands that build it.
-recipe = $(shell mkdir -p build/$(2))$(file >build/$(2)/$(1).recipe,$(value $(1)))build/$(2)/$(1).recipe
+recipe = $(shell mkdir -p $(B)/$(2))$(file >$(B)/$(2)/$(1).recipe,$(value $(1)))$(B)/$(2)/$(1).recipe
 
 level_settings = "macros=$(MACROS_$(1))" "boxes=$(BOXES_$(1))" "resets=$(RESETS)"
 
@@ -62,13 +76,13 @@ all: views
 
 synth: $(LEVELS:%=synth-%)
 
-synth-%: build/%/synth.v ;
+synth-%: $(B)/%/synth.v ;
 
-build/%/synth.key: FORCE
+$(B)/%/synth.key: FORCE
 	@scripts/stage_key $@ $(call sources,$*) constraints/$(notdir $*)/func.sdc tools/synth.tcl \
 	    $(call recipe,synthesize,$*) $(call level_settings,$*) "vt=$(SYNTH_VT)" "synth_version=$(SYNTH_VERSION)"
 
-build/%/synth.v: build/%/synth.key
+$(B)/%/synth.v: $(B)/%/synth.key
 	$(call synthesize,$*)
 
 # ============================================================================
@@ -83,7 +97,13 @@ build/%/synth.v: build/%/synth.key
 # synthesis maps to the same netlist reruns no layout.
 PLACE_STEPS := floorplan pdn scan_swap spares place scan_stitch detail_place
 
-layout_common  = flow/setup.tcl $(sort $(wildcard flow/$(1)/*)) constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
+# A level's settings are flow/LEVEL/settings.tcl and its other scripts there,
+# and the derivative's flow/LEVEL/compact.tcl after them.
+outline_settings = $(foreach outline,compact,flow/$(1)/$(outline).tcl)
+layout_common    = flow/setup.tcl $(sort $(filter-out $(call outline_settings,$(1)),$(wildcard flow/$(1)/*))) \
+                   constraints/$(1)/func.sdc constraints/$(1)/shift.sdc \
+                   $(if $(filter base,$(OUTLINE)),,flow/$(1)/$(OUTLINE).tcl $(call constraint_dir,$(1))/func.sdc \
+                   $(call constraint_dir,$(1))/shift.sdc "outline=$(OUTLINE)")
 stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl) $(call recipe,layout_stage,$(1))
 
 # Runs repeat exactly only at a fixed thread count. Placement is timed at
@@ -96,16 +116,16 @@ stage_block_views = $(if $(filter $(PLACE_STEPS),$(1)),place_views,views)
 # Until the partitions are routed, the top is placed against slow-corner
 # views of the placed partitions, and from its clock tree on it reads the
 # views of the routed ones.
-block_place_views = $(foreach block,$(BOXES_$(1)),build/$(block)/place_views.done)
-block_place_keys  = $(foreach block,$(BOXES_$(1)),build/$(block)/place_views.key)
-block_views       = $(foreach block,$(BOXES_$(1)),build/$(block)/views.done)
-block_view_keys   = $(foreach block,$(BOXES_$(1)),build/$(block)/views.key)
+block_place_views = $(foreach block,$(BOXES_$(1)),$(B)/$(block)/place_views.done)
+block_place_keys  = $(foreach block,$(BOXES_$(1)),$(B)/$(block)/place_views.key)
+block_views       = $(foreach block,$(BOXES_$(1)),$(B)/$(block)/views.done)
+block_view_keys   = $(foreach block,$(BOXES_$(1)),$(B)/$(block)/views.key)
 
-build/%/place.key: FORCE build/%/synth.v $$(call block_place_views,$$*)
-	@scripts/stage_key $@ build/$*/synth.v $(call block_place_keys,$*) $(call stage_inputs,$*,$(PLACE_STEPS)) \
+$(B)/%/place.key: FORCE $(B)/%/synth.v $$(call block_place_views,$$*)
+	@scripts/stage_key $@ $(B)/$*/synth.v $(call block_place_keys,$*) $(call stage_inputs,$*,$(PLACE_STEPS)) \
 	    $(call level_settings,$*) "vt=$(LAYOUT_VT)" "layout_version=$(LAYOUT_VERSION)"
 
-build/%/place.odb: build/%/place.key
+$(B)/%/place.odb: $(B)/%/place.key
 	$(call layout_stage,floorplan,$*)
 	$(call layout_stage,pdn,$*)
 	$(call layout_stage,scan_swap,$*)
@@ -114,53 +134,53 @@ build/%/place.odb: build/%/place.key
 	$(call layout_stage,scan_stitch,$*)
 	$(call layout_stage,detail_place,$*)
 
-build/%/cts.key: FORCE build/%/place.odb $$(call block_views,$$*)
-	@scripts/stage_key $@ build/$*/place.key $(call block_view_keys,$*) $(call stage_inputs,$*,cts)
+$(B)/%/cts.key: FORCE $(B)/%/place.odb $$(call block_views,$$*)
+	@scripts/stage_key $@ $(B)/$*/place.key $(call block_view_keys,$*) $(call stage_inputs,$*,cts)
 
-build/%/route.key: FORCE build/%/cts.odb
-	@scripts/stage_key $@ build/$*/cts.key $(call stage_inputs,$*,route)
+$(B)/%/route.key: FORCE $(B)/%/cts.odb
+	@scripts/stage_key $@ $(B)/$*/cts.key $(call stage_inputs,$*,route)
 
-build/%/eco.key: FORCE build/%/route.odb
-	@scripts/stage_key $@ build/$*/route.key $(call stage_inputs,$*,eco)
+$(B)/%/eco.key: FORCE $(B)/%/route.odb
+	@scripts/stage_key $@ $(B)/$*/route.key $(call stage_inputs,$*,eco)
 
-build/%/final.key: FORCE build/%/eco.done
-	@scripts/stage_key $@ build/$*/eco.key $(call stage_inputs,$*,final)
+$(B)/%/final.key: FORCE $(B)/%/eco.done
+	@scripts/stage_key $@ $(B)/$*/eco.key $(call stage_inputs,$*,final)
 
-build/%/cts.odb: build/%/cts.key
+$(B)/%/cts.odb: $(B)/%/cts.key
 	$(call layout_stage,cts,$*)
 
-build/%/route.odb: build/%/route.key
+$(B)/%/route.odb: $(B)/%/route.key
 	$(call layout_stage,route,$*)
 
-build/%/eco.done: build/%/eco.key
+$(B)/%/eco.done: $(B)/%/eco.key
 	$(call layout_stage,eco,$*)
 	touch $@
 
-build/%/final.odb: build/%/final.key
+$(B)/%/final.odb: $(B)/%/final.key
 	$(call layout_stage,final,$*)
 
 # Written by the same step as the database
-build/%/place.def build/%/place.v build/%/place/scan_chains.txt: build/%/place.odb ;
-build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+$(B)/%/place.def $(B)/%/place.v $(B)/%/place/scan_chains.txt: $(B)/%/place.odb ;
+$(B)/%/final.def $(B)/%/final.v $(B)/%/final.spef: $(B)/%/final.odb ;
 
-place-%: build/%/place.odb ;
-cts-%:   build/%/cts.odb ;
-route-%: build/%/route.odb ;
-eco-%:   build/%/eco.done ;
-final-%: build/%/final.odb ;
+place-%: $(B)/%/place.odb ;
+cts-%:   $(B)/%/cts.odb ;
+route-%: $(B)/%/route.odb ;
+eco-%:   $(B)/%/eco.done ;
+final-%: $(B)/%/final.odb ;
 
 place: $(LEVELS:%=place-%)
 
 # The picture is drawn by OpenROAD's viewer, which the router lacks.
-picture-%: build/%/place.def
-	DESIGN=$* BUILD_DIR=build/$* NETLIST=build/$*/synth.v SDC=constraints/$*/func.sdc PICTURE_STAGE=place \
+picture-%: $(B)/%/place.def
+	DESIGN=$* BUILD_DIR=$(B)/$* NETLIST=$(B)/$*/synth.v SDC=$(call constraint_dir,$*)/func.sdc PICTURE_STAGE=place \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
-	openroad -exit flow/picture.tcl > build/$*/logs/picture.log 2>&1 || { tail -20 build/$*/logs/picture.log; exit 1; }
+	openroad -exit flow/picture.tcl > $(B)/$*/logs/picture.log 2>&1 || { tail -20 $(B)/$*/logs/picture.log; exit 1; }
 
-picture-final-%: build/%/final.def
-	DESIGN=$* BUILD_DIR=build/$* NETLIST=build/$*/synth.v SDC=constraints/$*/func.sdc PICTURE_STAGE=final \
+picture-final-%: $(B)/%/final.def
+	DESIGN=$* BUILD_DIR=$(B)/$* NETLIST=$(B)/$*/synth.v SDC=$(call constraint_dir,$*)/func.sdc PICTURE_STAGE=final \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
-	openroad -exit flow/picture.tcl > build/$*/logs/picture_final.log 2>&1 || { tail -20 build/$*/logs/picture_final.log; exit 1; }
+	openroad -exit flow/picture.tcl > $(B)/$*/logs/picture_final.log 2>&1 || { tail -20 $(B)/$*/logs/picture_final.log; exit 1; }
 
 # ============================================================================
 # Views and GDS
@@ -168,31 +188,31 @@ picture-final-%: build/%/final.def
 
 # One session a corner, because a session with several corners loaded writes
 # the slow clock-to-output into every view.
-build/%/place_views.key: FORCE build/%/place.odb
-	@scripts/stage_key $@ build/$*/place.key $(call stage_inputs,$*,views)
+$(B)/%/place_views.key: FORCE $(B)/%/place.odb
+	@scripts/stage_key $@ $(B)/$*/place.key $(call stage_inputs,$*,views)
 
-build/%/place_views.done: VIEWS_FROM = place
-build/%/place_views.done: build/%/place_views.key
+$(B)/%/place_views.done: VIEWS_FROM = place
+$(B)/%/place_views.done: $(B)/%/place_views.key
 	$(call layout_stage,views,$*,slow)
 	touch $@
 
-build/%/views.key: FORCE build/%/final.odb
-	@scripts/stage_key $@ build/$*/final.key $(call stage_inputs,$*,views)
+$(B)/%/views.key: FORCE $(B)/%/final.odb
+	@scripts/stage_key $@ $(B)/$*/final.key $(call stage_inputs,$*,views)
 
-build/%/views.done: VIEWS_FROM = final
-build/%/views.done: build/%/views.key
+$(B)/%/views.done: VIEWS_FROM = final
+$(B)/%/views.done: $(B)/%/views.key
 	$(call layout_stage,views,$*,slow)
 	$(call layout_stage,views,$*,typical)
 	$(call layout_stage,views,$*,fast)
 	touch $@
 
-build/%/gds.key: FORCE build/%/final.odb $$(foreach block,$$(BOXES_$$*),build/$$(block)/final.gds)
-	@scripts/stage_key $@ build/$*/final.key flow/gds.py $(foreach block,$(BOXES_$*),build/$(block)/gds.key)
+$(B)/%/gds.key: FORCE $(B)/%/final.odb $$(foreach block,$$(BOXES_$$*),$(B)/$$(block)/final.gds)
+	@scripts/stage_key $@ $(B)/$*/final.key flow/gds.py $(foreach block,$(BOXES_$*),$(B)/$(block)/gds.key)
 
-build/%/final.gds: build/%/gds.key
-	$(PYTHON_EXE) flow/gds.py $* > build/$*/logs/gds.log 2>&1 || { tail -20 build/$*/logs/gds.log; exit 1; }
+$(B)/%/final.gds: $(B)/%/gds.key
+	$(PYTHON_EXE) flow/gds.py $* > $(B)/$*/logs/gds.log 2>&1 || { tail -20 $(B)/$*/logs/gds.log; exit 1; }
 
-views-%: build/%/views.done build/%/final.gds ;
+views-%: $(B)/%/views.done $(B)/%/final.gds ;
 
 views: $(LEVELS:%=views-%)
 
@@ -206,7 +226,7 @@ views: $(LEVELS:%=views-%)
 # the routed base database changed by flow/stats_eco.tcl, its top is the base
 # top's routed database changed by flow/top_revision.tcl, and its slices are
 # the base's.
-ECO_SOURCE      := build/eco/src
+ECO_SOURCE      := $(B)/eco/src
 ECO_RTL_PATCH   := eco/rtl.patch
 ECO_BENCH_PATCH := eco/tb.patch
 ECO_LEVELS      := eco/fec_stats eco/dunite_fec
@@ -222,20 +242,20 @@ BOXES_eco/dunite_fec := eco/fec_slice eco/fec_stats
 
 .PHONY: eco eco-source eco-bench-patch equiv-eco picture-eco signoff-fec_stats_eco signoff-dunite_fec_eco handoff-eco
 
-eco: build/eco/fec_stats/views.done build/eco/fec_stats/final.gds build/eco/dunite_fec/synth.v \
-     build/eco/dunite_fec/views.done build/eco/dunite_fec/final.gds ;
+eco: $(B)/eco/fec_stats/views.done $(B)/eco/fec_stats/final.gds $(B)/eco/dunite_fec/synth.v \
+     $(B)/eco/dunite_fec/views.done $(B)/eco/dunite_fec/final.gds ;
 
 # ============================================================================
 # Second stepping: sources
 # ============================================================================
 
-build/eco/src.key: FORCE
+$(B)/eco/src.key: FORCE
 	@scripts/stage_key $@ $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH))
 
 # The testbench patch of the second stepping may not be there yet. Until it
 # is, the copy keeps the base testbench and says so, and sign-off of the
 # second stepping refuses to run (eco-bench-patch).
-build/eco/src.done: build/eco/src.key
+$(B)/eco/src.done: $(B)/eco/src.key
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
@@ -247,7 +267,7 @@ build/eco/src.done: build/eco/src.key
 	fi
 	touch $@
 
-eco-source: build/eco/src.done ;
+eco-source: $(B)/eco/src.done ;
 
 eco-bench-patch:
 	@[[ -f $(ECO_BENCH_PATCH) ]] || { echo "$(ECO_BENCH_PATCH) is missing: the second stepping is never signed off on the base testbench"; exit 1; }
@@ -255,7 +275,7 @@ eco-bench-patch:
 # The patched fec_stats is synthesized by the same script and settings as the
 # base. Its netlist is the reference that the changed layout is proved
 # against.
-build/eco/fec_stats/synth.key: build/eco/src.done
+$(B)/eco/fec_stats/synth.key: $(B)/eco/src.done
 
 # ============================================================================
 # Second stepping: fec_stats layout
@@ -263,71 +283,71 @@ build/eco/fec_stats/synth.key: build/eco/src.done
 
 # The base layout records the scan chain and clock leaf that the flags will
 # join. The step only reads the final database.
-build/fec_stats/provision.key: FORCE build/fec_stats/final.odb
-	@scripts/stage_key $@ build/fec_stats/final.key $(call stage_inputs,fec_stats,eco_provision)
+$(B)/fec_stats/provision.key: FORCE $(B)/fec_stats/final.odb
+	@scripts/stage_key $@ $(B)/fec_stats/final.key $(call stage_inputs,fec_stats,eco_provision)
 
-build/fec_stats/place/eco_provision.txt: build/fec_stats/provision.key
+$(B)/fec_stats/place/eco_provision.txt: $(B)/fec_stats/provision.key
 	$(call layout_stage,eco_provision,fec_stats)
 
-views-fec_stats: build/fec_stats/place/eco_provision.txt
+views-fec_stats: $(B)/fec_stats/place/eco_provision.txt
 
 # The change itself, then the base flow's routed repair, final step, views
 # and GDS, each in build/eco/fec_stats. The change is metal only, so the
 # routed repair there mends nothing and the final step places no fill.
 revision_inputs = $(call layout_common,fec_stats) flow/$(1).tcl $(call recipe,revision_stage,eco/fec_stats)
 
-build/eco/fec_stats/eco.done build/eco/fec_stats/final.odb: export METAL_ONLY := 1
+$(B)/eco/fec_stats/eco.done $(B)/eco/fec_stats/final.odb: export METAL_ONLY := 1
 
-build/eco/fec_stats/route.key: FORCE build/fec_stats/final.odb build/fec_stats/place/eco_provision.txt build/eco/fec_stats/synth.v
-	@scripts/stage_key $@ build/fec_stats/final.key build/fec_stats/place/eco_provision.txt \
-	    build/fec_stats/place/scan_chains.txt build/eco/fec_stats/synth.v $(call revision_inputs,stats_eco)
+$(B)/eco/fec_stats/route.key: FORCE $(B)/fec_stats/final.odb $(B)/fec_stats/place/eco_provision.txt $(B)/eco/fec_stats/synth.v
+	@scripts/stage_key $@ $(B)/fec_stats/final.key $(B)/fec_stats/place/eco_provision.txt \
+	    $(B)/fec_stats/place/scan_chains.txt $(B)/eco/fec_stats/synth.v $(call revision_inputs,stats_eco)
 
-build/eco/fec_stats/route.odb: build/eco/fec_stats/route.key
+$(B)/eco/fec_stats/route.odb: $(B)/eco/fec_stats/route.key
 	$(call revision_stage,stats_eco,eco/fec_stats)
 
-build/eco/fec_stats/eco.key: FORCE build/eco/fec_stats/route.odb
-	@scripts/stage_key $@ build/eco/fec_stats/route.key $(call revision_inputs,eco) "metal_only=1"
+$(B)/eco/fec_stats/eco.key: FORCE $(B)/eco/fec_stats/route.odb
+	@scripts/stage_key $@ $(B)/eco/fec_stats/route.key $(call revision_inputs,eco) "metal_only=1"
 
-build/eco/fec_stats/eco.done: build/eco/fec_stats/eco.key
+$(B)/eco/fec_stats/eco.done: $(B)/eco/fec_stats/eco.key
 	$(call revision_stage,eco,eco/fec_stats)
 	touch $@
 
-build/eco/fec_stats/final.key: FORCE build/eco/fec_stats/eco.done
-	@scripts/stage_key $@ build/eco/fec_stats/eco.key $(call revision_inputs,final) "metal_only=1"
+$(B)/eco/fec_stats/final.key: FORCE $(B)/eco/fec_stats/eco.done
+	@scripts/stage_key $@ $(B)/eco/fec_stats/eco.key $(call revision_inputs,final) "metal_only=1"
 
-build/eco/fec_stats/final.odb: build/eco/fec_stats/final.key
+$(B)/eco/fec_stats/final.odb: $(B)/eco/fec_stats/final.key
 	$(call revision_stage,final,eco/fec_stats)
 
-build/eco/fec_stats/views.key: FORCE build/eco/fec_stats/final.odb
-	@scripts/stage_key $@ build/eco/fec_stats/final.key $(call revision_inputs,views)
+$(B)/eco/fec_stats/views.key: FORCE $(B)/eco/fec_stats/final.odb
+	@scripts/stage_key $@ $(B)/eco/fec_stats/final.key $(call revision_inputs,views)
 
-build/eco/fec_stats/views.done: VIEWS_FROM = final
-build/eco/fec_stats/views.done: build/eco/fec_stats/views.key
+$(B)/eco/fec_stats/views.done: VIEWS_FROM = final
+$(B)/eco/fec_stats/views.done: $(B)/eco/fec_stats/views.key
 	$(call revision_stage,views,eco/fec_stats,slow)
 	$(call revision_stage,views,eco/fec_stats,typical)
 	$(call revision_stage,views,eco/fec_stats,fast)
 	touch $@
 
-build/eco/fec_stats/gds.key: FORCE build/eco/fec_stats/final.odb
-	@scripts/stage_key $@ build/eco/fec_stats/final.key flow/gds.py
+$(B)/eco/fec_stats/gds.key: FORCE $(B)/eco/fec_stats/final.odb
+	@scripts/stage_key $@ $(B)/eco/fec_stats/final.key flow/gds.py
 
-build/eco/fec_stats/final.gds: build/eco/fec_stats/gds.key
-	$(PYTHON_EXE) flow/gds.py fec_stats --def build/eco/fec_stats/final.def --out $@ \
-	    > build/eco/fec_stats/logs/gds.log 2>&1 || { tail -20 build/eco/fec_stats/logs/gds.log; exit 1; }
+$(B)/eco/fec_stats/final.gds: $(B)/eco/fec_stats/gds.key
+	$(PYTHON_EXE) flow/gds.py fec_stats --def $(B)/eco/fec_stats/final.def --out $@ \
+	    > $(B)/eco/fec_stats/logs/gds.log 2>&1 || { tail -20 $(B)/eco/fec_stats/logs/gds.log; exit 1; }
 
 # The equivalence checker pairs registers by name, and the flags keep the
 # names of the spare flip-flops that they are in the layout. The final
 # netlist is therefore proved in a copy that gives the flags the names of
 # the patched RTL's registers, after the ECO's record of the spares used.
-build/eco/fec_stats/final_named.v: build/eco/fec_stats/final.odb scripts/name_flags
-	scripts/name_flags build/eco/fec_stats/final.v build/eco/fec_stats/place/stats_eco_spares.txt \
-	    build/eco/fec_stats/synth.v > $@
+$(B)/eco/fec_stats/final_named.v: $(B)/eco/fec_stats/final.odb scripts/name_flags
+	scripts/name_flags $(B)/eco/fec_stats/final.v $(B)/eco/fec_stats/place/stats_eco_spares.txt \
+	    $(B)/eco/fec_stats/synth.v > $@
 
-build/eco/fec_stats/equiv-final.key: build/%/equiv-final.key: FORCE build/%/final_named.v
-	@scripts/stage_key $@ build/$*/final_named.v build/$*/synth.key $(call sources,$*) $(equivalence_settings)
+$(B)/eco/fec_stats/equiv-final.key: $(B)/%/equiv-final.key: FORCE $(B)/%/final_named.v
+	@scripts/stage_key $@ $(B)/$*/final_named.v $(B)/$*/synth.key $(call sources,$*) $(equivalence_settings)
 
-build/eco/fec_stats/equiv-final.pass: build/%/equiv-final.pass: build/%/equiv-final.key
-	$(call check_equivalence,$*,build/$*/final_named.v,build/$*/equiv-final)
+$(B)/eco/fec_stats/equiv-final.pass: $(B)/%/equiv-final.pass: $(B)/%/equiv-final.key
+	$(call check_equivalence,$*,$(B)/$*/final_named.v,$(B)/$*/equiv-final)
 	touch $@
 
 # ============================================================================
@@ -338,56 +358,56 @@ build/eco/fec_stats/equiv-final.pass: build/%/equiv-final.pass: build/%/equiv-fi
 # final database with the revision field changed in metal, timed against the
 # changed fec_stats. Its netlist for the proofs is the patched RTL
 # synthesized by the base's script and settings.
-build/eco/fec_slice:
-	mkdir -p build/eco
+$(B)/eco/fec_slice:
+	mkdir -p $(B)/eco
 	ln -sfn ../fec_slice $@
 
-build/eco/fec_slice/%: build/fec_slice/% | build/eco/fec_slice ;
+$(B)/eco/fec_slice/%: $(B)/fec_slice/% | $(B)/eco/fec_slice ;
 
-build/eco/dunite_fec/synth.key: build/eco/src.done
+$(B)/eco/dunite_fec/synth.key: $(B)/eco/src.done
 
-build/eco/dunite_fec/place/scan_chains.txt: build/dunite_fec/place/scan_chains.txt
+$(B)/eco/dunite_fec/place/scan_chains.txt: $(B)/dunite_fec/place/scan_chains.txt
 	mkdir -p $(@D)
 	ln -sfnr $< $@
 
-build/eco/dunite_fec/final.key: FORCE build/dunite_fec/final.odb build/eco/fec_stats/views.done build/eco/fec_slice/views.done
-	@scripts/stage_key $@ build/dunite_fec/final.key build/eco/fec_stats/views.key build/fec_slice/views.key \
+$(B)/eco/dunite_fec/final.key: FORCE $(B)/dunite_fec/final.odb $(B)/eco/fec_stats/views.done $(B)/eco/fec_slice/views.done
+	@scripts/stage_key $@ $(B)/dunite_fec/final.key $(B)/eco/fec_stats/views.key $(B)/fec_slice/views.key \
 	    $(call layout_common,dunite_fec) flow/top_revision.tcl $(call recipe,revision_stage,eco/dunite_fec)
 
-build/eco/dunite_fec/final.odb: build/eco/dunite_fec/final.key
+$(B)/eco/dunite_fec/final.odb: $(B)/eco/dunite_fec/final.key
 	$(call revision_stage,top_revision,eco/dunite_fec)
 
-build/eco/dunite_fec/final.def build/eco/dunite_fec/final.v build/eco/dunite_fec/final.spef: build/eco/dunite_fec/final.odb ;
+$(B)/eco/dunite_fec/final.def $(B)/eco/dunite_fec/final.v $(B)/eco/dunite_fec/final.spef: $(B)/eco/dunite_fec/final.odb ;
 
-build/eco/dunite_fec/views.key: FORCE build/eco/dunite_fec/final.odb build/eco/dunite_fec/place/scan_chains.txt
-	@scripts/stage_key $@ build/eco/dunite_fec/final.key $(call layout_common,dunite_fec) flow/views.tcl \
+$(B)/eco/dunite_fec/views.key: FORCE $(B)/eco/dunite_fec/final.odb $(B)/eco/dunite_fec/place/scan_chains.txt
+	@scripts/stage_key $@ $(B)/eco/dunite_fec/final.key $(call layout_common,dunite_fec) flow/views.tcl \
 	    $(call recipe,revision_stage,eco/dunite_fec)
 
-build/eco/dunite_fec/views.done: VIEWS_FROM = final
-build/eco/dunite_fec/views.done: build/eco/dunite_fec/views.key
+$(B)/eco/dunite_fec/views.done: VIEWS_FROM = final
+$(B)/eco/dunite_fec/views.done: $(B)/eco/dunite_fec/views.key
 	$(call revision_stage,views,eco/dunite_fec,slow)
 	$(call revision_stage,views,eco/dunite_fec,typical)
 	$(call revision_stage,views,eco/dunite_fec,fast)
 	touch $@
 
-build/eco/dunite_fec/gds.key: FORCE build/eco/dunite_fec/final.odb build/eco/fec_stats/final.gds build/fec_slice/final.gds
-	@scripts/stage_key $@ build/eco/dunite_fec/final.key build/eco/fec_stats/gds.key build/fec_slice/gds.key flow/gds.py
+$(B)/eco/dunite_fec/gds.key: FORCE $(B)/eco/dunite_fec/final.odb $(B)/eco/fec_stats/final.gds $(B)/fec_slice/final.gds
+	@scripts/stage_key $@ $(B)/eco/dunite_fec/final.key $(B)/eco/fec_stats/gds.key $(B)/fec_slice/gds.key flow/gds.py
 
-build/eco/dunite_fec/final.gds: build/eco/dunite_fec/gds.key
-	mkdir -p build/eco/dunite_fec/logs
-	$(PYTHON_EXE) flow/gds.py dunite_fec --def build/eco/dunite_fec/final.def --block fec_stats=build/eco/fec_stats/final.gds \
-	    --out $@ > build/eco/dunite_fec/logs/gds.log 2>&1 || { tail -20 build/eco/dunite_fec/logs/gds.log; exit 1; }
+$(B)/eco/dunite_fec/final.gds: $(B)/eco/dunite_fec/gds.key
+	mkdir -p $(B)/eco/dunite_fec/logs
+	$(PYTHON_EXE) flow/gds.py dunite_fec --def $(B)/eco/dunite_fec/final.def --block fec_stats=$(B)/eco/fec_stats/final.gds \
+	    --out $@ > $(B)/eco/dunite_fec/logs/gds.log 2>&1 || { tail -20 $(B)/eco/dunite_fec/logs/gds.log; exit 1; }
 
 # The picture of the changed region is drawn by OpenROAD's viewer.
-picture-eco: build/eco/fec_stats/final.def
-	DESIGN=fec_stats BUILD_DIR=build/eco/fec_stats NETLIST=build/eco/fec_stats/synth.v SDC=constraints/fec_stats/func.sdc \
+picture-eco: $(B)/eco/fec_stats/final.def
+	DESIGN=fec_stats BUILD_DIR=$(B)/eco/fec_stats NETLIST=$(B)/eco/fec_stats/synth.v SDC=$(call constraint_dir,fec_stats)/func.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
-	openroad -exit flow/eco_picture.tcl > build/eco/fec_stats/logs/picture.log 2>&1 \
-	|| { tail -20 build/eco/fec_stats/logs/picture.log; exit 1; }
+	openroad -exit flow/eco_picture.tcl > $(B)/eco/fec_stats/logs/picture.log 2>&1 \
+	|| { tail -20 $(B)/eco/fec_stats/logs/picture.log; exit 1; }
 
 # The changed layouts are proved against the patched RTL, and their
 # reference netlists against the same RTL.
-equiv-eco: $(foreach level,$(ECO_LEVELS),build/$(level)/equiv-synth.pass build/$(level)/equiv-final.pass) ;
+equiv-eco: $(foreach level,$(ECO_LEVELS),$(B)/$(level)/equiv-synth.pass $(B)/$(level)/equiv-final.pass) ;
 
 # ============================================================================
 # Hand-off
@@ -399,29 +419,29 @@ equiv-eco: $(foreach level,$(ECO_LEVELS),build/$(level)/equiv-synth.pass build/$
 define handoff_views
 	rm -rf $(2)
 	mkdir -p $(2)
-	cp build/$(1)/final.gds $(2)/$(notdir $(1)).gds
-	cp build/$(1)/views/$(notdir $(1)).lef $(2)/
-	cp $(foreach corner,$(CORNERS),build/$(1)/views/$(notdir $(1))_$(corner).lib) $(2)/
-	cp build/$(1)/final.v $(2)/$(notdir $(1)).v
-	cp build/$(1)/final.spef $(2)/$(notdir $(1)).spef
-	cp constraints/$(notdir $(1))/func.sdc $(2)/$(notdir $(1))_func.sdc
-	cp constraints/$(notdir $(1))/shift.sdc $(2)/$(notdir $(1))_shift.sdc
+	cp $(B)/$(1)/final.gds $(2)/$(notdir $(1)).gds
+	cp $(B)/$(1)/views/$(notdir $(1)).lef $(2)/
+	cp $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(notdir $(1))_$(corner).lib) $(2)/
+	cp $(B)/$(1)/final.v $(2)/$(notdir $(1)).v
+	cp $(B)/$(1)/final.spef $(2)/$(notdir $(1)).spef
+	cp $(call constraint_dir,$(1))/func.sdc $(2)/$(notdir $(1))_func.sdc
+	cp $(call constraint_dir,$(1))/shift.sdc $(2)/$(notdir $(1))_shift.sdc
 	cd $(2) && sha256sum * > SHA256SUMS
 endef
 
 handoff-%: views-%
-	$(call handoff_views,$*,build/handoff/$*)
+	$(call handoff_views,$*,$(B)/handoff/$*)
 
 # The second stepping's hand-off holds its changed fec_stats and its top,
 # with the ECO's scripts and patches. Its slices are the base's.
 handoff-eco: eco
-	$(call handoff_views,eco/fec_stats,build/handoff/eco/fec_stats)
-	$(call handoff_views,eco/dunite_fec,build/handoff/eco/dunite_fec)
-	rm -rf build/handoff/eco/scripts
-	mkdir -p build/handoff/eco/scripts
-	cp flow/stats_eco.tcl flow/fec_stats/eco_patch.tcl flow/eco_provision.tcl flow/top_revision.tcl build/fec_stats/place/eco_provision.txt \
-	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) build/handoff/eco/scripts/
-	cd build/handoff/eco/scripts && sha256sum * > SHA256SUMS
+	$(call handoff_views,eco/fec_stats,$(B)/handoff/eco/fec_stats)
+	$(call handoff_views,eco/dunite_fec,$(B)/handoff/eco/dunite_fec)
+	rm -rf $(B)/handoff/eco/scripts
+	mkdir -p $(B)/handoff/eco/scripts
+	cp flow/stats_eco.tcl flow/fec_stats/eco_patch.tcl flow/eco_provision.tcl flow/top_revision.tcl $(B)/fec_stats/place/eco_provision.txt \
+	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) $(B)/handoff/eco/scripts/
+	cd $(B)/handoff/eco/scripts && sha256sum * > SHA256SUMS
 
 handoff: $(LEVELS:%=handoff-%) handoff-eco
 
@@ -434,31 +454,31 @@ handoff: $(LEVELS:%=handoff-%) handoff-eco
 equivalence_settings = $(call recipe,check_equivalence,$*) $(call level_settings,$*) "vt=$(SYNTH_VT) $(LAYOUT_VT)" \
                        "budget=$(EQUIV_BUDGET_S)" "reset_cycles=$(EQUIV_RESET_CYCLES)" "equiv_version=$(EQUIV_VERSION)"
 
-build/%/equiv-synth.key: FORCE build/%/synth.v
-	@scripts/stage_key $@ build/$*/synth.v $(call sources,$*) $(equivalence_settings)
+$(B)/%/equiv-synth.key: FORCE $(B)/%/synth.v
+	@scripts/stage_key $@ $(B)/$*/synth.v $(call sources,$*) $(equivalence_settings)
 
-build/%/equiv-place.key: FORCE build/%/place.odb
-	@scripts/stage_key $@ build/$*/place.v build/$*/synth.key $(call sources,$*) $(equivalence_settings)
+$(B)/%/equiv-place.key: FORCE $(B)/%/place.odb
+	@scripts/stage_key $@ $(B)/$*/place.v $(B)/$*/synth.key $(call sources,$*) $(equivalence_settings)
 
-build/%/equiv-synth.pass: build/%/equiv-synth.key
-	$(call check_equivalence,$*,build/$*/synth.v,build/$*/equiv-synth)
+$(B)/%/equiv-synth.pass: $(B)/%/equiv-synth.key
+	$(call check_equivalence,$*,$(B)/$*/synth.v,$(B)/$*/equiv-synth)
 	touch $@
 
-build/%/equiv-final.key: FORCE build/%/final.odb
-	@scripts/stage_key $@ build/$*/final.v build/$*/synth.key $(call sources,$*) $(equivalence_settings)
+$(B)/%/equiv-final.key: FORCE $(B)/%/final.odb
+	@scripts/stage_key $@ $(B)/$*/final.v $(B)/$*/synth.key $(call sources,$*) $(equivalence_settings)
 
-build/%/equiv-place.pass: build/%/equiv-place.key
-	$(call check_equivalence,$*,build/$*/place.v,build/$*/equiv-place)
+$(B)/%/equiv-place.pass: $(B)/%/equiv-place.key
+	$(call check_equivalence,$*,$(B)/$*/place.v,$(B)/$*/equiv-place)
 	touch $@
 
-build/%/equiv-final.pass: build/%/equiv-final.key
-	$(call check_equivalence,$*,build/$*/final.v,build/$*/equiv-final)
+$(B)/%/equiv-final.pass: $(B)/%/equiv-final.key
+	$(call check_equivalence,$*,$(B)/$*/final.v,$(B)/$*/equiv-final)
 	touch $@
 
-equiv-place-%: build/%/equiv-place.pass ;
-equiv-final-%: build/%/equiv-final.pass ;
+equiv-place-%: $(B)/%/equiv-place.pass ;
+equiv-final-%: $(B)/%/equiv-final.pass ;
 
-equiv-%: build/%/equiv-synth.pass ;
+equiv-%: $(B)/%/equiv-synth.pass ;
 
 equiv: $(LEVELS:%=equiv-%)
 
@@ -470,7 +490,7 @@ equiv: $(LEVELS:%=equiv-%)
 # netlist. A level that CI does not place has no taps to judge.
 EARLY_FROM ?= synth
 
-early_input = $(if $(filter place,$(EARLY_FROM)),build/$(1)/place.def,build/$(1)/synth.v)
+early_input = $(if $(filter place,$(EARLY_FROM)),$(B)/$(1)/place.def,$(B)/$(1)/synth.v)
 
 early-%: $$(call early_input,$$*)
 	signoff run signoff/$*.toml --early $(call early_input,$*)
@@ -494,47 +514,47 @@ sim_check_inputs = scripts/scan_shift.py scripts/four_state.py $(wildcard tb/che
                    $(call sources,$(1)) $(call recipe,scan_shift,$(1)) $(call recipe,four_state,$(1)) \
                    "sim_version=$(SIM_VERSION)"
 
-build/%/sim_checks_place.key: FORCE build/%/place.odb $$(foreach block,$$(BOXES_$$*),build/$$(block)/place.odb)
-	@scripts/stage_key $@ build/$*/place.key $(foreach block,$(BOXES_$*),build/$(block)/place.key) \
+$(B)/%/sim_checks_place.key: FORCE $(B)/%/place.odb $$(foreach block,$$(BOXES_$$*),$(B)/$$(block)/place.odb)
+	@scripts/stage_key $@ $(B)/$*/place.key $(foreach block,$(BOXES_$*),$(B)/$(block)/place.key) \
 	    $(call sim_check_inputs,$*)
 
-build/%/sim_checks_final.key: FORCE build/%/final.odb $$(foreach block,$$(BOXES_$$*),build/$$(block)/final.odb)
-	@scripts/stage_key $@ build/$*/final.key $(foreach block,$(BOXES_$*),build/$(block)/final.key) \
+$(B)/%/sim_checks_final.key: FORCE $(B)/%/final.odb $$(foreach block,$$(BOXES_$$*),$(B)/$$(block)/final.odb)
+	@scripts/stage_key $@ $(B)/$*/final.key $(foreach block,$(BOXES_$*),$(B)/$(block)/final.key) \
 	    $(call sim_check_inputs,$*)
 
-build/%/scan_shift_place.pass: build/%/sim_checks_place.key
+$(B)/%/scan_shift_place.pass: $(B)/%/sim_checks_place.key
 	$(call scan_shift,$*,place,--self-test,scan_shift_self_test_place)
 	$(call scan_shift,$*,place,,scan_shift_place)
 	touch $@
 
-build/%/scan_shift_final.pass: build/%/sim_checks_final.key
+$(B)/%/scan_shift_final.pass: $(B)/%/sim_checks_final.key
 	$(call scan_shift,$*,final,--self-test,scan_shift_self_test_final)
 	$(call scan_shift,$*,final,,scan_shift_final)
 	touch $@
 
-build/%/four_state_place.pass: build/%/sim_checks_place.key
+$(B)/%/four_state_place.pass: $(B)/%/sim_checks_place.key
 	$(call four_state,$*,place,--self-test,four_state_self_test_place)
 	$(call four_state,$*,rtl,,four_state_rtl_place)
 	$(call four_state,$*,place,,four_state_place)
 	touch $@
 
-build/%/four_state_final.pass: build/%/sim_checks_final.key
+$(B)/%/four_state_final.pass: $(B)/%/sim_checks_final.key
 	$(call four_state,$*,final,--self-test,four_state_self_test_final)
 	$(call four_state,$*,rtl,,four_state_rtl_final)
 	$(call four_state,$*,final,,four_state_final)
 	touch $@
 
-scan-shift-place-%: build/%/scan_shift_place.pass ;
-four-state-place-%: build/%/four_state_place.pass ;
-scan-shift-%:       build/%/scan_shift_final.pass ;
-four-state-%:       build/%/four_state_final.pass ;
+scan-shift-place-%: $(B)/%/scan_shift_place.pass ;
+four-state-place-%: $(B)/%/four_state_place.pass ;
+scan-shift-%:       $(B)/%/scan_shift_final.pass ;
+four-state-%:       $(B)/%/four_state_final.pass ;
 
 sim-checks: $(LEVELS:%=scan-shift-%) $(LEVELS:%=four-state-%)
 
 # The second stepping's levels are named eco/LEVEL, as their folders.
-ECO_CHECKS := CHECK_BUILD=build/eco CHECK_DIR=build/eco/checks CHECK_DESIGN=design_eco.json
+ECO_CHECKS := CHECK_BUILD=$(B)/eco CHECK_DIR=$(B)/eco/checks CHECK_DESIGN=design_eco.json
 
-eco-sim-checks: $(foreach level,$(ECO_LEVELS),build/$(level)/scan_shift_final.pass build/$(level)/four_state_final.pass) ;
+eco-sim-checks: $(foreach level,$(ECO_LEVELS),$(B)/$(level)/scan_shift_final.pass $(B)/$(level)/four_state_final.pass) ;
 
 # ============================================================================
 # Timing, power, Vt and floorplan checks

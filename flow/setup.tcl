@@ -26,6 +26,13 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 source $flow_dir/$design/settings.tcl
 
+# The compact derivative's outline, floorplan and clock settings follow the
+# base's and replace those that it names.
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "base"}]
+if {$outline ne "base"} {
+    source $flow_dir/$design/$outline.tcl
+}
+
 # ============================================================================
 # Technology and cells
 # ============================================================================
