@@ -173,24 +173,26 @@ def cut_reset(netlist, target, port="rst_n"):
 def main():
     parser = argparse.ArgumentParser(description="Resets a level from an unknown state and checks its control outputs.")
     parser.add_argument("level", choices=sorted(DESIGN_JSON),
-                        help="LEVEL, or eco/LEVEL for the second stepping's, built in build/eco")
+                        help="LEVEL, or eco/LEVEL for the second stepping's, built in BUILD/eco")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {files} for the source list and {top} for the top module")
+    parser.add_argument("--build", type=Path, default=Path("build"),
+                        help="build root of the outline, build or build/compact (default build)")
     view = parser.add_mutually_exclusive_group()
-    view.add_argument("--netlist", help="netlist of the level (default build/LEVEL/final.v)")
+    view.add_argument("--netlist", help="netlist of the level (default BUILD/LEVEL/final.v)")
     view.add_argument("--rtl", action="store_true", help="simulate the RTL instead of a netlist")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
-                        help="netlist of a partition in place of build/NAME/final.v (NAME may be eco/NAME)")
-    parser.add_argument("--work", help="folder for the bench and its log (default build/LEVEL/checks/four_state_VIEW)")
+                        help="netlist of a partition in place of BUILD/NAME/final.v (NAME may be eco/NAME)")
+    parser.add_argument("--work", help="folder for the bench and its log (default BUILD/LEVEL/checks/four_state_VIEW)")
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulator may take")
     parser.add_argument("--self-test", action="store_true",
                         help="cut the core reset in a copy of the netlist and require the check to fail")
     arguments = parser.parse_args()
 
     # A second-stepping level, eco/LEVEL, has its sources in its own design
-    # JSON and its netlists in build/eco.
+    # JSON and its netlists in BUILD/eco.
     design_json = DESIGN_JSON[arguments.level]
-    folder = Path("build") / Path(arguments.level).parent
+    folder = arguments.build / Path(arguments.level).parent
     level = Path(arguments.level).name
     if arguments.rtl and (arguments.block or arguments.self_test):
         print("four_state: --block and --self-test need a netlist", file=sys.stderr)

@@ -553,13 +553,15 @@ def spare_cases(level, netlist, chain_path):
 
 def main():
     parser = argparse.ArgumentParser(description="Shifts a pattern through every scan chain of a level's netlist.")
-    parser.add_argument("level", help="LEVEL, or eco/LEVEL for the second stepping's, built in build/eco")
+    parser.add_argument("level", help="LEVEL, or eco/LEVEL for the second stepping's, built in BUILD/eco")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {files} for the source list and {top} for the top module")
-    parser.add_argument("--netlist", help="netlist of the level (default build/LEVEL/final.v)")
+    parser.add_argument("--build", type=Path, default=Path("build"),
+                        help="build root of the outline, build or build/compact (default build)")
+    parser.add_argument("--netlist", help="netlist of the level (default BUILD/LEVEL/final.v)")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
-                        help="netlist of a partition in place of build/NAME/final.v (NAME may be eco/NAME)")
-    parser.add_argument("--work", help="folder for the bench and its log (default build/LEVEL/checks/scan_shift)")
+                        help="netlist of a partition in place of BUILD/NAME/final.v (NAME may be eco/NAME)")
+    parser.add_argument("--work", help="folder for the bench and its log (default BUILD/LEVEL/checks/scan_shift)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds the simulator may take")
     parser.add_argument("--self-test", action="store_true",
@@ -568,8 +570,8 @@ def main():
     arguments = parser.parse_args()
 
     # A second-stepping level, eco/LEVEL, has its netlists and chain lists
-    # in build/eco, with links to the base's where it keeps them.
-    folder = Path("build") / Path(arguments.level).parent
+    # in BUILD/eco, with links to the first stepping's where it keeps them.
+    folder = arguments.build / Path(arguments.level).parent
     level = Path(arguments.level).name
     netlists = {level: Path(arguments.netlist or folder / level / "final.v")}
     for block, _ in PARTITION_SCAN.get(level, []):
