@@ -33,13 +33,16 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 SPARE_PREFIX = "spare_"
 SPARE_PINS = ("CLK", "D", "SI", "SE")
 
+# Each outline has its own starting utilization. The compact figures are
+# provisional until the derivative's first placement, and keep the same
+# tolerance.
 TARGETS = {
     "fec_slice": {
-        "utilization": 46.0,
+        "utilization": {"base": 46.0, "compact": 59.0},
         "sides": {"left": ["cw_*"], "right": ["res_*", "frz_*", "ctl_*"]},
     },
     "fec_stats": {
-        "utilization": 52.0,
+        "utilization": {"base": 52.0, "compact": 58.0},
         "sides": {"left": ["res_*"], "right": ["sum_*", "trig_*"]},
     },
     "dunite_fec": {
@@ -56,10 +59,22 @@ TARGETS = {
 # Inputs
 # ============================================================================
 
+OUTLINES = ("base", "compact")
+
+
+# The derivative's file is read after the base's in the same interpreter,
+# as the flow reads them, so that its settings replace those it names.
 class Settings:
-    def __init__(self, path):
+    def __init__(self, level, outline):
         self.tcl = tkinter.Tcl()
-        self.tcl.eval("source {%s}" % path)
+        self.files = [ROOT / "flow" / level / "settings.tcl"]
+        if outline != "base":
+            self.files.append(ROOT / "flow" / level / f"{outline}.tcl")
+        self.missing = [path for path in self.files if not path.is_file()]
+        self.tcl.eval("set design %s; set flow_dir {%s}; set outline %s" % (level, ROOT / "flow", outline))
+        for path in self.files:
+            if path not in self.missing:
+                self.tcl.eval("source {%s}" % path)
 
     def value(self, name):
         return self.tcl.eval("set %s" % name)
@@ -230,15 +245,20 @@ def spare_flops(design):
             if component[0].startswith("SDF") and name.startswith(SPARE_PREFIX) and clock_tied(name)}
 
 
-def check(level, folder, views, stage="place", spares=None):
-    settings = Settings(ROOT / "flow" / level / "settings.tcl")
-    target = TARGETS[level]
-    design = read_def(folder / f"{stage}.def")
-    sizes = read_sizes(views)
+def check(level, folder, views, stage="place", spares=None, outline_name="base", target_outline=None):
     results = []
 
     def report(name, ok, detail):
         results.append((name, ok, detail))
+
+    settings = Settings(level, outline_name)
+    if settings.missing:
+        report("settings", False, f"{', '.join(str(path.relative_to(ROOT)) for path in settings.missing)} missing, "
+               f"which the flow of the {outline_name} outline reads")
+        return results
+    target = TARGETS[level]
+    design = read_def(folder / f"{stage}.def")
+    sizes = read_sizes(views)
 
     die = design["die"]
     margin = settings.number("core_margin")
@@ -260,17 +280,19 @@ def check(level, folder, views, stage="place", spares=None):
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         utilization = 100.0 * area / core_area
+        target_outline = target_outline or outline_name
+        figure = target["utilization"][target_outline]
         # The targets are starting utilizations, judged on the placement.
         # The clock tree and repairs add to them later, so the final figure
         # is only reported.
         if stage == "place":
-            report("utilization", abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
-                   f"{utilization:.1f}% of {core_area:.0f} um2, target {target['utilization']:.0f}% "
-                   f"+-{UTILIZATION_TOLERANCE:.0f}")
+            report("utilization", abs(utilization - figure) <= UTILIZATION_TOLERANCE,
+                   f"{utilization:.1f}% of {core_area:.0f} um2, target {figure:.0f}% "
+                   f"+-{UTILIZATION_TOLERANCE:.0f} of the {target_outline} outline")
         else:
             report("utilization", True,
                    f"{utilization:.1f}% of {core_area:.0f} um2 after the clock tree and repairs, "
-                   f"reported only (starting target {target['utilization']:.0f}%)")
+                   f"reported only (starting target {figure:.0f}% of the {target_outline} outline)")
 
     # Macro places and orientation
     places = settings.words("macro_places")
@@ -338,7 +360,8 @@ def check(level, folder, views, stage="place", spares=None):
            f"{horizontal} west and east, {vertical} north and south" if not wrong_layer else f"wrong: {wrong_layer[:4]}")
 
     # Routing layers
-    limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())
+    suffix = "" if outline_name == "base" else f"_{outline_name}"
+    limits = tomllib.loads((ROOT / "signoff" / f"{level}{suffix}.limits.toml").read_text())
     top_layer = limits["routing"]["top_layer"]
     planned_top = settings.words("routing_layers")[1]
     number = lambda layer: int(layer[1:])
@@ -522,10 +545,14 @@ def check(level, folder, views, stage="place", spares=None):
     return results
 
 
-def run(level, build, stage):
-    results = check(level, build / level, build, stage)
+def label(level, outline):
+    return level if outline == "base" else f"{level} {outline}"
+
+
+def run(level, build, stage, outline):
+    results = check(level, build / level, build, stage, outline_name=outline)
     for name, ok, detail in results:
-        print(f"{'PASS' if ok else 'FAIL'} {level} {stage} {name}: {detail}")
+        print(f"{'PASS' if ok else 'FAIL'} {label(level, outline)} {stage} {name}: {detail}")
     return all(ok for _, ok, _ in results)
 
 
@@ -540,10 +567,11 @@ def write_chains(chains, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def self_test(level, build, stage):
+def self_test(level, build, stage, outline):
     folder = build / level
+    name = label(level, outline)
     if not (folder / f"{stage}.def").exists() or not (folder / "place" / "scan_chains.txt").exists():
-        print(f"FAIL self-test {level}: {folder} holds no {stage}.def and scan chains to start from")
+        print(f"FAIL self-test {name}: {folder} holds no {stage}.def and scan chains to start from")
         return False
     good_def = (folder / f"{stage}.def").read_text()
     design = read_def(folder / f"{stage}.def")
@@ -602,36 +630,36 @@ def self_test(level, build, stage):
         else:
             count = 0
         if count != 1:
-            raise SystemExit(f"FAIL self-test {level}: the scan input of {spare} could not be moved")
+            raise SystemExit(f"FAIL self-test {name}: the scan input of {spare} could not be moved")
         return text[:start] + nets + text[end:]
 
     # A final partition's utilization is only reported, so its narrowed die
     # is left to the placement's self-test.
     cases = []
     if "utilization" not in TARGETS[level]:
-        cases.append(("die narrowed by a third", "die ratio", die_narrowed, None, None))
+        cases.append(("die narrowed by a third", "die ratio", die_narrowed, None, None, None))
     elif stage == "place":
-        cases.append(("die narrowed by a third", "utilization", die_narrowed, None, None))
+        cases.append(("die narrowed by a third", "utilization", die_narrowed, None, None, None))
     else:
-        print(f"NOTE self-test {level} {stage} die narrowed by a third: not tried, since the final "
+        print(f"NOTE self-test {name} {stage} die narrowed by a third: not tried, since the final "
               f"utilization is only reported")
     cases += [
-        ("pin moved to the east edge", "pin sides", pin_moved, None, None),
-        ("macro turned to R180", "macro orientation", macro_turned, None, None),
-        ("chain of 401 flip-flops", "chain length", None, long_chain, None),
-        ("chain ending on a synchronizer", "chain ends", None, ends_on_first_stage, None),
-        ("chain listed out of its wired order", "chain links", None, links_swapped, None),
+        ("pin moved to the east edge", "pin sides", pin_moved, None, None, None),
+        ("macro turned to R180", "macro orientation", macro_turned, None, None, None),
+        ("chain of 401 flip-flops", "chain length", None, long_chain, None, None),
+        ("chain ending on a synchronizer", "chain ends", None, ends_on_first_stage, None, None),
+        ("chain listed out of its wired order", "chain links", None, links_swapped, None, None),
     ]
     if spare:
         cases += [
-            (f"spare {spare} left out of the spare list", "chain coverage", None, None, spare_left_out),
-            (f"spare {spare} added to a chain", "spare flip-flops", None, spare_chained, None),
-            (f"spare {spare} scan input on a data net", "spare flip-flops", spare_rewired, None, None),
+            (f"spare {spare} left out of the spare list", "chain coverage", None, None, spare_left_out, None),
+            (f"spare {spare} added to a chain", "spare flip-flops", None, spare_chained, None, None),
+            (f"spare {spare} scan input on a data net", "spare flip-flops", spare_rewired, None, None, None),
         ]
     else:
-        print(f"NOTE self-test {level} {stage} spare cases: not tried, since the layout holds no spare flip-flop")
+        print(f"NOTE self-test {name} {stage} spare cases: not tried, since the layout holds no spare flip-flop")
     caught_all = True
-    for title, expected, change_def, change_chains, change_spares in cases:
+    for title, expected, change_def, change_chains, change_spares, target_outline in cases:
         with tempfile.TemporaryDirectory() as temporary:
             bad = Path(temporary)
             (bad / "place").mkdir()
@@ -641,10 +669,11 @@ def self_test(level, build, stage):
                 change_chains(chains)
             write_chains(chains, bad / "place" / "scan_chains.txt")
             case_spares = change_spares(spares) if change_spares else None
-            failed = [name for name, ok, _ in check(level, bad, build, stage, case_spares) if not ok]
+            failed = [check_name for check_name, ok, _ in
+                      check(level, bad, build, stage, case_spares, outline, target_outline) if not ok]
         caught = expected in failed
         caught_all &= caught
-        print(f"{'PASS' if caught else 'FAIL'} self-test {level} {stage} {title}: "
+        print(f"{'PASS' if caught else 'FAIL'} self-test {name} {stage} {title}: "
               f"{'caught by ' + expected if caught else 'not caught'}")
     return caught_all
 
@@ -659,6 +688,8 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--stage", choices=("place", "final"), default="place",
                         help="read LEVEL/place.def or LEVEL/final.def")
+    parser.add_argument("--outline", choices=OUTLINES, default="base",
+                        help="outline whose settings and targets apply, with its build root given by --build")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if "FLOW_HOME" not in os.environ:
@@ -670,9 +701,9 @@ def main():
             print(f"FAIL {level}: no such level")
             passed = False
         elif arguments.self_test:
-            passed &= self_test(level, arguments.build, arguments.stage)
+            passed &= self_test(level, arguments.build, arguments.stage, arguments.outline)
         else:
-            passed &= run(level, arguments.build, arguments.stage)
+            passed &= run(level, arguments.build, arguments.stage, arguments.outline)
     return 0 if passed else 1
 
 
