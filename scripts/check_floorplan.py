@@ -634,15 +634,21 @@ def self_test(level, build, stage, outline):
         return text[:start] + nets + text[end:]
 
     # A final partition's utilization is only reported, so its narrowed die
-    # is left to the placement's self-test.
+    # and the other outline's target are left to the placement's self-test.
     cases = []
-    if "utilization" not in TARGETS[level]:
+    utilization = TARGETS[level].get("utilization", {})
+    other = next((each for each in OUTLINES if each != outline), None)
+    if not utilization:
         cases.append(("die narrowed by a third", "die ratio", die_narrowed, None, None, None))
     elif stage == "place":
-        cases.append(("die narrowed by a third", "utilization", die_narrowed, None, None, None))
+        cases += [
+            ("die narrowed by a third", "utilization", die_narrowed, None, None, None),
+            (f"placement held to the {other} outline's {utilization[other]:.0f}%", "utilization",
+             None, None, None, other),
+        ]
     else:
-        print(f"NOTE self-test {name} {stage} die narrowed by a third: not tried, since the final "
-              f"utilization is only reported")
+        print(f"NOTE self-test {name} {stage} die narrowed by a third and {other} outline's utilization: "
+              f"not tried, since the final utilization is only reported")
     cases += [
         ("pin moved to the east edge", "pin sides", pin_moved, None, None, None),
         ("macro turned to R180", "macro orientation", macro_turned, None, None, None),
