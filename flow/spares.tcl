@@ -122,6 +122,22 @@ while {$pitch_x * 1.02 <= $widest && [llength [grid_points [expr {$pitch_x * 1.0
     set pitch_x [expr {$pitch_x * 1.02}]
 }
 set points [grid_points $pitch_x $pitch]
+
+# Where a level asks for it, a register of the trial placement beyond reach
+# of every cluster gets a cluster at its own place.
+if {[info exists spare_reach_fill] && $spare_reach_fill} {
+    set limit [database_units $reach]
+    foreach register $registers {
+        lassign $register x y
+        set nearest Inf
+        foreach point $points {
+            set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+        }
+        if {$nearest > $limit} {
+            lappend points $register
+        }
+    }
+}
 puts [format "spares: %d cells, %d registers, %d clusters wanted, pitch %.1f by %.1f um, %d clusters" \
     $logic_cells [llength $registers] $wanted $pitch_x $pitch [llength $points]]
 

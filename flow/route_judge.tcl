@@ -1,0 +1,82 @@
+# ============================================================================
+# route_judge.tcl
+# Global-route figures of a level for judging a floorplan
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_stage 8_global_route
+
+# ============================================================================
+# Wire length from the route guides
+# ============================================================================
+
+# A guide spans whole gcells along its layer, so its length less its width
+# is the wire that it carries. Vias and pin gcells count nothing.
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set long  [expr {max([$box dx], [$box dy])}]
+        set short [expr {min([$box dx], [$box dy])}]
+        incr length [expr {$long - $short}]
+    }
+    return $length
+}
+
+set block [ord::get_db_block]
+set total 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr total [guide_length $net]
+}
+
+# ============================================================================
+# Syndrome fan-out
+# ============================================================================
+
+# The cone of every data input of the syndrome registers, back to the
+# registers and macros that drive it, holds the XOR field.
+set registers [get_cells -quiet u_decoder.u_syndrome.*]
+if {![llength $registers]} {
+    error "no syndrome register found"
+}
+set data_pins [get_pins -of_objects $registers -filter "name == D"]
+set cone [get_fanin -to $data_pins -flat -only_cells]
+set nets {}
+foreach cell $cone {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+}
+set cone_length 0
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        incr cone_length [guide_length $net]
+    }
+}
+
+# ============================================================================
+# Timing at global route
+# ============================================================================
+
+estimate_parasitics -global_routing
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+set report [open $place_dir/route_judge.txt w]
+puts $report "design            $design"
+puts $report "outline           $outline"
+puts $report [format "die_um            %.3f x %.3f" [microns [[$block getDieArea] dx]] [microns [[$block getDieArea] dy]]]
+puts $report [format "wire_um           %.0f" [microns $total]]
+puts $report "syndrome_cells    [llength $cone]"
+puts $report "syndrome_nets     [dict size $nets]"
+puts $report [format "syndrome_wire_um  %.0f" [microns $cone_length]]
+puts $report [format "setup_ps          %.1f" $setup]
+puts $report [format "hold_ps           %.1f" $hold]
+close $report
