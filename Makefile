@@ -163,6 +163,12 @@ $(B)/%/final.odb: $(B)/%/final.key
 $(B)/%/place.def $(B)/%/place.v $(B)/%/place/scan_chains.txt: $(B)/%/place.odb ;
 $(B)/%/final.def $(B)/%/final.v $(B)/%/final.spef: $(B)/%/final.odb ;
 
+# Figures of the global route, for judging an outline before detailed
+# routing is trusted
+route-judge-%: $(B)/%/route.odb
+	$(call layout_stage,route_judge,$*)
+	cat $(B)/$*/place/route_judge.txt
+
 place-%: $(B)/%/place.odb ;
 cts-%:   $(B)/%/cts.odb ;
 route-%: $(B)/%/route.odb ;
@@ -226,7 +232,7 @@ views: $(LEVELS:%=views-%)
 # the routed base database changed by flow/stats_eco.tcl, its top is the base
 # top's routed database changed by flow/top_revision.tcl, and its slices are
 # the base's.
-ECO_SOURCE      := $(B)/eco/src
+ECO_SOURCE      := build/eco/src
 ECO_RTL_PATCH   := eco/rtl.patch
 ECO_BENCH_PATCH := eco/tb.patch
 ECO_LEVELS      := eco/fec_stats eco/dunite_fec
@@ -249,13 +255,13 @@ eco: $(B)/eco/fec_stats/views.done $(B)/eco/fec_stats/final.gds $(B)/eco/dunite_
 # Second stepping: sources
 # ============================================================================
 
-$(B)/eco/src.key: FORCE
+build/eco/src.key: FORCE
 	@scripts/stage_key $@ $(sort $(shell find rtl tb -type f)) $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH))
 
 # The testbench patch of the second stepping may not be there yet. Until it
 # is, the copy keeps the base testbench and says so, and sign-off of the
 # second stepping refuses to run (eco-bench-patch).
-$(B)/eco/src.done: $(B)/eco/src.key
+build/eco/src.done: build/eco/src.key
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
@@ -267,7 +273,7 @@ $(B)/eco/src.done: $(B)/eco/src.key
 	fi
 	touch $@
 
-eco-source: $(B)/eco/src.done ;
+eco-source: build/eco/src.done ;
 
 eco-bench-patch:
 	@[[ -f $(ECO_BENCH_PATCH) ]] || { echo "$(ECO_BENCH_PATCH) is missing: the second stepping is never signed off on the base testbench"; exit 1; }
@@ -275,7 +281,7 @@ eco-bench-patch:
 # The patched fec_stats is synthesized by the same script and settings as the
 # base. Its netlist is the reference that the changed layout is proved
 # against.
-$(B)/eco/fec_stats/synth.key: $(B)/eco/src.done
+$(B)/eco/fec_stats/synth.key: build/eco/src.done
 
 # ============================================================================
 # Second stepping: fec_stats layout
@@ -364,7 +370,7 @@ $(B)/eco/fec_slice:
 
 $(B)/eco/fec_slice/%: $(B)/fec_slice/% | $(B)/eco/fec_slice ;
 
-$(B)/eco/dunite_fec/synth.key: $(B)/eco/src.done
+$(B)/eco/dunite_fec/synth.key: build/eco/src.done
 
 $(B)/eco/dunite_fec/place/scan_chains.txt: $(B)/dunite_fec/place/scan_chains.txt
 	mkdir -p $(@D)
