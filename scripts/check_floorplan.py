@@ -163,10 +163,13 @@ def read_def(path):
     return design
 
 
-def read_sizes(build):
+# A top is placed against its partitions' place views and routed against
+# their final views, so the abstracts are taken from the stage's own.
+def read_sizes(build, stage):
     sizes = {}
+    views = "place_views" if stage == "place" else "views"
     folders = [Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"]
-    folders += sorted({path.parent for path in build.glob("*/views/*.lef")})
+    folders += sorted({path.parent for path in build.glob(f"*/{views}/*.lef")})
     for folder in folders:
         for lef in folder.glob("*.lef"):
             name = None
@@ -258,7 +261,7 @@ def check(level, folder, views, stage="place", spares=None, outline_name="base",
         return results
     target = TARGETS[level]
     design = read_def(folder / f"{stage}.def")
-    sizes = read_sizes(views)
+    sizes = read_sizes(views, stage)
 
     die = design["die"]
     margin = settings.number("core_margin")
