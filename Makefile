@@ -67,8 +67,11 @@ level_settings = "macros=$(MACROS_$(1))" "boxes=$(BOXES_$(1))" "resets=$(RESETS)
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth place equiv early test check-model signoff views handoff FORCE
-all: views
+.PHONY: all synth place equiv early test check-model signoff signoff-outline views handoff handoff-outline FORCE
+# Both outlines
+all:
+	$(MAKE) OUTLINE=base views
+	$(MAKE) OUTLINE=compact views
 
 # ============================================================================
 # Synthesis
@@ -78,12 +81,30 @@ synth: $(LEVELS:%=synth-%)
 
 synth-%: $(B)/%/synth.v ;
 
+ifeq ($(OUTLINE),base)
+
 $(B)/%/synth.key: FORCE
 	@scripts/stage_key $@ $(call sources,$*) constraints/$(notdir $*)/func.sdc tools/synth.tcl \
 	    $(call recipe,synthesize,$*) $(call level_settings,$*) "vt=$(SYNTH_VT)" "synth_version=$(SYNTH_VERSION)"
 
 $(B)/%/synth.v: $(B)/%/synth.key
 	$(call synthesize,$*)
+
+else
+
+# The derivative lays out the base's netlists, with the synthesis folder
+# that the equivalence checker takes its hints from.
+$(B)/%/synth.key: FORCE
+	@$(MAKE) --no-print-directory OUTLINE=base build/$*/synth.v
+	@scripts/stage_key $@ build/$*/synth.v build/$*/synth.key
+
+$(B)/%/synth.v: $(B)/%/synth.key
+	rm -rf $(B)/$*/synth
+	mkdir -p $(B)/$*/synth
+	cp -r build/$*/synth/. $(B)/$*/synth/
+	cp build/$*/synth.v $@
+
+endif
 
 # ============================================================================
 # Layout
@@ -180,12 +201,12 @@ place: $(LEVELS:%=place-%)
 # The picture is drawn by OpenROAD's viewer, which the router lacks.
 picture-%: $(B)/%/place.def
 	DESIGN=$* BUILD_DIR=$(B)/$* NETLIST=$(B)/$*/synth.v SDC=$(call constraint_dir,$*)/func.sdc PICTURE_STAGE=place \
-	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
+	OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/picture.tcl > $(B)/$*/logs/picture.log 2>&1 || { tail -20 $(B)/$*/logs/picture.log; exit 1; }
 
 picture-final-%: $(B)/%/final.def
 	DESIGN=$* BUILD_DIR=$(B)/$* NETLIST=$(B)/$*/synth.v SDC=$(call constraint_dir,$*)/func.sdc PICTURE_STAGE=final \
-	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
+	OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/picture.tcl > $(B)/$*/logs/picture_final.log 2>&1 || { tail -20 $(B)/$*/logs/picture_final.log; exit 1; }
 
 # ============================================================================
@@ -407,7 +428,7 @@ $(B)/eco/dunite_fec/final.gds: $(B)/eco/dunite_fec/gds.key
 # The picture of the changed region is drawn by OpenROAD's viewer.
 picture-eco: $(B)/eco/fec_stats/final.def
 	DESIGN=fec_stats BUILD_DIR=$(B)/eco/fec_stats NETLIST=$(B)/eco/fec_stats/synth.v SDC=$(call constraint_dir,fec_stats)/func.sdc \
-	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
+	OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/eco_picture.tcl > $(B)/eco/fec_stats/logs/picture.log 2>&1 \
 	|| { tail -20 $(B)/eco/fec_stats/logs/picture.log; exit 1; }
 
@@ -430,9 +451,18 @@ define handoff_views
 	cp $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(notdir $(1))_$(corner).lib) $(2)/
 	cp $(B)/$(1)/final.v $(2)/$(notdir $(1)).v
 	cp $(B)/$(1)/final.spef $(2)/$(notdir $(1)).spef
-	cp $(call constraint_dir,$(1))/func.sdc $(2)/$(notdir $(1))_func.sdc
-	cp $(call constraint_dir,$(1))/shift.sdc $(2)/$(notdir $(1))_shift.sdc
+	$(call handoff_sdc,$(1),func,$(2))
+	$(call handoff_sdc,$(1),shift,$(2))
 	cd $(2) && sha256sum * > SHA256SUMS
+endef
+
+# The derivative's constraints source the base's, so its hand-off takes
+# both in one file. $(1) level or eco/LEVEL, $(2) mode, $(3) folder
+define handoff_sdc
+	$(if $(filter base,$(OUTLINE)),cp constraints/$(notdir $(1))/$(2).sdc $(3)/$(notdir $(1))_$(2).sdc,
+	{ echo "# $(call constraint_dir,$(1))/$(2).sdc with constraints/$(notdir $(1))/$(2).sdc in its place, written by make handoff"; \
+	  cat constraints/$(notdir $(1))/$(2).sdc; grep -v '^source constraints/' $(call constraint_dir,$(1))/$(2).sdc; } \
+	    > $(3)/$(notdir $(1))_$(2).sdc)
 endef
 
 handoff-%: views-%
@@ -449,7 +479,13 @@ handoff-eco: eco
 	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) $(B)/handoff/eco/scripts/
 	cd $(B)/handoff/eco/scripts && sha256sum * > SHA256SUMS
 
-handoff: $(LEVELS:%=handoff-%) handoff-eco
+handoff-outline: $(LEVELS:%=handoff-%) handoff-eco
+
+# Both outlines: the base's views in build/handoff and the derivative's in
+# build/compact/handoff
+handoff:
+	$(MAKE) OUTLINE=base handoff-outline
+	$(MAKE) OUTLINE=compact handoff-outline
 
 # ============================================================================
 # Equivalence
@@ -499,7 +535,7 @@ EARLY_FROM ?= synth
 early_input = $(if $(filter place,$(EARLY_FROM)),$(B)/$(1)/place.def,$(B)/$(1)/synth.v)
 
 early-%: $$(call early_input,$$*)
-	signoff run signoff/$*.toml --early $(call early_input,$*)
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml --early $(call early_input,$*)
 
 early: $(LEVELS:%=early-%)
 
@@ -615,11 +651,12 @@ check-model:
 # Sign-off
 # ============================================================================
 
-# Each level's sign-off runs alone, the partitions first, and the project's
-# own checks follow on the same layouts. The second stepping follows the
-# base, and its checks read build/eco and its own sources. Every group of
-# checks runs even where an earlier one failed, and the run fails at the end.
-signoff: $(LEVELS:%=signoff-%)
+# Within an outline each level's sign-off runs alone, the partitions first,
+# and the project's own checks follow on the same layouts. The second
+# stepping follows, and its checks read its own build folder and sources.
+# Every group of checks runs even where an earlier one failed, and the run
+# fails at the end.
+signoff-outline: $(LEVELS:%=signoff-%)
 	$(MAKE) signoff-dunite_fec_eco
 	failed=0; \
 	$(MAKE) -k sim-checks checks || failed=1; \
@@ -628,16 +665,35 @@ signoff: $(LEVELS:%=signoff-%)
 	$(MAKE) -k checks $(ECO_CHECKS) || failed=1; \
 	exit $$failed
 
+# Both outlines, one sign-off run at a time. The compact derivative's layouts
+# are built while the base's runs go on, and its own runs follow.
+.PHONY: signoff-base signoff-compact
+signoff:
+	mkdir -p build
+	$(MAKE) OUTLINE=base synth
+	failed=0; \
+	$(MAKE) OUTLINE=compact views > build/compact_views.log 2>&1 & views=$$!; \
+	$(MAKE) OUTLINE=base signoff-outline || failed=1; \
+	wait $$views || { tail -20 build/compact_views.log; failed=1; }; \
+	$(MAKE) OUTLINE=compact signoff-outline || failed=1; \
+	exit $$failed
+
+signoff-base:
+	$(MAKE) OUTLINE=base signoff-outline
+
+signoff-compact:
+	$(MAKE) OUTLINE=compact signoff-outline
+
 signoff-dunite_fec: $(PARTITIONS:%=signoff-%)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff-%: views-%
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS)
 
 signoff-fec_stats_eco: eco eco-bench-patch
-	signoff run signoff/fec_stats_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/fec_stats$(SIGNOFF_SUFFIX)_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-dunite_fec_eco: signoff-fec_stats_eco
-	signoff run signoff/dunite_fec_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/dunite_fec$(SIGNOFF_SUFFIX)_eco.toml $(SIGNOFF_FLAGS)
 
 FORCE:
