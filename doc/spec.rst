@@ -1635,3 +1635,345 @@ the channel between slices 0 and 1 (release_delay[1] and stats_rst_n) lie 68 and
 78 um from a cluster, and 19 more between 25 and 27.5 um, because the final
 placement differs from the trial one. fec_stats' region (section 11.1) and
 its hooks and taps are not counted among the clusters.
+
+
+13 Compact derivative
+=====================
+
+13.1 Part and levels
+--------------------
+
+The compact derivative is a separate part, the base revision in a smaller
+outline. It lays out the same RTL and the same netlists as the base, so its
+function, register map and ID are the base's (0xDF0C0001, and 0xDF0C0002 in
+the second stepping). Its die is 18% smaller, which the tester gains eight
+times over. Its outlines, floorplan settings, port budgets, clock-port delay
+and layouts are its own. The base stays as released in 1.1, with its
+constraints, scripts, layouts and listed misses.
+
+The derivative's levels are listed below.
+
+======================  ====================  ==============
+Level                   Instances             Base level
+======================  ====================  ==============
+fec_slice_compact       u_slice0 to u_slice3  fec_slice
+fec_stats_compact       u_stats               fec_stats
+dunite_fec_compact      top                   dunite_fec
+fec_stats_compact_eco   u_stats               fec_stats_eco
+dunite_fec_compact_eco  top                   dunite_fec_eco
+======================  ====================  ==============
+
+The last two are the second stepping, made in metal only on the derivative's
+routed fec_stats and top as section 11 gives it for the base.
+
+A level of the derivative is built by the base's make target with
+``OUTLINE=compact``, in build/compact. The flow reads flow/LEVEL/compact.tcl
+after the base's settings of the level, and its constraints come from
+constraints/compact/LEVEL. The scripts are the base's.
+
+13.2 Outline
+------------
+
+The die keeps the ratio of 1.2:1, so a die of height H has an area of
+1.2 x H^2, and 80,000 um2 allows H up to 258.2 um. The top's west strip
+(13.824 um), its south and north bands (4.992 and 5.424 um) and the channel
+beside fec_stats (9.216 um) keep the base's widths. The channels between the
+slices take 9.318 um, the least over the base's 9.288 um that keeps the
+slices' origins on the top's 0.192 um grid. Each partition keeps a core
+margin of 1.08 um.
+
+The slice is 203 rows of 0.27 um high (54.810 um), the most rows that fit
+under 258.2 um beside these widths. The die height is then::
+
+    4.992 + 4 x 54.810 + 3 x 9.318 + 5.424 = 257.610 um
+
+and its width 1.2 x 257.610 = 309.132 um. The width is shared out as::
+
+    13.824 + 249.408 + 9.216 + 31.158 + 5.526 = 309.132 um
+
+The slice width, 249.408 um, is the largest multiple of the top's 0.576 um
+pin grid that leaves the east band at least the base's 5.00 um, and the east
+band takes the remaining 5.526 um. fec_stats is 915 rows high (247.050 um),
+so that it ends within the slices' column, 0.144 um below its top. The die
+is 309.132 x 257.610 um, or 79,635.5 um2.
+
+The partitions are placed as below, with their origins on the top's pin
+grid of 0.576 um in x and 0.192 um in y.
+
+========  =======  =======  ==================  ==================
+Instance  x (um)   y (um)   Outline (um)        Core (um)
+========  =======  =======  ==================  ==================
+u_slice0  13.824   197.376  249.408 x 54.810    247.248 x 52.650
+u_slice1  13.824   133.248  249.408 x 54.810    247.248 x 52.650
+u_slice2  13.824   69.120   249.408 x 54.810    247.248 x 52.650
+u_slice3  13.824   4.992    249.408 x 54.810    247.248 x 52.650
+u_stats   272.448  4.992    31.158 x 247.050    28.998 x 244.890
+========  =======  =======  ==================  ==================
+
+The derivative's outline is compared with the base's below.
+
+========================  ====================  =====================
+Item                      Base, release 1.1     Compact derivative
+========================  ====================  =====================
+die                       341.44 x 284.52 um    309.132 x 257.610 um
+die area                  97,146 um2            79,635.5 um2
+slice outline             282.24 x 61.56 um     249.408 x 54.810 um
+fec_stats outline         31.158 x 274.05 um    31.158 x 247.050 um
+west strip                13.824 um             13.824 um
+channels between slices   9.288 um              9.318 um
+channel beside fec_stats  9.216 um              9.216 um
+south and north bands     4.99 and 5.42 um      4.992 and 5.424 um
+east band                 5.00 um               5.526 um
+========================  ====================  =====================
+
+The five partitions take 62,377.8 um2 of the die, and the top's strip, bands
+and channels the other 17,257.7 um2.
+
+13.3 Floorplans
+---------------
+
+13.3.1 Slice
+~~~~~~~~~~~~
+
+The ring SRAMs keep the base's two stacked pairs and single macro at the west
+end, in MY with their pins facing the syndrome unit, and their origins on
+multiples of 2.16 um in y. The lower core brings the stacked macros to
+6.48 um apart, against 15.12 um in the base, so the least macro channel
+allowed in the derivative's slice is 6.0 um (10.0 um in the base). The pin edges face
+east, and the gap holds only the supply and a few rows. The macros are
+placed as below.
+
+========  =======  =======  ===========
+Macro     x (um)   y (um)   Orientation
+========  =======  =======  ===========
+u_ring0   1.080    30.240   MY
+u_ring1   1.080    2.160    MY
+u_ring2   29.808   30.240   MY
+u_ring3   29.808   2.160    MY
+u_ring4   58.536   17.280   MY
+========  =======  =======  ===========
+
+Halos, pin strips and pins by edge are those of the base (sections 8.3
+and 8.4).
+
+13.3.2 fec_stats
+~~~~~~~~~~~~~~~~
+
+The four histogram SRAMs stay in one column on the east side, in R0 with
+their pins facing the update logic. They stand 56.16 um apart, against
+66.96 um in the base, about centred on the core, as below.
+
+========  =======  =======  ===========
+Macro     x (um)   y (um)   Orientation
+========  =======  =======  ===========
+u_hist0   13.338   17.280   R0
+u_hist1   13.338   73.440   R0
+u_hist2   13.338   129.600  R0
+u_hist3   13.338   185.760  R0
+========  =======  =======  ===========
+
+The clk pin lies on the west edge at y = 122.6 to 124.6 um, facing the
+channel between slices 1 and 2, which spans 118.938 to 128.256 um in
+fec_stats' coordinates. Each slice's result ports (res_valid, res_last,
+res_ready and its 32 bits of res_data) lie in a band of the west edge that
+faces the slice, as below. The other pins are placed by edge as in the base.
+
+=====  =================  =================
+Slice  Band (um)          Slice spans (um)
+=====  =================  =================
+0      193.0 to 246.0     192.384 to 247.194
+1      129.0 to 182.5     128.256 to 183.066
+2      64.5 to 118.5      64.128 to 118.938
+3      1.5 to 54.0        0 to 54.810
+=====  =================  =================
+
+13.3.3 Top
+~~~~~~~~~~
+
+The top's clk pin lies on the west edge at y = 127.6 to 129.6 um, in the
+channel between slices 1 and 2 (123.930 to 133.248 um), level with
+fec_stats' clk pin at 127.592 to 129.592 um. The other pins are placed by
+edge as in the base. The power grid keeps the base's layers, widths and
+pitches. The row-end M5 straps of section 7.2 move with the partitions'
+edges, as below.
+
+=====  =====  ==========  ========  ==========================
+Net    Layer  Width (um)  x (um)    Place
+=====  =====  ==========  ========  ==========================
+VDD    M5     0.120       11.850    beside the slices' west
+                                    edges
+VSS    M5     0.120       270.388   beside fec_stats' west edge
+VDD    M5     0.120       270.700   beside fec_stats' west edge
+=====  =====  ==========  ========  ==========================
+
+The straps beside fec_stats keep their base distances from its west edge,
+2.060 and 1.748 um.
+
+13.4 Placement density
+----------------------
+
+The placer's density target stays at 0.60. The placer compares it with the
+standard cells over the core less its macros, not with the utilization of
+section 8.1. With the final cell areas of release 1.1 (run signoff-05) that
+ratio is about 55% in the compact slice, against 42% in the base, and about
+37% in fec_stats, both under 0.60 (design review, finding R19).
+
+The syndrome, Chien and Forney XOR fields keep about their base density but
+fill more of the core, which leaves less room for detours. This is the
+derivative's main risk. It is judged at global routing of the slice, before
+any detailed routing, with the figures of ``make route-judge-fec_slice`` in
+each outline, given below (run @@RUN@@).
+
+==============================  ==============================  =================================
+Figure at global routing        Base                            Compact
+==============================  ==============================  =================================
+overflow                        @@FIG:gr_overflow_base@@        @@FIG:gr_overflow_compact@@
+largest gcell usage             @@FIG:gr_congestion_base@@      @@FIG:gr_congestion_compact@@
+wire length                     @@FIG:gr_wire_base@@            @@FIG:gr_wire_compact@@
+syndrome fan-out wire length    @@FIG:gr_syndrome_wire_base@@   @@FIG:gr_syndrome_wire_compact@@
+worst setup slack               @@FIG:gr_setup_base@@           @@FIG:gr_setup_compact@@
+==============================  ==============================  =================================
+
+13.5 Starting utilization
+-------------------------
+
+The base starts at 46% in a slice and 52% in fec_stats (section 8.1). The
+same netlists fill about 59% of the compact slice core (about 7,650 of
+13,018 um2) and about 58% of fec_stats' core, so no smaller outline can
+start at the base's figures. The derivative's own figures replace them for
+this part alone (design review, finding R17), and every other target holds
+for it unchanged. They are those of the derivative's placement in run
+@@RUN@@, as below.
+
+=========  ==================  ===========  =====  =============================
+Level      Core (um)           Area (um2)   Base   Compact
+=========  ==================  ===========  =====  =============================
+fec_slice  247.248 x 52.650    13,017.6     46%    @@FIG:start_util_slice@@
+fec_stats  28.998 x 244.890    7,101.3      52%    @@FIG:start_util_stats@@
+=========  ==================  ===========  =====  =============================
+
+The floorplan check holds the placement of each outline to that outline's
+figure within 3 points, and reports the final utilization only.
+
+13.6 Spare cells
+----------------
+
+The derivative carries the spare clusters of section 12 with the same mix
+and the same count rule, about 1.5% of each level's cells, because a later
+fix needs the same logic in either outline. The grid is fitted to the
+smaller cores in the same way. In the derivative, a register of the trial
+placement that lies more than 25 um from every cluster also gets a cluster
+of its own at its place (setting spare_reach_fill), so that the reach holds
+at every level. In the base two lone registers in the top's channels lay 68
+and 78 um from a cluster (section 12.2). fec_stats carries the hooks, taps
+and spare region of section 11.1 as in the base.
+
+The table gives each level's spares in its final layout (run @@RUN@@),
+counted as in section 12.2 (design review, finding R20).
+
+==================  ============================  ==========================  ===========================  ===========================
+Level               Clusters                      Cells                       Share                        Reach
+==================  ============================  ==========================  ===========================  ===========================
+fec_slice_compact   @@FIG:spare_clusters_slice@@  @@FIG:spare_cells_slice@@   @@FIG:spare_share_slice@@    @@FIG:spare_reach_slice@@
+fec_stats_compact   @@FIG:spare_clusters_stats@@  @@FIG:spare_cells_stats@@   @@FIG:spare_share_stats@@    @@FIG:spare_reach_stats@@
+dunite_fec_compact  @@FIG:spare_clusters_top@@    @@FIG:spare_cells_top@@     @@FIG:spare_share_top@@      @@FIG:spare_reach_top@@
+==================  ============================  ==========================  ===========================  ===========================
+
+13.7 Clocks
+-----------
+
+The clock structure of section 6.6 is kept. The insertion delay from the clk
+pin to any register is at most 595 ps at SS, split as at most 240 ps to a
+partition's clk pin and at most 320 ps inside a partition, and the trees are
+built from LVT buffers. The slices are 32.832 um narrower than the base's
+and fec_stats' clk pin lies 32.832 um further west, so the slices' trees and
+the trunk are shorter. fec_stats' clock-port delay, which brings its
+registers level with the slices', is set again for the derivative's trees
+and is @@FIG:stats_clock_port_cells@@. The figures at SS are given below
+against the base's (run @@RUN@@ and run checks-05).
+
+=================================  =============  ==================================
+Figure at SS                       Base           Compact
+=================================  =============  ==================================
+largest insertion delay            492.4 ps       @@FIG:insertion_max_ss@@
+partition clk pins                 208 to 223 ps  @@FIG:insertion_clk_pins_ss@@
+largest delay inside a partition   270 ps         @@FIG:insertion_inside_ss@@
+=================================  =============  ==================================
+
+13.8 Port budgets
+-----------------
+
+The derivative's port budgets are its own at every level (design review,
+finding R21). They equal the base's except at fec_stats' functional clk
+ports, which carry a hold allowance of 30 ps. The top's budgets are those
+of section 6.3, with the same drivers and loads, and are given below.
+
+===================  =====  =====================  ===================
+Ports                Mode   Input delay            Output delay
+===================  =====  =====================  ===================
+cw_*                 func   0 to 400 ps
+sum_*, trig_*        func                          0 to 500 ps
+ring_*               func   0 to 4 ns              0 to 4 ns
+scan_*, ring chains  func   0 to 4 ns              0 to 4 ns
+scan_*, clk chains   func   0 to 200 ps            0 to 200 ps
+all ports            shift  0 to 4 ns              0 to 4 ns
+===================  =====  =====================  ===================
+
+A slice's budgets are those of section 6.4, as below.
+
+=================  ======  ===========================  ===========================
+Ports              Mode    Input delay                  Output delay
+=================  ======  ===========================  ===========================
+clk ports          func    0 to 600 ps                  0 to 600 ps
+ring_clk ports     func    0 to 6 ns                    0 to 6 ns
+all other ports    shift   0 to 6 ns                    0 to 6 ns
+rst_n, ring_rst_n  both    0 to 600 ps
+res_valid          func                                 0 to 700 ps
+=================  ======  ===========================  ===========================
+
+fec_stats' budgets are given below. Its clk ports other than the scan ports
+take a minimum delay of -30 ps in func mode. Where two rows name a port, the
+later one holds in func mode.
+
+====================================  ======  ===========================  ===========================
+Ports                                 Mode    Input delay                  Output delay
+====================================  ======  ===========================  ===========================
+clk ports                             func    0 to 600 ps                  0 to 600 ps
+ring_clk ports                        func    0 to 6 ns                    0 to 6 ns
+all other ports                       shift   0 to 6 ns                    0 to 6 ns
+rst_n, ring_rst_n                     both    0 to 600 ps
+res_last*, res_data*, ctl_armed       func    -30 to 600 ps
+res_valid*, ctl_release, rst_n        func    -30 to 300 ps
+res_ready*, frz_valid, frz_seq*,      func                                 -30 to 600 ps
+sum_*, trig_*
+====================================  ======  ===========================  ===========================
+
+The allowance comes from the spread bound of section 6.6, S <= M - 0.1 x A,
+whose formula is unchanged. In the base at FF, M was 47.0 ps, set by the
+paths through fec_stats' ports, while the paths through the slices' ports
+kept 89.8 to 92.9 ps. With A = 294.8 ps and S = 32.1 ps (run checks-05), the
+bound holds with 10 ps to spare once M reaches::
+
+    S + 0.1 x A + 10 = 32.1 + 29.5 + 10 = 71.6 ps
+
+which is about 72 ps. In the base M is whatever the routed hold repair
+leaves, because every partition input has a minimum delay of 0. With -30 ps,
+repair inside fec_stats meets hold as if the driving side arrived 30 ps
+early, and each output must hold its value until 30 ps after the clock. The
+routed hold repair therefore builds at least 30 ps of margin inside
+fec_stats on every path through these ports, which is meant to lift M over
+the 72 ps that the bound needs. The insertion-delay check judges the bound
+at SS and FF. The base keeps its budgets and its listed miss at FF, because an allowance there
+would add hold cells to its released layout (design review, finding R18).
+
+The spread bound of the derivative is given below with the base's (run
+@@RUN@@ and run checks-05).
+
+=======  ======  =========================  =========================  =============================  ==========================
+Part     Corner  M                          A                          Bound                          Spread S
+=======  ======  =========================  =========================  =============================  ==========================
+base     SS      104.4 ps                   492.4 ps                   55.2 ps                        40.7 ps
+base     FF      47.0 ps                    294.8 ps                   17.5 ps                        32.1 ps
+compact  SS      @@FIG:spread_margin_ss@@   @@FIG:spread_arrival_ss@@  @@FIG:spread_bound_ss@@        @@FIG:spread_ss@@
+compact  FF      @@FIG:spread_margin_ff@@   @@FIG:spread_arrival_ff@@  @@FIG:spread_bound_ff@@        @@FIG:spread_ff@@
+=======  ======  =========================  =========================  =============================  ==========================
