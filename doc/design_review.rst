@@ -346,3 +346,92 @@ closing sign-off run of release 1.1.
        not complement.
      - The frozen check of the second stepping's top, with cells added and
        removed at 0 (runs rev-01 and signoff-05).
+
+5 Review of the release 1.2 plan
+================================
+
+The plan for release 1.2, the compact derivative of section 13 of the
+specification, was reviewed in the same way before its work started.
+Findings R17 to R22 came from that review and were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17 The derivative could not start at 46% and 52% utilization
+     - The netlist that starts at 46% of the base slice core (about
+       7,650 of 16,637 um2) starts at about 59% of the compact core
+       (13,018 um2), and fec_stats goes from 52% to about 58%. The base
+       already sits at these figures, so no smaller outline meets them,
+       and a floorplan check that held the derivative to them would fail
+       on every landing.
+     - serious
+     - The derivative is a separate part whose own starting utilization
+       replaces 46% and 52% for that part alone. Every other target holds
+       for it, and the base keeps its figures. The floorplan check takes
+       the figure of the outline that it checks (specification, section
+       13.5).
+     - The floorplan check on the placement of each outline against its
+       own figure, and its self-test, in which each outline's placement
+       fails the other outline's figure (run @@RUN@@).
+   * - R18 A hold allowance in the base's budgets would change the released
+       base
+     - The base misses the spread bound at FF by 14.6 ps. An allowance in
+       its port budgets makes hold repair add delay cells on the crossing
+       paths, so the base's cell layers change, and the layout handed off
+       in release 1.1, against which its second stepping is frozen, is no
+       longer the one built.
+     - serious
+     - The base stays as released, with its miss listed. The allowance is
+       designed into the derivative's budgets alone (specification, section
+       13.8).
+     - The closing sign-off run (@@RUN@@), whose base figures equal those
+       of run signoff-05 within the tolerance that its record states, and
+       in which the derivative's spread bound is met at SS and FF.
+   * - R19 The rule given for the placer's density target was wrong
+     - The placer compares its target with the standard cells over the core
+       less its macros. That is about 55% in the compact slice and about
+       37% in fec_stats, both under the base's target of 0.60. Raising the
+       target to 0.70 would pack the XOR fields more densely for no gain.
+     - minor
+     - The target stays at 0.60, and the congestion risk is judged at global
+       routing (specification, section 13.4).
+     - The global routing of the compact slice (run @@RUN@@), with its
+       congestion and overflow recorded.
+   * - R20 The derivative's spare-cell count was stated two ways
+     - One statement kept the base's spare cells and another let their count
+       fall with the area. With the 25 um reach kept, the share would fall
+       to about 1.2% in the slices.
+     - minor
+     - The derivative keeps the base's count rule, about 1.5% of each
+       level's cells, on a grid fitted to the smaller core, and a register
+       beyond reach of the grid gets a cluster of its own (specification,
+       section 13.6).
+     - The spare-cell table of the specification, section 13.6, from the
+       derivative's final layouts (run @@RUN@@).
+   * - R21 The derivative's constraints were called the base's
+     - fec_stats' clock-port delay and the hold allowance are set again for
+       the derivative, while the plan called its constraints the base's.
+     - minor
+     - The derivative has its own port budgets and clock-port delay, with
+       its budget tables for all three levels in the specification, section
+       13.8.
+     - The derivative's sign-off at every level against its own budgets
+       (run @@RUN@@).
+   * - R22 The outline sums exceeded the area and used the wrong core
+       margin
+     - Four slices of 55.0 um, three channels of 9.288 um and 10.42 um of
+       bands make 258.28 um, over the 258.2 um that 80,000 um2 allows at
+       1.2:1, and the slice height was not figured with the base's core
+       margin of 1.08 um.
+     - minor
+     - Slices of 203 rows (54.81 um) with the base's core margin, and
+       channels of 9.318 um on the top's grid, give a die of 309.132 by
+       257.61 um, or 79,635.5 um2 (specification, section 13.2).
+     - The derivative top's sign-off figure die_area_um2 against its goal
+       of at most 80,000 um2 (run @@RUN@@).
