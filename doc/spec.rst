@@ -68,14 +68,18 @@ The parameter SYMBOLS_PER_CYCLE (P below) sets how many symbols a slice
 handles per cycle. It is 8, and section 5.1 gives the reasons. The RTL builds
 for any P from 7 to 12, the range that the two-row prefetch buffer allows.
 
+Release 1.2 adds a compact derivative, a separate part that lays out the same
+netlists in a smaller outline. Sections 1 to 12 give the base, and section 13
+gives what differs in the derivative.
+
 1.3 RTL freeze
 --------------
 
 The RTL is frozen at its state of commit 8b210fb, after every level had been
 routed, streamed to GDS and run through the whole sign-off. From then on an
 RTL change needs a reason from a report, a review finding or a failing test,
-and its commit gives that reason. The die outline is 341.44 x 284.52 um
-(97,146 um2), with slices of 282.24 x 61.56 um and fec_stats of
+and its commit gives that reason. The base's die outline is 341.44 x
+284.52 um (97,146 um2), with slices of 282.24 x 61.56 um and fec_stats of
 31.158 x 274.05 um (section 8.1).
 
 The RTL changes made since the freeze are listed below. The first two come
@@ -1017,7 +1021,8 @@ Each partition reset also feeds the other domain's synchronizer in the ring
 stop, a crossing bounded to 1 ns. rst_n and ring_rst_n therefore take 600 ps
 in both modes, and ring_rst_n does not get the 6 ns of the other ring_clk
 ports. The minimum delay of 0 makes the hold check at a partition port
-independent of the other side.
+independent of the other side. In the derivative, fec_stats' clk ports take
+a minimum delay of -30 ps instead (section 13.8).
 
 6.5 Clock-domain crossings
 --------------------------
@@ -1084,12 +1089,14 @@ SS      104.4 ps    492.4    55.2 ps    40.7 ps
 FF      47.0 ps     294.8    17.5 ps    32.1 ps
 ======  ==========  =======  =========  ==============
 
-Both spreads lie under the first aim of 50 ps, and the bound at FF is
-missed. M is set by the routed hold repair, which puts less delay on the
-paths from fec_stats to the top once its registers are level with the
-rest, so M fell with the spread (from 95.1 to 47.0 ps at FF). The bound
-therefore rests on the hold repair rather than on the trees. Flat timing with
-propagated clocks passes through every partition port at both corners.
+Both spreads lie under the first aim of 50 ps, and the bound at FF is missed.
+The base keeps this miss, and the derivative's budgets are drawn up to meet
+the bound (section 13.8). M is set by the routed hold repair, which puts less
+delay on the paths from fec_stats to the top once its registers are level
+with the rest, so M fell with the spread (from 95.1 to 47.0 ps at FF). The
+bound therefore rests on the hold repair rather than on the trees. Flat
+timing with propagated clocks passes through every partition port at both
+corners.
 
 The top's routed repair balances the tree after routing. The tree builder
 balances a partition's clk pin like a register, so a pin that it makes later
@@ -1178,9 +1185,10 @@ cells were LVT, and idle power stayed at 1.7% of the workload's.
 -----------
 
 The partition outlines were set from the first synthesis of each level.
-Utilization counts standard cells and macros over the core, and it starts at
-46% in a slice and 52% in fec_stats. The swap of DFFHQNx1 (0.2916 um2) for
-SDFHx1 (0.3645 um2) adds 0.0729 um2 for each flip-flop. Each core has a
+Utilization counts standard cells and macros over the core, and in the base
+it starts at 46% in a slice and 52% in fec_stats. Section 13 gives the
+derivative's outline and starting figures. The swap of DFFHQNx1 (0.2916 um2)
+for SDFHx1 (0.3645 um2) adds 0.0729 um2 for each flip-flop. Each core has a
 margin of 1.08 um (four rows) on every side. The outlines follow from the
 figures below.
 
@@ -1598,13 +1606,14 @@ floorplan check count the spare flip-flops apart by name in the same way.
 
 A level gets one cluster for every eleven spare cells that 1.5% of its cells
 call for, and no register may lie more than about 25 um from a cluster. The
-clusters stand on a grid over the core. The grid's pitch starts at 35.4 um,
-the square whose corners lie 25 um from its centre, and shrinks until enough
-of its squares hold a register. A trial placement, undone at once, shows
-where the registers lie, and only squares that hold one get a cluster. A top
-whose logic fills only its strips and bands therefore gets clusters there
-alone. Each cell of a cluster takes the free site nearest the square's centre,
-so that a cluster spreads over several rows of a narrow band.
+derivative adds a cluster for each register beyond that reach (section 13.6).
+The clusters stand on a grid over the core. The grid's pitch starts at
+35.4 um, the square whose corners lie 25 um from its centre, and shrinks
+until enough of its squares hold a register. A trial placement, undone at once,
+shows where the registers lie, and only squares that hold one get a cluster.
+A top whose logic fills only its strips and bands therefore gets clusters
+there alone. Each cell of a cluster takes the free site nearest the square's
+centre, so that a cluster spreads over several rows of a narrow band.
 
 The clusters are placed after the power grid and before global placement as
 fixed cells. Repair, scan stitching and the clock tree leave them alone. They
