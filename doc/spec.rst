@@ -1748,9 +1748,9 @@ The ring SRAMs keep the base's two stacked pairs and single macro at the west
 end, in MY with their pins facing the syndrome unit, and their origins on
 multiples of 2.16 um in y. The lower core brings the stacked macros to
 6.48 um apart, against 15.12 um in the base, so the least macro channel
-allowed in the derivative's slice is 6.0 um (10.0 um in the base). The pin edges face
-east, and the gap holds only the supply and a few rows. The macros are
-placed as below.
+allowed in the derivative's slice is 6.0 um (10.0 um in the base). The pin
+edges face east, and the gap holds only the supply and a few rows. The
+macros are placed as below.
 
 ========  =======  =======  ===========
 Macro     x (um)   y (um)   Orientation
@@ -1930,32 +1930,32 @@ all ports            shift  0 to 4 ns              0 to 4 ns
 
 A slice's budgets are those of section 6.4, as below.
 
-=================  ======  ===========================  ===========================
-Ports              Mode    Input delay                  Output delay
-=================  ======  ===========================  ===========================
-clk ports          func    0 to 600 ps                  0 to 600 ps
-ring_clk ports     func    0 to 6 ns                    0 to 6 ns
-all other ports    shift   0 to 6 ns                    0 to 6 ns
-rst_n, ring_rst_n  both    0 to 600 ps
-res_valid          func                                 0 to 700 ps
-=================  ======  ===========================  ===========================
+=================  =====  =============  =============
+Ports              Mode   Input delay    Output delay
+=================  =====  =============  =============
+clk ports          func   0 to 600 ps    0 to 600 ps
+ring_clk ports     func   0 to 6 ns      0 to 6 ns
+all other ports    shift  0 to 6 ns      0 to 6 ns
+rst_n, ring_rst_n  both   0 to 600 ps
+res_valid          func                  0 to 700 ps
+=================  =====  =============  =============
 
 fec_stats' budgets are given below. Its clk ports other than the scan ports
 take a minimum delay of -30 ps in func mode. Where two rows name a port, the
 later one holds in func mode.
 
-====================================  ======  ===========================  ===========================
-Ports                                 Mode    Input delay                  Output delay
-====================================  ======  ===========================  ===========================
-clk ports                             func    0 to 600 ps                  0 to 600 ps
-ring_clk ports                        func    0 to 6 ns                    0 to 6 ns
-all other ports                       shift   0 to 6 ns                    0 to 6 ns
-rst_n, ring_rst_n                     both    0 to 600 ps
-res_last*, res_data*, ctl_armed       func    -30 to 600 ps
-res_valid*, ctl_release, rst_n        func    -30 to 300 ps
-res_ready*, frz_valid, frz_seq*,      func                                 -30 to 600 ps
-sum_*, trig_*
-====================================  ======  ===========================  ===========================
+===============================  =====  =============  =============
+Ports                            Mode   Input delay    Output delay
+===============================  =====  =============  =============
+clk ports                        func   0 to 600 ps    0 to 600 ps
+ring_clk ports                   func   0 to 6 ns      0 to 6 ns
+all other ports                  shift  0 to 6 ns      0 to 6 ns
+rst_n, ring_rst_n                both   0 to 600 ps
+res_last*, res_data*, ctl_armed  func   -30 to 600 ps
+res_valid*, ctl_release, rst_n   func   -30 to 300 ps
+res_ready*, frz_valid, frz_seq*  func                  -30 to 600 ps
+sum_*, trig_*                    func                  -30 to 600 ps
+===============================  =====  =============  =============
 
 The allowance comes from the spread bound of section 6.6, S <= M - 0.1 x A,
 whose formula is unchanged. In the base at FF, M was 47.0 ps, set by the
@@ -1972,8 +1972,9 @@ early, and each output must hold its value until 30 ps after the clock. The
 routed hold repair therefore builds at least 30 ps of margin inside
 fec_stats on every path through these ports, which is meant to lift M over
 the 72 ps that the bound needs. The insertion-delay check judges the bound
-at SS and FF. The base keeps its budgets and its listed miss at FF, because an allowance there
-would add hold cells to its released layout (design review, finding R18).
+at SS and FF. The base keeps its budgets and its listed miss at FF, because
+an allowance there would add hold cells to its released layout (design
+review, finding R18).
 
 The spread bound of the derivative is given below with the base's (run
 @@RUN@@ and run checks-05).
