@@ -24,7 +24,7 @@ sim_netlists = --netlist $(B)/$(1)/$(2).v $(foreach block,$(BOXES_$(1)),--block 
 # $(1) level, $(2) stage of the netlist, $(3) options, $(4) run name
 define scan_shift
 	mkdir -p $(B)/$(1)/logs
-	$(PYTHON) scripts/scan_shift.py $(1) --simulator '$(SIM_COMMAND)' $(call sim_netlists,$(1),$(2)) \
+	$(PYTHON) scripts/scan_shift.py $(1) --build $(B) --simulator '$(SIM_COMMAND)' $(call sim_netlists,$(1),$(2)) \
 	    --work $(B)/$(1)/checks/$(4) $(3) > $(B)/$(1)/logs/$(4).log 2>&1 \
 	    || { tail -20 $(B)/$(1)/logs/$(4).log; exit 1; }
 	tail -1 $(B)/$(1)/logs/$(4).log
@@ -33,7 +33,7 @@ endef
 # $(1) level, $(2) stage of the netlist, or rtl, $(3) options, $(4) run name
 define four_state
 	mkdir -p $(B)/$(1)/logs
-	$(PYTHON) scripts/four_state.py $(1) --simulator '$(SIM_COMMAND)' \
+	$(PYTHON) scripts/four_state.py $(1) --build $(B) --simulator '$(SIM_COMMAND)' \
 	    $(if $(filter rtl,$(2)),--rtl,$(call sim_netlists,$(1),$(2))) \
 	    --work $(B)/$(1)/checks/$(4) $(3) > $(B)/$(1)/logs/$(4).log 2>&1 \
 	    || { tail -20 $(B)/$(1)/logs/$(4).log; exit 1; }
