@@ -628,7 +628,7 @@ check-vt: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).def)
 	$(PYTHON) scripts/vt_share.py --build $(CHECK_BUILD) --stage $(CHECK_STAGE) $(if $(filter 1,$(CHECK_SELF_TEST)),--self-test)
 
 check-floorplan-final: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/final.def)
-	$(PYTHON) scripts/check_floorplan.py --build $(CHECK_BUILD) --stage final $(if $(filter 1,$(CHECK_SELF_TEST)),--self-test)
+	$(PYTHON) scripts/check_floorplan.py --build $(CHECK_BUILD) --outline $(OUTLINE) --stage final $(if $(filter 1,$(CHECK_SELF_TEST)),--self-test)
 
 check-self-test: CHECK_SELF_TEST = 1
 check-self-test: check-flat-func-slow check-flat-func-fast check-insertion check-power check-vt check-floorplan-final

@@ -33,16 +33,15 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 SPARE_PREFIX = "spare_"
 SPARE_PINS = ("CLK", "D", "SI", "SE")
 
-# Each outline has its own starting utilization. The compact figures are
-# provisional until the derivative's first placement, and keep the same
-# tolerance.
+# Each outline has its own starting utilization, the compact derivative's
+# taken from its first placement, with the same tolerance.
 TARGETS = {
     "fec_slice": {
-        "utilization": {"base": 46.0, "compact": 59.0},
+        "utilization": {"base": 46.0, "compact": 60.0},
         "sides": {"left": ["cw_*"], "right": ["res_*", "frz_*", "ctl_*"]},
     },
     "fec_stats": {
-        "utilization": {"base": 52.0, "compact": 58.0},
+        "utilization": {"base": 52.0, "compact": 61.0},
         "sides": {"left": ["res_*"], "right": ["sum_*", "trig_*"]},
     },
     "dunite_fec": {

@@ -7,7 +7,7 @@
 # Floorplan
 # ============================================================================
 
-# 1.2:1 at 79,636 um2. The west strip, the bands and the channel beside
+# 1.2:1 at 79,635.5 um2. The west strip, the bands and the channel beside
 # fec_stats keep the base's widths, and the channels between slices take
 # 9.318 um, the least over 9.288 um that keeps the slices on the 0.192 um
 # grid.

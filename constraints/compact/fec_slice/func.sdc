@@ -3,4 +3,4 @@
 # fec_slice functional mode of the compact derivative, ps and fF
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. fec_slice func.sdc]
+source constraints/fec_slice/func.sdc

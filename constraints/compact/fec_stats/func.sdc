@@ -3,7 +3,7 @@
 # fec_stats functional mode of the compact derivative, ps and fF
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. fec_stats func.sdc]
+source constraints/fec_stats/func.sdc
 
 # ============================================================================
 # Hold allowance (clk)

@@ -3,4 +3,4 @@
 # fec_stats scan shift mode of the compact derivative, ps and fF
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. fec_stats shift.sdc]
+source constraints/fec_stats/shift.sdc
