@@ -129,6 +129,26 @@ foreach macro $macros {
     create_blockage -region $strip -max_density $pin_strip_density -inst [$macro getName]
 }
 
+# Where a level asks for it, the rows between two stacked macros of one
+# column take no cells in global placement, so that the gap stays free for
+# the wires that cross the column.
+if {[info exists macro_gap_free] && $macro_gap_free} {
+    foreach macro $macros {
+        set below [$macro getBBox]
+        set nearest ""
+        foreach other $macros {
+            set above [$other getBBox]
+            if {[$above xMin] != [$below xMin] || [$above yMin] < [$below yMax]} continue
+            if {$nearest eq "" || [$above yMin] < [[$nearest getBBox] yMin]} {
+                set nearest $other
+            }
+        }
+        if {$nearest eq ""} continue
+        create_blockage -soft -region [list [microns [$below xMin]] [microns [$below yMax]] \
+                                            [microns [$below xMax]] [microns [[$nearest getBBox] yMin]]]
+    }
+}
+
 # ============================================================================
 # Taps
 # ============================================================================

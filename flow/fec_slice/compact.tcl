@@ -28,6 +28,10 @@ set macro_places {
 }
 set macro_channel_min  6.000
 
+# The gaps between stacked SRAMs carry the first column's wires east, and
+# global routing overflowed there with cells in them.
+set macro_gap_free     1
+
 # ============================================================================
 # Spares
 # ============================================================================
