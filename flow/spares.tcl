@@ -123,11 +123,28 @@ while {$pitch_x * 1.02 <= $widest && [llength [grid_points [expr {$pitch_x * 1.0
 }
 set points [grid_points $pitch_x $pitch]
 
-# Where a level asks for it, a register of the trial placement beyond reach
-# of every cluster gets a cluster at its own place.
+# Where a level asks for it, a register beyond reach of every cluster gets
+# a cluster at its own place. A second trial placement, by timing as the
+# real one is, finds the lone registers that timing pulls into channels.
 if {[info exists spare_reach_fill] && $spare_reach_fill} {
+    set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+    global_placement -timing_driven {*}$place_options -density $place_density
+    place_port_registers
+    set timed_registers {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend timed_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $fixed [$inst getName]]} {
+            $inst setPlacementStatus NONE
+        }
+    }
+
     set limit [database_units $reach]
-    foreach register $registers {
+    foreach register [concat $registers $timed_registers] {
         lassign $register x y
         set nearest Inf
         foreach point $points {
