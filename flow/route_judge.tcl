@@ -62,17 +62,29 @@ foreach name [dict keys $nets] {
 }
 
 # ============================================================================
-# Timing at global route
+# Congestion and timing at global route
 # ============================================================================
 
-estimate_parasitics -global_routing
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# The route step's log holds the global router's overflow, first and after
+# the repairs, and the slack that the repairs left at global route.
+set log [open $build_dir/logs/route.log]
+set text [read $log]
+close $log
+set over [regexp -all -inline {(\d+) gcell edges exceed the adjusted capacity} $text]
+set short [regexp -all -inline {(\d+) edges short of tracks} $text]
+if {[llength $over] < 4 || ![regexp {Tightest area ([^\n]*)} $text -> tightest]
+    || ![regexp {worst slack max (\S+)} $text -> setup] || ![regexp {worst slack min (\S+)} $text -> hold]} {
+    error "the route log lacks the global router's overflow or the slack at global route"
+}
 
 set report [open $place_dir/route_judge.txt w]
 puts $report "design            $design"
 puts $report "outline           $outline"
 puts $report [format "die_um            %.3f x %.3f" [microns [[$block getDieArea] dx]] [microns [[$block getDieArea] dy]]]
+puts $report "over_first        [lindex $over 1] gcell edges over the adjusted capacity"
+puts $report "over_repaired     [lindex $over 3] gcell edges over the adjusted capacity"
+puts $report "short_last        [lindex $short end] gcell edges short of tracks"
+puts $report "tightest          $tightest"
 puts $report [format "wire_um           %.0f" [microns $total]]
 puts $report "syndrome_cells    [llength $cone]"
 puts $report "syndrome_nets     [dict size $nets]"
