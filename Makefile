@@ -237,7 +237,7 @@ $(B)/%/gds.key: FORCE $(B)/%/final.odb $$(foreach block,$$(BOXES_$$*),$(B)/$$(bl
 	@scripts/stage_key $@ $(B)/$*/final.key flow/gds.py $(foreach block,$(BOXES_$*),$(B)/$(block)/gds.key)
 
 $(B)/%/final.gds: $(B)/%/gds.key
-	$(PYTHON_EXE) flow/gds.py $* > $(B)/$*/logs/gds.log 2>&1 || { tail -20 $(B)/$*/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $* --build $(B) > $(B)/$*/logs/gds.log 2>&1 || { tail -20 $(B)/$*/logs/gds.log; exit 1; }
 
 views-%: $(B)/%/views.done $(B)/%/final.gds ;
 
@@ -359,7 +359,7 @@ $(B)/eco/fec_stats/gds.key: FORCE $(B)/eco/fec_stats/final.odb
 	@scripts/stage_key $@ $(B)/eco/fec_stats/final.key flow/gds.py
 
 $(B)/eco/fec_stats/final.gds: $(B)/eco/fec_stats/gds.key
-	$(PYTHON_EXE) flow/gds.py fec_stats --def $(B)/eco/fec_stats/final.def --out $@ \
+	$(PYTHON_EXE) flow/gds.py fec_stats --build $(B) --def $(B)/eco/fec_stats/final.def --out $@ \
 	    > $(B)/eco/fec_stats/logs/gds.log 2>&1 || { tail -20 $(B)/eco/fec_stats/logs/gds.log; exit 1; }
 
 # The equivalence checker pairs registers by name, and the flags keep the
@@ -422,7 +422,7 @@ $(B)/eco/dunite_fec/gds.key: FORCE $(B)/eco/dunite_fec/final.odb $(B)/eco/fec_st
 
 $(B)/eco/dunite_fec/final.gds: $(B)/eco/dunite_fec/gds.key
 	mkdir -p $(B)/eco/dunite_fec/logs
-	$(PYTHON_EXE) flow/gds.py dunite_fec --def $(B)/eco/dunite_fec/final.def --block fec_stats=$(B)/eco/fec_stats/final.gds \
+	$(PYTHON_EXE) flow/gds.py dunite_fec --build $(B) --def $(B)/eco/dunite_fec/final.def --block fec_stats=$(B)/eco/fec_stats/final.gds \
 	    --out $@ > $(B)/eco/dunite_fec/logs/gds.log 2>&1 || { tail -20 $(B)/eco/dunite_fec/logs/gds.log; exit 1; }
 
 # The picture of the changed region is drawn by OpenROAD's viewer.

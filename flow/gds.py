@@ -83,17 +83,19 @@ def lef_macros(path):
 
 parser = argparse.ArgumentParser(description="Streams a level's DEF to GDS with the cell layouts merged in.")
 parser.add_argument("level")
-parser.add_argument("--def", dest="def_path", help="DEF to stream (default build/LEVEL/final.def)")
-parser.add_argument("--out", help="GDS to write (default build/LEVEL/final.gds)")
+parser.add_argument("--build", default="build", help="build folder of the outline (default build)")
+parser.add_argument("--def", dest="def_path", help="DEF to stream (default BUILD/LEVEL/final.def)")
+parser.add_argument("--out", help="GDS to write (default BUILD/LEVEL/final.gds)")
 parser.add_argument("--block", action="append", default=[], metavar="NAME=GDS",
-                    help="layout of a partition in place of build/NAME/final.gds")
+                    help="layout of a partition in place of BUILD/NAME/final.gds")
 arguments = parser.parse_args()
 
 level     = arguments.level
-def_path  = Path(arguments.def_path or f"build/{level}/final.def")
-out_path  = Path(arguments.out or f"build/{level}/final.gds")
+build     = Path(arguments.build)
+def_path  = Path(arguments.def_path or build / level / "final.def")
+out_path  = Path(arguments.out or build / level / "final.gds")
 blocks    = PARTITIONS.get(level, [])
-block_gds = {block: Path(f"build/{block}/final.gds") for block in blocks}
+block_gds = {block: build / block / "final.gds" for block in blocks}
 for entry in arguments.block:
     name, _, path = entry.partition("=")
     if name not in block_gds:
@@ -126,7 +128,7 @@ tech_lef   = platform / "lef/asap7_tech_1x_201209.lef"
 cell_lefs  = [platform / f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in flavours]
 cell_gds   = [platform / f"gds/asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in flavours]
 sram_lefs  = [platform / f"lef/{macro}.lef" for macro in SRAM_MACROS if macro in masters]
-block_lefs = [Path(f"build/{block}/views/{block}.lef") for block in blocks]
+block_lefs = [build / block / "views" / f"{block}.lef" for block in blocks]
 
 lef_files = [tech_lef] + cell_lefs + sram_lefs + block_lefs
 for path in lef_files + cell_gds + list(block_gds.values()):
