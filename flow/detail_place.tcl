@@ -37,6 +37,71 @@ place_port_registers
 detailed_placement
 check_placement -verbose
 
+# Where a level asks for it, a register that placement left more than the
+# spares' reach of 25 um from every cluster gets a cluster beside it, made
+# like the first cluster of the grid.
+if {[info exists spare_reach_fill] && $spare_reach_fill} {
+    set block [ord::get_db_block]
+    set reach [database_units 25.0]
+    proc centre {inst} {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set clusters {}
+    set registers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_c(\d+)_flop$} $name -> index]} {
+            lappend clusters [centre $inst]
+            set last [scan $index %d]
+        } elseif {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* $name]} {
+            lappend registers [list $inst {*}[centre $inst]]
+        }
+    }
+    set template [lsort [lmap inst [$block getInsts] {
+        expr {[string match spare_c000_* [$inst getName]] ? $inst : [continue]}
+    }]]
+
+    set added {}
+    foreach entry $registers {
+        lassign $entry register x y
+        set nearest Inf
+        foreach cluster $clusters {
+            set nearest [expr {min($nearest, hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y))}]
+        }
+        if {$nearest <= $reach} continue
+        incr last
+        set prefix [format spare_c%03d $last]
+        set nets [dict create low [odb::dbNet_create $block ${prefix}_low] high [odb::dbNet_create $block ${prefix}_high]]
+        foreach cell $template {
+            set copy [odb::dbInst_create $block [$cell getMaster] [string map [list spare_c000 $prefix] [$cell getName]]]
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {![regexp {_(low|high)$} [$net getName] -> level]} {
+                    error "spare [$cell getName] has a pin on [$net getName], not on a tie net"
+                }
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [dict get $nets $level]
+            }
+            $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
+            $copy setPlacementStatus PLACED
+            lappend added $copy
+        }
+        dict for {level net} $nets {
+            $net setDoNotTouch 1
+        }
+        lappend clusters [list $x $y]
+        puts [format "spares: cluster %s beside %s, %.1f um from the nearest" $prefix [$register getName] [microns $nearest]]
+    }
+    if {[llength $added]} {
+        detailed_placement
+        check_placement -verbose
+        foreach cell $added {
+            $cell setPlacementStatus FIRM
+        }
+    }
+}
+
 global_connect
 estimate_parasitics -placement
 
