@@ -839,7 +839,8 @@ from the first landing whose testbench passes and coverage from RTL freeze
 on. It also runs the flow through global placement, an equivalence proof of
 that netlist and the early sign-off of each level, and a short script that
 holds the placed design and the flow's settings to the floorplan and scan
-targets.
+targets. The compact derivative's slice is placed too, and its early
+sign-off and floorplan check run on each of its levels' inputs.
 
 
 5 Project scripts
@@ -964,7 +965,9 @@ bad input before it is trusted.
        targets are starting figures, so a final partition's utilization is
        reported and not judged. The self-test adds a die narrowed by a
        third, caught by the utilization of a placed partition and the ratio
-       of the top.
+       of the top. Each outline is held to its own starting utilization
+       (``--outline``), and the self-test also holds a placed partition to
+       the other outline's figure, which is caught.
      - written
    * - port budgets and ECO reserve
      - The partition port budgets of the specification, section 6.4, in each
