@@ -30,21 +30,16 @@ sdc  = ["constraints/compact/fec_stats/shift.sdc"]
 # The specification gives the outside of every partition port path 0.6 of
 # its clock's period. The resets keep the core budget in every mode, because
 # each also feeds a synchronizer of the other clock under the 1 ns bound.
-# The derivative's clk ports carry a hold allowance of 55 ps, so that paths
-# between the trees keep the margin that the spread bound needs
-# (specification, section 6.6).
+# The derivative's summary and trigger outputs carry a hold allowance of
+# 55 ps, so that the paths into the top's port registers keep the margin
+# that the spread bound needs (specification, section 6.6).
 [[timing.port]]
 name     = ["rst_n", "res_valid*", "ctl_release"]
 modes    = ["func"]
-input_ns = [-0.055, 0.3]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
-name     = ["res_last*", "res_data*", "ctl_armed"]
-modes    = ["func"]
-input_ns = [-0.055, 0.6]
-
-[[timing.port]]
-name      = ["res_ready*", "frz_valid", "frz_seq*", "sum_*", "trig_*"]
+name      = ["sum_*", "trig_*"]
 modes     = ["func"]
 output_ns = [-0.055, 0.6]
 

@@ -9,11 +9,11 @@ source constraints/fec_stats/func.sdc
 # Hold allowance (clk)
 # ============================================================================
 
-# Paths between the partitions' trees cross these ports. Each side keeps a
-# hold margin with ideal clocks that covers the spread between the trees and
-# its derates (specification, section 6.6), so repair adds the allowance
-# inside fec_stats rather than leaving the margin to chance.
+# The summary and trigger outputs feed the top's port registers across the
+# 5.5 um east band, the shortest paths between the trees. Each keeps a hold
+# margin with ideal clocks that covers the spread between the trees and its
+# derates (specification, section 6.6), so repair adds the allowance inside
+# fec_stats rather than leaving the margin to chance.
 set hold_allowance 55
 
-set_input_delay  {*}$core_clock -min -$hold_allowance [get_ports {res_last* res_data* ctl_armed res_valid* ctl_release rst_n}]
-set_output_delay {*}$core_clock -min -$hold_allowance [get_ports {res_ready* frz_valid frz_seq* sum_* trig_*}]
+set_output_delay {*}$core_clock -min -$hold_allowance [get_ports {sum_* trig_*}]
