@@ -378,7 +378,8 @@ Findings R17 to R22 came from that review and were fixed in the plan.
        13.5).
      - The floorplan check on the placement of each outline against its
        own figure, and its self-test, in which each outline's placement
-       fails the other outline's figure (run @@RUN@@).
+       fails the other outline's figure (run compact-01 and the closing
+       run, signoff-06).
    * - R18 A hold allowance in the base's budgets would change the released
        base
      - The base misses the spread bound at FF by 14.6 ps. An allowance in
@@ -390,7 +391,7 @@ Findings R17 to R22 came from that review and were fixed in the plan.
      - The base stays as released, with its miss listed. The allowance is
        designed into the derivative's budgets alone (specification, section
        13.8).
-     - The closing sign-off run (@@RUN@@), whose base figures equal those
+     - The closing sign-off run (signoff-06), whose base figures equal those
        of run signoff-05 within the tolerance that its record states, and
        in which the derivative's spread bound is met at SS and FF.
    * - R19 The rule given for the placer's density target was wrong
@@ -401,7 +402,7 @@ Findings R17 to R22 came from that review and were fixed in the plan.
      - minor
      - The target stays at 0.60, and the congestion risk is judged at global
        routing (specification, section 13.4).
-     - The global routing of the compact slice (run @@RUN@@), with its
+     - The global routing of the compact slice (run compact-01), with its
        congestion and overflow recorded.
    * - R20 The derivative's spare-cell count was stated two ways
      - One statement kept the base's spare cells and another let their count
@@ -413,7 +414,7 @@ Findings R17 to R22 came from that review and were fixed in the plan.
        beyond reach of the grid gets a cluster of its own (specification,
        section 13.6).
      - The spare-cell table of the specification, section 13.6, from the
-       derivative's final layouts (run @@RUN@@).
+       derivative's final layouts (run signoff-06).
    * - R21 The derivative's constraints were called the base's
      - fec_stats' clock-port delay and the hold allowance are set again for
        the derivative, while the plan called its constraints the base's.
@@ -422,7 +423,7 @@ Findings R17 to R22 came from that review and were fixed in the plan.
        its budget tables for all three levels in the specification, section
        13.8.
      - The derivative's sign-off at every level against its own budgets
-       (run @@RUN@@).
+       (run signoff-06), and the allowance's derivation (run compact-02).
    * - R22 The outline sums exceeded the area and used the wrong core
        margin
      - Four slices of 55.0 um, three channels of 9.288 um and 10.42 um of
@@ -434,4 +435,4 @@ Findings R17 to R22 came from that review and were fixed in the plan.
        channels of 9.318 um on the top's grid, give a die of 309.132 by
        257.61 um, or 79,635.5 um2 (specification, section 13.2).
      - The derivative top's sign-off figure die_area_um2 against its goal
-       of at most 80,000 um2 (run @@RUN@@).
+       of at most 80,000 um2 (run signoff-06).

@@ -1021,8 +1021,8 @@ Each partition reset also feeds the other domain's synchronizer in the ring
 stop, a crossing bounded to 1 ns. rst_n and ring_rst_n therefore take 600 ps
 in both modes, and ring_rst_n does not get the 6 ns of the other ring_clk
 ports. The minimum delay of 0 makes the hold check at a partition port
-independent of the other side. In the derivative, fec_stats' clk ports take
-a minimum delay of -30 ps instead (section 13.8).
+independent of the other side. In the derivative, fec_stats' summary and
+trigger outputs take a minimum delay of -55 ps instead (section 13.8).
 
 6.5 Clock-domain crossings
 --------------------------
@@ -1749,8 +1749,9 @@ end, in MY with their pins facing the syndrome unit, and their origins on
 multiples of 2.16 um in y. The lower core brings the stacked macros to
 6.48 um apart, against 15.12 um in the base, so the least macro channel
 allowed in the derivative's slice is 6.0 um (10.0 um in the base). The pin
-edges face east, and the gap holds only the supply and a few rows. The
-macros are placed as below.
+edges face east, so the first column's wires cross the second column through
+its gap or over it on M6. The gaps therefore take no cells in global
+placement (run compact-01). The macros are placed as below.
 
 ========  =======  =======  ===========
 Macro     x (um)   y (um)   Orientation
@@ -1831,17 +1832,22 @@ The syndrome, Chien and Forney XOR fields keep about their base density but
 fill more of the core, which leaves less room for detours. This is the
 derivative's main risk. It is judged at global routing of the slice, before
 any detailed routing, with the figures of ``make route-judge-fec_slice`` in
-each outline, given below (run @@RUN@@).
+each outline, given below (run compact-01, the base from run signoff-05's
+build).
 
-==============================  ==============================  =================================
-Figure at global routing        Base                            Compact
-==============================  ==============================  =================================
-overflow                        @@FIG:gr_overflow_base@@        @@FIG:gr_overflow_compact@@
-largest gcell usage             @@FIG:gr_congestion_base@@      @@FIG:gr_congestion_compact@@
-wire length                     @@FIG:gr_wire_base@@            @@FIG:gr_wire_compact@@
-syndrome fan-out wire length    @@FIG:gr_syndrome_wire_base@@   @@FIG:gr_syndrome_wire_compact@@
-worst setup slack               @@FIG:gr_setup_base@@           @@FIG:gr_setup_compact@@
-==============================  ==============================  =================================
+===================================  ==============  ==============
+Figure at global routing             Base            Compact
+===================================  ==============  ==============
+gcell edges over capacity, repaired  3               9
+gcell edges short of tracks          0               0
+tightest area                        97%             105%
+wire length (route guides)           272,790 um      269,441 um
+syndrome fan-out wire length         36,981 um       34,148 um
+setup slack after the repairs        +73.8 ps        +33.0 ps
+===================================  ==============  ==============
+
+No gcell edge is short of tracks, and the compact slice routes with no
+violation.
 
 13.5 Starting utilization
 -------------------------
@@ -1851,14 +1857,14 @@ same netlists fill about 59% of the compact slice core (about 7,650 of
 13,018 um2) and about 58% of fec_stats' core, so no smaller outline can
 start at the base's figures. The derivative's own figures replace them for
 this part alone (design review, finding R17), and every other target holds
-for it unchanged. They are those of the derivative's placement in run
-@@RUN@@, as below.
+for it unchanged. They are those of the derivative's first placement (60.2%
+and 60.9%, run compact-01), as below.
 
 =========  ==================  ===========  =====  =============================
 Level      Core (um)           Area (um2)   Base   Compact
 =========  ==================  ===========  =====  =============================
-fec_slice  247.248 x 52.650    13,017.6     46%    @@FIG:start_util_slice@@
-fec_stats  28.998 x 244.890    7,101.3      52%    @@FIG:start_util_stats@@
+fec_slice  247.248 x 52.650    13,017.6     46%    60%
+fec_stats  28.998 x 244.890    7,101.3      52%    61%
 =========  ==================  ===========  =====  =============================
 
 The floorplan check holds the placement of each outline to that outline's
@@ -1872,8 +1878,10 @@ and the same count rule, about 1.5% of each level's cells, because a later
 fix needs the same logic in either outline. The grid is fitted to the
 smaller cores in the same way. In the derivative, a register of the trial
 placement that lies more than 25 um from every cluster also gets a cluster
-of its own at its place (setting spare_reach_fill), so that the reach holds
-at every level. In the base two lone registers in the top's channels lay 68
+of its own at its place (setting spare_reach_fill), found in a second trial
+placement by timing as the real one is. A register that the real placement
+still leaves beyond reach gets a cluster beside it after legalization, made
+like the grid's first cluster, so that the reach holds at every level. In the base two lone registers in the top's channels lay 68
 and 78 um from a cluster (section 12.2). fec_stats carries the hooks, taps
 and spare region of section 11.1 as in the base.
 
@@ -1913,8 +1921,8 @@ largest delay inside a partition   270 ps         @@FIG:insertion_inside_ss@@
 -----------------
 
 The derivative's port budgets are its own at every level (design review,
-finding R21). They equal the base's except at fec_stats' functional clk
-ports, which carry a hold allowance of 30 ps. The top's budgets are those
+finding R21). They equal the base's except at fec_stats' summary and trigger
+outputs, which carry a hold allowance of 55 ps. The top's budgets are those
 of section 6.3, with the same drivers and loads, and are given below.
 
 ===================  =====  =====================  ===================
@@ -1940,41 +1948,39 @@ rst_n, ring_rst_n  both   0 to 600 ps
 res_valid          func                  0 to 700 ps
 =================  =====  =============  =============
 
-fec_stats' budgets are given below. Its clk ports other than the scan ports
-take a minimum delay of -30 ps in func mode. Where two rows name a port, the
-later one holds in func mode.
+fec_stats' budgets are given below. Where two rows name a port, the later
+one holds in func mode.
 
-===============================  =====  =============  =============
-Ports                            Mode   Input delay    Output delay
-===============================  =====  =============  =============
-clk ports                        func   0 to 600 ps    0 to 600 ps
-ring_clk ports                   func   0 to 6 ns      0 to 6 ns
-all other ports                  shift  0 to 6 ns      0 to 6 ns
-rst_n, ring_rst_n                both   0 to 600 ps
-res_last*, res_data*, ctl_armed  func   -30 to 600 ps
-res_valid*, ctl_release, rst_n   func   -30 to 300 ps
-res_ready*, frz_valid, frz_seq*  func                  -30 to 600 ps
-sum_*, trig_*                    func                  -30 to 600 ps
-===============================  =====  =============  =============
+==============================  =====  =============  =============
+Ports                           Mode   Input delay    Output delay
+==============================  =====  =============  =============
+clk ports                       func   0 to 600 ps    0 to 600 ps
+ring_clk ports                  func   0 to 6 ns      0 to 6 ns
+all other ports                 shift  0 to 6 ns      0 to 6 ns
+rst_n, ring_rst_n               both   0 to 600 ps
+res_valid*, ctl_release, rst_n  func   0 to 300 ps
+sum_*, trig_*                   func                  -55 to 600 ps
+==============================  =====  =============  =============
 
 The allowance comes from the spread bound of section 6.6, S <= M - 0.1 x A,
-whose formula is unchanged. In the base at FF, M was 47.0 ps, set by the
-paths through fec_stats' ports, while the paths through the slices' ports
-kept 89.8 to 92.9 ps. With A = 294.8 ps and S = 32.1 ps (run checks-05), the
-bound holds with 10 ps to spare once M reaches::
+whose formula is unchanged. Laid out without an allowance, the derivative
+missed the bound at FF as the base does, with M = 58.2 ps, A = 304.2 ps and
+S = 48.6 ps (run compact-02). M was set by the paths from fec_stats' summary
+and trigger outputs into the top's port registers across the 5.5 um east
+band. The bound holds with 10 ps to spare once M reaches::
 
-    S + 0.1 x A + 10 = 32.1 + 29.5 + 10 = 71.6 ps
+    S + 0.1 x A + 10 = 48.6 + 30.4 + 10 = 89 ps
 
-which is about 72 ps. In the base M is whatever the routed hold repair
-leaves, because every partition input has a minimum delay of 0. With -30 ps,
-repair inside fec_stats meets hold as if the driving side arrived 30 ps
-early, and each output must hold its value until 30 ps after the clock. The
-routed hold repair therefore builds at least 30 ps of margin inside
-fec_stats on every path through these ports, which is meant to lift M over
-the 72 ps that the bound needs. The insertion-delay check judges the bound
-at SS and FF. The base keeps its budgets and its listed miss at FF, because
-an allowance there would add hold cells to its released layout (design
-review, finding R18).
+A minimum output delay of -55 ps makes the routed hold repair keep each of
+these outputs until 55 ps after fec_stats' mean clock arrival, and lifted M
+to about 87 to 92 ps in the runs of compact-02. An allowance of 30 ps gave
+59.3 ps only, because the repair already left about that much delay on
+these paths. fec_stats' inputs and the slices' ports keep more than 95 ps
+without an allowance, and an allowance on the 136 result inputs cost
+fec_stats 33 ps of setup slack for nothing, so they keep the base's minimum
+of 0. The insertion-delay check judges the bound at SS and FF. The base
+keeps its budgets and its listed miss at FF, because an allowance there
+would add hold cells to its released layout (design review, finding R18).
 
 The spread bound of the derivative is given below with the base's (run
 @@RUN@@ and run checks-05).
