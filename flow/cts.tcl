@@ -54,6 +54,14 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 
+# A port listed here keeps its net free of repair cells, so that hold cells
+# for some of its loads go on their own branch. Its path into the other
+# clock's synchronizer is bounded by a maximum delay in shift mode, which
+# the flow does not time. The flag stays for every later stage.
+if {[info exists hold_free_ports]} {
+    set_dont_touch [get_nets -of_objects [get_ports $hold_free_ports]]
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0

@@ -61,3 +61,12 @@ foreach {slice bottom top} {
 # A register of the trial placement beyond reach of the grid's clusters
 # gets a cluster of its own.
 set spare_reach_fill 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Hold cells for the ring stop's clk registers went on rst_n ahead of its
+# port buffer, and the reset's shift-mode path into the ring_clk
+# synchronizer missed its 1 ns bound by 8 ps.
+set hold_free_ports {rst_n}
