@@ -13,15 +13,15 @@ dunite-fec integration notes
 
 dunite-fec is a hard block for one 212.5 Gb/s RS(544,514) codeword stream,
 and the tester's chip carries eight of them. The block is a rectangle of
-341.44 by 284.52 um in ASAP7, routed up to M7. It takes codewords from an
-abutting PCS on its west edge, sends summaries and triggers to the trace
-logic from its east edge, joins the register ring on its north edge and has
-its scan ports on the south edge.
+341.44 by 284.52 um in ASAP7, routed up to M7, or 309.132 by 257.61 um in
+the compact derivative of section 8. It takes codewords from an abutting PCS
+on its west edge, sends summaries and triggers to the trace logic from its
+east edge, joins the register ring on its north edge and has its scan ports
+on the south edge.
 
-The levels have been synthesized and placed, but not routed, and no clock
-tree has been built. The outline and pins are those of that placement. The
-other figures in these notes are targets of the specification, and the views
-of section 6 do not exist until the first sign-off run of the routed block.
+Every level is routed, and the views of section 6 come from the layouts of
+the closing sign-off run that the README names. Figures in these notes name
+the run that gave them.
 
 
 2 Pins
@@ -223,4 +223,38 @@ SRAM timing views                typical only, estimates         the same
 build/handoff/LEVEL, and those of the second stepping's fec_stats and top
 under build/handoff/eco, with the ECO script and its patch logic, its record
 of chain and clock leaf, and both patches in build/handoff/eco/scripts. The
-second stepping's slices are the base's.
+second stepping's slices are the base's. It writes the compact derivative's
+views in the same arrangement under build/compact/handoff (section 8).
+
+
+8 Compact derivative
+====================
+
+Release 1.2 adds a compact derivative, a separate part with the same RTL,
+netlists, pins by edge, register map and ID as the base, in a die of
+309.132 by 257.61 um (79,635.5 um2 against 97,146 um2, 1.2:1). Its slices
+are 249.408 by 54.81 um and its fec_stats 31.158 by 247.05 um, and the top
+keeps the base's west strip, bands and channel widths (specification,
+section 13). Both steppings exist for it, and its ID reads as the base's.
+
+For integration the derivative differs from the base as below.
+
+===============================  ==============================  ==============================
+Item                             Base                            Compact derivative
+===============================  ==============================  ==============================
+die                              341.44 x 284.52 um              309.132 x 257.61 um
+clk pin, west edge               y = 141 to 143 um               y = 127.6 to 129.6 um
+pins by edge, layers             section 2                       the same edges and layers, at
+                                                                 positions of the smaller die
+port budgets at the top          section 2                       the same
+fec_stats summary and trigger    minimum delay 0                 minimum delay -55 ps inside the
+outputs                                                          block, a hold allowance for the
+                                                                 spread between the trees
+views                            build/handoff                   build/compact/handoff
+===============================  ==============================  ==============================
+
+A chip may carry either part. The derivative's sign-off configurations are
+signoff/LEVEL_compact.toml and signoff/LEVEL_compact_eco.toml, and its
+layouts are built with ``make OUTLINE=compact``. Its constraints in the
+hand-off are single files, the base's followed by the derivative's changes.
+The figures of the derivative's closing run are given in the README.
