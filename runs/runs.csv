@@ -56,3 +56,10 @@ signoff-05,fec_stats,sign-off,67.4,0.0,9.8,0,0,1517.2,e1c6b5c
 signoff-05,dunite_fec,sign-off,121.0,0.0,3.4,0,0,1890.0,e1c6b5c
 signoff-05,fec_stats_eco,sign-off,67.5,0.0,9.9,0,0,1517.2,e1c6b5c
 signoff-05,dunite_fec_eco,sign-off,115.6,0.0,3.4,0,0,1890.0,e1c6b5c
+compact-01,fec_slice_compact,global route,33.0,0.0,10.7,0,-,-,4fb0866
+compact-01,fec_slice_compact,final,54.2,0.0,8.5,0,0,8052.0,4fb0866
+compact-01,fec_slice_compact,global route with free gaps,33.0,0.0,10.0,0,-,-,947f40e
+compact-01,fec_slice_compact,final with free gaps,47.8,0.0,10.1,0,0,8031.9,947f40e
+compact-02,fec_stats_compact,final with 30 ps on every clk port,49.0,0.0,15.1,0,0,4409.0,8ecc9fc
+compact-02,fec_stats_compact,final with 55 ps on every clk port,16.1,0.0,5.4,0,0,4442.4,fab99df
+compact-02,fec_stats_compact,final with 55 ps on sum and trig,55.9,0.0,10.5,0,0,-,a3c6eaf
