@@ -1885,16 +1885,23 @@ like the grid's first cluster, so that the reach holds at every level. In the ba
 and 78 um from a cluster (section 12.2). fec_stats carries the hooks, taps
 and spare region of section 11.1 as in the base.
 
-The table gives each level's spares in its final layout (run @@RUN@@),
+The table gives each level's spares in its final layout (run signoff-06),
 counted as in section 12.2 (design review, finding R20).
 
-==================  ============================  ==========================  ===========================  ===========================
-Level               Clusters                      Cells                       Share                        Reach
-==================  ============================  ==========================  ===========================  ===========================
-fec_slice_compact   @@FIG:spare_clusters_slice@@  @@FIG:spare_cells_slice@@   @@FIG:spare_share_slice@@    @@FIG:spare_reach_slice@@
-fec_stats_compact   @@FIG:spare_clusters_stats@@  @@FIG:spare_cells_stats@@   @@FIG:spare_share_stats@@    @@FIG:spare_reach_stats@@
-dunite_fec_compact  @@FIG:spare_clusters_top@@    @@FIG:spare_cells_top@@     @@FIG:spare_share_top@@      @@FIG:spare_reach_top@@
-==================  ============================  ==========================  ===========================  ===========================
+==================  ======  ========  ========  ======  ===========  ===========  =========
+Level               Cells   Clusters  Cluster   Share   Other        Utilization  Reach
+                                      cells             spares       with, w/o
+==================  ======  ========  ========  ======  ===========  ===========  =========
+fec_slice_compact   37,472  52        572       1.53%   none         59.4, 58.8%  12.8 um
+fec_stats_compact   8,582   12        132       1.54%   region 223   43.9, 42.8%  17.1 um
+dunite_fec_compact  5,887   19        209       3.55%   none         15.4, 15.2%  24.2 um
+==================  ======  ========  ========  ======  ===========  ===========  =========
+
+The slice's grid came out at a pitch of 17.4 um (18.9 um in the base's
+taller core) and fec_stats' at 27.2 um (28.3 um). The top's grid of 35.4 um gave 18
+clusters, and the trial placement by timing added one beside a reset
+register of the north band. No register is further than 25 um from a
+cluster at any level.
 
 13.7 Clocks
 -----------
@@ -1902,20 +1909,20 @@ dunite_fec_compact  @@FIG:spare_clusters_top@@    @@FIG:spare_cells_top@@     @@
 The clock structure of section 6.6 is kept. The insertion delay from the clk
 pin to any register is at most 595 ps at SS, split as at most 240 ps to a
 partition's clk pin and at most 320 ps inside a partition, and the trees are
-built from LVT buffers. The slices are 32.832 um narrower than the base's
-and fec_stats' clk pin lies 32.832 um further west, so the slices' trees and
-the trunk are shorter. fec_stats' clock-port delay, which brings its
-registers level with the slices', is set again for the derivative's trees
-and is @@FIG:stats_clock_port_cells@@. The figures at SS are given below
-against the base's (run @@RUN@@ and run checks-05).
+built from LVT buffers. fec_stats' clock-port delay was set again for the
+derivative's trees. Its registers sit 251.1 ps behind its clk pin with the
+base's two LVT delay buffers, about 195 ps without them, and a slice's
+241.1 ps, so the two buffers stay. The top's balance then brings the mean of
+every level's registers within 11 ps of the others at SS. The figures at SS
+are given below against the base's (run signoff-06 and run checks-05).
 
-=================================  =============  ==================================
+=================================  =============  ==================
 Figure at SS                       Base           Compact
-=================================  =============  ==================================
-largest insertion delay            492.4 ps       @@FIG:insertion_max_ss@@
-partition clk pins                 208 to 223 ps  @@FIG:insertion_clk_pins_ss@@
-largest delay inside a partition   270 ps         @@FIG:insertion_inside_ss@@
-=================================  =============  ==================================
+=================================  =============  ==================
+largest insertion delay            492.4 ps       488.7 ps
+partition clk pins                 208 to 223 ps  211.5 to 229.0 ps
+largest delay inside a partition   270 ps         259.9 ps
+=================================  =============  ==================
 
 13.8 Port budgets
 -----------------
@@ -1983,13 +1990,13 @@ keeps its budgets and its listed miss at FF, because an allowance there
 would add hold cells to its released layout (design review, finding R18).
 
 The spread bound of the derivative is given below with the base's (run
-@@RUN@@ and run checks-05).
+signoff-06 and run checks-05).
 
-=======  ======  =========================  =========================  =============================  ==========================
-Part     Corner  M                          A                          Bound                          Spread S
-=======  ======  =========================  =========================  =============================  ==========================
-base     SS      104.4 ps                   492.4 ps                   55.2 ps                        40.7 ps
-base     FF      47.0 ps                    294.8 ps                   17.5 ps                        32.1 ps
-compact  SS      @@FIG:spread_margin_ss@@   @@FIG:spread_arrival_ss@@  @@FIG:spread_bound_ss@@        @@FIG:spread_ss@@
-compact  FF      @@FIG:spread_margin_ff@@   @@FIG:spread_arrival_ff@@  @@FIG:spread_bound_ff@@        @@FIG:spread_ff@@
-=======  ======  =========================  =========================  =============================  ==========================
+=======  ======  ========  ========  ========  ========
+Part     Corner  M         A         Bound     Spread S
+=======  ======  ========  ========  ========  ========
+base     SS      104.4 ps  492.4 ps  55.2 ps   40.7 ps
+base     FF      47.0 ps   294.8 ps  17.5 ps   32.1 ps
+compact  SS      193.1 ps  488.7 ps  144.2 ps  32.6 ps
+compact  FF      87.2 ps   296.3 ps  57.5 ps   31.8 ps
+=======  ======  ========  ========  ========  ========
