@@ -14,7 +14,9 @@ that become hist2's overflow flags excepted from the clock tree, as in the
 base.
 
 The figures are compared with the base's second stepping below (run
-eco-02 for the base; the derivative's trial runs of compact-03).
+eco-02 for the base; the derivative's trial runs of compact-03). The hist2
+increment path is given against its 830 ps bound before and after the
+change, in the router's extraction.
 
 ================================  ====================  ====================
 Figure                            Base                  Compact derivative
@@ -29,6 +31,7 @@ goals (added, moved, sum)         0, 0, 0               0, 0, 0
 equivalence with patched RTL      pass                  pass
 ID in the gate-level runs         0xDF0C0002            0xDF0C0002
 fec_stats setup, hold slack       +67.5, +9.9 ps        +55.1, +10.8 ps
+hist2 increment path, SS          +124.0, +115.0 ps     +94.4, +89.6 ps
 ================================  ====================  ====================
 
 The patch routed 335 nets again against 626 in the base, with the same
