@@ -839,8 +839,9 @@ from the first landing whose testbench passes and coverage from RTL freeze
 on. It also runs the flow through global placement, an equivalence proof of
 that netlist and the early sign-off of each level, and a short script that
 holds the placed design and the flow's settings to the floorplan and scan
-targets. The compact derivative's slice is placed too, and its early
-sign-off and floorplan check run on each of its levels' inputs.
+targets. It also places the compact derivative's slice and fec_stats, runs
+the early sign-off of the derivative's three levels, and runs the floorplan
+check and its self-test on the placed partitions of both outlines.
 
 
 5 Project scripts
