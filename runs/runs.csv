@@ -63,3 +63,13 @@ compact-01,fec_slice_compact,final with free gaps,47.8,0.0,10.1,0,0,8031.9,947f4
 compact-02,fec_stats_compact,final with 30 ps on every clk port,49.0,0.0,15.1,0,0,4409.0,8ecc9fc
 compact-02,fec_stats_compact,final with 55 ps on every clk port,16.1,0.0,5.4,0,0,4442.4,fab99df
 compact-02,fec_stats_compact,final with 55 ps on sum and trig,55.9,0.0,10.5,0,0,-,a3c6eaf
+signoff-06,fec_slice,sign-off,80.8,0.0,7.3,0,0,6174.4,cbd8b13
+signoff-06,fec_stats,sign-off,67.4,0.0,9.8,0,0,1517.2,cbd8b13
+signoff-06,dunite_fec,sign-off,121.0,0.0,3.4,0,0,1890.0,cbd8b13
+signoff-06,fec_stats_eco,sign-off,67.5,0.0,9.9,0,0,1517.2,cbd8b13
+signoff-06,dunite_fec_eco,sign-off,115.6,0.0,3.4,0,0,1890.0,cbd8b13
+signoff-06,fec_slice_compact,sign-off,54.6,0.0,9.1,0,0,6177.5,cbd8b13
+signoff-06,fec_stats_compact,sign-off,57.9,0.0,9.9,0,0,1536.5,cbd8b13
+signoff-06,dunite_fec_compact,sign-off,65.6,0.0,8.7,0,0,1851.0,cbd8b13
+signoff-06,fec_stats_compact_eco,sign-off,55.1,0.0,10.8,0,0,1536.5,cbd8b13
+signoff-06,dunite_fec_compact_eco,sign-off,65.6,0.0,8.7,0,0,1851.0,cbd8b13

@@ -37,6 +37,84 @@ dunite_fec,setup_slack_ns,0.121048
 dunite_fec,synth_cells,5887
 dunite_fec,timed_endpoints,14320
 dunite_fec,wire_length_um,158217
+dunite_fec_compact,bench_back_to_back_trigger_seq,36
+dunite_fec_compact,bench_cancelled_reads,3
+dunite_fec_compact,bench_capture_dropped_at_nominal_rate,0
+dunite_fec_compact,bench_capture_max_latency_cycles,240
+dunite_fec_compact,bench_cycles,33801
+dunite_fec_compact,bench_dropped_codewords,74
+dunite_fec_compact,bench_first_beat_after_core_reset_cycles,2
+dunite_fec_compact,bench_first_frame_after_ring_reset_cycles,3
+dunite_fec_compact,bench_first_write_after_core_reset_ring_cycles,5
+dunite_fec_compact,bench_framing_max_latency_cycles,272
+dunite_fec_compact,bench_idle_end_ns,8064
+dunite_fec_compact,bench_idle_ns,5000
+dunite_fec_compact,bench_idle_start_ns,3063
+dunite_fec_compact,bench_intervals_dropped,0
+dunite_fec_compact,bench_isolated_codewords,737
+dunite_fec_compact,bench_release_crossing_ns,147.2
+dunite_fec_compact,bench_slice_cycles_per_codeword,78.5
+dunite_fec_compact,bench_throughput_gbps,263.7
+dunite_fec_compact,bench_workload_cycles_per_codeword,80.27
+dunite_fec_compact,bench_workload_cycles_per_codeword_slice0,80.39
+dunite_fec_compact,bench_workload_cycles_per_codeword_slice1,80.33
+dunite_fec_compact,bench_workload_cycles_per_codeword_slice2,80.4
+dunite_fec_compact,bench_workload_cycles_per_codeword_slice3,80.01
+dunite_fec_compact,bench_workload_end_ns,11335
+dunite_fec_compact,bench_workload_start_ns,2300
+dunite_fec_compact,cell_area_um2,1851.03
+dunite_fec_compact,core_area_um2,78397.6
+dunite_fec_compact,die_area_um2,79635.5
+dunite_fec_compact,excepted_endpoints,344
+dunite_fec_compact,exceptions,14
+dunite_fec_compact,hold_slack_ns,0.008724
+dunite_fec_compact,max_delays_ns,1
+dunite_fec_compact,period_ns,1
+dunite_fec_compact,power_mw,98.3183
+dunite_fec_compact,setup_slack_ns,0.065593
+dunite_fec_compact,synth_cells,5887
+dunite_fec_compact,timed_endpoints,14320
+dunite_fec_compact,wire_length_um,147525
+dunite_fec_compact_eco,bench_back_to_back_trigger_seq,36
+dunite_fec_compact_eco,bench_cancelled_reads,3
+dunite_fec_compact_eco,bench_capture_dropped_at_nominal_rate,0
+dunite_fec_compact_eco,bench_capture_max_latency_cycles,240
+dunite_fec_compact_eco,bench_cycles,33801
+dunite_fec_compact_eco,bench_dropped_codewords,74
+dunite_fec_compact_eco,bench_first_beat_after_core_reset_cycles,2
+dunite_fec_compact_eco,bench_first_frame_after_ring_reset_cycles,3
+dunite_fec_compact_eco,bench_first_write_after_core_reset_ring_cycles,5
+dunite_fec_compact_eco,bench_flush_sweep_trials,10
+dunite_fec_compact_eco,bench_framing_max_latency_cycles,272
+dunite_fec_compact_eco,bench_idle_end_ns,8064
+dunite_fec_compact_eco,bench_idle_ns,5000
+dunite_fec_compact_eco,bench_idle_start_ns,3063
+dunite_fec_compact_eco,bench_intervals_dropped,0
+dunite_fec_compact_eco,bench_isolated_codewords,737
+dunite_fec_compact_eco,bench_release_crossing_ns,147.2
+dunite_fec_compact_eco,bench_slice_cycles_per_codeword,78.5
+dunite_fec_compact_eco,bench_throughput_gbps,263.7
+dunite_fec_compact_eco,bench_workload_cycles_per_codeword,80.27
+dunite_fec_compact_eco,bench_workload_cycles_per_codeword_slice0,80.39
+dunite_fec_compact_eco,bench_workload_cycles_per_codeword_slice1,80.33
+dunite_fec_compact_eco,bench_workload_cycles_per_codeword_slice2,80.4
+dunite_fec_compact_eco,bench_workload_cycles_per_codeword_slice3,80.01
+dunite_fec_compact_eco,bench_workload_end_ns,11335
+dunite_fec_compact_eco,bench_workload_start_ns,2300
+dunite_fec_compact_eco,cell_area_um2,1851.03
+dunite_fec_compact_eco,core_area_um2,78397.6
+dunite_fec_compact_eco,die_area_um2,79635.5
+dunite_fec_compact_eco,eco_cells_added_moved,0
+dunite_fec_compact_eco,excepted_endpoints,344
+dunite_fec_compact_eco,exceptions,14
+dunite_fec_compact_eco,hold_slack_ns,0.008724
+dunite_fec_compact_eco,max_delays_ns,1
+dunite_fec_compact_eco,period_ns,1
+dunite_fec_compact_eco,power_mw,98.3434
+dunite_fec_compact_eco,setup_slack_ns,0.065593
+dunite_fec_compact_eco,synth_cells,5887
+dunite_fec_compact_eco,timed_endpoints,14320
+dunite_fec_compact_eco,wire_length_um,147526
 dunite_fec_eco,bench_back_to_back_trigger_seq,36
 dunite_fec_eco,bench_cancelled_reads,3
 dunite_fec_eco,bench_capture_dropped_at_nominal_rate,0
@@ -115,6 +193,44 @@ fec_slice,setup_slack_ns,0.080766
 fec_slice,synth_cells,37472
 fec_slice,timed_endpoints,23896
 fec_slice,wire_length_um,274128
+fec_slice_compact,bench_back_to_back_trigger_seq,36
+fec_slice_compact,bench_cancelled_reads,3
+fec_slice_compact,bench_capture_dropped_at_nominal_rate,0
+fec_slice_compact,bench_capture_max_latency_cycles,240
+fec_slice_compact,bench_cycles,33801
+fec_slice_compact,bench_dropped_codewords,74
+fec_slice_compact,bench_first_beat_after_core_reset_cycles,2
+fec_slice_compact,bench_first_frame_after_ring_reset_cycles,3
+fec_slice_compact,bench_first_write_after_core_reset_ring_cycles,5
+fec_slice_compact,bench_framing_max_latency_cycles,272
+fec_slice_compact,bench_idle_end_ns,8064
+fec_slice_compact,bench_idle_ns,5000
+fec_slice_compact,bench_idle_start_ns,3063
+fec_slice_compact,bench_intervals_dropped,0
+fec_slice_compact,bench_isolated_codewords,737
+fec_slice_compact,bench_release_crossing_ns,147.2
+fec_slice_compact,bench_slice_cycles_per_codeword,78.5
+fec_slice_compact,bench_throughput_gbps,263.7
+fec_slice_compact,bench_workload_cycles_per_codeword,80.27
+fec_slice_compact,bench_workload_cycles_per_codeword_slice0,80.39
+fec_slice_compact,bench_workload_cycles_per_codeword_slice1,80.33
+fec_slice_compact,bench_workload_cycles_per_codeword_slice2,80.4
+fec_slice_compact,bench_workload_cycles_per_codeword_slice3,80.01
+fec_slice_compact,bench_workload_end_ns,11335
+fec_slice_compact,bench_workload_start_ns,2300
+fec_slice_compact,cell_area_um2,6177.52
+fec_slice_compact,core_area_um2,13015.7
+fec_slice_compact,die_area_um2,13670.1
+fec_slice_compact,excepted_endpoints,356
+fec_slice_compact,exceptions,10
+fec_slice_compact,hold_slack_ns,0.009068
+fec_slice_compact,max_delays_ns,1
+fec_slice_compact,period_ns,1
+fec_slice_compact,power_mw,18.9536
+fec_slice_compact,setup_slack_ns,0.054551
+fec_slice_compact,synth_cells,37472
+fec_slice_compact,timed_endpoints,23896
+fec_slice_compact,wire_length_um,270041
 fec_stats,bench_back_to_back_trigger_seq,36
 fec_stats,bench_cancelled_reads,3
 fec_stats,bench_capture_dropped_at_nominal_rate,0
@@ -153,6 +269,84 @@ fec_stats,setup_slack_ns,0.067373
 fec_stats,synth_cells,8582
 fec_stats,timed_endpoints,8310
 fec_stats,wire_length_um,91832.2
+fec_stats_compact,bench_back_to_back_trigger_seq,36
+fec_stats_compact,bench_cancelled_reads,3
+fec_stats_compact,bench_capture_dropped_at_nominal_rate,0
+fec_stats_compact,bench_capture_max_latency_cycles,240
+fec_stats_compact,bench_cycles,33801
+fec_stats_compact,bench_dropped_codewords,74
+fec_stats_compact,bench_first_beat_after_core_reset_cycles,2
+fec_stats_compact,bench_first_frame_after_ring_reset_cycles,3
+fec_stats_compact,bench_first_write_after_core_reset_ring_cycles,5
+fec_stats_compact,bench_framing_max_latency_cycles,272
+fec_stats_compact,bench_idle_end_ns,8064
+fec_stats_compact,bench_idle_ns,5000
+fec_stats_compact,bench_idle_start_ns,3063
+fec_stats_compact,bench_intervals_dropped,0
+fec_stats_compact,bench_isolated_codewords,737
+fec_stats_compact,bench_release_crossing_ns,147.2
+fec_stats_compact,bench_slice_cycles_per_codeword,78.5
+fec_stats_compact,bench_throughput_gbps,263.7
+fec_stats_compact,bench_workload_cycles_per_codeword,80.27
+fec_stats_compact,bench_workload_cycles_per_codeword_slice0,80.39
+fec_stats_compact,bench_workload_cycles_per_codeword_slice1,80.33
+fec_stats_compact,bench_workload_cycles_per_codeword_slice2,80.4
+fec_stats_compact,bench_workload_cycles_per_codeword_slice3,80.01
+fec_stats_compact,bench_workload_end_ns,11335
+fec_stats_compact,bench_workload_start_ns,2300
+fec_stats_compact,cell_area_um2,1536.53
+fec_stats_compact,core_area_um2,7101.32
+fec_stats_compact,die_area_um2,7697.58
+fec_stats_compact,excepted_endpoints,2644
+fec_stats_compact,exceptions,11
+fec_stats_compact,hold_slack_ns,0.009934
+fec_stats_compact,max_delays_ns,1.83
+fec_stats_compact,period_ns,1
+fec_stats_compact,power_mw,19.1412
+fec_stats_compact,setup_slack_ns,0.057877
+fec_stats_compact,synth_cells,8582
+fec_stats_compact,timed_endpoints,8310
+fec_stats_compact,wire_length_um,95994
+fec_stats_compact_eco,bench_back_to_back_trigger_seq,36
+fec_stats_compact_eco,bench_cancelled_reads,3
+fec_stats_compact_eco,bench_capture_dropped_at_nominal_rate,0
+fec_stats_compact_eco,bench_capture_max_latency_cycles,240
+fec_stats_compact_eco,bench_cycles,33801
+fec_stats_compact_eco,bench_dropped_codewords,74
+fec_stats_compact_eco,bench_first_beat_after_core_reset_cycles,2
+fec_stats_compact_eco,bench_first_frame_after_ring_reset_cycles,3
+fec_stats_compact_eco,bench_first_write_after_core_reset_ring_cycles,5
+fec_stats_compact_eco,bench_flush_sweep_trials,10
+fec_stats_compact_eco,bench_framing_max_latency_cycles,272
+fec_stats_compact_eco,bench_idle_end_ns,8064
+fec_stats_compact_eco,bench_idle_ns,5000
+fec_stats_compact_eco,bench_idle_start_ns,3063
+fec_stats_compact_eco,bench_intervals_dropped,0
+fec_stats_compact_eco,bench_isolated_codewords,737
+fec_stats_compact_eco,bench_release_crossing_ns,147.2
+fec_stats_compact_eco,bench_slice_cycles_per_codeword,78.5
+fec_stats_compact_eco,bench_throughput_gbps,263.7
+fec_stats_compact_eco,bench_workload_cycles_per_codeword,80.27
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice0,80.39
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice1,80.33
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice2,80.4
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice3,80.01
+fec_stats_compact_eco,bench_workload_end_ns,11335
+fec_stats_compact_eco,bench_workload_start_ns,2300
+fec_stats_compact_eco,cell_area_um2,1536.53
+fec_stats_compact_eco,core_area_um2,7101.32
+fec_stats_compact_eco,die_area_um2,7697.58
+fec_stats_compact_eco,eco_cells_added_moved,0
+fec_stats_compact_eco,excepted_endpoints,2644
+fec_stats_compact_eco,exceptions,11
+fec_stats_compact_eco,hold_slack_ns,0.01081
+fec_stats_compact_eco,max_delays_ns,1.83
+fec_stats_compact_eco,period_ns,1
+fec_stats_compact_eco,power_mw,19.1663
+fec_stats_compact_eco,setup_slack_ns,0.055076
+fec_stats_compact_eco,synth_cells,8671
+fec_stats_compact_eco,timed_endpoints,8374
+fec_stats_compact_eco,wire_length_um,100752
 fec_stats_eco,bench_back_to_back_trigger_seq,36
 fec_stats_eco,bench_cancelled_reads,3
 fec_stats_eco,bench_capture_dropped_at_nominal_rate,0
