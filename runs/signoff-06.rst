@@ -12,7 +12,9 @@ self-tests on all four layouts. It took 132 minutes. The make target
 ended with an error because the base's insertion-delay check missed its
 spread bound at FF in both steppings, as listed in signoff/pending; every
 other group of checks ran to its end. runs/signoff.csv holds the figures
-that it recorded.
+that it recorded. ``make handoff`` then wrote the views of both outlines
+and both steppings from the same build (build/handoff and
+build/compact/handoff) without rebuilding anything.
 
 ======================  ==============  ================================================
 Configuration           Verdict         Open items
