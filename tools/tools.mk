@@ -37,7 +37,7 @@ cell_libraries = $(foreach vt,$(sort $(SYNTH_VT) $(LAYOUT_VT)),$(foreach group,S
 define synthesize
 	rm -rf $(B)/$(1)/synth
 	mkdir -p $(B)/$(1)/synth
-	DESIGN=$(notdir $(1)) OUT=$(B)/$(1)/synth SDC=constraints/$(notdir $(1))/func.sdc \
+	DESIGN=$(notdir $(1)) OUT=$(B)/$(1)/synth SDC=$(call constraint_dir,$(1))/func.sdc \
 	SOURCES="$(call sources,$(1))" MACROS="$(MACROS_$(1))" BOXES="$(notdir $(BOXES_$(1)))" \
 	RESETS="$(RESETS)" VT="$(SYNTH_VT)" THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > $(B)/$(1)/synth/synth.log 2>&1 || { tail -20 $(B)/$(1)/synth/synth.log; exit 1; }
