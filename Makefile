@@ -28,22 +28,36 @@ BOXES_dunite_fec := $(PARTITIONS)
 
 # The base outline builds in build/, and the compact derivative in
 # build/compact/ with its own settings, constraints and sign-off
-# configurations, from the same RTL, scripts and flow.
+# configurations, from the same RTL, scripts and flow. The 1.2 GHz speed
+# grade of the base outline builds in build/1200/ with its own synthesis,
+# constraints and settings.
 OUTLINE := $(or $(OUTLINE),base)
 ifeq ($(filter base compact,$(OUTLINE)),)
 $(error OUTLINE is base or compact, not $(OUTLINE))
 endif
-B              := build$(if $(filter base,$(OUTLINE)),,/$(OUTLINE))
-SIGNOFF_SUFFIX := $(if $(filter base,$(OUTLINE)),,_$(OUTLINE))
+GRADE := $(or $(GRADE),1000)
+ifeq ($(filter 1000 1200,$(GRADE)),)
+$(error GRADE is 1000 or 1200, not $(GRADE))
+endif
+ifeq ($(GRADE)-$(OUTLINE),1200-compact)
+$(error the 1200 grade is built on the base outline only)
+endif
+export GRADE
+
+PRODUCT        := $(if $(filter 1200,$(GRADE)),1200,$(OUTLINE))
+B              := build$(if $(filter base,$(PRODUCT)),,/$(PRODUCT))
+SIGNOFF_SUFFIX := $(if $(filter base,$(PRODUCT)),,_$(PRODUCT))
 
 # A level's constraints: the derivative's sources the base's and changes
-# its port budgets.
-constraint_dir = constraints/$(if $(filter base,$(OUTLINE)),,$(OUTLINE)/)$(notdir $(1))
+# its port budgets, and the grade has its own.
+constraint_dir = constraints/$(if $(filter base,$(PRODUCT)),,$(PRODUCT)/)$(notdir $(1))
 
 RESETS             := rst_n ring_rst_n
 THREADS            ?= 4
-SYNTH_VT           ?= RVT
-LAYOUT_VT          ?= RVT LVT
+SYNTH_VT           ?= $(if $(filter 1200,$(GRADE)),$(GRADE_SYNTH_VT),RVT)
+LAYOUT_VT          ?= $(if $(filter 1200,$(GRADE)),$(GRADE_LAYOUT_VT),RVT LVT)
+GRADE_SYNTH_VT     ?= RVT LVT
+GRADE_LAYOUT_VT    ?= RVT LVT
 EQUIV_BUDGET_S     ?= 1800
 EQUIV_RESET_CYCLES ?= 8
 PYTHON             ?= python3
@@ -81,10 +95,10 @@ synth: $(LEVELS:%=synth-%)
 
 synth-%: $(B)/%/synth.v ;
 
-ifeq ($(OUTLINE),base)
+ifneq ($(OUTLINE),compact)
 
 $(B)/%/synth.key: FORCE
-	@scripts/stage_key $@ $(call sources,$*) constraints/$(notdir $*)/func.sdc tools/synth.tcl \
+	@scripts/stage_key $@ $(call sources,$*) $(call constraint_dir,$*)/func.sdc tools/synth.tcl \
 	    $(call recipe,synthesize,$*) $(call level_settings,$*) "vt=$(SYNTH_VT)" "synth_version=$(SYNTH_VERSION)"
 
 $(B)/%/synth.v: $(B)/%/synth.key
@@ -120,11 +134,13 @@ PLACE_STEPS := floorplan pdn scan_swap spares place scan_stitch detail_place
 
 # A level's settings are flow/LEVEL/settings.tcl and its other scripts there,
 # and the derivative's flow/LEVEL/compact.tcl after them.
-outline_settings = $(foreach outline,compact,flow/$(1)/$(outline).tcl)
+outline_settings = $(foreach outline,compact grade_1200,flow/$(1)/$(outline).tcl)
 layout_common    = flow/setup.tcl $(sort $(filter-out $(call outline_settings,$(1)),$(wildcard flow/$(1)/*))) \
                    constraints/$(1)/func.sdc constraints/$(1)/shift.sdc \
                    $(if $(filter base,$(OUTLINE)),,flow/$(1)/$(OUTLINE).tcl $(call constraint_dir,$(1))/func.sdc \
-                   $(call constraint_dir,$(1))/shift.sdc "outline=$(OUTLINE)")
+                   $(call constraint_dir,$(1))/shift.sdc "outline=$(OUTLINE)") \
+                   $(if $(filter 1200,$(GRADE)),flow/$(1)/grade_1200.tcl $(call constraint_dir,$(1))/func.sdc \
+                   $(call constraint_dir,$(1))/shift.sdc "grade=$(GRADE)")
 stage_inputs   = $(call layout_common,$(1)) $(foreach step,$(2),flow/$(step).tcl) $(call recipe,layout_stage,$(1))
 
 # Runs repeat exactly only at a fixed thread count. Placement is timed at
@@ -142,11 +158,11 @@ block_place_keys  = $(foreach block,$(BOXES_$(1)),$(B)/$(block)/place_views.key)
 block_views       = $(foreach block,$(BOXES_$(1)),$(B)/$(block)/views.done)
 block_view_keys   = $(foreach block,$(BOXES_$(1)),$(B)/$(block)/views.key)
 
-$(B)/%/place.key: FORCE $(B)/%/synth.v $$(call block_place_views,$$*)
+$(LEVELS:%=$(B)/%/place.key): $(B)/%/place.key: FORCE $(B)/%/synth.v $$(call block_place_views,$$*)
 	@scripts/stage_key $@ $(B)/$*/synth.v $(call block_place_keys,$*) $(call stage_inputs,$*,$(PLACE_STEPS)) \
 	    $(call level_settings,$*) "vt=$(LAYOUT_VT)" "layout_version=$(LAYOUT_VERSION)"
 
-$(B)/%/place.odb: $(B)/%/place.key
+$(LEVELS:%=$(B)/%/place.odb): $(B)/%/place.odb: $(B)/%/place.key
 	$(call layout_stage,floorplan,$*)
 	$(call layout_stage,pdn,$*)
 	$(call layout_stage,scan_swap,$*)
@@ -155,29 +171,29 @@ $(B)/%/place.odb: $(B)/%/place.key
 	$(call layout_stage,scan_stitch,$*)
 	$(call layout_stage,detail_place,$*)
 
-$(B)/%/cts.key: FORCE $(B)/%/place.odb $$(call block_views,$$*)
+$(LEVELS:%=$(B)/%/cts.key): $(B)/%/cts.key: FORCE $(B)/%/place.odb $$(call block_views,$$*)
 	@scripts/stage_key $@ $(B)/$*/place.key $(call block_view_keys,$*) $(call stage_inputs,$*,cts)
 
-$(B)/%/route.key: FORCE $(B)/%/cts.odb
+$(LEVELS:%=$(B)/%/route.key): $(B)/%/route.key: FORCE $(B)/%/cts.odb
 	@scripts/stage_key $@ $(B)/$*/cts.key $(call stage_inputs,$*,route)
 
-$(B)/%/eco.key: FORCE $(B)/%/route.odb
+$(LEVELS:%=$(B)/%/eco.key): $(B)/%/eco.key: FORCE $(B)/%/route.odb
 	@scripts/stage_key $@ $(B)/$*/route.key $(call stage_inputs,$*,eco)
 
-$(B)/%/final.key: FORCE $(B)/%/eco.done
+$(LEVELS:%=$(B)/%/final.key): $(B)/%/final.key: FORCE $(B)/%/eco.done
 	@scripts/stage_key $@ $(B)/$*/eco.key $(call stage_inputs,$*,final)
 
-$(B)/%/cts.odb: $(B)/%/cts.key
+$(LEVELS:%=$(B)/%/cts.odb): $(B)/%/cts.odb: $(B)/%/cts.key
 	$(call layout_stage,cts,$*)
 
-$(B)/%/route.odb: $(B)/%/route.key
+$(LEVELS:%=$(B)/%/route.odb): $(B)/%/route.odb: $(B)/%/route.key
 	$(call layout_stage,route,$*)
 
-$(B)/%/eco.done: $(B)/%/eco.key
+$(LEVELS:%=$(B)/%/eco.done): $(B)/%/eco.done: $(B)/%/eco.key
 	$(call layout_stage,eco,$*)
 	touch $@
 
-$(B)/%/final.odb: $(B)/%/final.key
+$(LEVELS:%=$(B)/%/final.odb): $(B)/%/final.odb: $(B)/%/final.key
 	$(call layout_stage,final,$*)
 
 # Written by the same step as the database
@@ -215,28 +231,28 @@ picture-final-%: $(B)/%/final.def
 
 # One session a corner, because a session with several corners loaded writes
 # the slow clock-to-output into every view.
-$(B)/%/place_views.key: FORCE $(B)/%/place.odb
+$(LEVELS:%=$(B)/%/place_views.key): $(B)/%/place_views.key: FORCE $(B)/%/place.odb
 	@scripts/stage_key $@ $(B)/$*/place.key $(call stage_inputs,$*,views)
 
-$(B)/%/place_views.done: VIEWS_FROM = place
-$(B)/%/place_views.done: $(B)/%/place_views.key
+$(LEVELS:%=$(B)/%/place_views.done): VIEWS_FROM = place
+$(LEVELS:%=$(B)/%/place_views.done): $(B)/%/place_views.done: $(B)/%/place_views.key
 	$(call layout_stage,views,$*,slow)
 	touch $@
 
-$(B)/%/views.key: FORCE $(B)/%/final.odb
+$(LEVELS:%=$(B)/%/views.key): $(B)/%/views.key: FORCE $(B)/%/final.odb
 	@scripts/stage_key $@ $(B)/$*/final.key $(call stage_inputs,$*,views)
 
-$(B)/%/views.done: VIEWS_FROM = final
-$(B)/%/views.done: $(B)/%/views.key
+$(LEVELS:%=$(B)/%/views.done): VIEWS_FROM = final
+$(LEVELS:%=$(B)/%/views.done): $(B)/%/views.done: $(B)/%/views.key
 	$(call layout_stage,views,$*,slow)
 	$(call layout_stage,views,$*,typical)
 	$(call layout_stage,views,$*,fast)
 	touch $@
 
-$(B)/%/gds.key: FORCE $(B)/%/final.odb $$(foreach block,$$(BOXES_$$*),$(B)/$$(block)/final.gds)
+$(LEVELS:%=$(B)/%/gds.key): $(B)/%/gds.key: FORCE $(B)/%/final.odb $$(foreach block,$$(BOXES_$$*),$(B)/$$(block)/final.gds)
 	@scripts/stage_key $@ $(B)/$*/final.key flow/gds.py $(foreach block,$(BOXES_$*),$(B)/$(block)/gds.key)
 
-$(B)/%/final.gds: $(B)/%/gds.key
+$(LEVELS:%=$(B)/%/final.gds): $(B)/%/final.gds: $(B)/%/gds.key
 	$(PYTHON_EXE) flow/gds.py $* --build $(B) > $(B)/$*/logs/gds.log 2>&1 || { tail -20 $(B)/$*/logs/gds.log; exit 1; }
 
 views-%: $(B)/%/views.done $(B)/%/final.gds ;
@@ -459,7 +475,7 @@ endef
 # The derivative's constraints source the base's, so its hand-off takes
 # both in one file. $(1) level or eco/LEVEL, $(2) mode, $(3) folder
 define handoff_sdc
-	$(if $(filter base,$(OUTLINE)),cp constraints/$(notdir $(1))/$(2).sdc $(3)/$(notdir $(1))_$(2).sdc,
+	$(if $(filter-out compact,$(OUTLINE)),cp $(call constraint_dir,$(1))/$(2).sdc $(3)/$(notdir $(1))_$(2).sdc,
 	{ echo "# $(call constraint_dir,$(1))/$(2).sdc with constraints/$(notdir $(1))/$(2).sdc in its place, written by make handoff"; \
 	  cat constraints/$(notdir $(1))/$(2).sdc; grep -v '^source constraints/' $(call constraint_dir,$(1))/$(2).sdc; } \
 	    > $(3)/$(notdir $(1))_$(2).sdc)

@@ -33,6 +33,13 @@ if {$outline ne "base"} {
     source $flow_dir/$design/$outline.tcl
 }
 
+# A speed grade keeps the base's floorplan and changes only its cell and
+# repair settings.
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "1000"}]
+if {$grade ne "1000"} {
+    source $flow_dir/$design/grade_$grade.tcl
+}
+
 # ============================================================================
 # Technology and cells
 # ============================================================================

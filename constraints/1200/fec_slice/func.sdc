@@ -1,0 +1,135 @@
+# ============================================================================
+# func.sdc
+# fec_slice functional mode of the 1.2 GHz grade, ps and fF
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk      -period 833   [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# scan_en is held low in functional mode, so the scan flops take D and the
+# clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The ring SRAM has a typical view only, so it takes twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+# The timing views for the level above are written without the driving
+# cell, which the abstract would otherwise count into every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Core interfaces (clk)
+# ============================================================================
+
+# Inputs land in a register within two gates and outputs leave a register.
+# The outside of a port path takes 0.6 of the period on either side, 500 ps,
+# so each partition keeps 333 ps inside.
+set core_clock [at_mean_arrival clk]
+
+set core_inputs [get_ports {cw_data* cw_load cw_start cw_seq* cw_abort res_ready frz_valid frz_seq* ctl_release}]
+set_input_delay {*}$core_clock -max 500 $core_inputs
+set_input_delay {*}$core_clock -min 0   $core_inputs
+
+# cw_wake opens the root clock gate, whose clock runs about 250 ps ahead of
+# the mean arrival. Its driver stands in the west strip beside the slice,
+# so the outside takes 250 ps.
+set_input_delay {*}$core_clock -max 250 [get_ports cw_wake]
+set_input_delay {*}$core_clock -min 0   [get_ports cw_wake]
+
+set core_outputs [get_ports {res_last res_data*}]
+set_output_delay {*}$core_clock -max 500 $core_outputs
+set_output_delay {*}$core_clock -min 0   $core_outputs
+
+# res_valid opens the root clock gate of fec_stats, which keeps 583 ps of
+# the period, so it leaves the slice within 250 ps.
+set_output_delay {*}$core_clock -max 583 [get_ports res_valid]
+set_output_delay {*}$core_clock -min 0   [get_ports res_valid]
+
+# ============================================================================
+# Register ring (ring_clk)
+# ============================================================================
+
+set ring_clock [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_in_data* ring_in_frame}]
+set_input_delay {*}$ring_clock -max 6000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_out_data* ring_out_frame}]
+set_output_delay {*}$ring_clock -max 6000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Each reset also feeds the other domain's synchronizer in the ring stop,
+# whose crossing is bounded to 833 ps, so both take the core budget. Their
+# distribution registers in the top stand beside the partition. rst_n also
+# opens the root clock gate and takes the budget of cw_wake.
+set_input_delay {*}$core_clock -max 250 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0   [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 500 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0   [get_ports ring_rst_n]
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Chain 0 holds the ring_clk registers and chains 1 to 15 the clk registers,
+# and each takes the budget of its clock's ports.
+set_input_delay  {*}$ring_clock -max 6000 [get_ports {scan_in[0]}]
+set_input_delay  {*}$ring_clock -min 0    [get_ports {scan_in[0]}]
+set_output_delay {*}$ring_clock -max 6000 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring_clock -min 0    [get_ports {scan_out[0]}]
+
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+
+set_input_delay  {*}$core_clock -max 500 [get_ports $core_scan_inputs]
+set_input_delay  {*}$core_clock -min 0   [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max 500 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0   [get_ports $core_scan_outputs]
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+# clk and ring_clk are asynchronous. Every path between them ends in a
+# two-flop synchronizer, or carries ring stop data that stays stable while a
+# synchronized toggle is in flight, so it is bounded to one core period and
+# has no hold check.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
