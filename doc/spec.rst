@@ -1819,6 +1819,18 @@ VDD    M5     0.120       270.700   beside fec_stats' west edge
 The straps beside fec_stats keep their base distances from its west edge,
 2.060 and 1.748 um.
 
+The top's static drop is 1.43% against the base's 0.37% (run signoff-06),
+within the top's 2% share, and the grid is not the cause. The analysis adds
+each partition's current at the midpoint of every M6 supply pin, and the
+worst drop is that of the pin from there to its nearest M7 joins. In the
+derivative's slices the midpoint (x = 138.51 um) lies 5.0 to 5.8 um from
+the nearest joins of either net, against 0.15 um (VDD) and 0.65 um (VSS) in
+the base. Every M7 strap is joined to every slice pin that it crosses, 23
+times a pin at the base's pitch, and the top's own cells drop at most
+1.44 mV against the base's 1.88 mV, so the grid is kept as it is (run
+compact-05). With the slices' present current, a midpoint halfway between
+two joins would give about 1.44%, the most that this lumping can reach.
+
 13.4 Placement density
 ----------------------
 
