@@ -15,7 +15,11 @@ CHECK_STAGE     ?= final
 CHECK_SELF_TEST ?= 0
 CHECK_BUILD     ?= $(B)
 CHECK_DIR       ?= $(B)/checks
-CHECK_DESIGN    ?= design.json
+CHECK_DESIGN    ?= $(if $(filter 1200,$(GRADE)),design_1200.json,design.json)
+
+# The top's constraints that the flat sessions read. The derivative's equal
+# the base's, and the grade has its own.
+CHECK_CONSTRAINTS ?= $(if $(filter 1200,$(GRADE)),constraints/1200/dunite_fec,constraints/dunite_fec)
 
 # Registers start at 0, as in a two-state simulation, because in four
 # states the idle run reads unknown bits in the slices' STATUS registers
@@ -33,7 +37,7 @@ POWER_SIMULATOR := poppy sim --x-initial 0 +vcd_arrays --threads $(CHECK_THREADS
 define flat_session
 	mkdir -p $(CHECK_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" BUILD_ROOT=$(CHECK_BUILD) STAGE=$(CHECK_STAGE) \
-	MODE=$(2) CORNER=$(3) REPORTS=$(CHECK_DIR) SELF_TEST=$(CHECK_SELF_TEST) $(5) \
+	MODE=$(2) CORNER=$(3) REPORTS=$(CHECK_DIR) SELF_TEST=$(CHECK_SELF_TEST) CONSTRAINTS=$(CHECK_CONSTRAINTS) $(5) \
 	laypnr -exit -threads $(CHECK_THREADS) scripts/$(1).tcl > $(CHECK_DIR)/$(4).log 2>&1 \
 	|| { grep -E '^(PASS|FAIL)' $(CHECK_DIR)/$(4).log || tail -30 $(CHECK_DIR)/$(4).log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/$(4).log
