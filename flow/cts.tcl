@@ -81,8 +81,11 @@ set reports $place_dir
 report_clock_skew                                                > $reports/cts_skew.rpt
 report_clock_latency                                             > $reports/cts_latency.rpt
 report_checks -path_delay max -group_path_count 20 -digits 1     > $reports/cts_setup.rpt
-foreach name $corners {
+foreach name [timed_scenes] {
     report_checks -path_delay min -group_path_count 10 -digits 1 -scenes $name > $reports/cts_hold_$name.rpt
+}
+if {"shift" in [timed_modes]} {
+    report_checks -path_delay max -group_path_count 20 -digits 1 -scenes shift_slow > $reports/cts_setup_shift.rpt
 }
 
 report_clock_skew
@@ -90,7 +93,7 @@ report_design_area
 report_wns
 report_tns
 report_worst_slack -min
-foreach name $corners {
+foreach name [timed_scenes] {
     report_checks -path_delay min -scenes $name -format end -group_path_count 1
 }
 

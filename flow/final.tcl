@@ -32,8 +32,11 @@ read_spef  $build_dir/final.spef
 read_constraints
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $place_dir/final_setup.rpt
-foreach name $corners {
+foreach name [timed_scenes] {
     report_checks -path_delay min -group_path_count 10 -digits 1 -scenes $name > $place_dir/final_hold_$name.rpt
+}
+if {"shift" in [timed_modes]} {
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -scenes shift_slow > $place_dir/final_setup_shift.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $place_dir/final_electrical.rpt
 report_clock_latency > $place_dir/final_latency.rpt
@@ -85,6 +88,7 @@ puts $summary "tns_ps     [format %.1f [sta::time_sta_ui [sta::total_negative_sl
 puts $summary "hold_ps    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $summary "cells      $cells"
 puts $summary "slvt_pct   [format %.1f [expr {100.0 * [dict get $vt_counts SL] / $cells}]]"
+puts $summary "lvt_pct    [format %.1f [expr {100.0 * [dict get $vt_counts L] / $cells}]]"
 puts $summary "area_um2   [format %.1f [expr {[rsz::design_area] * 1e12}]]"
 puts $summary "drc        [detailed_route -check_only -output_drc $place_dir/final_drc.rpt]"
 puts $summary "wiring     [check_wiring]"

@@ -75,23 +75,29 @@ foreach block $block_masters {
     read_lef [file dirname $build_dir]/$block/$block_views/$block.lef
 }
 
+set corner_libraries {}
 foreach name $corners {
     set tag [dict get {slow SS typical TT fast FF} $name]
+    set files {}
     foreach vt $::env(VT) {
-        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty {*}[corner_option $name] $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
     }
 
     # The SRAMs have a typical view only, which serves every corner.
     foreach macro $sram_masters {
-        read_liberty {*}[corner_option $name] $lib_dir/$macro.lib
+        lappend files $lib_dir/$macro.lib
     }
     foreach block $block_masters {
-        read_liberty {*}[corner_option $name] [file dirname $build_dir]/$block/$block_views/${block}_$name.lib
+        lappend files [file dirname $build_dir]/$block/$block_views/${block}_$name.lib
     }
+    foreach file $files {
+        read_liberty {*}[corner_option $name] $file
+    }
+    dict set corner_libraries $name $files
 }
 
 # Flip-flops stay regular Vt scan flops. The clock trees are LVT, and
@@ -109,12 +115,53 @@ proc read_constraints {{file ""}} {
     if {$file eq ""} {
         set file $sdc
     }
-    tee -quiet -variable messages [list read_sdc $file]
+    if {[timed_modes] eq {func shift}} {
+        read_constraint_file $file func
+        read_constraint_file $::env(SHIFT_SDC) shift
+        shift_scenes
+    } else {
+        read_constraint_file $file
+    }
+}
+
+proc read_constraint_file {file {mode ""}} {
+    tee -quiet -variable messages [list read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $file]
     puts $messages
     set unmatched [regexp -all -line -inline {^.*(not found|no valid objects|does nothing).*$} $messages]
     if {[llength $unmatched]} {
         error "constraints name objects that the netlist lacks:\n[join $unmatched \n]"
     }
+}
+
+# A level whose settings list shift in repair_modes times scan shift beside
+# the functional mode wherever both corners are loaded, so that repair and
+# the reports cover both. Commands that name no scene take the functional
+# mode's first.
+proc timed_modes {} {
+    global repair_modes corners
+    expr {[info exists repair_modes] && "shift" in $repair_modes && [llength $corners] > 1 ? {func shift} : {func}}
+}
+
+proc shift_scenes {} {
+    global corners corner_libraries
+    if {[info exists ::shift_scenes_made]} {
+        return
+    }
+    foreach name $corners {
+        define_scene shift_$name -mode shift -liberty [dict get $corner_libraries $name]
+    }
+    set ::shift_scenes_made 1
+}
+
+proc timed_scenes {} {
+    global corners
+    set scenes $corners
+    if {"shift" in [timed_modes]} {
+        foreach name $corners {
+            lappend scenes shift_$name
+        }
+    }
+    return $scenes
 }
 
 proc read_stage {name} {

@@ -114,7 +114,7 @@ if {$clocks_propagated} {
     set ::clock_tree_built 1
 }
 
-set sdc $root/constraints/dunite_fec/$mode.sdc
+set sdc $root/[setting CONSTRAINTS constraints/dunite_fec]/$mode.sdc
 if {![file exists $sdc]} {
     refuse "$sdc is missing"
 }
