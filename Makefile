@@ -82,10 +82,11 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth place equiv early test check-model signoff signoff-outline views handoff handoff-outline FORCE
-# Both outlines
+# Every product: both outlines and the 1.2 GHz grade
 all:
 	$(MAKE) OUTLINE=base views
 	$(MAKE) OUTLINE=compact views
+	$(MAKE) GRADE=1200 views
 
 # ============================================================================
 # Synthesis
@@ -497,11 +498,12 @@ handoff-eco: eco
 
 handoff-outline: $(LEVELS:%=handoff-%) handoff-eco
 
-# Both outlines: the base's views in build/handoff and the derivative's in
-# build/compact/handoff
+# Every product: the base's views in build/handoff, the derivative's in
+# build/compact/handoff and the grade's in build/1200/handoff
 handoff:
 	$(MAKE) OUTLINE=base handoff-outline
 	$(MAKE) OUTLINE=compact handoff-outline
+	$(MAKE) GRADE=1200 handoff-outline
 
 # ============================================================================
 # Equivalence
@@ -610,7 +612,8 @@ four-state-%:       $(B)/%/four_state_final.pass ;
 sim-checks: $(LEVELS:%=scan-shift-%) $(LEVELS:%=four-state-%)
 
 # The second stepping's levels are named eco/LEVEL, as their folders.
-ECO_CHECKS := CHECK_BUILD=$(B)/eco CHECK_DIR=$(B)/eco/checks CHECK_DESIGN=design_eco.json
+ECO_CHECKS := CHECK_BUILD=$(B)/eco CHECK_DIR=$(B)/eco/checks \
+              CHECK_DESIGN=$(if $(filter 1200,$(GRADE)),design_eco_1200.json,design_eco.json)
 
 eco-sim-checks: $(foreach level,$(ECO_LEVELS),$(B)/$(level)/scan_shift_final.pass $(B)/$(level)/four_state_final.pass) ;
 
@@ -681,17 +684,23 @@ signoff-outline: $(LEVELS:%=signoff-%)
 	$(MAKE) -k checks $(ECO_CHECKS) || failed=1; \
 	exit $$failed
 
-# Both outlines, one sign-off run at a time. The compact derivative's layouts
-# are built while the base's runs go on, and its own runs follow.
-.PHONY: signoff-base signoff-compact
+# Every product, the three side by side. Within a product one sign-off run
+# goes at a time. The derivative lays out the base's netlists and every
+# second stepping reads the same patched sources, so both are made first.
+# SIGNOFF_FLAGS sets each run's cores (-j), about a third of the machine's.
+.PHONY: signoff-base signoff-compact signoff-1200
 signoff:
 	mkdir -p build
 	$(MAKE) OUTLINE=base synth
+	$(MAKE) eco-source
 	failed=0; \
-	$(MAKE) OUTLINE=compact views > build/compact_views.log 2>&1 & views=$$!; \
+	$(MAKE) OUTLINE=compact signoff-outline > build/signoff_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) GRADE=1200 signoff-outline > build/signoff_1200.log 2>&1 & grade=$$!; \
 	$(MAKE) OUTLINE=base signoff-outline || failed=1; \
-	wait $$views || { tail -20 build/compact_views.log; failed=1; }; \
-	$(MAKE) OUTLINE=compact signoff-outline || failed=1; \
+	wait $$compact || failed=1; \
+	grep -E '^SIGNOFF|^(PASS|FAIL)' build/signoff_compact.log || tail -20 build/signoff_compact.log; \
+	wait $$grade || failed=1; \
+	grep -E '^SIGNOFF|^(PASS|FAIL)' build/signoff_1200.log || tail -20 build/signoff_1200.log; \
 	exit $$failed
 
 signoff-base:
@@ -699,6 +708,9 @@ signoff-base:
 
 signoff-compact:
 	$(MAKE) OUTLINE=compact signoff-outline
+
+signoff-1200:
+	$(MAKE) GRADE=1200 signoff-outline
 
 signoff-dunite_fec: $(PARTITIONS:%=signoff-%)
 
