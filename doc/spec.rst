@@ -70,7 +70,9 @@ for any P from 7 to 12, the range that the two-row prefetch buffer allows.
 
 Release 1.2 adds a compact derivative, a separate part that lays out the same
 netlists in a smaller outline. Sections 1 to 12 give the base, and section 13
-gives what differs in the derivative.
+gives what differs in the derivative. Release 1.3 adds a 1.2 GHz speed grade
+of the base, closed at a core clock of 833 ps by its implementation alone,
+and section 14 gives what differs in it.
 
 1.3 RTL freeze
 --------------
@@ -2000,3 +2002,365 @@ base     FF      47.0 ps   294.8 ps  17.5 ps   32.1 ps
 compact  SS      193.1 ps  488.7 ps  144.2 ps  32.6 ps
 compact  FF      87.2 ps   296.3 ps  57.5 ps   31.8 ps
 =======  ======  ========  ========  ========  ========
+
+
+14 1.2 GHz speed grade
+======================
+
+14.1 Levels and names
+---------------------
+
+The 1.2 GHz speed grade is the base revision closed at a core clock of
+833 ps. Its RTL, function, register map and ID are the base's, and so are its
+outline, pins, macro places, power grid, spare cells, hooks, taps and spare
+region. Only the implementation differs. The grade is synthesized at 833 ps
+with a Vt assignment of its own, placed and sized in the base's floorplan,
+and given clock trees built as in the base. The base and the compact
+derivative stay as released in 1.2.
+
+The grade's levels are listed below.
+
+===================  ====================  ==============
+Level                Instances             Base level
+===================  ====================  ==============
+fec_slice_1200       u_slice0 to u_slice3  fec_slice
+fec_stats_1200       u_stats               fec_stats
+dunite_fec_1200      top                   dunite_fec
+fec_stats_1200_eco   u_stats               fec_stats_eco
+dunite_fec_1200_eco  top                   dunite_fec_eco
+===================  ====================  ==============
+
+The last two are the second stepping, made in metal only on the grade's
+routed fec_stats and top (section 14.9).
+
+A level of the grade is built by the base's make target with
+``GRADE=1200``, in build/1200. The flow reads flow/LEVEL/grade_1200.tcl
+after the base's settings of the level. The grade's constraints are complete
+files of their own, constraints/1200/LEVEL/func.sdc and shift.sdc, and its
+design descriptions are designs/fec_slice_1200.json,
+designs/fec_stats_1200.json, designs/fec_stats_eco_1200.json,
+design_1200.json and design_eco_1200.json. Its sign-off configurations are
+signoff/LEVEL_1200.toml and signoff/LEVEL_1200_eco.toml, which include the
+locked limits signoff/LEVEL_1200.limits.toml. The locked limits keep the
+base's die areas.
+
+The testbench of release 1.1 is used as it is. Its runs take the grade's
+clock period from the grade's design description.
+
+14.2 What the period changes
+----------------------------
+
+Only the core clock in func mode is faster. The figures that the period
+could move are compared with the base's below.
+
+================================  ==============================  =========================
+Item                              Base, 1.0 GHz                   Grade, 1.2 GHz
+================================  ==============================  =========================
+clk period in func mode           1,000 ps                        833 ps
+clk in shift mode, ring_clk       10 ns                           10 ns
+clock uncertainty                 30 ps setup, 8 ps hold          30 ps setup, 8 ps hold
+corners and on-chip variation     SS and FF, 5%                   SS and FF, 5%
+top cw_* input delay              400 ps                          400 ps
+top sum_*, trig_* output delay    500 ps                          500 ps
+top ring_*, all ports in shift    4 ns                            4 ns
+crossing and reset pin bound      1,000 ps                        833 ps
+partition port, outside share     600 ps (0.6 x 1,000 ps)         500 ps (0.6 x 833 ps)
+partition port, inside            400 ps                          333 ps
+root clock gate inputs, outside   600 ps slice, 300 ps fec_stats  250 ps in both partitions
+insertion delay, limit and split  595 ps, 240 + 320 + 35          595 ps, 240 + 320 + 35
+hist2 increment path bound        830 ps                          663 ps
+SRAM power, 128x64 and 256x64     2 mW and 3 mW                   2.4 mW and 3.6 mW
+capacity at P = 8                 262 Gb/s                        about 315 Gb/s
+================================  ==============================  =========================
+
+The top's port budgets keep their values, because the PCS's path to the cw_*
+pins and the trace logic behind the sum_* and trig_* pins do not get faster
+with the block. The insertion delay limit and its split stay as well, since
+the block's tree is balanced against the PCS (section 6.6). The bound on every
+clock-domain crossing and on the asynchronous reset pins is one core period,
+833 ps, in both modes.
+
+At P = 8 a slice takes at most 83 cycles a codeword (section 5.1), so the
+block's capacity is 4 x 5440 bits over 83 x 0.833 ns, about 315 Gb/s. The
+requirement stays at 212.5 Gb/s, which brings each slice a codeword every
+102.4 ns, or 122.9 cycles at 833 ps. Latencies, the freeze window and delay
+and the drain of all summaries within 1,000 cycles of the last beat
+(section 5.2) are counted in clk cycles. They are unchanged in cycles and
+about 17% shorter in time.
+
+14.3 Port budgets
+-----------------
+
+The grade's port budgets are its own at every level. The path between
+partitions is shared out over the 833 ps period as below, with the shares of
+section 6.4.
+
+==============================================  ======  =====
+Part of the path                                Share   ps
+==============================================  ======  =====
+driving partition, flip-flop and port buffer    0.20    167
+channel over up to 300 um, with partition skew  0.40    333
+receiving partition, two gates and setup        0.20    167
+setup uncertainty                                       30
+spare                                                   136
+==============================================  ======  =====
+
+A partition output therefore leaves 500 ps for the channel and the receiving
+partition, and an input arrives 500 ps after the mean clock arrival. Each
+partition keeps 333 ps inside a port path, twice its share. The wire across a
+channel does not get faster with the period, yet its share falls from 400 ps
+to 333 ps. The top times the whole path with the partitions' timing models,
+where a partition that uses more than its share shows.
+
+The top's budgets are those of section 6.3, with the same drivers and loads,
+and are given below.
+
+===================  =====  =====================  ===================
+Ports                Mode   Input delay            Output delay
+===================  =====  =====================  ===================
+cw_*                 func   0 to 400 ps
+sum_*, trig_*        func                          0 to 500 ps
+ring_*               func   0 to 4 ns              0 to 4 ns
+scan_*, ring chains  func   0 to 4 ns              0 to 4 ns
+scan_*, clk chains   func   0 to 200 ps            0 to 200 ps
+all ports            shift  0 to 4 ns              0 to 4 ns
+===================  =====  =====================  ===================
+
+rst_n and ring_rst_n are asynchronous at the pins and are bounded by a
+maximum delay of 833 ps without clock latency, with no hold check.
+
+A slice's budgets are given below. Where two rows name a port in one mode,
+the later one holds.
+
+=================  =====  ==========================  ==========================
+Ports              Mode   Input delay                 Output delay
+=================  =====  ==========================  ==========================
+clk ports          func   0 to 500 ps (0.6 x 833 ps)  0 to 500 ps (0.6 x 833 ps)
+ring_clk ports     func   0 to 6 ns (0.6 x 10 ns)     0 to 6 ns (0.6 x 10 ns)
+all other ports    shift  0 to 6 ns (0.6 x 10 ns)     0 to 6 ns (0.6 x 10 ns)
+rst_n, ring_rst_n  both   0 to 500 ps
+rst_n, cw_wake     func   0 to 250 ps
+res_valid          func                               0 to 583 ps
+=================  =====  ==========================  ==========================
+
+A slice's clk ports are cw_*, res_ready, frz_valid, frz_seq*, ctl_release,
+res_valid, res_last, res_data* and the scan ports of chains 1 to 15. Its
+ring_clk ports are ring_in_*, ring_out_* and the scan ports of chain 0.
+ring_rst_n is timed against ring_clk.
+
+fec_stats' budgets are given below, with the same rule for rows that name a
+port twice.
+
+==============================  =====  =============  =============
+Ports                           Mode   Input delay    Output delay
+==============================  =====  =============  =============
+clk ports                       func   0 to 500 ps    0 to 500 ps
+ring_clk ports                  func   0 to 6 ns      0 to 6 ns
+all other ports                 shift  0 to 6 ns      0 to 6 ns
+rst_n, ring_rst_n               both   0 to 500 ps
+res_valid*, ctl_release, rst_n  func   0 to 250 ps
+==============================  =====  =============  =============
+
+fec_stats' clk ports are res_valid*, res_last*, res_data*, ctl_armed,
+ctl_release, res_ready*, frz_valid, frz_seq*, sum_*, trig_* and the scan
+ports of chains 1 to 11. Its ring_clk ports are ring_in_*, ring_out_* and
+the scan ports of chain 0. Every minimum delay is 0, including that of the
+summary and trigger outputs (section 14.8). The hist2 increment path is held
+to a maximum delay of 663 ps into u_update2's write data registers
+(section 14.9).
+
+14.4 Root clock gate inputs
+---------------------------
+
+The clock of each partition's root clock gate arrives about 250 ps ahead of
+the mean arrival at the partition's registers, so a path into the gate's
+enable has 250 ps less than a path into a register. What remains inside the
+partition must carry the wire from the pin, the OR terms of the enable
+(sections 4.2.7 and 4.3.8) and the gate's setup, about 80 ps at SS. With the
+general 500 ps outside, a slice's rst_n and cw_wake would keep
+833 - 500 - 250 - 30 = 53 ps for these, against 120 ps at 1.0 GHz (design
+review, finding R23).
+
+Their drivers are registers in the top's west strip beside each slice, the
+reset's distribution stage and the beat copy, so these inputs take 250 ps
+outside. fec_stats' gate inputs, which come from flip-flops across the
+9.216 um channel or beside the partition, take 250 ps in place of the base's
+300 ps in the same way. The gate inputs of both partitions are compared
+below, with the 30 ps of setup uncertainty counted.
+
+==============================  =========  ========  ===========  ==============
+Inputs                          Partition  Outside   Inside, at   Inside at
+                                                     the gate     1.0 GHz
+==============================  =========  ========  ===========  ==============
+rst_n, cw_wake                  fec_slice  250 ps    303 ps       120 ps
+res_valid*, ctl_release, rst_n  fec_stats  250 ps    303 ps       420 ps
+==============================  =========  ========  ===========  ==============
+
+A slice's res_valid leaves within 250 ps of its mean arrival (an output
+delay of 583 ps), so fec_stats keeps 583 ps of the period for it. In shift
+mode scan_en holds every gate open through its test enable, and these ports
+take the shift-mode budgets of section 14.3. The top times the whole path
+with both partitions' models, and flat timing with propagated clocks times
+it across the hierarchy.
+
+14.5 SRAM paths
+---------------
+
+A path that begins or ends at an SRAM keeps the macro's own delays, which no
+Vt assignment or sizing changes (design review, finding R24). Every SRAM
+read is registered beside its macro (section 9), so a read path holds a
+short wire and one register. The paths are planned at SS with the figures of
+section 9, and sign-off times them on the macros' typical views with the 10%
+derate, as below.
+
+======================================  ==================  ===================  ==============
+Path                                    Planned at SS       Sign-off view        Left at 833 ps
+======================================  ==================  ===================  ==============
+SRAM read into the register beside it   330 ps clock to     218 ps typical,      473 ps
+                                        output              about 240 ps with
+                                                            the derate
+write data and address into an SRAM     75 ps setup         50 ps typical        728 ps
+======================================  ==================  ===================  ==============
+
+The last column is the period less the planned macro figure and the 30 ps of
+setup uncertainty. On a read it holds the wire and the register's setup, and
+on a write the launching register's clock-to-output and the wire. Sign-off's
+figure for an SRAM's read is about 90 ps better than the planned one, so a
+slack on these paths rests on the typical view and is an estimate, and it is
+reported as one.
+
+14.6 Resets
+-----------
+
+The grade keeps the base's minimum reset lengths of 40 ns for rst_n and
+60 ns for ring_rst_n (section 3.4), which the locked testbench applies. Each
+length covers stages counted in core periods, which are shorter in the
+grade, and three ring_clk periods, which are unchanged, so each is still long
+enough (design review, finding R26). The stages of section 3.4 at 833 ps are
+given below.
+
+=================================================  ==========  ===============
+Stage                                              rst_n (ns)  ring_rst_n (ns)
+=================================================  ==========  ===============
+reset_sync at the pin, up to 3 edges of its clock  2.499       30
+distribution stage in the top, 1 edge              0.833       10
+registered copy in the partition, 1 edge           0.833       10
+3 periods of the other clock at the stop           30          2.499
+sum at 833 ps                                      34.165      52.499
+sum at 1.0 GHz                                     35          53
+specified minimum                                  40          60
+=================================================  ==========  ===============
+
+The specified lengths exceed the sums by 5.8 ns and 7.5 ns. The pulse still
+loses at most one period of sampling at the pin, so about 30.8 ns and
+12.5 ns would do. A core reset of 40 ns reaches a partition port as at least
+47 clk cycles, against 39 at 1.0 GHz.
+
+The partitions' own testbenches count their shortest resets in cycles, 39
+clk and 5 ring_clk cycles. Run at 833 ps, their core reset lasts 32.5 ns,
+shorter than a partition port sees in the grade, and still longer than the
+three ring_clk periods that the stop needs.
+
+14.7 Threshold voltages and power
+---------------------------------
+
+The base at 1.0 GHz, synthesized with RVT cells alone, ends with setup
+slack of +80.8 ps in a slice, +67.4 ps in fec_stats and +121.0 ps at the top
+(run signoff-06). At 833 ps the same paths would be about 86, 100 and 46 ps
+short. fec_stats' worst path, about 903 ps without the uncertainty, must
+then come down to 803 ps, so the worst paths must become up to about 12%
+faster at SS. The grade gains this from its Vt assignment and sizing, by the
+rules below.
+
+=============  ==============================================================
+Cells          Rule
+=============  ==============================================================
+data cells     RVT, and LVT where a path needs it
+SLVT cells     only where LVT cannot close a path, at most 35% of the cells
+               at each level
+flip-flops     RVT, and LVT only on critical paths
+clock buffers  LVT, as in the base (section 7.3)
+=============  ==============================================================
+
+Every LVT or SLVT cell adds leakage, which the idle limit of section 7.1
+bounds. In idle, standard-cell power must stay at most 15% of that at full
+load, both measured on the grade's routed netlists. SRAM power scales with
+the access rate, so the IR-drop analysis takes each SRAM at 1.2 times the
+figure of section 7.2, 62.4 mW for the 24 SRAMs at full load against 52 mW.
+The IR-drop limits of section 7.2 are unchanged.
+
+Synthesis at 833 ps with RVT and LVT cells gave the figures below (run
+grade-01), with the base's synthesis at 1.0 GHz with RVT cells for
+comparison.
+
+==========  ===========  ===========  =========  =============
+Level       Cells at     Cells at     LVT cells  LVT flip-flops
+            1.0 GHz      833 ps
+==========  ===========  ===========  =========  =============
+fec_slice   37,477       38,249       12.0%      165 of 5,762
+fec_stats   8,586        8,544        7.1%       28
+dunite_fec  5,892        5,904        0.3%       0
+==========  ===========  ===========  =========  =============
+
+Every level met 833 ps by the synthesizer's layout estimate, with 1 to 4 ps
+to spare. Neither synthesis nor the layout settings of the first trial use
+SLVT cells.
+
+14.8 Hold allowance and spread bound
+------------------------------------
+
+Hold does not depend on the period, but the faster LVT cells need more hold
+repair at FF, and a hold cell on a partition's port path takes setup slack
+at SS, of which the grade has less. The flow repairs hold at SS and at FF
+from the clock tree on.
+
+The spread bound of section 6.6, S <= M - 0.1 x A, holds for the grade at SS
+and FF, and the insertion-delay check computes it from the grade's flat
+netlists. At SS, M includes the setup slack of the paths that cross a
+partition port, which the shorter period reduces, so the bound at SS is
+expected to be tighter than the base's. The base misses the bound at FF with
+trees built the same way.
+
+The grade's constraints carry no hold allowance, and no figure for one is
+set. An allowance may be added on fec_stats' summary and trigger outputs
+once the grade's trees are measured, by the rule of section 13.8, as
+follows.
+
+* M, A and S are taken at FF from the grade's own flat layout, laid out
+  without an allowance.
+* The allowance H is a minimum output delay of -H on sum_* and trig_*, the
+  least that makes the routed hold repair lift M to at least
+  S + 0.1 x A + 10 ps.
+* fec_stats' inputs and the slices' ports keep a minimum delay of 0, unless
+  the grade's layout shows that one of them sets M.
+* The bound is then judged again at SS and FF. At SS, M includes the setup
+  slack that the allowance's hold cells leave on those outputs.
+
+14.9 Second stepping
+--------------------
+
+The second stepping of section 11 is made on the grade's routed databases of
+fec_stats and the top, with its logic unchanged. The patch, spare region,
+hooks and taps are those of section 11, and the top swaps the connections of
+the same two revision cells, so that ID reads 0xDF0C0002. Its slices are the
+grade's.
+
+The hist2 increment path keeps the base's reserve of 170 ps below the period,
+the 150 ps that section 11.1 requires for the change and 20 ps more, so its
+bound is 833 - 170 = 663 ps.
+
+The frozen items of the second stepping's sign-off (ports, pins, pin order,
+outline, clock tree, placement and base layers) are compared with the
+grade's own final layouts in build/1200, and not with the base's (design
+review, finding R25). Its goals are no cell added and none moved, and at the
+top none removed, within the bound of 300 cells added and moved. The changed
+netlists are proved equivalent to the patched RTL synthesized again for the
+grade.
+
+14.10 Closure
+-------------
+
+The grade is judged against the targets of the statement of work with the
+budgets and rules of this section. Its closing figures are given in the
+README's targets table for the grade, and each names the run record of the
+grade (grade-01 onwards) that gave it.
