@@ -436,3 +436,73 @@ Findings R17 to R22 came from that review and were fixed in the plan.
        257.61 um, or 79,635.5 um2 (specification, section 13.2).
      - The derivative top's sign-off figure die_area_um2 against its goal
        of at most 80,000 um2 (run signoff-06).
+
+6 Review of the release 1.3 plan
+================================
+
+Findings R23 to R26 concern the plan for release 1.3, the 1.2 GHz speed
+grade of section 14 of the specification, and were fixed in that plan. The
+runs that cover them are planned, and each is named here once it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23 The general port share left the root clock gates too little time
+     - A root clock gate sees its clock about 250 ps ahead of the
+       partition's registers. With 500 ps outside, a slice's rst_n and
+       cw_wake would keep 833 - 500 - 250 - 30 = 53 ps for the wire, the OR
+       terms of the enable and the gate's setup, which take about 80 ps at
+       SS. At 1.0 GHz the same share left 120 ps.
+     - serious
+     - The drivers of these inputs are registers in the top's west strip
+       beside each slice, so they take 250 ps outside and keep 303 ps
+       inside. fec_stats' gate inputs go from 300 ps to 250 ps in the same
+       way, and a slice's res_valid leaves within 250 ps (specification,
+       section 14.4).
+     - Planned: the grade's sign-off of fec_slice_1200 and fec_stats_1200,
+       each with its own budget table, and flat timing of the grade with
+       propagated clocks (``make GRADE=1200 checks``).
+   * - R24 Vt assignment cannot speed up the SRAM paths
+     - The grade was to close by Vt assignment and sizing alone, but a path
+       that begins or ends at an SRAM keeps the macro's clock-to-output and
+       setup. The macros' views are typical only, so sign-off times the
+       ring SRAM's read at about 240 ps (218 ps with the 10% derate),
+       against about 330 ps expected at SS.
+     - minor
+     - These paths are planned at 833 ps with the figures at SS, 330 ps
+       from clock to output and 75 ps of setup. Every read stays
+       registered beside its macro, and figures through the macros are
+       reported as estimates (specification, section 14.5).
+     - Planned: the sign-off of fec_slice_1200, whose SRAM paths are timed
+       on the typical view with the 10% derate.
+   * - R25 The second stepping was frozen against the wrong layout
+     - The second stepping's configurations compare the frozen items with
+       the base's final layouts. The grade is placed and sized anew, so
+       against the base every repair cell, resized cell and Vt swap of the
+       grade reads as a change, and the goals of no cell added and none
+       moved fail for reasons that are not the ECO's.
+     - serious
+     - The grade's second stepping is made on the grade's own routed
+       databases with its logic unchanged, and fec_stats_1200_eco and
+       dunite_fec_1200_eco compare their frozen items with the grade's
+       final layouts in build/1200 (specification, section 14.9).
+     - Planned: the frozen check and the cells_added and cells_moved goals
+       of fec_stats_1200_eco and dunite_fec_1200_eco.
+   * - R26 The reset lengths were not shown to hold at 833 ps
+     - The minimum reset lengths of 40 ns and 60 ns are given in
+       nanoseconds, which the locked testbench applies, while the stages
+       that they cover are counted partly in core periods, so lengths that
+       held at 1.0 GHz need not hold at another period.
+     - minor
+     - The grade keeps 40 ns and 60 ns. At 833 ps the stages take 34.2 ns
+       and 52.5 ns, against 35 ns and 53 ns at 1.0 GHz, because only the
+       stages counted in core periods get shorter (specification, section
+       14.6).
+     - Planned: the locked testbench's reset runs at the grade's period,
+       and the grade's gate-level runs.
