@@ -14,7 +14,8 @@ dunite-fec integration notes
 dunite-fec is a hard block for one 212.5 Gb/s RS(544,514) codeword stream,
 and the tester's chip carries eight of them. The block is a rectangle of
 341.44 by 284.52 um in ASAP7, routed up to M7, or 309.132 by 257.61 um in
-the compact derivative of section 8. It takes codewords from an abutting PCS
+the compact derivative of section 8. The 1.2 GHz speed grade of section 9
+keeps the base's rectangle. The block takes codewords from an abutting PCS
 on its west edge, sends summaries and triggers to the trace logic from its
 east edge, joins the register ring on its north edge and has its scan ports
 on the south edge.
@@ -258,3 +259,39 @@ signoff/LEVEL_compact.toml and signoff/LEVEL_compact_eco.toml, and its
 layouts are built with ``make OUTLINE=compact``. Its constraints in the
 hand-off are single files, the base's followed by the derivative's changes.
 The figures of the derivative's closing run are given in the README.
+
+
+9 1.2 GHz speed grade
+=====================
+
+Release 1.3 adds a speed grade of the base that runs its core clock at
+1.2 GHz (833 ps). It has the base's RTL, register map, ID, die, pins, macro
+places and power grid, and differs in its netlists and layouts alone
+(specification, section 14). Its ID reads as the base's, 0xDF0C0001 and
+0xDF0C0002 in the second stepping, so software cannot tell the grade from
+the base by ID.
+
+For integration the grade differs from the base as below.
+
+==================================  ==============================  ==============================
+Item                                Base                            1.2 GHz speed grade
+==================================  ==============================  ==============================
+clk in func mode                    1.0 GHz                         1.2 GHz, 833 ps
+reset pins inside the block         maximum delay 1 ns              maximum delay 833 ps
+SRAM power in the IR-drop analysis  2 and 3 mW, 52 mW at full load  2.4 and 3.6 mW, 62.4 mW at
+                                                                    full load
+views                               build/handoff                   build/1200/handoff
+==================================  ==============================  ==============================
+
+The views of each level are written by ``make GRADE=1200 handoff-outline``
+under build/1200/handoff/LEVEL. Those of the second stepping's fec_stats and
+top are under build/1200/handoff/eco, with the ECO's scripts and patches in
+build/1200/handoff/eco/scripts, and its slices are the grade's. The
+constraints in the hand-off are the grade's own files, with no base file to
+source.
+
+Shift mode, ring_clk, the port budgets at the pins, the insertion delay
+limit of 595 ps at SS, the reset lengths and every other requirement of
+sections 1 to 7 hold for the grade unchanged. The measured figures in those
+sections are the base's, and those of the grade's closing run are given in
+the README.
