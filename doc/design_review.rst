@@ -487,7 +487,7 @@ runs that cover them are planned, and each is named here once it has run.
        against the base every repair cell, resized cell and Vt swap of the
        grade reads as a change, and the goals of no cell added and none
        moved fail for reasons that are not the ECO's.
-     - serious
+     - minor
      - The grade's second stepping is made on the grade's own routed
        databases with its logic unchanged, and fec_stats_1200_eco and
        dunite_fec_1200_eco compare their frozen items with the grade's
