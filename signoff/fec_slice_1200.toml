@@ -28,18 +28,22 @@ sdc  = ["constraints/1200/fec_slice/shift.sdc"]
 # ============================================================================
 
 # The specification gives the outside of every partition port path 0.6 of
-# its clock's period, 500 ps at 833 ps. The resets keep the core budget in
-# every mode, because each also feeds a synchronizer of the other clock
-# under the 833 ps bound.
-# rst_n and cw_wake open the root clock gate, whose clock runs about 250 ps
-# ahead of the registers, so their drivers beside the slice take 250 ps.
+# its clock's period, 500 ps at 833 ps. rst_n and cw_wake open the root
+# clock gate, whose clock runs about 250 ps ahead of the registers, so their
+# drivers beside the slice take 250 ps, rst_n in every mode. ring_rst_n
+# keeps the core budget in every mode, because it also feeds a synchronizer
+# of the other clock under the 833 ps bound.
 [[timing.port]]
-name     = ["rst_n", "cw_wake"]
+name     = "rst_n"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name     = "cw_wake"
 modes    = ["func"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
-name     = ["rst_n", "ring_rst_n"]
+name     = "ring_rst_n"
 input_ns = [0.0, 0.5]
 
 [[timing.port]]

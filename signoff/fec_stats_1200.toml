@@ -28,11 +28,18 @@ sdc  = ["constraints/1200/fec_stats/shift.sdc"]
 # ============================================================================
 
 # The specification gives the outside of every partition port path 0.6 of
-# its clock's period, 500 ps at 833 ps. The resets keep the core budget in
-# every mode, because each also feeds a synchronizer of the other clock
-# under the 833 ps bound.
+# its clock's period, 500 ps at 833 ps. rst_n, res_valid and ctl_release
+# open the root clock gate, whose clock runs about 250 ps ahead of the
+# registers, so their drivers across the channel or beside the partition
+# take 250 ps, rst_n in every mode. ring_rst_n keeps the core budget in
+# every mode, because it also feeds a synchronizer of the other clock under
+# the 833 ps bound.
 [[timing.port]]
-name     = ["rst_n", "res_valid*", "ctl_release"]
+name     = "rst_n"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name     = ["res_valid*", "ctl_release"]
 modes    = ["func"]
 input_ns = [0.0, 0.25]
 
@@ -45,7 +52,7 @@ modes     = ["func"]
 output_ns = [-0.01, 0.5]
 
 [[timing.port]]
-name     = ["rst_n", "ring_rst_n"]
+name     = "ring_rst_n"
 input_ns = [0.0, 0.5]
 
 [[timing.port]]

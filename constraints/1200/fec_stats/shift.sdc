@@ -69,9 +69,10 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # ============================================================================
 
 # Each reset also feeds the other domain's synchronizer in the ring stop,
-# whose crossing keeps its 833 ps bound in shift mode, so both take the
-# functional core budget.
-set_input_delay {*}$core_clock -max 500 [get_ports rst_n]
+# whose crossing keeps its 833 ps bound in shift mode, so both take their
+# functional budgets. rst_n comes from the same register as in functional
+# mode and keeps its 250 ps.
+set_input_delay {*}$core_clock -max 250 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0   [get_ports rst_n]
 set_input_delay {*}$ring_clock -max 500 [get_ports ring_rst_n]
 set_input_delay {*}$ring_clock -min 0   [get_ports ring_rst_n]
