@@ -209,7 +209,7 @@ proc patch_source {inst pin} {
 
 proc patch_gate {master name at pins} {
     global block
-    set cell [take_spare $master $name $at]
+    set cell [take_spare [eco_master $master] $name $at]
     foreach {pin net} $pins {
         join_net $cell $pin $net
     }

@@ -43,13 +43,13 @@ name     = ["res_valid*", "ctl_release"]
 modes    = ["func"]
 input_ns = [0.0, 0.25]
 
-# The summary and trigger outputs carry a hold allowance of 10 ps, so that
+# The summary and trigger outputs carry a hold allowance of 60 ps, so that
 # the paths into the top's port registers keep the margin that the spread
 # bound needs (specification, section 6.6).
 [[timing.port]]
 name      = ["sum_*", "trig_*"]
 modes     = ["func"]
-output_ns = [-0.01, 0.5]
+output_ns = [-0.06, 0.5]
 
 [[timing.port]]
 name     = "ring_rst_n"

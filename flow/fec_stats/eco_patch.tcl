@@ -13,6 +13,16 @@
 # Queries
 # ============================================================================
 
+# The patch names regular-Vt gates. A level whose settings give eco_vt
+# stocks its hooks, taps and spare gates in that flavour instead, since at a
+# shorter period the patch's paths need the faster cells.
+proc eco_master {master} {
+    if {[info exists ::eco_vt]} {
+        regsub {_ASAP7_75t_R$} $master _ASAP7_75t_$::eco_vt master
+    }
+    return $master
+}
+
 # Registers by their RTL name, without the suffix that synthesis appends
 proc patch_registers {} {
     global patch_register_names

@@ -23,7 +23,7 @@ proc output_term {inst} {
 # input onto a patch net. Repair would size, swap or remove such a gate, so
 # the hooks, their tie cells and tie nets are dont_touch. Global placement
 # puts them beside their registers.
-set hook_master [$db findMaster OR2x2_ASAP7_75t_R]
+set hook_master [$db findMaster [eco_master OR2x2_ASAP7_75t_R]]
 set hook_tie    [$db findMaster TIELOx1_ASAP7_75t_R]
 
 patch_registers
@@ -78,7 +78,7 @@ proc patch_source {inst pin} {
 
 proc patch_gate {master name at pins} {
     global patch_masters
-    dict incr patch_masters $master
+    dict incr patch_masters [eco_master $master]
     return $name
 }
 
@@ -114,7 +114,7 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing [lsort -st
 # takes the signal from that buffer and so loads no net of the base. Wires
 # from the registers straight to the region broke the slew limit and slowed
 # the base's own increment path. The taps are dont_touch, as the hooks are.
-set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
+set tap_master [$db findMaster [eco_master BUFx2_ASAP7_75t_R]]
 set tap_index 0
 set record [open $place_dir/eco_taps.txt w]
 puts $record "# taps of the second stepping's patch, written by eco_spares.tcl"

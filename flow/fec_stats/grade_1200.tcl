@@ -10,3 +10,12 @@
 # Scan shift is timed beside the functional mode from the clock tree on, so
 # that repair and the stage reports cover both.
 set repair_modes {func shift}
+
+# ============================================================================
+# Second stepping
+# ============================================================================
+
+# The patch's paths into hist2's write data must meet the same bound as its
+# increment path, 663 ps, which regular-Vt hooks, taps and spare gates
+# missed by 93 ps. They are LVT here.
+set eco_vt L

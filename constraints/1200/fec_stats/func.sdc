@@ -144,9 +144,11 @@ set_max_delay 663 -to [get_cells {u_update2.write_data*}]
 # ============================================================================
 
 # The summary and trigger outputs feed the top's port registers across the
-# east band, the shortest paths between the trees. Each keeps a hold margin
-# with ideal clocks that covers the spread between the trees, its derates
-# and the spread's movement between layouts (specification, section 6.6).
-set hold_allowance 10
+# east band, the shortest paths between the trees and the ones that set the
+# least hold margin with ideal clocks. That margin must cover the spread
+# between the trees, its derates and the spread's movement between layouts
+# (specification, section 6.6), so these outputs change no earlier than
+# 60 ps after the mean clock arrival.
+set hold_allowance 60
 
 set_output_delay {*}$core_clock -min -$hold_allowance [get_ports {sum_* trig_*}]
