@@ -2150,8 +2150,9 @@ Ports              Mode   Input delay                 Output delay
 clk ports          func   0 to 500 ps (0.6 x 833 ps)  0 to 500 ps (0.6 x 833 ps)
 ring_clk ports     func   0 to 6 ns (0.6 x 10 ns)     0 to 6 ns (0.6 x 10 ns)
 all other ports    shift  0 to 6 ns (0.6 x 10 ns)     0 to 6 ns (0.6 x 10 ns)
-rst_n, ring_rst_n  both   0 to 500 ps
-rst_n, cw_wake     func   0 to 250 ps
+ring_rst_n         both   0 to 500 ps
+rst_n              both   0 to 250 ps
+cw_wake            func   0 to 250 ps
 res_valid          func                               0 to 583 ps
 =================  =====  ==========================  ==========================
 
@@ -2163,21 +2164,23 @@ ring_rst_n is timed against ring_clk.
 fec_stats' budgets are given below, with the same rule for rows that name a
 port twice.
 
-==============================  =====  =============  =============
+==============================  =====  =============  ===============
 Ports                           Mode   Input delay    Output delay
-==============================  =====  =============  =============
+==============================  =====  =============  ===============
 clk ports                       func   0 to 500 ps    0 to 500 ps
 ring_clk ports                  func   0 to 6 ns      0 to 6 ns
 all other ports                 shift  0 to 6 ns      0 to 6 ns
-rst_n, ring_rst_n               both   0 to 500 ps
-res_valid*, ctl_release, rst_n  func   0 to 250 ps
-==============================  =====  =============  =============
+ring_rst_n                      both   0 to 500 ps
+rst_n                           both   0 to 250 ps
+res_valid*, ctl_release         func   0 to 250 ps
+sum_*, trig_*                   func                  -60 to 500 ps
+==============================  =====  =============  ===============
 
 fec_stats' clk ports are res_valid*, res_last*, res_data*, ctl_armed,
 ctl_release, res_ready*, frz_valid, frz_seq*, sum_*, trig_* and the scan
 ports of chains 1 to 11. Its ring_clk ports are ring_in_*, ring_out_* and
-the scan ports of chain 0. Every minimum delay is 0, including that of the
-summary and trigger outputs (section 14.8). The hist2 increment path is held
+the scan ports of chain 0. Every minimum delay is 0 but that of the summary
+and trigger outputs, which carry the hold allowance of section 14.8. The hist2 increment path is held
 to a maximum delay of 663 ps into u_update2's write data registers
 (section 14.9).
 
@@ -2208,12 +2211,15 @@ rst_n, cw_wake                  fec_slice  250 ps    303 ps       120 ps
 res_valid*, ctl_release, rst_n  fec_stats  250 ps    303 ps       420 ps
 ==============================  =========  ========  ===========  ==============
 
-A slice's res_valid leaves within 250 ps of its mean arrival (an output
-delay of 583 ps), so fec_stats keeps 583 ps of the period for it. In shift
-mode scan_en holds every gate open through its test enable, and these ports
-take the shift-mode budgets of section 14.3. The top times the whole path
-with both partitions' models, and flat timing with propagated clocks times
-it across the hierarchy.
+A slice's res_valid leaves within 250 ps of its mean arrival (an output delay
+of 583 ps), so fec_stats keeps 583 ps of the period for it. In shift mode
+scan_en holds every gate open through its test enable, and these ports take
+the shift-mode budgets of section 14.3, but rst_n. It also feeds the ring
+half's reset synchronizer under the 833 ps bound, and comes from the same
+register in both modes, so it keeps 250 ps in shift mode. With 500 ps there,
+its path into the synchronizer kept 4 ps (run grade-02). The top times the
+whole path with both partitions' models, and flat timing with propagated
+clocks times it across the hierarchy.
 
 14.5 SRAM paths
 ---------------
