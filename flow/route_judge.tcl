@@ -38,12 +38,16 @@ foreach net [$block getNets] {
 
 # The cone of every data input of the syndrome registers, back to the
 # registers and macros that drive it, holds the XOR field.
+# Only a slice has a syndrome unit.
 set registers [get_cells -quiet u_decoder.u_syndrome.*]
-if {![llength $registers]} {
+if {$design eq "fec_slice" && ![llength $registers]} {
     error "no syndrome register found"
 }
-set data_pins [get_pins -of_objects $registers -filter "name == D"]
-set cone [get_fanin -to $data_pins -flat -only_cells]
+set cone {}
+if {[llength $registers]} {
+    set data_pins [get_pins -of_objects $registers -filter "name == D"]
+    set cone [get_fanin -to $data_pins -flat -only_cells]
+}
 set nets {}
 foreach cell $cone {
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -67,28 +71,21 @@ foreach name [dict keys $nets] {
 
 # The route step's log holds the global router's overflow, first and after
 # the repairs, and the slack that the repairs left at global route.
-set log [open $build_dir/logs/route.log]
-set text [read $log]
-close $log
-set over [regexp -all -inline {(\d+) gcell edges exceed the adjusted capacity} $text]
-set short [regexp -all -inline {(\d+) edges short of tracks} $text]
-if {[llength $over] < 4 || ![regexp {Tightest area ([^\n]*)} $text -> tightest]
-    || ![regexp {worst slack max (\S+)} $text -> setup] || ![regexp {worst slack min (\S+)} $text -> hold]} {
-    error "the route log lacks the global router's overflow or the slack at global route"
-}
+source [file join [file dirname $flow_dir] tools route_log.tcl]
+set figures [global_route_log $build_dir/logs/route.log]
 
 set report [open $place_dir/route_judge.txt w]
 puts $report "design            $design"
 puts $report "outline           $outline"
 puts $report [format "die_um            %.3f x %.3f" [microns [[$block getDieArea] dx]] [microns [[$block getDieArea] dy]]]
-puts $report "over_first        [lindex $over 1] gcell edges over the adjusted capacity"
-puts $report "over_repaired     [lindex $over 3] gcell edges over the adjusted capacity"
-puts $report "short_last        [lindex $short end] gcell edges short of tracks"
-puts $report "tightest          $tightest"
+puts $report "over_first        [dict get $figures over_first] gcell edges over the adjusted capacity"
+puts $report "over_repaired     [dict get $figures over_repaired] gcell edges over the adjusted capacity"
+puts $report "short_last        [dict get $figures short_last] gcell edges short of tracks"
+puts $report "tightest          [dict get $figures tightest]"
 puts $report [format "wire_um           %.0f" [microns $total]]
 puts $report "syndrome_cells    [llength $cone]"
 puts $report "syndrome_nets     [dict size $nets]"
 puts $report [format "syndrome_wire_um  %.0f" [microns $cone_length]]
-puts $report [format "setup_ps          %.1f" $setup]
-puts $report [format "hold_ps           %.1f" $hold]
+puts $report [format "setup_ps          %.1f" [dict get $figures setup]]
+puts $report [format "hold_ps           %.1f" [dict get $figures hold]]
 close $report
