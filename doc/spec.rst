@@ -2339,20 +2339,35 @@ partition port, which the shorter period reduces, so the bound at SS is
 expected to be tighter than the base's. The base misses the bound at FF with
 trees built the same way.
 
-The grade's constraints carry no hold allowance, and no figure for one is
-set. An allowance may be added on fec_stats' summary and trigger outputs
-once the grade's trees are measured, by the rule of section 13.8, as
-follows.
+The allowance was derived by the rule of section 13.8 from the grade's own
+layouts (run grade-03), and is shown below. M was set at FF by the paths
+from fec_stats' summary and trigger outputs into the top's port registers,
+as in the derivative, so the allowance stays on sum_* and trig_*.
 
-* M, A and S are taken at FF from the grade's own flat layout, laid out
-  without an allowance.
-* The allowance H is a minimum output delay of -H on sum_* and trig_*, the
-  least that makes the routed hold repair lift M to at least
-  S + 0.1 x A + 10 ps.
-* fec_stats' inputs and the slices' ports keep a minimum delay of 0, unless
-  the grade's layout shows that one of them sets M.
-* The bound is then judged again at SS and FF. At SS, M includes the setup
-  slack that the allowance's hold cells leave on those outputs.
+* Laid out without an allowance, the grade met the bound (S = 25.9 ps
+  against 44.7 ps at FF), but with only 18.8 ps to spare, less than the
+  25 ps by which the derivative's spread moved between layouts.
+* 10 ps added no hold cell, since the outputs already changed about 55 ps
+  after the mean clock arrival. The next layout's spread rose to 34.6 ps and
+  missed the bound of 32.9 ps at FF.
+* 60 ps is the least that lifts M to S + 0.1 x A + 10 ps = 76.1 ps, with S
+  taken at the larger of those spreads. It raised M from 64.3 ps to 89.9 ps
+  in the first layout with it. The closing layout keeps M = 79.1 ps, and
+  S = 23.7 ps against a bound of 50.6 ps at FF and 36.0 ps against 83.1 ps
+  at SS.
+
+The allowance is a minimum output delay of -60 ps on sum_* and trig_* in
+func mode. fec_stats' inputs and the slices' ports keep a minimum delay of
+0. The hold cells that it puts on those outputs leave their setup slack at
+about 8 ps in the flow, so these outputs are fec_stats' worst paths at SS.
+
+The top's registers depend on its own tree. With the base's list of clock
+buffers the tree builder put BUFx4 and BUFx8 cells into the trunk, and the
+top's registers came about 70 ps later than in the base, beyond what the
+partitions' clk pins may follow within their 240 ps split, so the spread
+reached 108.7 ps at SS. The grade's top builds its tree from BUFx8 and
+BUFx12f alone, which brought its registers level with the partitions'
+(run grade-03).
 
 14.9 Second stepping
 --------------------
