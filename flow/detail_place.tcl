@@ -26,6 +26,22 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend port_buffers [$inst getName]
     }
 }
+
+# Timing-driven placement may already have put a buffer at an input, which
+# buffer_ports then takes for the port's own and passes by. Where a level
+# asks for it, such a buffer is kept too, since repair later took one out
+# and left the port on logic.
+if {[info exists keep_port_rebuffers] && $keep_port_rebuffers} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+        set loads [[$port getNet] getITerms]
+        if {[llength $loads] != 1} continue
+        set inst [[lindex $loads 0] getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [$inst getName] ni $port_buffers} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
 set_dont_touch [get_cells $port_buffers]
 puts "[llength $port_buffers] port buffers kept"
 
