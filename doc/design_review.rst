@@ -442,7 +442,7 @@ Findings R17 to R22 came from that review and were fixed in the plan.
 
 Findings R23 to R26 concern the plan for release 1.3, the 1.2 GHz speed
 grade of section 14 of the specification, and were fixed in that plan. The
-runs that cover them are planned, and each is named here once it has run.
+runs that cover them are named below.
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +465,10 @@ runs that cover them are planned, and each is named here once it has run.
        inside. fec_stats' gate inputs go from 300 ps to 250 ps in the same
        way, and a slice's res_valid leaves within 250 ps (specification,
        section 14.4).
-     - Planned: the grade's sign-off of fec_slice_1200 and fec_stats_1200,
-       each with its own budget table, and flat timing of the grade with
-       propagated clocks (``make GRADE=1200 checks``).
+     - The grade's sign-off of fec_slice_1200 and fec_stats_1200, each
+       with its own budget table, and flat timing of the grade with
+       propagated clocks (``make GRADE=1200 checks``), both in run
+       signoff-07.
    * - R24 Vt assignment cannot speed up the SRAM paths
      - The grade was to close by Vt assignment and sizing alone, but a path
        that begins or ends at an SRAM keeps the macro's clock-to-output and
@@ -479,8 +480,8 @@ runs that cover them are planned, and each is named here once it has run.
        from clock to output and 75 ps of setup. Every read stays
        registered beside its macro, and figures through the macros are
        reported as estimates (specification, section 14.5).
-     - Planned: the sign-off of fec_slice_1200, whose SRAM paths are timed
-       on the typical view with the 10% derate.
+     - The sign-off of fec_slice_1200 in run signoff-07, whose SRAM paths
+       are timed on the typical view with the 10% derate.
    * - R25 The second stepping was frozen against the wrong layout
      - The second stepping's configurations compare the frozen items with
        the base's final layouts. The grade is placed and sized anew, so
@@ -492,8 +493,9 @@ runs that cover them are planned, and each is named here once it has run.
        databases with its logic unchanged, and fec_stats_1200_eco and
        dunite_fec_1200_eco compare their frozen items with the grade's
        final layouts in build/1200 (specification, section 14.9).
-     - Planned: the frozen check and the cells_added and cells_moved goals
-       of fec_stats_1200_eco and dunite_fec_1200_eco.
+     - The frozen check and the cells_added and cells_moved goals of
+       fec_stats_1200_eco and dunite_fec_1200_eco in run signoff-07
+       (runs grade-04 and signoff-07).
    * - R26 The reset lengths were not shown to hold at 833 ps
      - The minimum reset lengths of 40 ns and 60 ns are given in
        nanoseconds, which the locked testbench applies, while the stages
@@ -504,5 +506,5 @@ runs that cover them are planned, and each is named here once it has run.
        and 52.5 ns, against 35 ns and 53 ns at 1.0 GHz, because only the
        stages counted in core periods get shorter (specification, section
        14.6).
-     - Planned: the locked testbench's reset runs at the grade's period,
-       and the grade's gate-level runs.
+     - The locked testbench's reset runs at the grade's period, and the
+       grade's gate-level runs, in run signoff-07.
