@@ -2352,8 +2352,8 @@ as in the derivative, so the allowance stays on sum_* and trig_*.
   missed the bound of 32.9 ps at FF.
 * 60 ps is the least that lifts M to S + 0.1 x A + 10 ps = 76.1 ps, with S
   taken at the larger of those spreads. It raised M from 64.3 ps to 89.9 ps
-  in the first layout with it. The closing layout keeps M = 79.1 ps, and
-  S = 23.7 ps against a bound of 50.6 ps at FF and 36.0 ps against 83.1 ps
+  in the first layout with it. The closing layout keeps M = 78.6 ps, and
+  S = 28.4 ps against a bound of 49.2 ps at FF and 48.2 ps against 85.9 ps
   at SS.
 
 The allowance is a minimum output delay of -60 ps on sum_* and trig_* in
