@@ -493,6 +493,7 @@ handoff-eco: eco
 	rm -rf $(B)/handoff/eco/scripts
 	mkdir -p $(B)/handoff/eco/scripts
 	cp flow/stats_eco.tcl flow/fec_stats/eco_patch.tcl flow/eco_provision.tcl flow/top_revision.tcl $(B)/fec_stats/place/eco_provision.txt \
+	    $(if $(filter 1200,$(GRADE)),flow/fec_stats/grade_1200.tcl) \
 	    $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) $(B)/handoff/eco/scripts/
 	cd $(B)/handoff/eco/scripts && sha256sum * > SHA256SUMS
 
