@@ -84,9 +84,9 @@ include tools/checks.mk
 .PHONY: all synth place equiv early test check-model signoff signoff-outline views handoff handoff-outline FORCE
 # Every product: both outlines and the 1.2 GHz grade
 all:
-	$(MAKE) OUTLINE=base views
-	$(MAKE) OUTLINE=compact views
-	$(MAKE) GRADE=1200 views
+	$(MAKE) OUTLINE=base GRADE=1000 views
+	$(MAKE) OUTLINE=compact GRADE=1000 views
+	$(MAKE) OUTLINE=base GRADE=1200 views
 
 # ============================================================================
 # Synthesis
@@ -502,9 +502,9 @@ handoff-outline: $(LEVELS:%=handoff-%) handoff-eco
 # Every product: the base's views in build/handoff, the derivative's in
 # build/compact/handoff and the grade's in build/1200/handoff
 handoff:
-	$(MAKE) OUTLINE=base handoff-outline
-	$(MAKE) OUTLINE=compact handoff-outline
-	$(MAKE) GRADE=1200 handoff-outline
+	$(MAKE) OUTLINE=base GRADE=1000 handoff-outline
+	$(MAKE) OUTLINE=compact GRADE=1000 handoff-outline
+	$(MAKE) OUTLINE=base GRADE=1200 handoff-outline
 
 # ============================================================================
 # Equivalence
@@ -692,12 +692,12 @@ signoff-outline: $(LEVELS:%=signoff-%)
 .PHONY: signoff-base signoff-compact signoff-1200
 signoff:
 	mkdir -p build
-	$(MAKE) OUTLINE=base synth
-	$(MAKE) eco-source
+	$(MAKE) OUTLINE=base GRADE=1000 synth
+	$(MAKE) OUTLINE=base GRADE=1000 eco-source
 	failed=0; \
-	$(MAKE) OUTLINE=compact signoff-outline > build/signoff_compact.log 2>&1 & compact=$$!; \
-	$(MAKE) GRADE=1200 signoff-outline > build/signoff_1200.log 2>&1 & grade=$$!; \
-	$(MAKE) OUTLINE=base signoff-outline || failed=1; \
+	$(MAKE) OUTLINE=compact GRADE=1000 signoff-outline > build/signoff_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) OUTLINE=base GRADE=1200 signoff-outline > build/signoff_1200.log 2>&1 & grade=$$!; \
+	$(MAKE) OUTLINE=base GRADE=1000 signoff-outline || failed=1; \
 	wait $$compact || failed=1; \
 	grep -E '^SIGNOFF|^(PASS|FAIL)' build/signoff_compact.log || tail -20 build/signoff_compact.log; \
 	wait $$grade || failed=1; \
@@ -705,13 +705,13 @@ signoff:
 	exit $$failed
 
 signoff-base:
-	$(MAKE) OUTLINE=base signoff-outline
+	$(MAKE) OUTLINE=base GRADE=1000 signoff-outline
 
 signoff-compact:
-	$(MAKE) OUTLINE=compact signoff-outline
+	$(MAKE) OUTLINE=compact GRADE=1000 signoff-outline
 
 signoff-1200:
-	$(MAKE) GRADE=1200 signoff-outline
+	$(MAKE) OUTLINE=base GRADE=1200 signoff-outline
 
 signoff-dunite_fec: $(PARTITIONS:%=signoff-%)
 
