@@ -2321,8 +2321,12 @@ dunite_fec  5,892        5,904        0.3%       0
 ==========  ===========  ===========  =========  =============
 
 Every level met 833 ps by the synthesizer's layout estimate, with 1 to 4 ps
-to spare. Neither synthesis nor the layout settings of the first trial use
-SLVT cells.
+to spare. Neither synthesis nor the layout settings of the grade use SLVT
+cells. The routed grade holds 10.1% LVT cells in a slice, 11.5% in
+fec_stats and 15.3% at the top, against 2.1%, 4.9% and 9.9% in the base
+(run grade-02). The cost in leakage is small against the idle limit: at
+the typical corner cell leakage rises from 43.1 uW to 61.2 uW, and idle
+power stays at 1.8% of full load (3.008 of 171.085 mW, run grade-05).
 
 14.8 Hold allowance and spread bound
 ------------------------------------
