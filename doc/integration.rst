@@ -225,7 +225,8 @@ build/handoff/LEVEL, and those of the second stepping's fec_stats and top
 under build/handoff/eco, with the ECO script and its patch logic, its record
 of chain and clock leaf, and both patches in build/handoff/eco/scripts. The
 second stepping's slices are the base's. It writes the compact derivative's
-views in the same arrangement under build/compact/handoff (section 8).
+views in the same arrangement under build/compact/handoff (section 8), and
+the 1.2 GHz grade's under build/1200/handoff (section 9).
 
 
 8 Compact derivative
@@ -283,10 +284,13 @@ SRAM power in the IR-drop analysis  2 and 3 mW, 52 mW at full load  2.4 and 3.6 
 views                               build/handoff                   build/1200/handoff
 ==================================  ==============================  ==============================
 
-The views of each level are written by ``make GRADE=1200 handoff-outline``
-under build/1200/handoff/LEVEL. Those of the second stepping's fec_stats and
+The views of each level are written by ``make handoff``, or by
+``make GRADE=1200 handoff-outline`` for the grade alone, under
+build/1200/handoff/LEVEL. Those of the second stepping's fec_stats and
 top are under build/1200/handoff/eco, with the ECO's scripts and patches in
-build/1200/handoff/eco/scripts, and its slices are the grade's. The
+build/1200/handoff/eco/scripts, among them the grade's settings of
+fec_stats (grade_1200.tcl), whose eco_vt gives the LVT flavour of the
+hooks, taps and spare gates. Its slices are the grade's. The
 constraints in the hand-off are the grade's own files, with no base file to
 source.
 
