@@ -841,7 +841,17 @@ that netlist and the early sign-off of each level, and a short script that
 holds the placed design and the flow's settings to the floorplan and scan
 targets. It also places the compact derivative's slice and fec_stats, runs
 the early sign-off of the derivative's three levels, and runs the floorplan
-check and its self-test on the placed partitions of both outlines.
+check and its self-test on the placed partitions of both outlines. For the
+1.2 GHz grade it synthesizes the three levels at 833 ps and runs their
+early sign-off.
+
+The grade has its own configurations (fec_slice_1200, fec_stats_1200,
+dunite_fec_1200 and the second stepping's fec_stats_1200_eco and
+dunite_fec_1200_eco) with the same testbench, models and checks, run at the
+grade's period from its design descriptions. The testbench is not changed
+for the grade, so its known gaps above hold for it as they are. The
+project's own checks of section 5 run on the grade's layouts at 833 ps in
+the same ``make signoff``.
 
 
 5 Project scripts
