@@ -73,3 +73,16 @@ signoff-06,fec_stats_compact,sign-off,57.9,0.0,9.9,0,0,1536.5,cbd8b13
 signoff-06,dunite_fec_compact,sign-off,65.6,0.0,8.7,0,0,1851.0,cbd8b13
 signoff-06,fec_stats_compact_eco,sign-off,55.1,0.0,10.8,0,0,1536.5,cbd8b13
 signoff-06,dunite_fec_compact_eco,sign-off,65.6,0.0,8.7,0,0,1851.0,cbd8b13
+grade-01,fec_slice_1200,detailed placement,45.1,0.0,-,-,-,-,9885990
+grade-01,fec_stats_1200,detailed placement,54.6,0.0,-,-,-,-,9885990
+grade-01,dunite_fec_1200,detailed placement,80.4,0.0,-,-,-,-,9885990
+grade-01,fec_slice_1200,final,18.6,0.0,13.5,-,-,-,9885990
+grade-01,fec_stats_1200,final,15.3,0.0,8.5,-,-,-,9885990
+grade-01,dunite_fec_1200,final,6.9,0.0,6.4,-,-,-,9885990
+grade-01,fec_slice_1200,global route,23.1,0.0,13.4,0,-,-,48c18c6
+grade-01,fec_stats_1200,global route,18.5,0.0,11.9,1,-,-,48c18c6
+grade-02,fec_slice_1200,final,20.9,0.0,12.0,0,0,-,450f2aa
+grade-02,fec_stats_1200,final,8.1,0.0,9.1,0,0,-,450f2aa
+grade-02,dunite_fec_1200,final,7.2,0.0,13.3,0,0,-,450f2aa
+grade-04,fec_stats_1200_eco,stats_eco with RVT stock,-93.2,-3459.9,8.3,-,-,-,4bd587c
+grade-04,fec_stats_1200_eco,stats_eco with LVT stock,7.8,0.0,-,-,-,-,450f2aa
