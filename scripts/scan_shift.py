@@ -118,7 +118,8 @@ def platform_dir():
 
 # Run-time copies of the kit's cell models. The project's models stand in
 # for the kit's cells of the same name, and the flavours other than RVT,
-# which the kit does not model, take renamed copies of the RVT models.
+# which the kit does not model, take renamed copies of the RVT models, the
+# project's own among them (repair may give a tie cell another flavour).
 def cell_library(masters, work):
     models = sorted((ROOT / "rtl/models").glob("*.sv"))
     own = set().union(*(defined_modules(path.read_text()) for path in models))
@@ -145,6 +146,16 @@ def cell_library(masters, work):
         for suffix in flavours:
             copy = re.sub(rf"{KIT_SUFFIX}\b", suffix, without_primitives)
             target = library / f"{path.stem}{suffix}.v"
+            target.write_text(copy)
+            files.append(target)
+            defined |= defined_modules(copy)
+    for path in models:
+        text = path.read_text()
+        if not re.search(rf"^module\s+\w+{KIT_SUFFIX}\b", text, flags=re.M):
+            continue
+        for suffix in flavours:
+            copy = re.sub(rf"{KIT_SUFFIX}\b", suffix, text)
+            target = library / f"{path.stem.removesuffix(KIT_SUFFIX)}{suffix}.sv"
             target.write_text(copy)
             files.append(target)
             defined |= defined_modules(copy)
