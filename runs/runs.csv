@@ -86,3 +86,8 @@ grade-02,fec_stats_1200,final,8.1,0.0,9.1,0,0,-,450f2aa
 grade-02,dunite_fec_1200,final,7.2,0.0,13.3,0,0,-,450f2aa
 grade-04,fec_stats_1200_eco,stats_eco with RVT stock,-93.2,-3459.9,8.3,-,-,-,4bd587c
 grade-04,fec_stats_1200_eco,stats_eco with LVT stock,7.8,0.0,-,-,-,-,450f2aa
+signoff-07,fec_slice_1200,sign-off,30.2,0.0,11.5,0,0,6333.6,4976a6d
+signoff-07,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,4976a6d
+signoff-07,dunite_fec_1200,sign-off,48.6,0.0,12.0,0,0,1860.5,4976a6d
+signoff-07,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,4976a6d
+signoff-07,dunite_fec_1200_eco,sign-off,48.6,0.0,12.0,0,0,1860.5,4976a6d

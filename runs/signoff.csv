@@ -37,6 +37,84 @@ dunite_fec,setup_slack_ns,0.121048
 dunite_fec,synth_cells,5887
 dunite_fec,timed_endpoints,14320
 dunite_fec,wire_length_um,158217
+dunite_fec_1200,bench_back_to_back_trigger_seq,36
+dunite_fec_1200,bench_cancelled_reads,3
+dunite_fec_1200,bench_capture_dropped_at_nominal_rate,0
+dunite_fec_1200,bench_capture_max_latency_cycles,240
+dunite_fec_1200,bench_cycles,38716
+dunite_fec_1200,bench_dropped_codewords,74
+dunite_fec_1200,bench_first_beat_after_core_reset_cycles,2
+dunite_fec_1200,bench_first_frame_after_ring_reset_cycles,3
+dunite_fec_1200,bench_first_write_after_core_reset_ring_cycles,5
+dunite_fec_1200,bench_framing_max_latency_cycles,272
+dunite_fec_1200,bench_idle_end_ns,7824
+dunite_fec_1200,bench_idle_ns,5000
+dunite_fec_1200,bench_idle_start_ns,2824
+dunite_fec_1200,bench_intervals_dropped,0
+dunite_fec_1200,bench_isolated_codewords,737
+dunite_fec_1200,bench_release_crossing_ns,108.8
+dunite_fec_1200,bench_slice_cycles_per_codeword,78.5
+dunite_fec_1200,bench_throughput_gbps,316.2
+dunite_fec_1200,bench_workload_cycles_per_codeword,80.27
+dunite_fec_1200,bench_workload_cycles_per_codeword_slice0,80.39
+dunite_fec_1200,bench_workload_cycles_per_codeword_slice1,80.33
+dunite_fec_1200,bench_workload_cycles_per_codeword_slice2,80.4
+dunite_fec_1200,bench_workload_cycles_per_codeword_slice3,80.01
+dunite_fec_1200,bench_workload_end_ns,9825
+dunite_fec_1200,bench_workload_start_ns,2290
+dunite_fec_1200,cell_area_um2,1860.48
+dunite_fec_1200,core_area_um2,95713.2
+dunite_fec_1200,die_area_um2,97146.5
+dunite_fec_1200,excepted_endpoints,344
+dunite_fec_1200,exceptions,14
+dunite_fec_1200,hold_slack_ns,0.011998
+dunite_fec_1200,max_delays_ns,0.833
+dunite_fec_1200,period_ns,0.833
+dunite_fec_1200,power_mw,111.586
+dunite_fec_1200,setup_slack_ns,0.048565
+dunite_fec_1200,synth_cells,5899
+dunite_fec_1200,timed_endpoints,14320
+dunite_fec_1200,wire_length_um,157899
+dunite_fec_1200_eco,bench_back_to_back_trigger_seq,36
+dunite_fec_1200_eco,bench_cancelled_reads,3
+dunite_fec_1200_eco,bench_capture_dropped_at_nominal_rate,0
+dunite_fec_1200_eco,bench_capture_max_latency_cycles,240
+dunite_fec_1200_eco,bench_cycles,38716
+dunite_fec_1200_eco,bench_dropped_codewords,74
+dunite_fec_1200_eco,bench_first_beat_after_core_reset_cycles,2
+dunite_fec_1200_eco,bench_first_frame_after_ring_reset_cycles,3
+dunite_fec_1200_eco,bench_first_write_after_core_reset_ring_cycles,5
+dunite_fec_1200_eco,bench_flush_sweep_trials,10
+dunite_fec_1200_eco,bench_framing_max_latency_cycles,272
+dunite_fec_1200_eco,bench_idle_end_ns,7824
+dunite_fec_1200_eco,bench_idle_ns,5000
+dunite_fec_1200_eco,bench_idle_start_ns,2824
+dunite_fec_1200_eco,bench_intervals_dropped,0
+dunite_fec_1200_eco,bench_isolated_codewords,737
+dunite_fec_1200_eco,bench_release_crossing_ns,108.8
+dunite_fec_1200_eco,bench_slice_cycles_per_codeword,78.5
+dunite_fec_1200_eco,bench_throughput_gbps,316.2
+dunite_fec_1200_eco,bench_workload_cycles_per_codeword,80.27
+dunite_fec_1200_eco,bench_workload_cycles_per_codeword_slice0,80.39
+dunite_fec_1200_eco,bench_workload_cycles_per_codeword_slice1,80.33
+dunite_fec_1200_eco,bench_workload_cycles_per_codeword_slice2,80.4
+dunite_fec_1200_eco,bench_workload_cycles_per_codeword_slice3,80.01
+dunite_fec_1200_eco,bench_workload_end_ns,9825
+dunite_fec_1200_eco,bench_workload_start_ns,2290
+dunite_fec_1200_eco,cell_area_um2,1860.48
+dunite_fec_1200_eco,core_area_um2,95713.2
+dunite_fec_1200_eco,die_area_um2,97146.5
+dunite_fec_1200_eco,eco_cells_added_moved,0
+dunite_fec_1200_eco,excepted_endpoints,344
+dunite_fec_1200_eco,exceptions,14
+dunite_fec_1200_eco,hold_slack_ns,0.011998
+dunite_fec_1200_eco,max_delays_ns,0.833
+dunite_fec_1200_eco,period_ns,0.833
+dunite_fec_1200_eco,power_mw,111.611
+dunite_fec_1200_eco,setup_slack_ns,0.048565
+dunite_fec_1200_eco,synth_cells,5899
+dunite_fec_1200_eco,timed_endpoints,14320
+dunite_fec_1200_eco,wire_length_um,157899
 dunite_fec_compact,bench_back_to_back_trigger_seq,36
 dunite_fec_compact,bench_cancelled_reads,3
 dunite_fec_compact,bench_capture_dropped_at_nominal_rate,0
@@ -193,6 +271,44 @@ fec_slice,setup_slack_ns,0.080766
 fec_slice,synth_cells,37472
 fec_slice,timed_endpoints,23896
 fec_slice,wire_length_um,274128
+fec_slice_1200,bench_back_to_back_trigger_seq,36
+fec_slice_1200,bench_cancelled_reads,3
+fec_slice_1200,bench_capture_dropped_at_nominal_rate,0
+fec_slice_1200,bench_capture_max_latency_cycles,240
+fec_slice_1200,bench_cycles,38716
+fec_slice_1200,bench_dropped_codewords,74
+fec_slice_1200,bench_first_beat_after_core_reset_cycles,2
+fec_slice_1200,bench_first_frame_after_ring_reset_cycles,3
+fec_slice_1200,bench_first_write_after_core_reset_ring_cycles,5
+fec_slice_1200,bench_framing_max_latency_cycles,272
+fec_slice_1200,bench_idle_end_ns,7824
+fec_slice_1200,bench_idle_ns,5000
+fec_slice_1200,bench_idle_start_ns,2824
+fec_slice_1200,bench_intervals_dropped,0
+fec_slice_1200,bench_isolated_codewords,737
+fec_slice_1200,bench_release_crossing_ns,108.8
+fec_slice_1200,bench_slice_cycles_per_codeword,78.5
+fec_slice_1200,bench_throughput_gbps,316.2
+fec_slice_1200,bench_workload_cycles_per_codeword,80.27
+fec_slice_1200,bench_workload_cycles_per_codeword_slice0,80.39
+fec_slice_1200,bench_workload_cycles_per_codeword_slice1,80.33
+fec_slice_1200,bench_workload_cycles_per_codeword_slice2,80.4
+fec_slice_1200,bench_workload_cycles_per_codeword_slice3,80.01
+fec_slice_1200,bench_workload_end_ns,9825
+fec_slice_1200,bench_workload_start_ns,2290
+fec_slice_1200,cell_area_um2,6333.6
+fec_slice_1200,core_area_um2,16634.6
+fec_slice_1200,die_area_um2,17374.7
+fec_slice_1200,excepted_endpoints,356
+fec_slice_1200,exceptions,10
+fec_slice_1200,hold_slack_ns,0.01149
+fec_slice_1200,max_delays_ns,0.833
+fec_slice_1200,period_ns,0.833
+fec_slice_1200,power_mw,21.4298
+fec_slice_1200,setup_slack_ns,0.030193
+fec_slice_1200,synth_cells,38244
+fec_slice_1200,timed_endpoints,23896
+fec_slice_1200,wire_length_um,281847
 fec_slice_compact,bench_back_to_back_trigger_seq,36
 fec_slice_compact,bench_cancelled_reads,3
 fec_slice_compact,bench_capture_dropped_at_nominal_rate,0
@@ -269,6 +385,84 @@ fec_stats,setup_slack_ns,0.067373
 fec_stats,synth_cells,8582
 fec_stats,timed_endpoints,8310
 fec_stats,wire_length_um,91832.2
+fec_stats_1200,bench_back_to_back_trigger_seq,36
+fec_stats_1200,bench_cancelled_reads,3
+fec_stats_1200,bench_capture_dropped_at_nominal_rate,0
+fec_stats_1200,bench_capture_max_latency_cycles,240
+fec_stats_1200,bench_cycles,38716
+fec_stats_1200,bench_dropped_codewords,74
+fec_stats_1200,bench_first_beat_after_core_reset_cycles,2
+fec_stats_1200,bench_first_frame_after_ring_reset_cycles,3
+fec_stats_1200,bench_first_write_after_core_reset_ring_cycles,5
+fec_stats_1200,bench_framing_max_latency_cycles,272
+fec_stats_1200,bench_idle_end_ns,7824
+fec_stats_1200,bench_idle_ns,5000
+fec_stats_1200,bench_idle_start_ns,2824
+fec_stats_1200,bench_intervals_dropped,0
+fec_stats_1200,bench_isolated_codewords,737
+fec_stats_1200,bench_release_crossing_ns,108.8
+fec_stats_1200,bench_slice_cycles_per_codeword,78.5
+fec_stats_1200,bench_throughput_gbps,316.2
+fec_stats_1200,bench_workload_cycles_per_codeword,80.27
+fec_stats_1200,bench_workload_cycles_per_codeword_slice0,80.39
+fec_stats_1200,bench_workload_cycles_per_codeword_slice1,80.33
+fec_stats_1200,bench_workload_cycles_per_codeword_slice2,80.4
+fec_stats_1200,bench_workload_cycles_per_codeword_slice3,80.01
+fec_stats_1200,bench_workload_end_ns,9825
+fec_stats_1200,bench_workload_start_ns,2290
+fec_stats_1200,cell_area_um2,1536.5
+fec_stats_1200,core_area_um2,7884.27
+fec_stats_1200,die_area_um2,8538.85
+fec_stats_1200,excepted_endpoints,2644
+fec_stats_1200,exceptions,11
+fec_stats_1200,hold_slack_ns,0.01077
+fec_stats_1200,max_delays_ns,1.496
+fec_stats_1200,period_ns,0.833
+fec_stats_1200,power_mw,21.9066
+fec_stats_1200,setup_slack_ns,0.026955
+fec_stats_1200,synth_cells,8540
+fec_stats_1200,timed_endpoints,8310
+fec_stats_1200,wire_length_um,94430.1
+fec_stats_1200_eco,bench_back_to_back_trigger_seq,36
+fec_stats_1200_eco,bench_cancelled_reads,3
+fec_stats_1200_eco,bench_capture_dropped_at_nominal_rate,0
+fec_stats_1200_eco,bench_capture_max_latency_cycles,240
+fec_stats_1200_eco,bench_cycles,38716
+fec_stats_1200_eco,bench_dropped_codewords,74
+fec_stats_1200_eco,bench_first_beat_after_core_reset_cycles,2
+fec_stats_1200_eco,bench_first_frame_after_ring_reset_cycles,3
+fec_stats_1200_eco,bench_first_write_after_core_reset_ring_cycles,5
+fec_stats_1200_eco,bench_flush_sweep_trials,10
+fec_stats_1200_eco,bench_framing_max_latency_cycles,272
+fec_stats_1200_eco,bench_idle_end_ns,7824
+fec_stats_1200_eco,bench_idle_ns,5000
+fec_stats_1200_eco,bench_idle_start_ns,2824
+fec_stats_1200_eco,bench_intervals_dropped,0
+fec_stats_1200_eco,bench_isolated_codewords,737
+fec_stats_1200_eco,bench_release_crossing_ns,108.8
+fec_stats_1200_eco,bench_slice_cycles_per_codeword,78.5
+fec_stats_1200_eco,bench_throughput_gbps,316.2
+fec_stats_1200_eco,bench_workload_cycles_per_codeword,80.27
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice0,80.39
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice1,80.33
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice2,80.4
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice3,80.01
+fec_stats_1200_eco,bench_workload_end_ns,9825
+fec_stats_1200_eco,bench_workload_start_ns,2290
+fec_stats_1200_eco,cell_area_um2,1536.5
+fec_stats_1200_eco,core_area_um2,7884.27
+fec_stats_1200_eco,die_area_um2,8538.85
+fec_stats_1200_eco,eco_cells_added_moved,0
+fec_stats_1200_eco,excepted_endpoints,2644
+fec_stats_1200_eco,exceptions,11
+fec_stats_1200_eco,hold_slack_ns,0.012475
+fec_stats_1200_eco,max_delays_ns,1.496
+fec_stats_1200_eco,period_ns,0.833
+fec_stats_1200_eco,power_mw,21.9325
+fec_stats_1200_eco,setup_slack_ns,0.029233
+fec_stats_1200_eco,synth_cells,8598
+fec_stats_1200_eco,timed_endpoints,8374
+fec_stats_1200_eco,wire_length_um,99017
 fec_stats_compact,bench_back_to_back_trigger_seq,36
 fec_stats_compact,bench_cancelled_reads,3
 fec_stats_compact,bench_capture_dropped_at_nominal_rate,0
