@@ -281,6 +281,8 @@ clk in func mode                    1.0 GHz                         1.2 GHz, 833
 reset pins inside the block         maximum delay 1 ns              maximum delay 833 ps
 SRAM power in the IR-drop analysis  2 and 3 mW, 52 mW at full load  2.4 and 3.6 mW, 62.4 mW at
                                                                     full load
+spare clusters at the top           18; 21 registers beyond 25 um   23; every register within
+                                                                    25 um
 views                               build/handoff                   build/1200/handoff
 ==================================  ==============================  ==============================
 

@@ -1895,9 +1895,11 @@ placement that lies more than 25 um from every cluster also gets a cluster
 of its own at its place (setting spare_reach_fill), found in a second trial
 placement by timing as the real one is. A register that the real placement
 still leaves beyond reach gets a cluster beside it after legalization, made
-like the grid's first cluster, so that the reach holds at every level. In the base two lone registers in the top's channels lay 68
-and 78 um from a cluster (section 12.2). fec_stats carries the hooks, taps
-and spare region of section 11.1 as in the base.
+like the grid's first cluster, so that the reach holds at every level. In
+the base's top 21 registers lie beyond reach, two lone ones in the channels
+68 and 78 um from a cluster and 19 between 25 and 27.5 um (section 12.2).
+fec_stats carries the hooks, taps and spare region of section 11.1 as in
+the base.
 
 The table gives each level's spares in its final layout (run signoff-06),
 counted as in section 12.2 (design review, finding R20).
@@ -2025,7 +2027,10 @@ compact  FF      87.2 ps   296.3 ps  57.5 ps   31.8 ps
 The 1.2 GHz speed grade is the base revision closed at a core clock of
 833 ps. Its RTL, function, register map and ID are the base's, and so are its
 outline, pins, macro places, power grid, spare cells, hooks, taps and spare
-region. Only the implementation differs. The grade is synthesized at 833 ps
+region. The grade's top adds to the base's spare grid a cluster beside any
+register that its placement leaves beyond the 25 um reach, by the rule of
+section 13.6, since the base's grid left 46 of them (run grade-06). Only the
+implementation differs. The grade is synthesized at 833 ps
 with a Vt assignment of its own, placed and sized in the base's floorplan,
 and given clock trees built as in the base. The base and the compact
 derivative stay as released in 1.2.
