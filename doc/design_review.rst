@@ -467,8 +467,8 @@ runs that cover them are named below.
        section 14.4).
      - The grade's sign-off of fec_slice_1200 and fec_stats_1200, each
        with its own budget table, and flat timing of the grade with
-       propagated clocks (``make GRADE=1200 checks``), both in run
-       signoff-07.
+       propagated clocks (``make GRADE=1200 checks``), both in runs
+       signoff-07 and signoff-08.
    * - R24 Vt assignment cannot speed up the SRAM paths
      - The grade was to close by Vt assignment and sizing alone, but a path
        that begins or ends at an SRAM keeps the macro's clock-to-output and
@@ -480,8 +480,8 @@ runs that cover them are named below.
        from clock to output and 75 ps of setup. Every read stays
        registered beside its macro, and figures through the macros are
        reported as estimates (specification, section 14.5).
-     - The sign-off of fec_slice_1200 in run signoff-07, whose SRAM paths
-       are timed on the typical view with the 10% derate.
+     - The sign-off of fec_slice_1200 in runs signoff-07 and signoff-08,
+       whose SRAM paths are timed on the typical view with the 10% derate.
    * - R25 The second stepping was frozen against the wrong layout
      - The second stepping's configurations compare the frozen items with
        the base's final layouts. The grade is placed and sized anew, so
@@ -494,8 +494,8 @@ runs that cover them are named below.
        dunite_fec_1200_eco compare their frozen items with the grade's
        final layouts in build/1200 (specification, section 14.9).
      - The frozen check and the cells_added and cells_moved goals of
-       fec_stats_1200_eco and dunite_fec_1200_eco in run signoff-07
-       (runs grade-04 and signoff-07).
+       fec_stats_1200_eco and dunite_fec_1200_eco in runs signoff-07 and
+       signoff-08 (runs grade-04, signoff-07 and signoff-08).
    * - R26 The reset lengths were not shown to hold at 833 ps
      - The minimum reset lengths of 40 ns and 60 ns are given in
        nanoseconds, which the locked testbench applies, while the stages
@@ -507,4 +507,4 @@ runs that cover them are named below.
        stages counted in core periods get shorter (specification, section
        14.6).
      - The locked testbench's reset runs at the grade's period, and the
-       grade's gate-level runs, in run signoff-07.
+       grade's gate-level runs, in runs signoff-07 and signoff-08.

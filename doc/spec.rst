@@ -2361,9 +2361,11 @@ as in the derivative, so the allowance stays on sum_* and trig_*.
   missed the bound of 32.9 ps at FF.
 * 60 ps is the least that lifts M to S + 0.1 x A + 10 ps = 76.1 ps, with S
   taken at the larger of those spreads. It raised M from 64.3 ps to 89.9 ps
-  in the first layout with it. The closing layout keeps M = 78.6 ps, and
-  S = 28.4 ps against a bound of 49.2 ps at FF and 48.2 ps against 85.9 ps
-  at SS.
+  in the first layout with it. The layout of signoff-07 kept M = 78.6 ps,
+  and S = 28.4 ps against a bound of 49.2 ps at FF. The closing layout of
+  signoff-08, with the top's spare fill (run grade-06), keeps M = 78.1 ps,
+  and S = 42.2 ps against a bound of 47.0 ps at FF and 64.4 ps against
+  122.8 ps at SS.
 
 The allowance is a minimum output delay of -60 ps on sum_* and trig_* in
 func mode. fec_stats' inputs and the slices' ports keep a minimum delay of
@@ -2376,7 +2378,9 @@ top's registers came about 70 ps later than in the base, beyond what the
 partitions' clk pins may follow within their 240 ps split, so the spread
 reached 108.7 ps at SS. The grade's top builds its tree from BUFx8 and
 BUFx12f alone, which brought its registers level with the partitions'
-(run grade-03).
+(run grade-03). In the closing layout, whose placement the top's spare fill
+changed, the top's registers arrive 54 to 60 ps after the partitions' at
+SS, and the spread meets its bound at FF by 4.8 ps (run grade-06).
 
 14.9 Second stepping
 --------------------

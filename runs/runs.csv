@@ -91,3 +91,19 @@ signoff-07,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,4976a6d
 signoff-07,dunite_fec_1200,sign-off,48.6,0.0,12.0,0,0,1860.5,4976a6d
 signoff-07,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,4976a6d
 signoff-07,dunite_fec_1200_eco,sign-off,48.6,0.0,12.0,0,0,1860.5,4976a6d
+grade-06,dunite_fec_1200,final,-3.4,-9.7,5.3,0,0,-,5f5e120
+signoff-08,fec_slice,sign-off,80.8,0.0,7.3,0,0,6174.4,5f5e120
+signoff-08,fec_stats,sign-off,67.4,0.0,9.8,0,0,1517.2,5f5e120
+signoff-08,dunite_fec,sign-off,121.0,0.0,3.4,0,0,1890.0,5f5e120
+signoff-08,fec_stats_eco,sign-off,67.5,0.0,9.9,0,0,1517.2,5f5e120
+signoff-08,dunite_fec_eco,sign-off,115.6,0.0,3.4,0,0,1890.0,5f5e120
+signoff-08,fec_slice_compact,sign-off,54.6,0.0,9.1,0,0,6177.5,5f5e120
+signoff-08,fec_stats_compact,sign-off,57.9,0.0,9.9,0,0,1536.5,5f5e120
+signoff-08,dunite_fec_compact,sign-off,65.6,0.0,8.7,0,0,1851.0,5f5e120
+signoff-08,fec_stats_compact_eco,sign-off,55.1,0.0,10.8,0,0,1536.5,5f5e120
+signoff-08,dunite_fec_compact_eco,sign-off,65.6,0.0,8.7,0,0,1851.0,5f5e120
+signoff-08,fec_slice_1200,sign-off,30.2,0.0,11.5,0,0,6333.6,5f5e120
+signoff-08,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,5f5e120
+signoff-08,dunite_fec_1200,sign-off,66.6,0.0,3.7,0,0,1871.7,5f5e120
+signoff-08,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,5f5e120
+signoff-08,dunite_fec_1200_eco,sign-off,66.6,0.0,3.7,0,0,1871.7,5f5e120

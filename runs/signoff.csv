@@ -62,19 +62,19 @@ dunite_fec_1200,bench_workload_cycles_per_codeword_slice2,80.4
 dunite_fec_1200,bench_workload_cycles_per_codeword_slice3,80.01
 dunite_fec_1200,bench_workload_end_ns,9825
 dunite_fec_1200,bench_workload_start_ns,2290
-dunite_fec_1200,cell_area_um2,1860.48
+dunite_fec_1200,cell_area_um2,1871.69
 dunite_fec_1200,core_area_um2,95713.2
 dunite_fec_1200,die_area_um2,97146.5
 dunite_fec_1200,excepted_endpoints,344
 dunite_fec_1200,exceptions,14
-dunite_fec_1200,hold_slack_ns,0.011998
+dunite_fec_1200,hold_slack_ns,0.00371
 dunite_fec_1200,max_delays_ns,0.833
 dunite_fec_1200,period_ns,0.833
-dunite_fec_1200,power_mw,111.586
-dunite_fec_1200,setup_slack_ns,0.048565
+dunite_fec_1200,power_mw,111.395
+dunite_fec_1200,setup_slack_ns,0.066554
 dunite_fec_1200,synth_cells,5899
 dunite_fec_1200,timed_endpoints,14320
-dunite_fec_1200,wire_length_um,157899
+dunite_fec_1200,wire_length_um,157320
 dunite_fec_1200_eco,bench_back_to_back_trigger_seq,36
 dunite_fec_1200_eco,bench_cancelled_reads,3
 dunite_fec_1200_eco,bench_capture_dropped_at_nominal_rate,0
@@ -101,20 +101,20 @@ dunite_fec_1200_eco,bench_workload_cycles_per_codeword_slice2,80.4
 dunite_fec_1200_eco,bench_workload_cycles_per_codeword_slice3,80.01
 dunite_fec_1200_eco,bench_workload_end_ns,9825
 dunite_fec_1200_eco,bench_workload_start_ns,2290
-dunite_fec_1200_eco,cell_area_um2,1860.48
+dunite_fec_1200_eco,cell_area_um2,1871.69
 dunite_fec_1200_eco,core_area_um2,95713.2
 dunite_fec_1200_eco,die_area_um2,97146.5
 dunite_fec_1200_eco,eco_cells_added_moved,0
 dunite_fec_1200_eco,excepted_endpoints,344
 dunite_fec_1200_eco,exceptions,14
-dunite_fec_1200_eco,hold_slack_ns,0.011998
+dunite_fec_1200_eco,hold_slack_ns,0.00371
 dunite_fec_1200_eco,max_delays_ns,0.833
 dunite_fec_1200_eco,period_ns,0.833
-dunite_fec_1200_eco,power_mw,111.611
-dunite_fec_1200_eco,setup_slack_ns,0.048565
+dunite_fec_1200_eco,power_mw,111.421
+dunite_fec_1200_eco,setup_slack_ns,0.066554
 dunite_fec_1200_eco,synth_cells,5899
 dunite_fec_1200_eco,timed_endpoints,14320
-dunite_fec_1200_eco,wire_length_um,157899
+dunite_fec_1200_eco,wire_length_um,157320
 dunite_fec_compact,bench_back_to_back_trigger_seq,36
 dunite_fec_compact,bench_cancelled_reads,3
 dunite_fec_compact,bench_capture_dropped_at_nominal_rate,0
