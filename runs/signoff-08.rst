@@ -70,10 +70,43 @@ spare cells, clusters          209, 19         253, 23
 registers beyond 25 um         46              0
 =============================  ==============  ==============
 
+The grade and the base are compared by level below, from this run
+(sign-off extraction, slow corner for setup, worst corner for hold; the
+Vt shares are the final layouts' own counts).
+
+===============================  ==================  ==================  ==================
+Figure, base / grade             fec_slice           fec_stats           dunite_fec
+===============================  ==================  ==================  ==================
+clk period (ps)                  1,000 / 833         1,000 / 833         1,000 / 833
+setup slack (ps)                 +80.8 / +30.2       +67.4 / +27.0       +121.0 / +66.6
+hold slack (ps)                  +7.3 / +11.5        +9.8 / +10.8        +3.4 / +3.7
+port register skew (ps)          18.5 / 15.0         7.0 / 4.6           13.7 / 10.0
+clock latency, mean (ps)         269.4 / 275.5       247.6 / 247.1       475.4 / 509.5
+synthesized cells                37,472 / 38,244     8,582 / 8,540       5,887 / 5,899
+placed cells                     41,641 / 43,085     10,508 / 10,605     14,143 / 13,610
+cell area (um2)                  6,174.4 / 6,333.6   1,517.2 / 1,536.5   1,890.0 / 1,871.7
+LVT share, final                 2.1% / 10.1%        4.9% / 11.5%        9.9% / 13.2%
+SLVT share                       0% / 0%             0% / 0%             0% / 0%
+power, sign-off (mW)             18.95 / 21.43       19.15 / 21.91       98.35 / 111.39
+leakage, sign-off (mW)           0.652 / 0.655       0.518 / 0.519       0.004 / 0.005
+static IR drop                   0.35% / 0.40%       0.39% / 0.27%       0.37% / 0.42%
+spare cells                      572 / 583           355 / 355           198 / 253
+DRC and LVS                      pass / pass         pass / pass         pass / pass
+===============================  ==================  ==================  ==================
+
+Sign-off's power and leakage include the SRAMs at their scaled power (2.4
+and 3.6 mW in the grade). Flat timing, insertion delay, spread and idle
+power of both products are given below with the project's scripts.
+
 The grade's second stepping again added, moved, removed and resized no
 cell at fec_stats or at the top, rerouted 692 and 4 nets, passed its
 frozen checks against the grade's own final layouts, and keeps the top's
-figures above.
+figures above. Its fec_stats has setup +29.2 ps and hold +12.5 ps, against
++67.5 and +9.9 ps in the base's second stepping, whose top has +115.6 and
++3.4 ps. The hist2 increment path keeps +21.6 ps with the hooks and
++26.3 ps with the change against its 663 ps bound (grade-04), since the
+grade's fec_stats configurations recorded the same figures as in
+signoff-07.
 
 The project's scripts, base / derivative / grade, first stepping: flat
 timing setup +87.4 / +59.1 / +20.9 ps at SS and hold +5.3 / +10.1 / +5.3 ps
