@@ -259,7 +259,8 @@ A chip may carry either part. The derivative's sign-off configurations are
 signoff/LEVEL_compact.toml and signoff/LEVEL_compact_eco.toml, and its
 layouts are built with ``make OUTLINE=compact``. Its constraints in the
 hand-off are single files, the base's followed by the derivative's changes.
-The figures of the derivative's closing run are given in the README.
+The figures of the derivative's closing run are given in the release notes,
+section 4.2.
 
 
 9 1.2 GHz speed grade
@@ -300,4 +301,4 @@ Shift mode, ring_clk, the port budgets at the pins, the insertion delay
 limit of 595 ps at SS, the reset lengths and every other requirement of
 sections 1 to 7 hold for the grade unchanged. The measured figures in those
 sections are the base's, and those of the grade's closing run are given in
-the README.
+the release notes, section 4.3.

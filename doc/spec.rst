@@ -2408,5 +2408,6 @@ grade.
 
 The grade is judged against the targets of the statement of work with the
 budgets and rules of this section. Its closing figures are given in the
-README's targets table for the grade, and each names the run record of the
-grade (grade-01 onwards) that gave it.
+targets table for the grade in the release notes, section 4.3, and each
+names the run that gave it, signoff-08 or a run record of the grade
+(grade-01 onwards).

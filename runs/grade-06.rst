@@ -73,4 +73,5 @@ The worst sign-off hold path, +3.7 ps at FF, is a scan link inside the
 top's register block (u_registers.core_rdata[30] to core_rdata[31], SI).
 
 The closing run signoff-08 rebuilt this layout, byte for byte in its DEF,
-from a clean checkout, and gives the figures of the README.
+from a clean checkout, and gives the grade's figures of the release notes,
+section 4.3.

@@ -1,0 +1,365 @@
+..
+   ===========================================================================
+   release_notes.rst
+   Products, releases and results of dunite-fec
+   ===========================================================================
+
+========================
+dunite-fec release notes
+========================
+
+1 Products
+==========
+
+dunite-fec analyzes the pre-FEC errors of one RS(544,514) codeword stream of
+up to 212.5 Gb/s in a 400G/800G Ethernet tester. It is a hard block in ASAP7
+with three hardened levels: the top dunite_fec, four copies of fec_slice and
+one fec_stats, with 24 SRAMs. One RTL is built as the three products listed
+below. Every product has the base revision and a second stepping, the
+functional ECO that makes hist2's per-lane bit-error counts saturate
+(specification, section 11).
+
+==================  ===================  ==========  ===============  ==============  =======
+Product             Die                  Core clock  Make option      Build folder    Release
+==================  ===================  ==========  ===============  ==============  =======
+base                341.44 x 284.52 um   1.0 GHz     none             build/          1.0
+compact derivative  309.132 x 257.61 um  1.0 GHz     OUTLINE=compact  build/compact/  1.2
+1.2 GHz grade       341.44 x 284.52 um   1.2 GHz     GRADE=1200       build/1200/     1.3
+==================  ===================  ==========  ===============  ==============  =======
+
+The derivative and the grade are built by the base's flow and scripts. Each
+product reads the settings, constraints and sign-off configurations listed
+below.
+
+==================  =========================  ===================  ==============================
+Product             Settings                   Constraints          Sign-off configurations
+==================  =========================  ===================  ==============================
+base                flow/LEVEL/settings.tcl    constraints/LEVEL    signoff/LEVEL.toml,
+                                                                    signoff/LEVEL_eco.toml
+compact derivative  flow/LEVEL/compact.tcl     constraints/compact  signoff/LEVEL_compact.toml,
+                                                                    signoff/LEVEL_compact_eco.toml
+1.2 GHz grade       flow/LEVEL/grade_1200.tcl  constraints/1200     signoff/LEVEL_1200.toml,
+                                                                    signoff/LEVEL_1200_eco.toml
+==================  =========================  ===================  ==============================
+
+The routed tops of the derivative and the grade are shown below, at the
+scale of the base's picture in the README.
+
+.. image:: images/dunite_fec_compact_routed.png
+   :width: 435
+   :alt: Routed top level of the compact derivative, 309 by 258 um
+
+.. image:: images/dunite_fec_1200_routed.png
+   :width: 480
+   :alt: Routed top level of the 1.2 GHz grade, in the base's outline
+
+2 Releases
+==========
+
+2.1 Release history
+-------------------
+
+The releases are listed below with the commit that each is built from and
+its closing sign-off run.
+
+=======  =======  ===========  ===========================================================
+Release  Commit   Closing run  Content
+=======  =======  ===========  ===========================================================
+1.0      318925e  signoff-04   base revision and second stepping
+1.1      8b35f82  signoff-05   spare cells, ECO hooks and taps and a revision field in the
+                               base, so that the second stepping changes metal and via
+                               masks only
+1.2      981be2b  signoff-06   compact derivative (specification, section 13)
+1.3      5f5e120  signoff-08   1.2 GHz speed grade (specification, section 14)
+=======  =======  ===========  ===========================================================
+
+2.2 Release 1.3
+---------------
+
+Release 1.3 adds a 1.2 GHz speed grade of the base revision: the same RTL,
+function, register map, ID, outline, pins, macro places, power grid, spare
+cells, hooks and taps, closed at a core clock of 833 ps by implementation
+alone. At P = 8 the block then carries about 315 Gb/s, and the workload run
+measured 316.2 Gb/s at 833 ps (signoff-08). The grade serves a PCS that
+delivers the stream on a faster clock.
+
+The grade differs from the base in the items below (specification, section
+14).
+
+====================  ===================================================  ==========
+Item                  Grade                                                Run
+====================  ===================================================  ==========
+Synthesis             833 ps with RVT and LVT cells, LVT only where a      grade-01,
+                      path needs it, flip-flops included. No level uses    grade-02
+                      an SLVT cell.
+Port budgets          derived again at 833 ps. Every partition port has
+                      500 ps outside, the root clock gates' inputs 250 ps
+                      (a slice's rst_n and cw_wake, fec_stats' res_valid,
+                      ctl_release and rst_n), rst_n 250 ps in shift mode
+                      too, and every crossing and reset bound one core
+                      period (833 ps). The hist2 increment path keeps its
+                      150 ps for the ECO under a 663 ps bound.
+Timing modes          repair and stage reports time scan shift beside the
+                      functional mode from the clock tree on
+Spread bound          a hold allowance of 60 ps on fec_stats' summary and  grade-03
+                      trigger outputs and a top clock tree of BUFx8 and
+                      BUFx12f alone, so that the bound of specification
+                      section 6.6 holds at both corners
+Second stepping       hooks, taps and spare gates in LVT, so that the      grade-04
+                      patch meets the 663 ps bound
+Slice inputs          the buffers that timing-driven placement put at the
+                      slice's inputs are kept, since sign-off wants them
+                      at every port
+Spare cells, top      a cluster added to the base's grid beside any        grade-06
+                      register that placement leaves beyond the 25 um
+                      reach, as in the derivative
+====================  ===================================================  ==========
+
+The base and the compact derivative stay as released in 1.2. Their 194
+recorded figures each equal signoff-06's in signoff-07 and signoff-08, and
+the base's five final layouts rebuilt byte-identical with the changed
+shared scripts.
+
+An earlier closing run, signoff-07 on 4976a6d, left 46 of the grade top's
+registers beyond reach of a spare cluster and could not run the grade's
+scan-shift and four-state checks. Both were mended (grade-06, and e1d26a2
+with checks-06) before signoff-08. The base's and the derivative's figures
+are the same in both runs.
+
+3 Sign-off status
+=================
+
+Every level of the three products and both steppings is routed, streamed to
+GDS and run through the whole sign-off command by one ``make signoff`` run,
+signoff-08, from a clean checkout of 5f5e120. The same run ran the project's
+own checks on all six layouts, and ``make handoff`` then wrote every
+product's views from that build. The commits after 5f5e120 change only
+documents, run records and the reason text of a pending row. The figures of
+this document come from signoff-08 unless another run is named.
+
+The verdicts of signoff-08 are listed below.
+
+========================  ===============  =========================================
+Configuration             Verdict          Open items
+========================  ===============  =========================================
+fec_slice                 SIGNOFF PASS     none
+fec_stats                 SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+dunite_fec                SIGNOFF OPEN     levels, since fec_stats is open
+fec_stats_eco             SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+dunite_fec_eco            SIGNOFF OPEN     levels, since fec_stats_eco is open
+fec_slice_compact         SIGNOFF PASS     none
+fec_stats_compact         SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+dunite_fec_compact        SIGNOFF OPEN     levels, since fec_stats_compact is open
+fec_stats_compact_eco     SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+dunite_fec_compact_eco    SIGNOFF OPEN     levels, since fec_stats_compact_eco is open
+fec_slice_1200            SIGNOFF PASS     none
+fec_stats_1200            SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+dunite_fec_1200           SIGNOFF OPEN     levels, since fec_stats_1200 is open
+fec_stats_1200_eco        SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+dunite_fec_1200_eco       SIGNOFF OPEN     levels, since fec_stats_1200_eco is open
+========================  ===============  =========================================
+
+No configuration is signed off but the slices. The fec_stats mutant draws
+end 25 of 30 against 26 in all six configurations that have them, after
+three recorded attempts in the base (bench-03, bench-05, bench-06). Their
+survivors only hold the root clock gate open, are masked at every reset of
+the minimum length, need 2^31 codewords, or lie where no allowed input
+reaches (verification plan, section 3.4). The derivative and the grade
+share the RTL and testbench. The six tops are open on their levels check,
+which needs a passing fec_stats. Under ``--release`` only the top's
+testbench counts, and fec_stats then catches 24 of 30.
+
+Of the project's own checks, the base misses the derived spread bound at FF
+(32.1 ps against 17.5 ps) in both steppings, which it keeps as released.
+The derivative and the grade meet theirs at both corners. Each open item
+stands in ``signoff/pending`` with its figure.
+
+4 Results
+=========
+
+4.1 Notes on the figures
+------------------------
+
+The base's targets and results are given in the README, section 2. The
+tables of sections 4.2 and 4.3 compare the derivative and the grade with the
+same targets of the statement of work, and the notes below hold for all
+three products.
+
+The throughput figure is the testbench's own measurement on the RTL
+(codewords summarized and not dropped, times 5440 bits, over the time from
+the first beat in to the last summary out). The cell limits are 1.5 times
+each level's planned size in its locked limits. Power and IR drop rest on
+the SRAMs' power as the specification assumes it, and timing on their
+typical-only views with a 10% derate, so those figures are estimates.
+
+The clock trees are built from LVT buffers, against the plan's RVT, because
+RVT trees gave 610 ps of insertion delay (specification, section 6.6). The
+RTL is frozen at commit 8b210fb. Three changes have been made since, two in
+the slice for the decode rate and one for the revision field, and each is
+listed in the specification, section 1.3.
+
+4.2 Compact derivative
+----------------------
+
+The derivative's results are compared with the targets below. Its outline
+and starting utilization are its own (specification, section 13).
+signoff-07 and signoff-08 recorded the same figures as signoff-06.
+
+============================  ========================  ===========================================  ==============
+Target                        Limit                     Result                                       Run
+============================  ========================  ===========================================  ==============
+Core clock at SS, setup       1.0 GHz, slack >= 0       slice +54.6 ps, stats +57.9 ps, top          signoff-06
+                                                        +65.6 ps; stats of the ECO +55.1 ps
+Hold at SS and FF             slack >= 0                slice +9.1, stats +9.9, top +8.7 ps;         signoff-06
+                                                        stats of the ECO +10.8 ps
+Flat timing across levels     slack >= 0                setup +59.1 ps (SS), hold +10.1 ps (FF),     signoff-06
+                                                        the same with the ECO
+Throughput, workload run      >= 212.5 Gb/s             263.7 Gb/s, the same RTL as the base         signoff-06
+Core insertion delay          <= 595 ps                 488.7 ps flat at SS                          signoff-06
+Register spread, flat         bound of spec. 6.6        32.6 ps (144.2) at SS; 31.8 ps (57.5) at FF  signoff-06
+Port register skew            <= 50 ps                  slice 18.8, stats 9.0, top 12.3 ps           signoff-06
+Idle standard-cell power      <= 15% of full load       1.7% (2.364 of 138.072 mW, typical)          signoff-06
+SLVT share                    <= 35% of cells           0% at every level (RVT, LVT clock trees)     signoff-06
+Outline                       1.2:1, die <= 80,000 um2  309.132 x 257.61 um, 79,635.5 um2, ratio     signoff-06
+                                                        1.200; slices 249.408 x 54.81 um, stats
+                                                        31.158 x 247.05 um
+Utilization                   60% slices, 61% stats     60.2% and 60.9% placed; 61.7% and 62.0%      compact-01,
+                              at start (its own)        final, spares included                       signoff-06
+Spare cells                   about 1.5% of cells       slice 572 (1.53%), stats 132 (1.54%) and     signoff-06
+                                                        223 in its region, top 209 (3.55%); every
+                                                        register within 25 um of a cluster
+Channels                      <= 12 um                  9.22 to 9.32 um                              signoff-06
+Scan chains                   <= 400 flops, one clock   longest 382; every chain shifts exactly      signoff-06
+Routing layers                M6 partitions, M7 top     as set; DRC and LVS pass at every level      signoff-06
+Static IR drop                1% partition, 2% top      slice 0.33%, stats 0.24%, top 1.43% (cause:  signoff-06,
+                                                        each slice's current at its pin midpoints)   compact-05
+Coverage of lines, branches   >= 90%                    99.4 to 100% at every level                  signoff-06
+Mutants, all and control      26 of 30, 14 of 20        slice 29, 19; stats 25, 18 (open); top 30,   signoff-08
+                                                        17; stats of the ECO 25, 18 (open)
+Gate-level runs               all pass                  every run at every level                     signoff-06
+ECO, cells added and moved    <= 300                    0 added, 0 moved, 0 resized, 0 removed at    signoff-06
+                                                        fec_stats and at the top
+ECO, hist2 increment path     150 ps kept for the ECO   +94.4 ps against its 830 ps bound in the     compact-04
+                                                        base with the hooks, +89.6 ps with the ECO
+Synthesized cells             72,000 / 57,000 / 30,000  37,472 / 8,582 / 5,887, the base's netlists  signoff-06
+============================  ========================  ===========================================  ==============
+
+The derivative's top IR drop of 1.43%, four times the base's, was traced to
+the analysis placing each slice's current at the midpoint of its M6 supply
+pins, 5 um from the nearest join to the top's M7 straps. It does not come
+from the top's grid, whose straps, joins and feeds equal the base's (run
+compact-05), so the grid is kept.
+
+4.3 1.2 GHz grade
+-----------------
+
+The grade's results are compared with the targets below, at its own period
+and budgets (specification, section 14).
+
+============================  ========================  ===========================================  ==============
+Target                        Limit                     Result                                       Run
+============================  ========================  ===========================================  ==============
+Core clock at SS, setup       1.2 GHz (833 ps),         slice +30.2 ps, stats +27.0 ps, top          signoff-08
+                              slack >= 0                +66.6 ps; stats of the ECO +29.2 ps
+Hold at SS and FF             slack >= 0                slice +11.5, stats +10.8, top +3.7 ps;       signoff-08
+                                                        stats of the ECO +12.5 ps
+Both modes in the flow        func and shift repaired   shift setup +51.2 ps flat at SS              signoff-08
+Flat timing across levels     slack >= 0                setup +20.9 ps (SS), hold +5.3 ps (FF),      signoff-08
+                                                        the same with the ECO within 0.4 ps
+Throughput, workload run      >= 212.5 Gb/s             316.2 Gb/s at 833 ps                         signoff-08
+Core insertion delay          <= 595 ps                 516.9 ps flat at SS                          signoff-08
+Register spread, flat         bound of spec. 6.6        64.4 ps (122.8) at SS; 42.2 ps (47.0) at FF  signoff-08
+Port register skew            <= 50 ps                  slice 15.0, stats 4.6, top 10.0 ps           signoff-08
+Idle standard-cell power      <= 15% of full load       1.6% (2.810 of 170.912 mW, typical); cell    signoff-08,
+                                                        leakage 61.2 uW against the base's 43.1      grade-05
+SLVT share                    <= 35% of cells           0% at every level; LVT 10.1%, 11.5%, 13.2%   signoff-08
+Outline                       the base's die areas      341.44 x 284.52 um, as the base              signoff-08
+Spare cells                   about 1.5% of cells       slice 583, stats 355, top 253; every         signoff-08,
+                                                        register within 25 um of a cluster           grade-06
+Channels                      <= 12 um                  9.22 to 9.29 um                              signoff-08
+Scan chains                   <= 400 flops, one clock   longest 382; every chain shifts exactly      signoff-08
+Routing layers                M6 partitions, M7 top     as set; DRC and LVS pass at every level      signoff-08
+Static IR drop                1% partition, 2% top      slice 0.40%, stats 0.27%, top 0.42%, with    signoff-08
+                                                        SRAMs at 2.4 and 3.6 mW
+Coverage of lines, branches   >= 90%                    99.4 to 100% at every level                  signoff-08
+Mutants, all and control      26 of 30, 14 of 20        slice 29, 19; stats 25, 18 (open); top 30,   signoff-08
+                                                        17; stats of the ECO 25, 18 (open)
+Gate-level runs               all pass                  every run at every level, at 833 ps          signoff-08
+ECO, cells added and moved    <= 300                    0 added, 0 moved, 0 removed at fec_stats     signoff-08
+                                                        and at the top; frozen against the grade's
+                                                        own layouts
+ECO, hist2 increment path     150 ps kept for the ECO   +21.6 ps against its 663 ps bound with the   grade-04
+                                                        hooks, +26.3 ps with the ECO
+Synthesized cells             72,000 / 57,000 / 30,000  38,244 / 8,540 / 5,899, at 833 ps            signoff-08
+============================  ========================  ===========================================  ==============
+
+5 Known weaknesses
+==================
+
+The weaknesses below are known and not closed. Each is described in the
+record named beside it.
+
+===================  ============================================================  ==============
+Product              Weakness                                                      Record
+===================  ============================================================  ==============
+base                 The spread bound at FF follows the routed hold repair and is  checks-05
+                     missed. It is kept as released.
+base                 21 registers of the top lie beyond 25 um of a spare           specification,
+                     cluster, two lone ones 68 and 78 um away and 19 between 25    section 12.2
+                     and 27.5 um. They are kept as released.
+compact derivative   The spread moves by up to 25 ps at SS from one layout to the  compact-02
+                     next, because the top's tree follows its placement.
+compact derivative   The slice leaves 9 gcell edges over their adjusted capacity   compact-01
+                     at global routing, all with free tracks, and its setup slack
+                     is 26 ps below the base's.
+base and derivative  The flow repairs func mode only. A shift-mode path of the     compact-03
+                     derivative's fec_stats missed its bound until its reset port
+                     was kept free of repair cells. The grade's flow times and
+                     repairs both modes (grade-02).
+1.2 GHz grade        fec_stats' outputs keep only 8 ps of setup slack in the       grade-02
+                     flow.
+1.2 GHz grade        The top's sum_data outputs read -3.4 ps in the flow's own     grade-06
+                     timing against +66.6 ps at sign-off, because the flow counts
+                     their budget from a register clocked about 80 ps earlier
+                     than sign-off's reference. The difference was not traced
+                     further.
+1.2 GHz grade        The spare fill changed the top's placement, and its tree now  grade-06
+                     clocks the top's registers 54 to 60 ps after the
+                     partitions' at SS. This leaves the top's hold at FF at
+                     +3.7 ps and its spread at FF at 42.2 ps against a bound of
+                     47.0 ps.
+all                  The slices' mutants 11, 16 and 19 are caught only as hung     signoff-07,
+                     runs, which depend on the machine's load, so a slice catches  signoff-08
+                     26 to 29 of 30, and 26 without them.
+all                  The rate check of the workload run can be off by up to two    bench-08
+                     cycles in a window where a quarter holds no summary that
+                     waited for nothing.
+all                  The saturation run classifies only flush-sweep boundaries on  bench-08
+                     lane 0.
+all                  The DRC deck runs on a sample of windows, and LVS extracts    signoff-05
+                     no device.
+===================  ============================================================  ==============
+
+6 Repository
+============
+
+The repository is arranged as listed below.
+
+==================  ==========================================================
+Folder              Contents
+==================  ==========================================================
+rtl/                SystemVerilog of the three levels, wrappers, SRAM models
+tb/                 the top-level testbench, the partitions' unit
+                    testbenches and the checks' benches
+eco/                the second stepping's RTL and testbench patches
+model/              the bit-exact reference model and its vector generator
+tests/cases/        vectors written by the model's generator
+constraints/        SDC of each level for the func and shift modes
+flow/               floorplan, grid, scan, placement, clock tree, routing, GDS
+tools/              tool commands, synthesis script and tool notes
+signoff/            sign-off configurations, locked limits, open items
+scripts/            the project's checks and build scripts
+runs/               run table and records
+doc/                specification, interface, integration, review,
+                    verification, release notes
+==================  ==========================================================
