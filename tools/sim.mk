@@ -39,3 +39,24 @@ define four_state
 	    || { tail -20 $(B)/$(1)/logs/$(4).log; exit 1; }
 	tail -1 $(B)/$(1)/logs/$(4).log
 endef
+
+# ============================================================================
+# Port activity
+# ============================================================================
+
+# The RTL workload run dumps one level's ports over the nominal-rate window,
+# and synthesis reads the dump to choose its clock gates.
+ACTIVITY_SIMULATOR := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files}
+ACTIVITY_SCOPE_fec_slice  := /u_slice0
+ACTIVITY_SCOPE_fec_stats  := /u_stats
+ACTIVITY_SCOPE_dunite_fec :=
+
+build/activity/%.key: FORCE
+	@mkdir -p $(@D)
+	@scripts/stage_key $@ $(call sources,dunite_fec) $(wildcard tb/*.sv) design.json scripts/port_activity.py \
+	    scripts/idle_power.py "simulator=$(ACTIVITY_SIMULATOR)" "sim_version=$(SIM_VERSION)"
+
+build/activity/%.vcd: build/activity/%.key
+	$(PYTHON) scripts/port_activity.py $* --simulator '$(ACTIVITY_SIMULATOR)' --work build/activity/$* \
+	    --out $@ > build/activity/$*.log 2>&1 || { tail -20 build/activity/$*.log; exit 1; }
+	tail -1 build/activity/$*.log

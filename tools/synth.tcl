@@ -80,7 +80,25 @@ read_sdc -read_dir /opt/signoff $sdc
 # 0 keeps the estimate from charging the tree to port paths.
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+# Register clock gating, for the products that set it. The layout joins
+# each inserted gate's test enable to scan_en. The workload's port
+# activity, where given, decides which banks pay.
+set gating [expr {[info exists ::env(CLOCK_GATING)] ? [string trim $::env(CLOCK_GATING)] : ""}]
+if {$gating ne ""} {
+    set_clock_gating {*}$gating
+}
+
+set power_weight [expr {[info exists ::env(POWER_WEIGHT)] ? [string trim $::env(POWER_WEIGHT)] : ""}]
+if {$power_weight ne ""} {
+    read_activity -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
+    synthesize -stages $out/stages -power $power_weight
+} else {
+    synthesize -stages $out/stages
+}
+
+if {$gating ne ""} {
+    write_hints $out/hints
+}
 
 # ============================================================================
 # Reports and netlist

@@ -37,9 +37,11 @@ cell_libraries = $(foreach vt,$(sort $(SYNTH_VT) $(LAYOUT_VT)),$(foreach group,S
 define synthesize
 	rm -rf $(B)/$(1)/synth
 	mkdir -p $(B)/$(1)/synth
-	DESIGN=$(notdir $(1)) OUT=$(B)/$(1)/synth SDC=$(call constraint_dir,$(1))/func.sdc \
+	DESIGN=$(notdir $(1)) OUT=$(B)/$(1)/synth SDC=$(call synth_constraint_dir,$(1))/func.sdc \
 	SOURCES="$(call sources,$(1))" MACROS="$(MACROS_$(1))" BOXES="$(notdir $(BOXES_$(1)))" \
-	RESETS="$(RESETS)" VT="$(SYNTH_VT)" THREADS=$(THREADS) \
+	RESETS="$(RESETS)" VT="$(SYNTH_VT)" THREADS=$(THREADS) CLOCK_GATING="$(call synth_gating)" \
+	POWER_WEIGHT="$(call synth_power_weight)" ACTIVITY="$(call synth_activity,$(1))" \
+	ACTIVITY_SCOPE=dunite_fec_tb/dut$(ACTIVITY_SCOPE_$(notdir $(1))) \
 	gatesyn tools/synth.tcl > $(B)/$(1)/synth/synth.log 2>&1 || { tail -20 $(B)/$(1)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(B)/$(1)/synth/synth.log
 	cp $(B)/$(1)/synth/$(notdir $(1)).v $(B)/$(1)/synth.v
@@ -97,7 +99,8 @@ define check_equivalence
 	    --findings $(3)/in/findings.txt -o $(3)/in/reference.v $(call sources,$(1)) > $(3)/reference.log 2>&1 \
 	    || { tail -20 $(3)/reference.log; exit 1; }
 	scripts/remove_ports $(2) $(notdir $(1)) scan_out > $(3)/in/netlist.v
-	cp -r $(B)/$(1)/synth/stages $(3)/in/stages
+	if [[ -d $(B)/$(1)/synth/hints ]]; then cp -r $(B)/$(1)/synth/hints $(3)/in/stages; \
+	else cp -r $(B)/$(1)/synth/stages $(3)/in/stages; fi
 	@golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/findings.txt && golden_x=dont_care; \
 	{ echo "input_paths:"; \
@@ -115,6 +118,7 @@ define check_equivalence
 	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
 	  echo "hints: [in/stages]"; \
+	  sed -n 's/^# the job needs //p' $(3)/in/stages/hints.lec; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: report.json"; \
