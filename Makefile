@@ -96,30 +96,25 @@ synth: $(LEVELS:%=synth-%)
 
 synth-%: $(B)/%/synth.v ;
 
-ifneq ($(OUTLINE),compact)
+# The base gates register banks in synthesis from the workload's activity
+# at each level's ports. The compact derivative lays out the netlists of
+# release 1.3 (the base's constraints, no gating), with the synthesis folder
+# that the equivalence checker takes its hints from, and the grade keeps
+# its own.
+BASE_CLOCK_GATING  ?= -cells ICGx4_ASAP7_75t_R -min_bits 4 -max_bits 24
+BASE_POWER_WEIGHT  ?= 2
+synth_gating        = $(if $(filter base,$(PRODUCT)),$(BASE_CLOCK_GATING))
+synth_power_weight  = $(if $(filter base,$(PRODUCT)),$(BASE_POWER_WEIGHT))
+synth_constraint_dir = constraints/$(if $(filter 1200,$(PRODUCT)),1200/)$(notdir $(1))
+synth_activity      = $(if $(call synth_power_weight),build/activity/$(notdir $(1)).vcd)
 
-$(B)/%/synth.key: FORCE
-	@scripts/stage_key $@ $(call sources,$*) $(call constraint_dir,$*)/func.sdc tools/synth.tcl \
-	    $(call recipe,synthesize,$*) $(call level_settings,$*) "vt=$(SYNTH_VT)" "synth_version=$(SYNTH_VERSION)"
+$(B)/%/synth.key: FORCE $$(call synth_activity,$$*)
+	@scripts/stage_key $@ $(call sources,$*) $(call synth_constraint_dir,$*)/func.sdc tools/synth.tcl \
+	    $(call recipe,synthesize,$*) $(call level_settings,$*) "vt=$(SYNTH_VT)" "synth_version=$(SYNTH_VERSION)" \
+	    "gating=$(call synth_gating)" "power_weight=$(call synth_power_weight)" $(call synth_activity,$*)
 
 $(B)/%/synth.v: $(B)/%/synth.key
 	$(call synthesize,$*)
-
-else
-
-# The derivative lays out the base's netlists, with the synthesis folder
-# that the equivalence checker takes its hints from.
-$(B)/%/synth.key: FORCE
-	@$(MAKE) --no-print-directory OUTLINE=base build/$*/synth.v
-	@scripts/stage_key $@ build/$*/synth.v build/$*/synth.key
-
-$(B)/%/synth.v: $(B)/%/synth.key
-	rm -rf $(B)/$*/synth
-	mkdir -p $(B)/$*/synth
-	cp -r build/$*/synth/. $(B)/$*/synth/
-	cp build/$*/synth.v $@
-
-endif
 
 # ============================================================================
 # Layout
@@ -135,8 +130,9 @@ PLACE_STEPS := floorplan pdn scan_swap spares place scan_stitch detail_place
 
 # A level's settings are flow/LEVEL/settings.tcl and its other scripts there,
 # and the derivative's flow/LEVEL/compact.tcl after them.
-outline_settings = $(foreach outline,compact grade_1200,flow/$(1)/$(outline).tcl)
+outline_settings = $(foreach outline,compact grade_1200 power,flow/$(1)/$(outline).tcl)
 layout_common    = flow/setup.tcl $(sort $(filter-out $(call outline_settings,$(1)),$(wildcard flow/$(1)/*))) \
+                   $(if $(filter base,$(PRODUCT)),flow/$(1)/power.tcl) \
                    constraints/$(1)/func.sdc constraints/$(1)/shift.sdc \
                    $(if $(filter base,$(OUTLINE)),,flow/$(1)/$(OUTLINE).tcl $(call constraint_dir,$(1))/func.sdc \
                    $(call constraint_dir,$(1))/shift.sdc "outline=$(OUTLINE)") \
@@ -179,7 +175,7 @@ $(LEVELS:%=$(B)/%/route.key): $(B)/%/route.key: FORCE $(B)/%/cts.odb
 	@scripts/stage_key $@ $(B)/$*/cts.key $(call stage_inputs,$*,route)
 
 $(LEVELS:%=$(B)/%/eco.key): $(B)/%/eco.key: FORCE $(B)/%/route.odb
-	@scripts/stage_key $@ $(B)/$*/route.key $(call stage_inputs,$*,eco)
+	@scripts/stage_key $@ $(B)/$*/route.key $(call stage_inputs,$*,eco eco_leaf)
 
 $(LEVELS:%=$(B)/%/final.key): $(B)/%/final.key: FORCE $(B)/%/eco.done
 	@scripts/stage_key $@ $(B)/$*/eco.key $(call stage_inputs,$*,final)
@@ -328,7 +324,7 @@ $(B)/eco/fec_stats/synth.key: build/eco/src.done
 # The base layout records the scan chain and clock leaf that the flags will
 # join. The step only reads the final database.
 $(B)/fec_stats/provision.key: FORCE $(B)/fec_stats/final.odb
-	@scripts/stage_key $@ $(B)/fec_stats/final.key $(call stage_inputs,fec_stats,eco_provision)
+	@scripts/stage_key $@ $(B)/fec_stats/final.key $(call stage_inputs,fec_stats,eco_provision eco_leaf)
 
 $(B)/fec_stats/place/eco_provision.txt: $(B)/fec_stats/provision.key
 	$(call layout_stage,eco_provision,fec_stats)

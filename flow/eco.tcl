@@ -279,6 +279,150 @@ if {$metal_only} {
 set after [violation_counts]
 puts "after: setup [lindex $after 0] ps (total [lindex $after 1]), hold [lindex $after 2] ps (total [lindex $after 3]), limit violations [lindex $after 4]"
 
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# Cells whose margin the second stepping spends in metal alone: the fan-in
+# of the registers that recovery_reserve_cones names, up to registers and
+# ports, the ECO's hooks and taps, and the fan-in of the registers on the
+# clock leaf that the flags join
+proc recovery_reserves {} {
+    global recovery_reserve_cones recovery_reserve_leaf flow_dir
+    set block [ord::get_db_block]
+    set ends {}
+    if {[info exists recovery_reserve_cones]} {
+        foreach inst [$block getInsts] {
+            foreach pattern $recovery_reserve_cones {
+                if {[string match $pattern [$inst getName]]} { lappend ends $inst }
+            }
+        }
+    }
+    if {[info exists recovery_reserve_leaf] && $recovery_reserve_leaf} {
+        uplevel #0 [list source $flow_dir/eco_leaf.tcl]
+        foreach iterm [$::leaf getITerms] {
+            if {[$iterm isInputSignal]} { lappend ends [$iterm getInst] }
+        }
+    }
+    set reserved {}
+    foreach inst [$block getInsts] {
+        if {![string match eco_* [$inst getName]]} continue
+        dict set reserved $inst 1
+        if {[string match eco_tap_* [$inst getName]]} {
+            set tap_driver [clock_driver [$inst findITerm A]]
+            if {$tap_driver ne ""} { dict set reserved $tap_driver 1 }
+        }
+    }
+    set nets {}
+    foreach inst $ends {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $reserved $inst] || [$master isBlock] || [$master getType] ne "CORE"} continue
+            if {[string match SDF* [$master getName]] || [string match ICG* [$master getName]]} continue
+            dict set reserved $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+            }
+        }
+    }
+    return [dict keys $reserved]
+}
+
+# The base's power recovery takes out hold cells that the routed timing
+# shows surplus and gives the setup slack that is left to smaller cells,
+# timed in every mode at both corners. The hold allowance on the partition
+# ports stands in the constraints, so plain slack keeps it. Cells that
+# recovery_reserves names (the second stepping's cone, taps and leaf) are
+# left alone, since their margin is spent later in metal only.
+if {[info exists power_recovery] && $power_recovery && !$metal_only} {
+    set block [ord::get_db_block]
+    set reserved [recovery_reserves]
+    foreach inst $reserved {
+        $inst setDoNotTouch 1
+    }
+    puts "power recovery: [llength $reserved] cells reserved"
+
+    # Surplus hold cells. A hold buffer goes where the hold slack through
+    # it, less its own delay twice over, keeps the margin, and never beside
+    # another that goes in the same pass, since both may lie on one path.
+    set removed 0
+    for {set pass 0} {$pass < $recovery_hold_passes} {incr pass} {
+        set chosen {}
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} continue
+            set output [get_pins [$inst getName]/Y]
+            set delay [expr {[get_property $output arrival_min_rise] - [get_property [get_pins [$inst getName]/A] arrival_min_rise]}]
+            set slack [get_property $output slack_min]
+            if {$slack - 2 * $delay >= $eco_hold_margin} {
+                lappend candidates [list $slack $inst]
+            }
+        }
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            set inst [lindex $candidate 1]
+            set neighbours [list [clock_driver [$inst findITerm A]]]
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} { lappend neighbours [$iterm getInst] }
+            }
+            set beside 0
+            foreach other $neighbours {
+                if {$other ne "" && [dict exists $chosen $other]} { set beside 1 }
+            }
+            if {!$beside} {
+                dict set chosen $inst 1
+            }
+        }
+        if {![dict size $chosen]} break
+
+        global_route -start_incremental
+        set touched {}
+        foreach inst [dict keys $chosen] {
+            lappend touched [[$inst findITerm A] getNet]
+        }
+        remove_buffers [lmap inst [dict keys $chosen] {$inst getName}]
+        foreach net $touched {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $place_dir/recovery_drc.rpt -verbose 0
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        read_constraints
+        incr removed [dict size $chosen]
+        puts "power recovery: pass $pass took out [dict size $chosen] hold cells"
+    }
+
+    # Smaller cells where setup slack is left, then the last repair on the
+    # margins that remain
+    repair_routed_timing -recover \
+        -setup_margin $eco_setup_margin \
+        -hold_margin  $eco_hold_margin \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_constraints
+
+    foreach inst $reserved {
+        $inst setDoNotTouch 0
+    }
+    set recovered [violation_counts]
+    puts "power recovery: $removed hold cells out; setup [lindex $recovered 0] ps (total [lindex $recovered 1]),\
+          hold [lindex $recovered 2] ps (total [lindex $recovered 3]), limit violations [lindex $recovered 4]"
+    if {[lindex $recovered 1] < 0 || [lindex $recovered 3] < 0 || [lindex $recovered 4] > 0} {
+        error "power recovery leaves setup, hold or limit violations"
+    }
+}
+
 set faults [check_wiring]
 puts "wiring faults: $faults"
 detailed_route -check_only -output_drc $place_dir/eco_drc.rpt

@@ -20,13 +20,41 @@ if {$scan_enable eq "NULL"} {
 # ============================================================================
 
 # The RTL ties every clock gate's test enable to scan_en, so that shift
-# clocks every register.
+# clocks every register. Synthesis ties the test enable of the gates it
+# inserts low, and they are joined to scan_en here.
+set joined 0
+set ties {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {![string match {clockgate$*} [$inst getName]]} {
         error "clock gate [$inst getName] has its test enable off scan_en"
     }
+    if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { lappend ties [$driver getInst] }
+        }
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr joined
 }
+
+# Tie cells left without a load
+set removed 0
+foreach tie [lsort -unique $ties] {
+    if {![string match TIELO* [[$tie getMaster] getName]]} {
+        error "the test enable of an inserted clock gate is driven by [$tie getName], not a tie cell"
+    }
+    set net [[$tie findITerm L] getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "scan swap: $joined inserted clock gates joined to scan_en, $removed tie cells removed"
 
 # ============================================================================
 # Swap

@@ -40,6 +40,12 @@ if {$grade ne "1000"} {
     source $flow_dir/$design/grade_$grade.tcl
 }
 
+# The base's power recovery changes its repair, tree and spare settings
+# alone. The derivative and the grade keep those of release 1.3.
+if {$outline eq "base" && $grade eq "1000"} {
+    source $flow_dir/$design/power.tcl
+}
+
 # ============================================================================
 # Technology and cells
 # ============================================================================

@@ -138,3 +138,17 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # write-data register, so that path is held to 830 ps now. This keeps the
 # 150 ps of setup slack that the ECO needs and never relaxes the path.
 set_max_delay 830 -to [get_cells {u_update2.write_data*}]
+
+# ============================================================================
+# Hold allowance (clk)
+# ============================================================================
+
+# The summary and trigger outputs feed the top's port registers across the
+# east band, the shortest paths between the trees and the ones that set the
+# least hold margin with ideal clocks. That margin must cover the spread
+# between the trees, its derates and the spread's movement between layouts
+# (specification, section 6.6), so these outputs change no earlier than
+# 60 ps after the mean clock arrival. The compact derivative sets its own.
+set hold_allowance 60
+
+set_output_delay {*}$core_clock -min -$hold_allowance [get_ports {sum_* trig_*}]

@@ -1,0 +1,30 @@
+# ============================================================================
+# power.tcl
+# dunite_fec settings of the base's power recovery
+# ============================================================================
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Scan shift is timed beside the functional mode from the clock tree on, so
+# that repair, the post-route power stage and the reports cover both.
+set repair_modes {func shift}
+
+# ============================================================================
+# Spares
+# ============================================================================
+
+# The base grid's clusters leave 21 of the top's registers beyond 25 um
+# (signoff-08), two of them lone registers beside fec_stats. Such a register
+# gets a cluster of its own, as in the derivative and the grade.
+set spare_reach_fill 1
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# After the routed repair, surplus hold cells go in up to two passes and
+# cells with setup slack are made smaller.
+set power_recovery       1
+set recovery_hold_passes 2

@@ -1,0 +1,35 @@
+# ============================================================================
+# power.tcl
+# fec_stats settings of the base's power recovery
+# ============================================================================
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Scan shift is timed beside the functional mode from the clock tree on, so
+# that repair, the post-route power stage and the reports cover both.
+set repair_modes {func shift}
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# After the routed repair, surplus hold cells go in up to two passes and
+# cells with setup slack are made smaller.
+set power_recovery       1
+set recovery_hold_passes 2
+
+# The hist2 increment path keeps the reserve that the second stepping's
+# saturation logic spends, and the flags' clock leaf keeps its hold cells.
+set recovery_reserve_cones {u_update2.write_data*}
+set recovery_reserve_leaf  1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Most of fec_stats' clock power is in the leaves behind the root gate.
+# The two smaller LVT buffers cut it by a tenth (run power-03) and keep the
+# tree within the partition's split.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
