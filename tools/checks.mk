@@ -66,9 +66,12 @@ define power_activity
 	cat $(CHECK_DIR)/power_$(1).log
 endef
 
-# Power is judged at the typical corner, the sign-off command's own.
-power_activities = WORKLOAD_ACTIVITY=$(CHECK_DIR)/power/workload.saif IDLE_ACTIVITY=$(CHECK_DIR)/power/idle.saif \
-                   $(if $(filter 1,$(CHECK_SELF_TEST)),OPEN_GATES_ACTIVITY=$(CHECK_DIR)/power/idle_open_gates.saif)
+# Power is judged at the typical corner, the sign-off command's own. The
+# session also writes the workload's power of every instance.
+POWER_ACTIVITY_DIR ?= $(CHECK_DIR)/power
+power_activities = WORKLOAD_ACTIVITY=$(POWER_ACTIVITY_DIR)/workload.saif IDLE_ACTIVITY=$(POWER_ACTIVITY_DIR)/idle.saif \
+                   POWER_TABLE=$(CHECK_DIR)/workload_instances.tsv \
+                   $(if $(filter 1,$(CHECK_SELF_TEST)),OPEN_GATES_ACTIVITY=$(POWER_ACTIVITY_DIR)/idle_open_gates.saif)
 
 define idle_power
 	$(call flat_session,idle_power,func,typical,idle_power,$(power_activities))
