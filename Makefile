@@ -624,7 +624,7 @@ eco-sim-checks: $(foreach level,$(ECO_LEVELS),$(B)/$(level)/scan_shift_final.pas
 
 # Flat timing across the hierarchy, insertion delay, idle power, SLVT share
 # and the final floorplan, each on the final layout of every level.
-.PHONY: checks check-flat check-insertion check-power check-vt check-floorplan-final check-self-test
+.PHONY: checks check-flat check-insertion check-power check-power-table check-vt check-floorplan-final check-self-test
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
@@ -642,6 +642,10 @@ check-insertion: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE
 check-power: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v $(CHECK_BUILD)/$(level)/$(CHECK_STAGE).spef)
 	$(call power_activity,workload)
 	$(call power_activity,idle)
+	$(call idle_power)
+
+# The power session alone, from the activity files in POWER_ACTIVITY_DIR
+check-power-table: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).v $(CHECK_BUILD)/$(level)/$(CHECK_STAGE).spef)
 	$(call idle_power)
 
 check-vt: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/$(CHECK_STAGE).def)

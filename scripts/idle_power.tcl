@@ -40,6 +40,24 @@ proc cell_power {activity} {
 }
 
 lassign [cell_power $::env(WORKLOAD_ACTIVITY)] workload_pins workload_power workload_sram
+
+# Per-instance table of the workload run, in the sign-off's instances.tsv
+# layout, written while its activity is the one loaded.
+set table_file [setting POWER_TABLE ""]
+if {$table_file ne ""} {
+    set table [open $table_file w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    set rows 0
+    foreach instance [sta::network_leaf_instances] {
+        incr rows
+        set name [string map {\\ {}} [get_full_name $instance]]
+        set cell [get_property $instance ref_name]
+        puts $table [join [list $name $cell {*}[sta::instance_power $instance [sta::cmd_scene]]] \t]
+    }
+    close $table
+    puts "workload instances: $rows rows written to $table_file"
+}
+
 lassign [cell_power $::env(IDLE_ACTIVITY)] idle_pins idle_power idle_sram
 
 # Both files must name the same pins, so that the second replaces every
