@@ -336,7 +336,7 @@ views-fec_stats: $(B)/fec_stats/place/eco_provision.txt
 # routed repair there mends nothing and the final step places no fill.
 revision_inputs = $(call layout_common,fec_stats) flow/$(1).tcl $(call recipe,revision_stage,eco/fec_stats)
 
-$(B)/eco/fec_stats/eco.done $(B)/eco/fec_stats/final.odb: export METAL_ONLY := 1
+$(B)/eco/fec_stats/eco.done $(B)/eco/fec_stats/final.odb: private export METAL_ONLY := 1
 
 $(B)/eco/fec_stats/route.key: FORCE $(B)/fec_stats/final.odb $(B)/fec_stats/place/eco_provision.txt $(B)/eco/fec_stats/synth.v
 	@scripts/stage_key $@ $(B)/fec_stats/final.key $(B)/fec_stats/place/eco_provision.txt \
