@@ -468,18 +468,29 @@ define handoff_views
 	cp $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(notdir $(1))_$(corner).lib) $(2)/
 	cp $(B)/$(1)/final.v $(2)/$(notdir $(1)).v
 	cp $(B)/$(1)/final.spef $(2)/$(notdir $(1)).spef
-	$(call handoff_sdc,$(1),func,$(2))
-	$(call handoff_sdc,$(1),shift,$(2))
+	$(call handoff_sdc,$(1),$(2))
 	cd $(2) && sha256sum * > SHA256SUMS
 endef
 
-# The derivative's constraints source the base's, so its hand-off takes
-# both in one file. $(1) level or eco/LEVEL, $(2) mode, $(3) folder
+# A level's sign-off run, whose parasitics the hand-off constraints read
+signoff_run = build/signoff/$(notdir $(1))$(SIGNOFF_SUFFIX)$(if $(filter eco/%,$(1)),_eco)
+
+# The hand-off constraints are standard SDC, one file a mode and corner,
+# each written from the level's constraints on its final layout. A port
+# budget's reference register is the one that sign-off takes at that corner
+# on its own parasitics, so the level's sign-off run on the same layout must
+# come first, and every final layout writes them anew.
+# $(1) level or eco/LEVEL, $(2) folder
 define handoff_sdc
-	$(if $(filter-out compact,$(OUTLINE)),cp $(call constraint_dir,$(1))/$(2).sdc $(3)/$(notdir $(1))_$(2).sdc,
-	{ echo "# $(call constraint_dir,$(1))/$(2).sdc with constraints/$(notdir $(1))/$(2).sdc in its place, written by make handoff"; \
-	  cat constraints/$(notdir $(1))/$(2).sdc; grep -v '^source constraints/' $(call constraint_dir,$(1))/$(2).sdc; } \
-	    > $(3)/$(notdir $(1))_$(2).sdc)
+	mkdir -p $(B)/$(1)/logs
+	for mode in func shift; do for corner in $(CORNERS); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" LEVEL=$(notdir $(1)) DEF=$(B)/$(1)/final.def \
+	    SIGNOFF_RUN=$(call signoff_run,$(1)) SDC=$(call constraint_dir,$(1))/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    MACROS="$(MACROS_$(1))" BLOCK_VIEWS="$(foreach block,$(BOXES_$(1)),$(B)/$(block)/views)" \
+	    OUT=$(2)/$(notdir $(1))_$${mode}_$$corner.sdc \
+	    openroad -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(B)/$(1)/logs/handoff_sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/$(1)/logs/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 endef
 
 handoff-%: views-%
