@@ -67,6 +67,10 @@ PYTHON_EXE         ?= python3
 
 comma := ,
 space := $(empty) $(empty)
+define newline
+
+
+endef
 
 sources = $(or $(shell scripts/design_files $(DESIGN_JSON_$(1))),$(error the RTL files of $(1) are not found, see scripts/design_files $(DESIGN_JSON_$(1))))
 
@@ -469,6 +473,7 @@ define handoff_views
 	cp $(B)/$(1)/final.v $(2)/$(notdir $(1)).v
 	cp $(B)/$(1)/final.spef $(2)/$(notdir $(1)).spef
 	$(call handoff_sdc,$(1),$(2))
+	$(call check_handoff_sdc,$(1),$(2))
 	cd $(2) && sha256sum * > SHA256SUMS
 endef
 
@@ -493,12 +498,50 @@ define handoff_sdc
 	done; done
 endef
 
-handoff-%: views-%
+# A plain timing session reads a hand-off SDC with the final netlist and the
+# Liberty views alone, and times the port paths.
+# $(1) level or eco/LEVEL, $(2) netlist, $(3) SDC, $(4) corner, $(5) report
+define handoff_sdc_session
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" LEVEL=$(notdir $(1)) NETLIST=$(2) SDC=$(3) CORNER=$(4) \
+	MACROS="$(MACROS_$(1))" BLOCK_LIBS="$(foreach block,$(BOXES_$(1)),$(B)/$(block)/views/$(notdir $(block))_$(4).lib)" \
+	REPORT=$(5) sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl
+endef
+
+# $(1) level or eco/LEVEL, $(2) folder
+define check_handoff_sdc
+	mkdir -p $(B)/$(1)/handoff_check
+	for mode in func shift; do for corner in $(CORNERS); do \
+	    $(call handoff_sdc_session,$(1),$(2)/$(notdir $(1)).v,$(2)/$(notdir $(1))_$${mode}_$$corner.sdc,$$corner,$(B)/$(1)/handoff_check/$${mode}_$$corner.rpt) \
+	        > $(B)/$(1)/handoff_check/$${mode}_$$corner.log 2>&1 \
+	        || { grep -A30 '^FAIL' $(B)/$(1)/handoff_check/$${mode}_$$corner.log || tail -20 $(B)/$(1)/handoff_check/$${mode}_$$corner.log; exit 1; }; \
+	    grep '^PASS' $(B)/$(1)/handoff_check/$${mode}_$$corner.log; \
+	done; done
+endef
+
+.PHONY: check-handoff-sdc check-handoff-sdc-self-test
+
+# The check is seen to fail first on the form that sources sign-off's
+# helper: the top's constraints as committed, at the slow corner.
+check-handoff-sdc-self-test:
+	mkdir -p $(B)/dunite_fec/handoff_check
+	! $(call handoff_sdc_session,dunite_fec,$(B)/dunite_fec/final.v,$(call constraint_dir,dunite_fec)/func.sdc,slow,$(B)/dunite_fec/handoff_check/self_test.rpt) \
+	    > $(B)/dunite_fec/handoff_check/self_test.log 2>&1 \
+	    || { echo "hand-off SDC self-test: the check passed $(call constraint_dir,dunite_fec)/func.sdc, which sources a helper"; exit 1; }
+	grep -q "the constraints source" $(B)/dunite_fec/handoff_check/self_test.log \
+	    || { echo "hand-off SDC self-test: the check failed for another reason"; tail -20 $(B)/dunite_fec/handoff_check/self_test.log; exit 1; }
+	grep -A3 '^FAIL' $(B)/dunite_fec/handoff_check/self_test.log
+
+# Reads the hand-off SDC that make handoff wrote, for every level of the
+# product, without writing it again
+check-handoff-sdc: check-handoff-sdc-self-test
+	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call check_handoff_sdc,$(level),$(B)/handoff/$(level))$(newline))
+
+handoff-%: views-% check-handoff-sdc-self-test
 	$(call handoff_views,$*,$(B)/handoff/$*)
 
 # The second stepping's hand-off holds its changed fec_stats and its top,
 # with the ECO's scripts and patches. Its slices are the base's.
-handoff-eco: eco
+handoff-eco: eco check-handoff-sdc-self-test
 	$(call handoff_views,eco/fec_stats,$(B)/handoff/eco/fec_stats)
 	$(call handoff_views,eco/dunite_fec,$(B)/handoff/eco/dunite_fec)
 	rm -rf $(B)/handoff/eco/scripts
@@ -662,7 +705,8 @@ check-floorplan-final: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/final.d
 	$(PYTHON) scripts/check_floorplan.py --build $(CHECK_BUILD) --outline $(OUTLINE) --stage final $(if $(filter 1,$(CHECK_SELF_TEST)),--self-test)
 
 check-self-test: CHECK_SELF_TEST = 1
-check-self-test: check-flat-func-slow check-flat-func-fast check-insertion check-power check-vt check-floorplan-final
+check-self-test: check-flat-func-slow check-flat-func-fast check-insertion check-power check-vt check-floorplan-final \
+                 check-handoff-sdc-self-test
 
 # ============================================================================
 # Tests
