@@ -152,7 +152,8 @@ Liberty  timing and power model of the block at its pins                SS 0.63 
 netlist  Verilog of the top and of both partitions
 SPEF     parasitics of the routed block                                 one extraction, the
                                                                         kit has one rule set
-SDC      the block's constraints in the func and shift modes
+SDC      the block's constraints in the func and shift modes, in        SS, FF, TT
+         standard SDC (section 6.3)
 =======  =============================================================  ===================
 
 Each Liberty view is written in a session with its corner alone. Its timing
@@ -177,6 +178,58 @@ which assume the following:
   M7.
 * A partition's supply pins are its M6 straps, which the top's M7 straps feed
   within the top's 2% of drop. The partition keeps its drop within 1%.
+
+6.3 Constraints
+---------------
+
+The constraints of each level are delivered as standard SDC, one file for
+each mode and corner (LEVEL_MODE_CORNER.sdc, with func or shift and slow,
+typical or fast), beside the Liberty view of the same corner. They source
+no file, call no procedure and name no path. ``make handoff`` writes them
+from the level's own constraints and its final layout.
+
+Every port budget counts from the mean clock arrival at the level's own
+registers (section 2). Each file names that arrival by ``-reference_pin``
+on the clock pin of one register of the level's final netlist, the one
+whose clock arrives nearest the mean at that corner. It is resolved as
+sign-off resolves it: one corner at a time, on the level's layout with the
+partitions and SRAMs as their views, on the parasitics that the level's
+sign-off run extracted from that layout, and with the registers behind the
+clock gates counted in shift mode as well. The register changes with every
+layout, so the files are written again for each final layout, and
+``make handoff`` refuses a sign-off run that read another layout than the
+one handed off. For the base top of the closing run the registers are the
+following (run handoff-01).
+
+=======  ======================================  ======================================
+Corner   clk                                     ring_clk
+=======  ======================================  ======================================
+SS       sum_data_q[52]                          u_ring_stop.core_address[9]
+TT       u_ring_stop.read_data_hold[26]          u_ring_stop.read_state[0]
+FF       u_distributor.stage2_data[27]           u_ring_stop.read_state[1]
+=======  ======================================  ======================================
+
+A register pin is written rather than a clock latency, because the
+integrator's timer then takes the arrival from the delivered netlist and
+parasitics, at its own corner and with its early and late values, as
+sign-off does. A latency would be one number per corner from this
+project's extraction. The register is a leaf instance of the level's own
+netlist, since sign-off counts no register inside a partition at the top,
+so the name resolves whether the partitions enter as views or as netlists.
+At a partition's pin inside the block the budgets of section 6.2 apply.
+
+Each file is read by ``make handoff`` in a plain OpenSTA session that
+loads the kit's Liberty files, the partitions' views, the final netlist
+and the file alone. Every command must be one of SDC's own, read_sdc must
+report no warning or error, and input and output port paths must be timed,
+the output budgets counted from their reference register. The check was
+seen to fail on the top's committed constraints, which source the sign-off
+command's helper, and does so again before each hand-off. ``make
+check-handoff-sdc`` reads the written files again.
+
+Note that OpenSTA with the kit's Liberty passes no clock through a clock
+gate whose test enable is held at 1, so in such a session the registers
+behind the gates are untimed in shift mode. Sign-off times them.
 
 
 7 Revisions
@@ -257,8 +310,9 @@ views                            build/handoff                   build/compact/h
 
 A chip may carry either part. The derivative's sign-off configurations are
 signoff/LEVEL_compact.toml and signoff/LEVEL_compact_eco.toml, and its
-layouts are built with ``make OUTLINE=compact``. Its constraints in the
-hand-off are single files, the base's followed by the derivative's changes.
+layouts are built with ``make OUTLINE=compact``. Its hand-off constraints
+are written as in section 6.3 from the derivative's own, which take the
+base's and change the port budgets, and name the derivative's registers.
 The figures of the derivative's closing run are given in the README.
 
 
@@ -292,9 +346,8 @@ build/1200/handoff/LEVEL. Those of the second stepping's fec_stats and
 top are under build/1200/handoff/eco, with the ECO's scripts and patches in
 build/1200/handoff/eco/scripts, among them the grade's settings of
 fec_stats (grade_1200.tcl), whose eco_vt gives the LVT flavour of the
-hooks, taps and spare gates. Its slices are the grade's. The
-constraints in the hand-off are the grade's own files, with no base file to
-source.
+hooks, taps and spare gates. Its slices are the grade's. Its hand-off
+constraints are written as in section 6.3 from the grade's own.
 
 Shift mode, ring_clk, the port budgets at the pins, the insertion delay
 limit of 595 ps at SS, the reset lengths and every other requirement of
