@@ -107,3 +107,5 @@ signoff-08,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,5f5e120
 signoff-08,dunite_fec_1200,sign-off,66.6,0.0,3.7,0,0,1871.7,5f5e120
 signoff-08,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,5f5e120
 signoff-08,dunite_fec_1200_eco,sign-off,66.6,0.0,3.7,0,0,1871.7,5f5e120
+budget-01,dunite_fec,final,118.2,0.0,9.7,-,0,80140.2,70802e5 with uncommitted flow
+budget-01,dunite_fec,sign-off (--only),116.6,0.0,7.8,-,-,-,70802e5 with uncommitted flow
