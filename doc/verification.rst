@@ -980,6 +980,17 @@ bad input before it is trusted.
        (``--outline``), and the self-test also holds a placed partition to
        the other outline's figure, which is caught.
      - written
+   * - hand-off constraints (``scripts/handoff_sdc_check.tcl``)
+     - Each SDC that ``make handoff`` writes, one a level, mode and corner,
+       is read in a plain OpenSTA session with the kit's Liberty files, the
+       SRAMs' and partitions' views and the level's hand-off netlist alone.
+       Every command must be one of SDC's own and name no path of the
+       machine, a sourced file is refused, read_sdc must give no warning or
+       error, and input and output port paths must be timed, the output
+       budgets from a reference register. Its self-test reads the top's
+       committed func.sdc, which sources the sign-off command's helper, and
+       the check must fail on the refused source.
+     - written
    * - port budgets and ECO reserve
      - The partition port budgets of the specification, section 6.4, in each
        partition's constraints, and 150 ps of setup slack on the hist2
