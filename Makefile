@@ -521,15 +521,22 @@ endef
 .PHONY: check-handoff-sdc check-handoff-sdc-self-test
 
 # The check is seen to fail first on the form that sources sign-off's
-# helper: the top's constraints as committed, at the slow corner.
+# helper, the top's constraints as committed, and on a file whose reference
+# register the top lacks, each at the slow corner.
+# $(1) SDC, $(2) log name, $(3) the failure expected
+define handoff_sdc_self_test
+	! $(call handoff_sdc_session,dunite_fec,$(B)/dunite_fec/final.v,$(1),slow,$(B)/dunite_fec/handoff_check/$(2).rpt) \
+	    > $(B)/dunite_fec/handoff_check/$(2).log 2>&1 \
+	    || { echo "hand-off SDC self-test: the check passed $(1)"; exit 1; }
+	grep -q "$(3)" $(B)/dunite_fec/handoff_check/$(2).log \
+	    || { echo "hand-off SDC self-test: the check failed $(1) for another reason"; tail -20 $(B)/dunite_fec/handoff_check/$(2).log; exit 1; }
+	grep -A3 '^FAIL' $(B)/dunite_fec/handoff_check/$(2).log
+endef
+
 check-handoff-sdc-self-test:
 	mkdir -p $(B)/dunite_fec/handoff_check
-	! $(call handoff_sdc_session,dunite_fec,$(B)/dunite_fec/final.v,$(call constraint_dir,dunite_fec)/func.sdc,slow,$(B)/dunite_fec/handoff_check/self_test.rpt) \
-	    > $(B)/dunite_fec/handoff_check/self_test.log 2>&1 \
-	    || { echo "hand-off SDC self-test: the check passed $(call constraint_dir,dunite_fec)/func.sdc, which sources a helper"; exit 1; }
-	grep -q "the constraints source" $(B)/dunite_fec/handoff_check/self_test.log \
-	    || { echo "hand-off SDC self-test: the check failed for another reason"; tail -20 $(B)/dunite_fec/handoff_check/self_test.log; exit 1; }
-	grep -A3 '^FAIL' $(B)/dunite_fec/handoff_check/self_test.log
+	$(call handoff_sdc_self_test,$(call constraint_dir,dunite_fec)/func.sdc,self_test_helper,the constraints source)
+	$(call handoff_sdc_self_test,tests/cases/handoff_unknown_register.sdc,self_test_register,u_no_such_register/CLK' not found)
 
 # Reads the hand-off SDC that make handoff wrote, for every level of the
 # product, without writing it again

@@ -224,8 +224,9 @@ and the file alone. Every command must be one of SDC's own, read_sdc must
 report no warning or error, and input and output port paths must be timed,
 the output budgets counted from their reference register. The check was
 seen to fail on the top's committed constraints, which source the sign-off
-command's helper, and does so again before each hand-off. ``make
-check-handoff-sdc`` reads the written files again.
+command's helper, and on a file whose reference register the top lacks,
+and does so again before each hand-off. ``make check-handoff-sdc`` reads
+the written files again.
 
 Note that OpenSTA with the kit's Liberty passes no clock through a clock
 gate whose test enable is held at 1, so in such a session the registers

@@ -989,7 +989,10 @@ bad input before it is trusted.
        error, and input and output port paths must be timed, the output
        budgets from a reference register. Its self-test reads the top's
        committed func.sdc, which sources the sign-off command's helper, and
-       the check must fail on the refused source.
+       the check must fail on the refused source, and a file naming a
+       reference register that the top lacks
+       (``tests/cases/handoff_unknown_register.sdc``), on which it must fail
+       for that register.
      - written
    * - port budgets and ECO reserve
      - The partition port budgets of the specification, section 6.4, in each

@@ -72,9 +72,10 @@ The base top's func file at SS reports, without parasitics:
     PASS hand-off constraints build/handoff/dunite_fec/dunite_fec_func_slow.sdc at slow
 
 The check was seen to fail on the form handed off until now, the top's
-committed func.sdc, at SS. That case is its self-test, which ``make
-handoff``, ``make check-handoff-sdc`` and ``make check-self-test`` run
-first and which passes only if the check fails for the refused source:
+committed func.sdc, at SS. That case is the first of its self-test, which
+``make handoff``, ``make check-handoff-sdc`` and ``make check-self-test``
+run first and which passes only if the check fails for the refused
+source:
 
 ::
 
@@ -85,8 +86,14 @@ first and which passes only if the check fails for the refused source:
     read_sdc stopped: Error: func.sdc, 6 the constraints source /opt/signoff/sdc.tcl, which an integrator does not have
 
 For the derivative the session refused the base's constraints, which the
-derivative's file sources first. ``make OUTLINE=base check-handoff-sdc``
-read the base's 30 files again in 3.7 minutes.
+derivative's file sources first. A written file with one reference
+register renamed to one that the top lacks, and another with one port
+renamed, each failed on read_sdc's warning (``pin
+'sum_data_q[52]$_DFF_X_/CLK' not found``, ``port 'cw_data[400]' not
+found``). The self-test keeps such a case in
+tests/cases/handoff_unknown_register.sdc, which must fail for its register.
+``make OUTLINE=base check-handoff-sdc`` read the base's 30 files again in
+3.7 minutes.
 
 Not checked or left open: the files depend on the level's sign-off run on
 the same layout, so a layout that sign-off has not run cannot be handed

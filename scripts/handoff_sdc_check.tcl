@@ -108,7 +108,6 @@ link_design $::env(LEVEL)
 
 # The session holds nothing but the files above, so a file that the
 # constraints source is refused rather than read from this machine.
-rename source ::check_source
 proc source {args} {
     error "the constraints source [lindex $args end], which an integrator does not have"
 }
