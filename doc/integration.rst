@@ -218,6 +218,12 @@ netlist, since sign-off counts no register inside a partition at the top,
 so the name resolves whether the partitions enter as views or as netlists.
 At a partition's pin inside the block the budgets of section 6.2 apply.
 
+Sign-off counts an output budget from the register's arrival on the data's
+own side, late for setup and early for hold, as OpenSTA does. A timer that
+counts it from the capture side, early for setup and late for hold, reads
+the outputs tighter, by 62 ps of setup on the base top's sum_data (run
+budget-01).
+
 Each file is read by ``make handoff`` in a plain OpenSTA session that
 loads the kit's Liberty files, the partitions' views, the final netlist
 and the file alone. Every command must be one of SDC's own, read_sdc must
