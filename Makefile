@@ -67,6 +67,10 @@ PYTHON_EXE         ?= python3
 
 comma := ,
 space := $(empty) $(empty)
+define newline
+
+
+endef
 
 sources = $(or $(shell scripts/design_files $(DESIGN_JSON_$(1))),$(error the RTL files of $(1) are not found, see scripts/design_files $(DESIGN_JSON_$(1))))
 
@@ -464,26 +468,83 @@ define handoff_views
 	cp $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(notdir $(1))_$(corner).lib) $(2)/
 	cp $(B)/$(1)/final.v $(2)/$(notdir $(1)).v
 	cp $(B)/$(1)/final.spef $(2)/$(notdir $(1)).spef
-	$(call handoff_sdc,$(1),func,$(2))
-	$(call handoff_sdc,$(1),shift,$(2))
+	$(call handoff_sdc,$(1),$(2))
+	$(call check_handoff_sdc,$(1),$(2))
 	cd $(2) && sha256sum * > SHA256SUMS
 endef
 
-# The derivative's constraints source the base's, so its hand-off takes
-# both in one file. $(1) level or eco/LEVEL, $(2) mode, $(3) folder
+# A level's sign-off run, whose parasitics the hand-off constraints read
+signoff_run = build/signoff/$(notdir $(1))$(SIGNOFF_SUFFIX)$(if $(filter eco/%,$(1)),_eco)
+
+# The hand-off constraints are standard SDC, one file a mode and corner,
+# each written from the level's constraints on its final layout. A port
+# budget's reference register is the one that sign-off takes at that corner
+# on its own parasitics, so the level's sign-off run on the same layout must
+# come first, and every final layout writes them anew.
+# $(1) level or eco/LEVEL, $(2) folder
 define handoff_sdc
-	$(if $(filter-out compact,$(OUTLINE)),cp $(call constraint_dir,$(1))/$(2).sdc $(3)/$(notdir $(1))_$(2).sdc,
-	{ echo "# $(call constraint_dir,$(1))/$(2).sdc with constraints/$(notdir $(1))/$(2).sdc in its place, written by make handoff"; \
-	  cat constraints/$(notdir $(1))/$(2).sdc; grep -v '^source constraints/' $(call constraint_dir,$(1))/$(2).sdc; } \
-	    > $(3)/$(notdir $(1))_$(2).sdc)
+	mkdir -p $(B)/$(1)/logs
+	for mode in func shift; do for corner in $(CORNERS); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" LEVEL=$(notdir $(1)) DEF=$(B)/$(1)/final.def \
+	    SIGNOFF_RUN=$(call signoff_run,$(1)) SDC=$(call constraint_dir,$(1))/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    MACROS="$(MACROS_$(1))" BLOCK_VIEWS="$(foreach block,$(BOXES_$(1)),$(B)/$(block)/views)" \
+	    OUT=$(2)/$(notdir $(1))_$${mode}_$$corner.sdc \
+	    openroad -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(B)/$(1)/logs/handoff_sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/$(1)/logs/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 endef
 
-handoff-%: views-%
+# A plain timing session reads a hand-off SDC with the final netlist and the
+# Liberty views alone, and times the port paths.
+# $(1) level or eco/LEVEL, $(2) netlist, $(3) SDC, $(4) corner, $(5) report
+define handoff_sdc_session
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(LAYOUT_VT)" LEVEL=$(notdir $(1)) NETLIST=$(2) SDC=$(3) CORNER=$(4) \
+	MACROS="$(MACROS_$(1))" BLOCK_LIBS="$(foreach block,$(BOXES_$(1)),$(B)/$(block)/views/$(notdir $(block))_$(4).lib)" \
+	REPORT=$(5) sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl
+endef
+
+# $(1) level or eco/LEVEL, $(2) folder
+define check_handoff_sdc
+	mkdir -p $(B)/$(1)/handoff_check
+	for mode in func shift; do for corner in $(CORNERS); do \
+	    $(call handoff_sdc_session,$(1),$(2)/$(notdir $(1)).v,$(2)/$(notdir $(1))_$${mode}_$$corner.sdc,$$corner,$(B)/$(1)/handoff_check/$${mode}_$$corner.rpt) \
+	        > $(B)/$(1)/handoff_check/$${mode}_$$corner.log 2>&1 \
+	        || { grep -A30 '^FAIL' $(B)/$(1)/handoff_check/$${mode}_$$corner.log || tail -20 $(B)/$(1)/handoff_check/$${mode}_$$corner.log; exit 1; }; \
+	    grep '^PASS' $(B)/$(1)/handoff_check/$${mode}_$$corner.log; \
+	done; done
+endef
+
+.PHONY: check-handoff-sdc check-handoff-sdc-self-test
+
+# The check is seen to fail first on the form that sources sign-off's
+# helper, the top's constraints as committed, and on a file whose reference
+# register the top lacks, each at the slow corner.
+# $(1) SDC, $(2) log name, $(3) the failure expected
+define handoff_sdc_self_test
+	! $(call handoff_sdc_session,dunite_fec,$(B)/dunite_fec/final.v,$(1),slow,$(B)/dunite_fec/handoff_check/$(2).rpt) \
+	    > $(B)/dunite_fec/handoff_check/$(2).log 2>&1 \
+	    || { echo "hand-off SDC self-test: the check passed $(1)"; exit 1; }
+	grep -q "$(3)" $(B)/dunite_fec/handoff_check/$(2).log \
+	    || { echo "hand-off SDC self-test: the check failed $(1) for another reason"; tail -20 $(B)/dunite_fec/handoff_check/$(2).log; exit 1; }
+	grep -A3 '^FAIL' $(B)/dunite_fec/handoff_check/$(2).log
+endef
+
+check-handoff-sdc-self-test:
+	mkdir -p $(B)/dunite_fec/handoff_check
+	$(call handoff_sdc_self_test,$(call constraint_dir,dunite_fec)/func.sdc,self_test_helper,the constraints source)
+	$(call handoff_sdc_self_test,tests/cases/handoff_unknown_register.sdc,self_test_register,u_no_such_register/CLK' not found)
+
+# Reads the hand-off SDC that make handoff wrote, for every level of the
+# product, without writing it again
+check-handoff-sdc: check-handoff-sdc-self-test
+	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(call check_handoff_sdc,$(level),$(B)/handoff/$(level))$(newline))
+
+handoff-%: views-% check-handoff-sdc-self-test
 	$(call handoff_views,$*,$(B)/handoff/$*)
 
 # The second stepping's hand-off holds its changed fec_stats and its top,
 # with the ECO's scripts and patches. Its slices are the base's.
-handoff-eco: eco
+handoff-eco: eco check-handoff-sdc-self-test
 	$(call handoff_views,eco/fec_stats,$(B)/handoff/eco/fec_stats)
 	$(call handoff_views,eco/dunite_fec,$(B)/handoff/eco/dunite_fec)
 	rm -rf $(B)/handoff/eco/scripts
@@ -651,7 +712,8 @@ check-floorplan-final: $(foreach level,$(LEVELS),$(CHECK_BUILD)/$(level)/final.d
 	$(PYTHON) scripts/check_floorplan.py --build $(CHECK_BUILD) --outline $(OUTLINE) --stage final $(if $(filter 1,$(CHECK_SELF_TEST)),--self-test)
 
 check-self-test: CHECK_SELF_TEST = 1
-check-self-test: check-flat-func-slow check-flat-func-fast check-insertion check-power check-vt check-floorplan-final
+check-self-test: check-flat-func-slow check-flat-func-fast check-insertion check-power check-vt check-floorplan-final \
+                 check-handoff-sdc-self-test
 
 # ============================================================================
 # Tests
