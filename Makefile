@@ -135,7 +135,7 @@ PLACE_STEPS := floorplan pdn scan_swap spares place scan_stitch detail_place
 # A level's settings are flow/LEVEL/settings.tcl and its other scripts there,
 # and the derivative's flow/LEVEL/compact.tcl after them.
 outline_settings = $(foreach outline,compact grade_1200 power,flow/$(1)/$(outline).tcl)
-layout_common    = flow/setup.tcl $(sort $(filter-out $(call outline_settings,$(1)),$(wildcard flow/$(1)/*))) \
+layout_common    = flow/setup.tcl flow/port_reference.tcl $(sort $(filter-out $(call outline_settings,$(1)),$(wildcard flow/$(1)/*))) \
                    $(if $(filter base,$(PRODUCT)),flow/$(1)/power.tcl) \
                    constraints/$(1)/func.sdc constraints/$(1)/shift.sdc \
                    $(if $(filter base,$(OUTLINE)),,flow/$(1)/$(OUTLINE).tcl $(call constraint_dir,$(1))/func.sdc \

@@ -49,6 +49,7 @@ set ::clock_tree_built 1
 read_constraints
 
 estimate_parasitics -placement
+port_budgets
 
 # ============================================================================
 # Repair

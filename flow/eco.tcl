@@ -22,6 +22,7 @@ set metal_only [expr {[info exists ::env(METAL_ONLY)] && $::env(METAL_ONLY) eq "
 # find from the parasitics loaded when they are read.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints
+port_budgets
 
 proc violation_counts {} {
     set setup [sta::total_negative_slack_cmd max]
@@ -168,6 +169,7 @@ if {[info exists port_clock_tolerance] && !$metal_only} {
         detailed_route -output_drc $place_dir/balance_drc.rpt -verbose 0
         extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
         read_constraints
+        port_budgets
     }
 
     for {set round 0} {$round < $port_clock_rounds} {incr round} {
@@ -247,6 +249,7 @@ if {[info exists port_clock_tolerance] && !$metal_only} {
 
         extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
         read_constraints
+        port_budgets
     }
 }
 
@@ -272,6 +275,7 @@ if {$metal_only} {
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     read_constraints
+    port_budgets
 } else {
     puts "no repair: every path and limit holds its margin"
 }
@@ -399,6 +403,7 @@ if {[info exists power_recovery] && $power_recovery && !$metal_only} {
         detailed_route -output_drc $place_dir/recovery_drc.rpt -verbose 0
         extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
         read_constraints
+        port_budgets
         incr removed [dict size $chosen]
         puts "power recovery: pass $pass took out [dict size $chosen] hold cells"
     }
@@ -411,6 +416,7 @@ if {[info exists power_recovery] && $power_recovery && !$metal_only} {
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     read_constraints
+    port_budgets
 
     foreach inst $reserved {
         $inst setDoNotTouch 0

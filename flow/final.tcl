@@ -30,6 +30,7 @@ read_spef  $build_dir/final.spef
 
 # Port budgets follow the extracted tree.
 read_constraints
+port_budgets
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $place_dir/final_setup.rpt
 foreach name [timed_scenes] {

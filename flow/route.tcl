@@ -22,6 +22,7 @@ global_route \
     -verbose
 
 estimate_parasitics -global_routing
+port_budgets
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0

@@ -170,6 +170,13 @@ proc timed_scenes {} {
     return $scenes
 }
 
+# Sets the output budgets again from sign-off's reference arrival, where
+# the level's settings ask for it. Each read_constraints resets them.
+proc port_budgets {} {
+    global flow_dir
+    uplevel #0 [list source $flow_dir/port_reference.tcl]
+}
+
 proc read_stage {name} {
     global place_dir platform dont_use
     read_db $place_dir/$name.odb

@@ -28,3 +28,13 @@ set spare_reach_fill 1
 # cells with setup slack are made smaller.
 set power_recovery       1
 set recovery_hold_passes 2
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The router counts an output budget from its reference register's early
+# arrival for setup and late one for hold, sign-off the other way round,
+# which put surplus hold cells on sum_data (run budget-01). The top's output
+# budgets are counted here as sign-off counts them.
+set port_reference signoff

@@ -33,3 +33,9 @@ set recovery_reserve_leaf  1
 # The two smaller LVT buffers cut it by a tenth (run power-03) and keep the
 # tree within the partition's split.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# The smaller buffers leave fec_stats' registers about 25 ps earlier than
+# the slices', which widened the spread at FF to 58.7 ps against its bound
+# of 63.9 ps (run spread-01). A third delay cell at the clock port brings
+# them back level.
+set clock_port_delay {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
