@@ -508,3 +508,86 @@ runs that cover them are named below.
        14.6).
      - The locked testbench's reset runs at the grade's period, and the
        grade's gate-level runs, in runs signoff-07 and signoff-08.
+
+7 Review of the release 1.4 plan
+================================
+
+Findings R27 to R32 concern the plan for release 1.4, the power recovery of
+the base in section 15 of the specification, and were fixed in that plan.
+The runs that cover them are named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27 A post-route power stage that keeps only slack removes the
+       spread bound's margin
+     - The spread bound needs a hold margin with ideal clocks on every path
+       through a partition port. With propagated clocks a crossing path's
+       hold slack is only a little more than that margin, so a stage that
+       takes out hold cells down to zero slack can take the margin near
+       zero, as routed repair had taken it from 95.1 to 47.0 ps in the base.
+     - serious
+     - The hold allowance on fec_stats' sum_* and trig_* and the port
+       budgets on every crossing path stand in the constraints, the power
+       stage times them with plain slack, and the spread check is one of
+       its pass tests (specification, sections 15.5 and 15.8).
+     - The project's insertion-delay and spread check at SS and FF and flat
+       timing with propagated clocks on the recovered base (runs spread-01
+       and power-04).
+   * - R28 Downsizing after routing can spend the margin of the metal-only
+       change
+     - The hist2 increment path keeps +124.0 ps against its 830 ps bound in
+       release 1.3 and +115.0 ps with the change. A stage that keeps only
+       slack can bring the cone near 0 ps, and a metal-only change cannot
+       resize a cell to recover it.
+     - serious
+     - The increment path's cone, the taps' drivers and the fan-in of the
+       flags' clock leaf are left out of the power stage, and a trial of
+       the second stepping runs on the recovered layout before it is closed
+       (specification, sections 15.8 and 15.9).
+     - The second stepping's trial on the recovered layout with hist2's
+       slack before and after (run eco-03), and the sign-off of
+       fec_stats_eco and dunite_fec_eco.
+   * - R29 Ungated registers sit one gate level earlier than gated ones
+     - A gate of 20 to 30 ps on some branches and none on the port
+       registers, synchronizers, ring stops and top registers would widen
+       the spread and the slice's port register skew.
+     - serious
+     - The tree is balanced through the gates. The tree builder puts a
+       buffer behind most gates, so each gate adds a level to the whole
+       partition's tree rather than taking a leaf buffer's place, and the
+       partitions' inside delay grows by about 50 ps, which the insertion
+       delay of 595 ps takes (specification, section 15.4).
+     - The spread check at SS and FF and sign-off's port register skew at
+       every level of the recovered base (runs power-02 and spread-01).
+   * - R30 The fec_stats target was rounded up
+     - 19.15 - 0.1 x 7.15 = 18.435 mW, and a goal of 18.44 mW would allow a
+       cut of only 9.93%.
+     - minor
+     - The goal is 18.43 mW.
+     - The power_mw goal of fec_stats and fec_stats_eco.
+   * - R31 The targets kept the base's budgets while the levers changed two
+       of them
+     - Read literally, holding every port budget to the base's would let
+       routed repair set the margin again and bring back the miss at FF.
+     - minor
+     - The hold allowance on crossing paths and the top's output budgets
+       counted from sign-off's reference arrival are named as the two
+       changes (specification, section 15.10).
+     - The recovered base's constraints and the specification's sections
+       15.5 and 15.7 (runs spread-01 and budget-01).
+   * - R32 The power stage timed both corners but one mode
+     - In func mode scan_en is held at 0, so hold cells on scan-in paths
+       look surplus, and taking them out can fail shift-mode hold at FF.
+     - minor
+     - The base's flow times and repairs func and shift mode at SS and FF
+       from the clock tree on, and the power stage judges hold in all four
+       scenes (specification, section 15.8).
+     - Sign-off's hold slack in shift mode at FF and the scan-shift
+       simulation on the recovered layouts (run power-04).

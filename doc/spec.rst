@@ -2411,3 +2411,208 @@ budgets and rules of this section. Its closing figures are given in the
 targets table for the grade in the release notes, section 4.3, and each
 names the run that gave it, signoff-08 or a run record of the grade
 (grade-01 onwards).
+
+15 Power recovery of the base
+=============================
+
+15.1 Levels and names
+---------------------
+
+Release 1.4 implements the base again, all layers, from the same RTL, with
+less power at every level and every other target kept. Its levels,
+instances, configurations, clocks, modes, ports, pins, outlines, macro
+places, power grid, spare mix and ID are those of sections 1 to 12:
+fec_slice (u_slice0 to u_slice3), fec_stats (u_stats), dunite_fec, and the
+second stepping fec_stats_eco and dunite_fec_eco. The compact derivative and
+the 1.2 GHz grade stay as released in 1.3, and their layouts rebuild byte for
+byte. Release 1.3's base is built from its commit (5f5e120).
+
+The recovered base is a product setting. Synthesis gates registers for the
+base alone, and the layout reads flow/LEVEL/power.tcl after the base's
+settings of each level, which neither the derivative nor the grade reads.
+The derivative lays out the netlists of release 1.3, synthesized with the
+base's constraints and without gating.
+
+15.2 Power split and measurement
+--------------------------------
+
+Power is measured in two windows of the same workload run at the typical
+corner, with extracted parasitics:
+
+* Sign-off's power_mw covers the whole run of 33.8 us. It adds the
+  specification's assumed SRAM power (2.0 mW for each 128x64 SRAM and
+  3.0 mW for each 256x64, section 7.2) to what Liberty gives for every cell
+  and macro.
+* The nominal-rate figure of section 7.1 covers the workload phase from
+  2300 to 11335 ns, counts standard cells alone, and is the full load of
+  the idle limit.
+
+The two differ mainly because the root clock gates are open for 27% of the
+whole run in a slice and 45% in fec_stats, against nearly all of the
+nominal-rate phase (run power-01).
+
+Note that the SRAM models' own Liberty power is part of sign-off's figure
+and not of the nominal-rate one. In release 1.3 it is 4.34 mW of a slice's
+8.95 mW above the assumed SRAM power, and 5.38 mW of fec_stats' 7.15 mW,
+because the models charge 1.345 pJ on every clock edge whatever the chip
+enable holds. The power goals of the locked limits take the whole 8.95 mW,
+7.15 mW and 46.4 mW as standard-cell power. A cut of 10% of these figures
+is therefore 19.5% of a slice's standard cells (4.61 mW) and 40.6% of
+fec_stats' (1.77 mW). No lever of this release changes the SRAMs' clocks,
+which only an RTL change could gate.
+
+The split of release 1.3 by class is given below, in mW of standard cells
+per level (run power-01, data of signoff-08).
+
+=======================  ==============  ==============  ==============
+Class, whole run         fec_slice       fec_stats       dunite_fec
+=======================  ==============  ==============  ==============
+clock network            0.856           0.520           0.906
+registers                2.229           1.057           1.455
+combinational logic      1.227           0.086           0.115
+repair cells             0.294           0.106           0.919
+standard cells           4.607           1.771           3.395
+SRAM models (Liberty)    4.344           5.383           -
+=======================  ==============  ==============  ==============
+
+15.3 Register clock gating
+--------------------------
+
+Synthesis turns the shared enable of a register bank into a clock gate of
+the library (ICGx4_ASAP7_75t_R) in place of the bank's hold multiplexers.
+The rules are these:
+
+* A bank is gated where at least 4 bits share an enable, and at most 24
+  bits sit behind one gate, which the gate can drive. Below 4 bits a gate
+  draws about as much as it saves.
+* The banks are chosen from the workload's activity. The RTL workload run
+  dumps each level's ports over the nominal-rate phase, and synthesis
+  weighs power at 2% of area for 1% of power with that activity. A bank
+  whose enable is on for most of the phase keeps its multiplexer.
+* A bank whose enable arrives too late for the gate's setup stays ungated.
+  The gate sees its clock about one subtree's delay ahead of its registers,
+  and synthesis times the enable against that.
+* Every inserted gate's test enable is driven by scan_en, which the layout
+  joins after the floorplan, so that scan shift clocks every flip-flop. The
+  root clock gates of sections 4.2.7 and 4.3.8 and the six gates of the
+  distributor stay as written.
+* The netlists are proved equal to the RTL with the gating hints, and the
+  scan-shift simulation shifts every chain.
+
+The gates inserted are listed below (run power-02).
+
+===========  ======  ==================  ==============  ==========
+Level        Gates   Bits behind gates   Registers       Share
+===========  ======  ==================  ==============  ==========
+fec_slice    271     4,641               5,762           80.5%
+fec_stats    64      977                 1,907           51.2%
+dunite_fec   12      143                 2,661           5.4%
+===========  ======  ==================  ==============  ==========
+
+The top's other registers take every edge (port registers) or sit behind
+the distributor's six gates already. Most of fec_stats' ungated registers
+load in every cycle (the counters) or have enables that are on for most of
+the phase.
+
+15.4 Clock trees and insertion delay
+------------------------------------
+
+The tree is built through the inserted gates and balanced across them. The
+tree builder puts a buffer behind most gates, which runs only while its gate
+is open, so each gate adds about one level to its registers' paths rather
+than taking a leaf buffer's place. A slice's inside delay at SS grows from
+245.0 ps to 295.1 ps and fec_stats' from 242.4 ps to 296.6 ps (run
+power-02). A trial that ended the trees at the gates, so that each gate
+drove its bank directly, left the gated and ungated branches unbalanced
+(registers up to 379 ps apart) and was not kept.
+
+The split of section 6.6 still holds. The partitions' clk pins stay within
+their 240 ps and their inside delays within 320 ps (292 to 310 ps at SS),
+and the flat maximum is 555.6 ps at SS against 595 ps (run spread-01). fec_stats
+takes three delay cells at its clock port instead of two, since its smaller
+tree buffers (section 15.6) would leave its registers about 25 ps earlier
+than the slices'.
+
+15.5 Hold allowance and spread bound
+------------------------------------
+
+The spread bound of section 6.6, S <= M - 0.1 x A, must hold at SS and FF.
+As in the derivative and the grade, fec_stats' summary and trigger outputs
+change no earlier than 60 ps after the mean clock arrival (a minimum output
+delay of -60 ps on sum_* and trig_* in func mode), which keeps the hold
+margin M on the paths into the top's port registers. The setup reserve on
+every path through a partition port is the port budgets of section 6.4,
+which already stand in the constraints. Both are constraints, so the
+post-route stage of section 15.7 keeps them with plain slack. The figures
+of the recovered base are given below (run spread-01).
+
+======  ========  ========  =========  ========
+Corner  M         A         Bound      Spread
+======  ========  ========  =========  ========
+SS      213.3 ps  555.6 ps  157.7 ps   58.8 ps
+FF      99.2 ps   330.0 ps  66.2 ps    31.6 ps
+======  ========  ========  =========  ========
+
+15.6 Clock trees for power
+--------------------------
+
+The trees keep LVT buffers, since the insertion delay needs them in the
+slices. fec_stats builds its tree from BUFx4 and BUFx6f alone, which cut
+its clock power by a tenth (run power-03). The same change in a slice and at
+the top drew more power, and was not kept.
+
+15.7 Port budgets at the top
+----------------------------
+
+The router counted an output budget from its reference register's early
+arrival for setup and late arrival for hold, where sign-off counts the late
+arrival for setup and the early one for hold (run budget-01). The base's
+top therefore sets each output budget again, after every reading of the
+constraints, so that the flow's repair acts on sign-off's margins. On the
+base's top this took the hold cells on sum_data from 199 to 37. The grade's
+layout is left as released, and its case is recorded in run budget-01.
+
+15.8 Post-route power stage
+---------------------------
+
+After the routed repair, the base's layouts take out surplus hold cells
+and give setup slack to smaller cells. The stage is timed in func and shift
+mode at SS and FF, so that hold cells on scan paths stay. A hold buffer
+goes where the hold slack through it, less twice its own delay, keeps the
+hold margin of 5 ps, and never beside another that goes in the same pass.
+The routed repair then runs once more on those margins. The stage keeps
+three reserves that plain slack does not show:
+
+* the hold allowance and setup reserve of section 15.5, which are
+  constraints
+* the fan-in of hist2's write-data registers (the increment path), the
+  drivers of the ECO's taps, the hooks and taps themselves, and the fan-in
+  of the registers on the clock leaf that the second stepping's flags join
+  (section 11.1)
+* the scan paths, which shift mode times
+
+The stage must end with no setup, hold or limit violation in any scene, or
+the layout fails.
+
+15.9 Second stepping
+--------------------
+
+The metal-only change of section 11 runs on the recovered base's routed
+databases and is frozen against their own final layouts. Its flags join the
+clock leaf that the provision records, which must hang from a gate of the
+RTL (the root gate of fec_stats), since an inserted gate opens on its own
+bank's enable alone. The layout fails if the leaf hangs from an inserted
+gate. The hist2 increment path keeps its bound of 830 ps.
+
+15.10 Targets
+-------------
+
+The targets of the recovered base are those of sections 1 to 12 with the
+power goals of the locked limits: power_mw at most 18.05 mW in fec_slice,
+18.43 mW in fec_stats and 93.7 mW at the top, with the SRAMs' assumed power
+unchanged, and the nominal-rate figure at most 124.1 mW. The two budget
+changes of sections 15.5 and 15.7 are the only changes to the base's
+constraints. In addition, the spread bound holds at both corners, every
+register lies within 25 um of a spare cluster at every level (the top takes
+the rule of section 13.6), and both modes are repaired and timed in the
+flow. The closing figures are given in the README's targets table.

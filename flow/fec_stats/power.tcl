@@ -39,3 +39,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # of 63.9 ps (run spread-01). A third delay cell at the clock port brings
 # them back level.
 set clock_port_delay {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# ============================================================================
+# Routed repair
+# ============================================================================
+
+# The second stepping's rerouting took up to 17 ps of setup from paths near
+# its region, where the power stage had left about 11 ps (run eco-03). The
+# routed repair and the power stage keep 30 ps of setup slack at SS, which
+# the metal-only change cannot otherwise recover.
+set eco_setup_margin 30
