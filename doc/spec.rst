@@ -2580,8 +2580,11 @@ and give setup slack to smaller cells. The stage is timed in func and shift
 mode at SS and FF, so that hold cells on scan paths stay. A hold buffer
 goes where the hold slack through it, less twice its own delay, keeps the
 hold margin of 5 ps, and never beside another that goes in the same pass.
-The routed repair then runs once more on those margins. The stage keeps
-three reserves that plain slack does not show:
+The routed repair then runs once more on those margins. The routed repair
+and the stage keep 5 ps of setup slack in a slice and at the top, and 30 ps
+in fec_stats, since the second stepping's rerouting took up to 17 ps from
+paths near its region (run eco-03). The stage keeps three reserves that
+plain slack does not show:
 
 * the hold allowance and setup reserve of section 15.5, which are
   constraints
