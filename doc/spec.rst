@@ -2581,9 +2581,10 @@ mode at SS and FF, so that hold cells on scan paths stay. A hold buffer
 goes where the hold slack through it, less twice its own delay, keeps the
 hold margin of 5 ps, and never beside another that goes in the same pass.
 The routed repair then runs once more on those margins. The routed repair
-and the stage keep 5 ps of setup slack in a slice and at the top, and 30 ps
-in fec_stats, since the second stepping's rerouting took up to 17 ps from
-paths near its region (run eco-03). The stage keeps three reserves that
+and the stage keep 5 ps of setup slack in a slice, 20 ps at the top, where
+sign-off's extraction read a scan input path 3.1 ps short of the flow's
+5 ps (run power-04), and 30 ps in fec_stats, since the second stepping's
+rerouting took up to 17 ps from paths near its region (run eco-03). The stage keeps three reserves that
 plain slack does not show:
 
 * the hold allowance and setup reserve of section 15.5, which are

@@ -44,6 +44,11 @@ fec_stats    every check passes but mutants (25 of 30, listed), the power goal
 fec_slice    every check passes but record and goals, whose pending row for
              power_mw had nothing left to fail under it (17.552 mW against
              18.05 mW) and was removed
+dunite_fec   setup failed by 3.1 ps at SS in func mode on scan_in[1] into
+             u_slice0, a port path that the stage's area recovery had left at
+             the flow's margin of 5 ps; the trial was stopped there. With a
+             margin of 20 ps at the top, ``--only slack,electrical`` passes
+             (setup +11.4 ps, hold +13.0 ps)
 ===========  =====================================================================
 
 Two earlier trials of fec_stats failed DRC and LVS on stale or unfilled

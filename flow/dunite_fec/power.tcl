@@ -38,3 +38,12 @@ set recovery_hold_passes 2
 # which put surplus hold cells on sum_data (run budget-01). The top's output
 # budgets are counted here as sign-off counts them.
 set port_reference signoff
+
+# ============================================================================
+# Routed repair
+# ============================================================================
+
+# With the power stage's area recovery the top kept only its 5 ps of setup
+# margin, and sign-off's extraction read a scan input port path 3.1 ps short
+# (run power-04). The top keeps 20 ps, as its revision is metal only too.
+set eco_setup_margin 20
