@@ -77,10 +77,12 @@ rst_n       asynchronous, active low             low for at least 40 ns, with bo
 ring_rst_n  asynchronous, active low             low for at least 60 ns, with both clocks running
 ==========  ===================================  ====================================================
 
-The routed block's insertion delay from the clk pin at SS is 420 to 493 ps,
-473 ps on average over its 27,311 registers, and 250 to 295 ps at FF (run
-checks-04), which the chip's clock tree balances against the PCS. Both
-revisions have the same clock tree.
+The routed block's insertion delay from the clk pin at SS is 516 to 551 ps,
+531 ps on average over its 27,311 registers, and 298 to 330 ps at FF (run
+signoff-09, release 1.4), which the chip's clock tree balances against the
+PCS. Release 1.4 gates register banks inside the partitions, which made the
+trees about 50 ps deeper than release 1.3's (420 to 493 ps at SS, run
+checks-04). Both revisions have the same clock tree.
 
 Both clocks must run while either reset is low, because the resets are
 synchronous inside the block and each ring stop samples the other domain's
@@ -130,7 +132,11 @@ active 128x64 SRAM and 3 mW for each active 256x64, 52 mW for the block's 24
 SRAMs at full load.
 
 In idle (disarmed, no valid input) the block's standard-cell power is at most
-15% of that at full load, which lets the tester idle unused ports.
+15% of that at full load, which lets the tester idle unused ports. In
+release 1.4 the block's standard cells draw 109.7 mW in the nominal-rate
+phase (137.9 mW in release 1.3) and 2.3 mW in idle, and sign-off's figure
+for the whole workload run, with the SRAMs' assumed power, is 92.1 mW
+(run signoff-09).
 
 
 6 Views
@@ -279,6 +285,12 @@ hist2 increment path, SS         +129.4 ps setup slack           +109.2 ps
 idle power share                 1.7%                            1.7%
 SRAM timing views                typical only, estimates         the same
 ===============================  ==============================  ==============================
+
+The table gives release 1.1's figures. On release 1.4's recovered base the
+second stepping again adds, moves and resizes no cell, the hist2 increment
+path goes from +129.6 to +84.4 ps against its bound of 830 ps, the clk
+insertion delay is 516 to 551 ps at SS in both revisions, and idle power is
+2.1% of full load (runs eco-03 and signoff-09).
 
 ``make handoff`` writes the views of each level of the base revision under
 build/handoff/LEVEL, and those of the second stepping's fec_stats and top

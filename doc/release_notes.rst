@@ -71,6 +71,7 @@ Release  Commit   Closing run  Content
                                masks only
 1.2      981be2b  signoff-06   compact derivative (specification, section 13)
 1.3      5f5e120  signoff-08   1.2 GHz speed grade (specification, section 14)
+1.4      aaa394c  signoff-09   power recovery of the base (specification, section 15)
 =======  =======  ===========  ===========================================================
 
 2.2 Release 1.3
@@ -125,6 +126,44 @@ registers beyond reach of a spare cluster and could not run the grade's
 scan-shift and four-state checks. Both were mended (grade-06, and e1d26a2
 with checks-06) before signoff-08. The base's and the derivative's figures
 are the same in both runs.
+
+2.3 Release 1.4
+---------------
+
+Release 1.4 implements the base again, all layers, from the same RTL, with
+less power at every level and every other target kept, and closes the
+base's listed layout weaknesses. The compact derivative and the 1.2 GHz
+grade stay as released in 1.3, and their synthesized netlists and final
+layouts rebuilt byte for byte with the changed shared scripts. Release 1.3's
+base is built from its commit, 5f5e120.
+
+The recovered base differs from release 1.3's in the items below
+(specification, section 15).
+
+====================  ===================================================  ==========
+Item                  Recovered base                                       Run
+====================  ===================================================  ==========
+Register clock        ICGx4 gates for banks of 4 to 24 bits, chosen from   power-02
+gating                the workload's port activity; test enables on
+                      scan_en; 271 gates in a slice, 64 in fec_stats and
+                      12 at the top
+Clock trees           built through the gates; fec_stats from BUFx4 and    power-03,
+                      BUFx6f with three clock-port delay cells             spread-01
+Spread bound          a hold allowance of 60 ps on fec_stats' sum_* and    spread-01
+                      trig_*, so that the bound holds at both corners
+Port budgets, top     output budgets counted from sign-off's reference     budget-01
+                      arrival (late for setup, early for hold)
+Timing modes          repair and stage reports time scan shift beside the  power-04
+                      functional mode from the clock tree on
+Post-route power      surplus hold cells taken out and setup slack given   power-04,
+stage                 to smaller cells, with the second stepping's cone,   eco-03
+                      taps and leaf reserved; 30 ps of setup kept in
+                      fec_stats and 20 ps at the top
+Spare cells, top      a cluster beside any register beyond the 25 um       signoff-09
+                      reach, as in the derivative and the grade
+Hand-off SDC          standard SDC, one file per mode and corner, each     handoff-01
+                      budget naming its reference register (all products)
+====================  ===================================================  ==========
 
 3 Sign-off status
 =================
@@ -302,27 +341,46 @@ record named beside it.
 ===================  ============================================================  ==============
 Product              Weakness                                                      Record
 ===================  ============================================================  ==============
-base                 The spread bound at FF follows the routed hold repair and is  checks-05
-                     missed. It is kept as released.
-base                 21 registers of the top lie beyond 25 um of a spare           specification,
-                     cluster, two lone ones 68 and 78 um away and 19 between 25    section 12.2
-                     and 27.5 um. They are kept as released.
+base                 fec_stats misses its power goal, 18.71 mW against 18.43 mW.   power-04,
+                     The goal counts the SRAM models' own power as standard-cell   signoff-09
+                     power, and what is left needs an RTL change.
+base                 The top's own standard cells fall 7.2% (3.395 to 3.150 mW),   signoff-09
+                     short of a tenth, since its port registers take every edge
+                     and it keeps 20 ps of setup margin. The block's goal of
+                     93.7 mW is met (92.06 mW).
+base                 The tree builder puts a buffer behind most inserted gates,    power-02
+                     so the partitions' inside delay grew by about 50 ps. The
+                     insertion delay and its split still hold.
+base                 The post-route power stage saves almost nothing (0.02 mW at   power-04
+                     the top), since the hold cells it takes out toggle rarely.
+base                 The second stepping costs 45 ps on the hist2 increment path,  eco-03
+                     against 9 ps in release 1.3, and keeps positive slack.
+base                 The top's output budgets are shifted by one corner's          budget-01
+                     difference at both corners, about 20 ps off at the other.
+base                 The idle-power check's self-test is not caught on the         signoff-09
+                     recovered base (14.9% with the root gates held open).
+base                 The shift-mode hand-off SDC names a reference register that   signoff-09
+                     a plain timing session cannot clock, so make handoff stops
+                     and release 1.4 has no complete hand-off.
+all                  The hand-off SDC is resolved from each level's sign-off run   handoff-01
+                     and sign-off's copies of the Liberty files, whose folder the
+                     sign-off command does not describe.
 compact derivative   The spread moves by up to 25 ps at SS from one layout to the  compact-02
                      next, because the top's tree follows its placement.
 compact derivative   The slice leaves 9 gcell edges over their adjusted capacity   compact-01
                      at global routing, all with free tracks, and its setup slack
                      is 26 ps below the base's.
-base and derivative  The flow repairs func mode only. A shift-mode path of the     compact-03
+derivative           The flow repairs func mode only. A shift-mode path of the     compact-03
                      derivative's fec_stats missed its bound until its reset port
-                     was kept free of repair cells. The grade's flow times and
-                     repairs both modes (grade-02).
+                     was kept free of repair cells. The grade's and the recovered
+                     base's flows time and repair both modes.
 1.2 GHz grade        fec_stats' outputs keep only 8 ps of setup slack in the       grade-02
                      flow.
-1.2 GHz grade        The top's sum_data outputs read -3.4 ps in the flow's own     grade-06
-                     timing against +66.6 ps at sign-off, because the flow counts
-                     their budget from a register clocked about 80 ps earlier
-                     than sign-off's reference. The difference was not traced
-                     further.
+1.2 GHz grade        The top's sum_data outputs read -3.4 ps in the flow's own     budget-01
+                     timing against +66.6 ps at sign-off, and keep surplus hold
+                     cells, because the flow counted their budget from its
+                     reference register's early arrival for setup. The base
+                     counts it as sign-off does, and the grade's layout is kept.
 1.2 GHz grade        The spare fill changed the top's placement, and its tree now  grade-06
                      clocks the top's registers 54 to 60 ps after the
                      partitions' at SS. This leaves the top's hold at FF at

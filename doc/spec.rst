@@ -1092,8 +1092,9 @@ FF      47.0 ps     294.8    17.5 ps    32.1 ps
 ======  ==========  =======  =========  ==============
 
 Both spreads lie under the first aim of 50 ps, and the bound at FF is missed.
-The base keeps this miss, and the derivative's budgets are drawn up to meet
-the bound (section 13.8). M is set by the routed hold repair, which puts less
+Release 1.3's base keeps this miss, and the derivative's budgets are drawn up
+to meet the bound (section 13.8). The recovered base of release 1.4 meets it
+at both corners with the derivative's hold allowance (section 15.5). M is set by the routed hold repair, which puts less
 delay on the paths from fec_stats to the top once its registers are level
 with the rest, so M fell with the spread (from 95.1 to 47.0 ps at FF). The
 bound therefore rests on the hold repair rather than on the trees. Flat
@@ -1647,6 +1648,10 @@ the channel between slices 0 and 1 (release_delay[1] and stats_rst_n) lie 68 and
 placement differs from the trial one. fec_stats' region (section 11.1) and
 its hooks and taps are not counted among the clusters.
 
+The recovered base of release 1.4 gives its top the fill rule of section
+13.6, and every register of every level lies within 25 um of a cluster
+(22 clusters at the top, counted from the final layouts of run signoff-09).
+
 
 13 Compact derivative
 =====================
@@ -1896,8 +1901,10 @@ of its own at its place (setting spare_reach_fill), found in a second trial
 placement by timing as the real one is. A register that the real placement
 still leaves beyond reach gets a cluster beside it after legalization, made
 like the grid's first cluster, so that the reach holds at every level. In
-the base's top 21 registers lie beyond reach, two lone ones in the channels
-68 and 78 um from a cluster and 19 between 25 and 27.5 um (section 12.2).
+release 1.3's base top 21 registers lie beyond reach, two lone ones in the
+channels 68 and 78 um from a cluster and 19 between 25 and 27.5 um (section
+12.2). The recovered base of release 1.4 takes the rule at its top too
+(section 15.10).
 fec_stats carries the hooks, taps and spare region of section 11.1 as in
 the base.
 
@@ -2521,14 +2528,14 @@ The tree is built through the inserted gates and balanced across them. The
 tree builder puts a buffer behind most gates, which runs only while its gate
 is open, so each gate adds about one level to its registers' paths rather
 than taking a leaf buffer's place. A slice's inside delay at SS grows from
-245.0 ps to 295.1 ps and fec_stats' from 242.4 ps to 296.6 ps (run
-power-02). A trial that ended the trees at the gates, so that each gate
+245.0 ps to 295.1 ps (run power-02), and fec_stats', with three clock-port
+delay cells, from 242.4 ps to 296.6 ps (run spread-01). A trial that ended the trees at the gates, so that each gate
 drove its bank directly, left the gated and ungated branches unbalanced
 (registers up to 379 ps apart) and was not kept.
 
 The split of section 6.6 still holds. The partitions' clk pins stay within
 their 240 ps and their inside delays within 320 ps (292 to 310 ps at SS),
-and the flat maximum is 555.6 ps at SS against 595 ps (run spread-01). fec_stats
+and the flat maximum is 550.9 ps at SS against 595 ps (run signoff-09). fec_stats
 takes three delay cells at its clock port instead of two, since its smaller
 tree buffers (section 15.6) would leave its registers about 25 ps earlier
 than the slices'.
@@ -2544,13 +2551,13 @@ margin M on the paths into the top's port registers. The setup reserve on
 every path through a partition port is the port budgets of section 6.4,
 which already stand in the constraints. Both are constraints, so the
 post-route stage of section 15.7 keeps them with plain slack. The figures
-of the recovered base are given below (run spread-01).
+of the recovered base are given below (run signoff-09).
 
 ======  ========  ========  =========  ========
 Corner  M         A         Bound      Spread
 ======  ========  ========  =========  ========
-SS      213.3 ps  555.6 ps  157.7 ps   58.8 ps
-FF      99.2 ps   330.0 ps  66.2 ps    31.6 ps
+SS      211.7 ps  550.9 ps  156.6 ps   34.7 ps
+FF      97.8 ps   329.8 ps  64.8 ps    31.8 ps
 ======  ========  ========  =========  ========
 
 15.6 Clock trees for power

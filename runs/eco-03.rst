@@ -1,5 +1,5 @@
 eco-03: the second stepping on the recovered base, before closing
-================================================================
+=================================================================
 
 The metal-only change of specification section 11 was run on the recovered
 base's routed databases with ``make eco`` before the layout was closed, as

@@ -109,3 +109,18 @@ signoff-08,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,5f5e120
 signoff-08,dunite_fec_1200_eco,sign-off,66.6,0.0,3.7,0,0,1871.7,5f5e120
 budget-01,dunite_fec,final,118.2,0.0,9.7,-,0,80140.2,70802e5 with uncommitted flow
 budget-01,dunite_fec,sign-off (--only),116.6,0.0,7.8,-,-,-,70802e5 with uncommitted flow
+signoff-09,fec_slice,sign-off,60.3,0.0,8.1,0,0,5743.3,aaa394c
+signoff-09,fec_stats,sign-off,19.1,0.0,12.6,0,0,1512.9,aaa394c
+signoff-09,dunite_fec,sign-off,11.4,0.0,13.0,0,0,1823.9,aaa394c
+signoff-09,fec_stats_eco,sign-off,14.4,0.0,12.7,0,0,1512.9,aaa394c
+signoff-09,dunite_fec_eco,sign-off,11.4,0.0,13.0,0,0,1823.9,aaa394c
+signoff-09,fec_slice_compact,sign-off,54.6,0.0,9.1,0,0,6177.5,aaa394c
+signoff-09,fec_stats_compact,sign-off,57.9,0.0,9.9,0,0,1536.5,aaa394c
+signoff-09,dunite_fec_compact,sign-off,65.6,0.0,8.7,0,0,1851.0,aaa394c
+signoff-09,fec_stats_compact_eco,sign-off,55.1,0.0,10.8,0,0,1536.5,aaa394c
+signoff-09,dunite_fec_compact_eco,sign-off,65.6,0.0,8.7,0,0,1851.0,aaa394c
+signoff-09,fec_slice_1200,sign-off,30.2,0.0,11.5,0,0,6333.6,aaa394c
+signoff-09,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,aaa394c
+signoff-09,dunite_fec_1200,sign-off,66.6,0.0,3.7,0,0,1871.7,aaa394c
+signoff-09,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,aaa394c
+signoff-09,dunite_fec_1200_eco,sign-off,66.6,0.0,3.7,0,0,1871.7,aaa394c

@@ -24,19 +24,19 @@ dunite_fec,bench_workload_cycles_per_codeword_slice2,80.4
 dunite_fec,bench_workload_cycles_per_codeword_slice3,80.01
 dunite_fec,bench_workload_end_ns,11335
 dunite_fec,bench_workload_start_ns,2300
-dunite_fec,cell_area_um2,1889.98
+dunite_fec,cell_area_um2,1823.93
 dunite_fec,core_area_um2,95713.2
 dunite_fec,die_area_um2,97146.5
 dunite_fec,excepted_endpoints,344
 dunite_fec,exceptions,14
-dunite_fec,hold_slack_ns,0.003426
+dunite_fec,hold_slack_ns,0.013022
 dunite_fec,max_delays_ns,1
 dunite_fec,period_ns,1
-dunite_fec,power_mw,98.3515
-dunite_fec,setup_slack_ns,0.121048
-dunite_fec,synth_cells,5887
-dunite_fec,timed_endpoints,14320
-dunite_fec,wire_length_um,158217
+dunite_fec,power_mw,92.0637
+dunite_fec,setup_slack_ns,0.011352
+dunite_fec,synth_cells,5786
+dunite_fec,timed_endpoints,14344
+dunite_fec,wire_length_um,155816
 dunite_fec_1200,bench_back_to_back_trigger_seq,36
 dunite_fec_1200,bench_cancelled_reads,3
 dunite_fec_1200,bench_capture_dropped_at_nominal_rate,0
@@ -219,20 +219,20 @@ dunite_fec_eco,bench_workload_cycles_per_codeword_slice2,80.4
 dunite_fec_eco,bench_workload_cycles_per_codeword_slice3,80.01
 dunite_fec_eco,bench_workload_end_ns,11335
 dunite_fec_eco,bench_workload_start_ns,2300
-dunite_fec_eco,cell_area_um2,1889.98
+dunite_fec_eco,cell_area_um2,1823.93
 dunite_fec_eco,core_area_um2,95713.2
 dunite_fec_eco,die_area_um2,97146.5
 dunite_fec_eco,eco_cells_added_moved,0
 dunite_fec_eco,excepted_endpoints,344
 dunite_fec_eco,exceptions,14
-dunite_fec_eco,hold_slack_ns,0.003424
+dunite_fec_eco,hold_slack_ns,0.013022
 dunite_fec_eco,max_delays_ns,1
 dunite_fec_eco,period_ns,1
-dunite_fec_eco,power_mw,98.3711
-dunite_fec_eco,setup_slack_ns,0.115588
-dunite_fec_eco,synth_cells,5887
-dunite_fec_eco,timed_endpoints,14320
-dunite_fec_eco,wire_length_um,158217
+dunite_fec_eco,power_mw,92.0871
+dunite_fec_eco,setup_slack_ns,0.011375
+dunite_fec_eco,synth_cells,5786
+dunite_fec_eco,timed_endpoints,14344
+dunite_fec_eco,wire_length_um,155816
 fec_slice,bench_back_to_back_trigger_seq,36
 fec_slice,bench_cancelled_reads,3
 fec_slice,bench_capture_dropped_at_nominal_rate,0
@@ -258,19 +258,19 @@ fec_slice,bench_workload_cycles_per_codeword_slice2,80.4
 fec_slice,bench_workload_cycles_per_codeword_slice3,80.01
 fec_slice,bench_workload_end_ns,11335
 fec_slice,bench_workload_start_ns,2300
-fec_slice,cell_area_um2,6174.44
+fec_slice,cell_area_um2,5743.27
 fec_slice,core_area_um2,16634.6
 fec_slice,die_area_um2,17374.7
 fec_slice,excepted_endpoints,356
 fec_slice,exceptions,10
-fec_slice,hold_slack_ns,0.00727
+fec_slice,hold_slack_ns,0.008123
 fec_slice,max_delays_ns,1
 fec_slice,period_ns,1
-fec_slice,power_mw,18.9507
-fec_slice,setup_slack_ns,0.080766
-fec_slice,synth_cells,37472
-fec_slice,timed_endpoints,23896
-fec_slice,wire_length_um,274128
+fec_slice,power_mw,17.5521
+fec_slice,setup_slack_ns,0.060349
+fec_slice,synth_cells,31552
+fec_slice,timed_endpoints,24396
+fec_slice,wire_length_um,251785
 fec_slice_1200,bench_back_to_back_trigger_seq,36
 fec_slice_1200,bench_cancelled_reads,3
 fec_slice_1200,bench_capture_dropped_at_nominal_rate,0
@@ -372,19 +372,19 @@ fec_stats,bench_workload_cycles_per_codeword_slice2,80.4
 fec_stats,bench_workload_cycles_per_codeword_slice3,80.01
 fec_stats,bench_workload_end_ns,11335
 fec_stats,bench_workload_start_ns,2300
-fec_stats,cell_area_um2,1517.22
+fec_stats,cell_area_um2,1512.94
 fec_stats,core_area_um2,7884.27
 fec_stats,die_area_um2,8538.85
 fec_stats,excepted_endpoints,2644
 fec_stats,exceptions,11
-fec_stats,hold_slack_ns,0.009819
+fec_stats,hold_slack_ns,0.012574
 fec_stats,max_delays_ns,1.83
 fec_stats,period_ns,1
-fec_stats,power_mw,19.1542
-fec_stats,setup_slack_ns,0.067373
-fec_stats,synth_cells,8582
-fec_stats,timed_endpoints,8310
-fec_stats,wire_length_um,91832.2
+fec_stats,power_mw,18.7057
+fec_stats,setup_slack_ns,0.019094
+fec_stats,synth_cells,7646
+fec_stats,timed_endpoints,8438
+fec_stats,wire_length_um,92842.9
 fec_stats_1200,bench_back_to_back_trigger_seq,36
 fec_stats_1200,bench_cancelled_reads,3
 fec_stats_1200,bench_capture_dropped_at_nominal_rate,0
@@ -567,17 +567,17 @@ fec_stats_eco,bench_workload_cycles_per_codeword_slice2,80.4
 fec_stats_eco,bench_workload_cycles_per_codeword_slice3,80.01
 fec_stats_eco,bench_workload_end_ns,11335
 fec_stats_eco,bench_workload_start_ns,2300
-fec_stats_eco,cell_area_um2,1517.22
+fec_stats_eco,cell_area_um2,1512.94
 fec_stats_eco,core_area_um2,7884.27
 fec_stats_eco,die_area_um2,8538.85
 fec_stats_eco,eco_cells_added_moved,0
 fec_stats_eco,excepted_endpoints,2644
 fec_stats_eco,exceptions,11
-fec_stats_eco,hold_slack_ns,0.009914
+fec_stats_eco,hold_slack_ns,0.012667
 fec_stats_eco,max_delays_ns,1.83
 fec_stats_eco,period_ns,1
-fec_stats_eco,power_mw,19.1739
-fec_stats_eco,setup_slack_ns,0.067461
-fec_stats_eco,synth_cells,8671
-fec_stats_eco,timed_endpoints,8374
-fec_stats_eco,wire_length_um,95628.6
+fec_stats_eco,power_mw,18.7291
+fec_stats_eco,setup_slack_ns,0.014355
+fec_stats_eco,synth_cells,7727
+fec_stats_eco,timed_endpoints,8502
+fec_stats_eco,wire_length_um,97327.4

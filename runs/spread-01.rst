@@ -1,5 +1,5 @@
 spread-01: insertion delay, hold allowance and spread of the recovered base
-==========================================================================
+===========================================================================
 
 Release 1.3's base met the spread bound of specification section 6.6 at SS
 and missed it at FF (32.1 ps against 17.5 ps, signoff-08), because routed
@@ -20,7 +20,10 @@ with the hold allowance of 60 ps       57.3 (137.5)    44.3 (54.5)     538.8 ps
 with the top's port budgets counted    87.9 (156.8)    58.7 (63.9)     569.6 ps
 as sign-off counts them (budget-01)
 with fec_stats' third clock-port       58.8 (157.7)    31.6 (66.2)     555.6 ps
-delay cell (release setting)
+delay cell
+closing layout, with 30 ps of setup    34.7 (156.6)    31.8 (64.8)     550.9 ps
+kept in fec_stats and 20 ps at the
+top (signoff-09)
 =====================================  ==============  ==============  ===========
 
 Without an allowance the margin M at FF was set by fec_stats' summary and
@@ -37,7 +40,9 @@ later. fec_stats' smaller tree (power-03) had left its registers about
 25 ps before the slices', so the spread at FF rose to 58.7 ps. A third
 BUFx4 at fec_stats' clock port brought its registers to 517.0 to 533.4 ps
 at SS, level with the slices', and the spread at FF fell to 31.6 ps with
-34.6 ps to spare.
+34.6 ps to spare. fec_stats' inside delay at SS is then 296.6 ps. The
+closing layout, whose fec_stats and top keep larger setup margins (eco-03,
+power-04), has 33.0 ps to spare at FF.
 
 The last layout's flat timing passes in both modes at both corners: setup
 +10.8 ps at SS and hold +9.7 ps at FF, with +149.6 ps of setup and
