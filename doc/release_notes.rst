@@ -170,21 +170,21 @@ Hand-off SDC          standard SDC, one file per mode and corner, each     hando
 
 Every level of the three products and both steppings is routed, streamed to
 GDS and run through the whole sign-off command by one ``make signoff`` run,
-signoff-08, from a clean checkout of 5f5e120. The same run ran the project's
-own checks on all six layouts, and ``make handoff`` then wrote every
-product's views from that build. The commits after 5f5e120 change only
-documents, run records and the reason text of a pending row. The figures of
-this document come from signoff-08 unless another run is named.
+signoff-09, from a clean checkout of aaa394c. The same run ran the project's
+own checks on all six layouts. ``make handoff`` stopped at its first level
+in that build (section 5). The commits after aaa394c change only documents,
+run records and pending rows. The figures of the derivative and the grade
+equal signoff-08's, which this document names.
 
-The verdicts of signoff-08 are listed below.
+The verdicts of signoff-09 are listed below.
 
 ========================  ===============  =========================================
 Configuration             Verdict          Open items
 ========================  ===============  =========================================
 fec_slice                 SIGNOFF PASS     none
-fec_stats                 SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+fec_stats                 SIGNOFF OPEN     mutants, 25 of 30; power_mw, 18.71 mW
 dunite_fec                SIGNOFF OPEN     levels, since fec_stats is open
-fec_stats_eco             SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
+fec_stats_eco             SIGNOFF OPEN     mutants, 25 of 30; power_mw, 18.73 mW
 dunite_fec_eco            SIGNOFF OPEN     levels, since fec_stats_eco is open
 fec_slice_compact         SIGNOFF PASS     none
 fec_stats_compact         SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
@@ -208,9 +208,11 @@ share the RTL and testbench. The six tops are open on their levels check,
 which needs a passing fec_stats. Under ``--release`` only the top's
 testbench counts, and fec_stats then catches 24 of 30.
 
-Of the project's own checks, the base misses the derived spread bound at FF
-(32.1 ps against 17.5 ps) in both steppings, which it keeps as released.
-The derivative and the grade meet theirs at both corners. Each open item
+The project's own checks pass on all six layouts, the base's spread bound
+at both corners among them (31.8 ps against 64.8 ps at FF), but the
+idle-power check's self-test is not caught on the recovered base. The base's
+fec_stats misses its power goal after three attempts (power-02 to
+power-04). Each open item
 stands in ``signoff/pending`` with its figure.
 
 4 Results
