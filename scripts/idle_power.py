@@ -136,14 +136,38 @@ def read_netlist(path):
     return instances, inputs
 
 
-def pins_to_annotate(build, stage):
-    """(partition, cell, pin) -> (RTL path, inverted, whole bus)"""
+def read_levels(build, stage):
+    """partition instance ('' for the top) -> its cells, and the top's inputs"""
     top_instances, top_inputs = read_netlist(build / "dunite_fec" / f"{stage}.v")
     levels = {"": top_instances}
     for master, name, _ in top_instances:
         if master in ("fec_slice", "fec_stats"):
             instances, _ = read_netlist(build / master / f"{stage}.v")
             levels[name] = instances
+    return levels, top_inputs
+
+
+def clock_gate_outputs(build, stage):
+    """(partition, cell, GCLK) of every clock gate, the RTL's root gates and
+    those that synthesis inserted, with the count of each kind"""
+    levels, _ = read_levels(build, stage)
+    outputs = []
+    roots = inserted = 0
+    for prefix, instances in levels.items():
+        for master, name, pins in instances:
+            if name.startswith("spare_") or not master.startswith("ICG") or "GCLK" not in pins:
+                continue
+            outputs.append((prefix, name, "GCLK"))
+            if name.endswith("u_root_gate.u_cell"):
+                roots += 1
+            else:
+                inserted += 1
+    return outputs, roots, inserted
+
+
+def pins_to_annotate(build, stage):
+    """(partition, cell, pin) -> (RTL path, inverted, whole bus)"""
+    levels, top_inputs = read_levels(build, stage)
 
     wanted = {}
     registers = 0
@@ -407,19 +431,21 @@ def activity(arguments):
     print(f"{run}: {start_ns:.0f} to {end_ns:.0f} ns, {len(values)} pins of {registers} registers, clock gates,"
           f" SRAMs and inputs, {toggles} toggles, written to {work / f'{run}.saif'}")
 
-    # A root clock gate held open, the fault that the idle limit exists to
-    # catch, is written for the self-test.
+    # Clock gates held open, the fault that the idle limit exists to catch,
+    # are written for the self-test: every gate, the RTL's root gates and
+    # those that synthesis inserted, passes every clock edge. With the root
+    # gates alone the inserted gates still stop their banks, and the idle
+    # run of the recovered base stays under the limit (signoff-09).
     if arguments.open_gates:
         cycles = (end - start) // 1000
-        opened = 0
-        for key in values:
-            if key[1] and key[1].endswith("u_root_gate.u_cell") and key[2] == "GCLK":
-                values[key] = ((end - start) // 2, (end - start) // 2, 0, 2 * cycles)
-                opened += 1
-        if not opened:
+        gates, roots, inserted = clock_gate_outputs(arguments.build, arguments.stage)
+        if not roots:
             fail("no root clock gate found to hold open")
+        for key in gates:
+            values[key] = ((end - start) // 2, (end - start) // 2, 0, 2 * cycles)
         write_saif(work / f"{run}_open_gates.saif", values, end - start)
-        print(f"{run}: {opened} root clock gates held open, written to {work / f'{run}_open_gates.saif'}")
+        print(f"{run}: {roots} root and {inserted} inserted clock gates held open,"
+              f" written to {work / f'{run}_open_gates.saif'}")
 
 
 # ============================================================================
@@ -436,7 +462,7 @@ def main():
     parser.add_argument("--stage", default="final")
     parser.add_argument("--scope", default="dunite_fec_tb/dut")
     parser.add_argument("--open-gates", action="store_true",
-                        help="also write the activity with every root clock gate held open")
+                        help="also write the activity with every clock gate held open")
     activity(parser.parse_args())
 
 

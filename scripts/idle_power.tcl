@@ -94,14 +94,14 @@ puts "$verdict idle power ($stage, $corner): idle [milliwatts $idle_power] mW, w
 # Self-test
 # ============================================================================
 
-# An idle run whose root clock gates stay open must fail.
+# An idle run whose clock gates all stay open must fail.
 set self_test_passed 1
 if {[info exists ::env(OPEN_GATES_ACTIVITY)]} {
     lassign [cell_power $::env(OPEN_GATES_ACTIVITY)] open_pins open_power
     set open_ratio [expr {$open_power / $workload_power}]
     set caught [expr {$open_ratio > $idle_limit}]
     set self_test_passed $caught
-    puts "[expr {$caught ? "PASS" : "FAIL"}] self-test idle power, root clock gates held open in the idle run:\
+    puts "[expr {$caught ? "PASS" : "FAIL"}] self-test idle power, every clock gate held open in the idle run:\
           [expr {$caught ? "caught at" : "not caught at"}] [format %.1f [expr {100.0 * $open_ratio}]]%"
 }
 
