@@ -126,6 +126,113 @@ if {![regexp -- {-reference_pin} $text]} {
 }
 
 # ============================================================================
+# Reference registers behind a held clock gate
+# ============================================================================
+
+# The kit's clock gates pass the clock from CLK to GCLK under a condition on
+# ENA and SE, and a timing session that reads the kit's own Liberty passes no
+# edge through a gate whose ENA or SE is held at 1, as SE is in shift mode.
+# Sign-off's copies drop the condition. A register that sign-off takes behind
+# such a gate is therefore unclocked for an integrator, and every budget that
+# counts from it goes untimed. Such a register is replaced by the ungated one
+# of nearest arrival, and each delay moves by the two registers' difference
+# in the arrival that its check reads (late for setup and early for hold,
+# on inputs and outputs alike, as sign-off and OpenSTA count them), so that
+# every port keeps sign-off's budget at this corner.
+
+# The clock gate on the way from a clock pin back to its root whose ENA or
+# SE is held at 1, or "" if there is none
+proc held_gate {pin} {
+    for {set step 0} {$step < 1000} {incr step} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {![llength $drivers]} {
+            return ""
+        }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set name [get_full_name $cell]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            foreach enable {ENA SE} {
+                if {[sta::pin_sim_logic_value [get_pins $name/$enable]] eq "1"} {
+                    return $name
+                }
+            }
+            set pin [get_pins $name/CLK]
+            continue
+        }
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+        if {[llength $inputs] != 1} {
+            refuse "the clock of [get_full_name $pin] passes $name ([get_property $cell ref_name]), which is no buffer, inverter or clock gate"
+        }
+        set pin [lindex $inputs 0]
+    }
+    refuse "the clock of [get_full_name $pin] has no root within 1000 cells"
+}
+
+proc arrivals {pin} {
+    list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
+
+set replaced {}
+foreach reference [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $text]] {
+    regexp -- {\{([^\}]+)\}} $reference -> pin_name
+    set pin [get_pins $pin_name]
+    set gate [held_gate $pin]
+    if {$gate eq ""} continue
+
+    lassign [arrivals $pin] late early
+    set clocks {}
+    foreach line [split $text \n] {
+        if {[string first $reference $line] >= 0 && [regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> name]} {
+            lappend clocks $name
+        }
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} {
+        refuse "the budgets that count from $pin_name name [llength $clocks] clocks"
+    }
+    set clock [lindex $clocks 0]
+    set best ""
+    foreach candidate [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $candidate]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+        if {[held_gate $candidate] ne ""} continue
+        lassign [arrivals $candidate] candidate_late candidate_early
+        if {$candidate_late eq "" || $candidate_early eq ""} continue
+        set distance [expr {abs($candidate_late - $late) + abs($candidate_early - $early)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [get_full_name $candidate] $candidate_late $candidate_early]
+        }
+    }
+    if {$best eq ""} {
+        refuse "$pin_name sits behind $gate, held open in $::env(MODE) mode, and no ungated register of its clock is left"
+    }
+    lassign $best distance substitute substitute_late substitute_early
+    set late_shift  [expr {$late - $substitute_late}]
+    set early_shift [expr {$early - $substitute_early}]
+
+    set lines {}
+    foreach line [split $text \n] {
+        if {[string first $reference $line] >= 0} {
+            if {![regexp -- {^(set_(input|output)_delay) (\S+) (.* -(max|min) .*)$} $line -> command direction delay rest side]} {
+                refuse "cannot read the budget in: $line"
+            }
+            # Input: arrival = delay + reference arrival. Output: required
+            # time = reference arrival - delay.
+            set shift [expr {$side eq "max" ? $late_shift : $early_shift}]
+            set delay [expr {$direction eq "input" ? $delay + $shift : $delay - $shift}]
+            set line "$command [format %.6f $delay] [string map [list $reference "-reference_pin \[get_pins \{$substitute\}\]"] $rest]"
+        }
+        lappend lines $line
+    }
+    set text [join $lines \n]
+    lappend replaced "# $pin_name sits behind $gate, whose enable is held at 1"
+    lappend replaced [format "# in %s mode. The budgets count from %s," $::env(MODE) $substitute]
+    lappend replaced [format "# %+.1f ps late and %+.1f ps early from it, each delay moved to match." \
+                          [expr {-$late_shift}] [expr {-$early_shift}]]
+    puts [join [lrange $replaced end-2 end] \n]
+}
+
+# ============================================================================
 # Hand-off file
 # ============================================================================
 
@@ -136,7 +243,13 @@ puts $channel "# Written by make handoff (scripts/handoff_sdc.tcl) from $sdc_nam
 puts $channel "# final layout, and rewritten for each final layout. Times are in ps and"
 puts $channel "# capacitances in fF. Each port budget counts from the clock arrival at the"
 puts $channel "# register that sign-off takes at this corner, the one nearest the mean"
-puts $channel "# arrival of the level's own registers, named by -reference_pin."
+puts $channel "# arrival of the level's own registers, named by -reference_pin. Where that"
+puts $channel "# register sits behind a clock gate whose enable is held at 1, which a session"
+puts $channel "# with the kit's Liberty does not pass, the file names the ungated register of"
+puts $channel "# nearest arrival and moves each delay by the difference in arrival."
+foreach line $replaced {
+    puts $channel $line
+}
 puts $channel "# Layout sha256 $def_hash"
 puts $channel ""
 puts -nonewline $channel $text
