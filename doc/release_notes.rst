@@ -359,11 +359,16 @@ base                 The second stepping costs 45 ps on the hist2 increment path
                      against 9 ps in release 1.3, and keeps positive slack.
 base                 The top's output budgets are shifted by one corner's          budget-01
                      difference at both corners, about 20 ps off at the other.
-base                 The idle-power check's self-test is not caught on the         signoff-09
-                     recovered base (14.9% with the root gates held open).
-base                 The shift-mode hand-off SDC names a reference register that   signoff-09
-                     a plain timing session cannot clock, so make handoff stops
-                     and release 1.4 has no complete hand-off.
+base                 The flow times shift mode with the kit's Liberty, which       handoff-02
+                     passes no clock through a gate whose test enable is held at
+                     1, as the plain sessions of handoff-02 show, so its
+                     shift-mode repair is not expected to see the registers
+                     behind the clock gates (80.5% of a slice's). Sign-off
+                     times them and passes.
+base                 In a plain session with the kit's Liberty, the shift-mode     handoff-02
+                     hand-off files time only the port paths of ungated
+                     registers, and their reference register can differ from
+                     sign-off's, with each delay moved by the difference.
 all                  The hand-off SDC is resolved from each level's sign-off run   handoff-01
                      and sign-off's copies of the Liberty files, whose folder the
                      sign-off command does not describe.

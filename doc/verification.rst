@@ -949,8 +949,11 @@ bad input before it is trusted.
        flat session at the typical corner propagates them through the
        logic, and standard-cell power (SRAMs excluded) of the idle window
        must be at most 15% of that of the workload window. Its self-test
-       holds the five root clock gates open in the idle activity, which is
-       caught.
+       holds every clock gate open in the idle activity, the five root
+       gates and, in the recovered base, the gates that synthesis inserted,
+       which is caught (55.1% on the recovered base in run power-05). The
+       root gates alone gave 14.9% there, since the inserted gates still
+       stopped their banks (signoff-09).
      - written
    * - SLVT share (``scripts/vt_share.py``)
      - Standard cells in each final DEF, without filler, decap and tap
