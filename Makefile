@@ -517,8 +517,9 @@ endef
 .PHONY: check-handoff-sdc check-handoff-sdc-self-test
 
 # The check is seen to fail first on the form that sources sign-off's
-# helper, the top's constraints as committed, and on a file whose reference
-# register the top lacks, each at the slow corner.
+# helper, the top's constraints as committed, on a file whose reference
+# register the top lacks, and on a shift-mode file with a reference register
+# behind a clock gate held open, each at the slow corner.
 # $(1) SDC, $(2) log name, $(3) the failure expected
 define handoff_sdc_self_test
 	! $(call handoff_sdc_session,dunite_fec,$(B)/dunite_fec/final.v,$(1),slow,$(B)/dunite_fec/handoff_check/$(2).rpt) \
@@ -533,6 +534,7 @@ check-handoff-sdc-self-test:
 	mkdir -p $(B)/dunite_fec/handoff_check
 	$(call handoff_sdc_self_test,$(call constraint_dir,dunite_fec)/func.sdc,self_test_helper,the constraints source)
 	$(call handoff_sdc_self_test,tests/cases/handoff_unknown_register.sdc,self_test_register,u_no_such_register/CLK' not found)
+	$(call handoff_sdc_self_test,tests/cases/handoff_gated_reference.sdc,self_test_gated,reference registers are not clocked)
 
 # Reads the hand-off SDC that make handoff wrote, for every level of the
 # product, without writing it again

@@ -128,6 +128,31 @@ if {[llength $faults]} {
 }
 
 # ============================================================================
+# Reference registers
+# ============================================================================
+
+# A budget counts from its reference register's clock arrival, so a
+# register that this session does not clock leaves the budget untimed, as a
+# register behind a clock gate held open does with the kit's Liberty.
+sta::find_timing_paths -path_delay max -group_path_count 1
+set unclocked {}
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+foreach reference $references {
+    regexp -- {\{([^\}]+)\}} $reference -> name
+    set pin [get_pins $name]
+    foreach property {arrival_max_rise arrival_min_rise} {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+            lappend unclocked $name
+            break
+        }
+    }
+}
+if {[llength $unclocked]} {
+    refuse "[llength $unclocked] of [llength $references] reference registers are not clocked in this session, such as [lindex $unclocked 0]"
+}
+
+# ============================================================================
 # Port paths
 # ============================================================================
 
