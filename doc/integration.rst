@@ -233,11 +233,14 @@ budget-01).
 Each file is read by ``make handoff`` in a plain OpenSTA session that
 loads the kit's Liberty files, the partitions' views, the final netlist
 and the file alone. Every command must be one of SDC's own, read_sdc must
-report no warning or error, and input and output port paths must be timed,
-the output budgets counted from their reference register. The check was
-seen to fail on the top's committed constraints, which source the sign-off
-command's helper, and on a file whose reference register the top lacks,
-and does so again before each hand-off. ``make check-handoff-sdc`` reads
+report no warning or error, every reference register must be clocked in
+the session, and input and output port paths must be timed, the output
+budgets counted from their reference register. The check was seen to fail
+on the top's committed constraints, which source the sign-off command's
+helper, on a file whose reference register the top lacks, and on a
+shift-mode file whose budget on scan_in[0] counts from a register behind a
+clock gate held open (tests/cases/handoff_gated_reference.sdc), and does so
+again before each hand-off. ``make check-handoff-sdc`` reads
 the written files again.
 
 Note that OpenSTA with the kit's Liberty passes no clock through a clock

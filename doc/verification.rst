@@ -989,13 +989,16 @@ bad input before it is trusted.
        SRAMs' and partitions' views and the level's hand-off netlist alone.
        Every command must be one of SDC's own and name no path of the
        machine, a sourced file is refused, read_sdc must give no warning or
-       error, and input and output port paths must be timed, the output
-       budgets from a reference register. Its self-test reads the top's
-       committed func.sdc, which sources the sign-off command's helper, and
-       the check must fail on the refused source, and a file naming a
-       reference register that the top lacks
-       (``tests/cases/handoff_unknown_register.sdc``), on which it must fail
-       for that register.
+       error, every reference register must be clocked in the session,
+       and input and output port paths must be timed, the output budgets
+       from a reference register. Its self-test reads the top's committed
+       func.sdc, which sources the sign-off command's helper, and the check
+       must fail on the refused source, a file naming a reference register
+       that the top lacks (``tests/cases/handoff_unknown_register.sdc``),
+       on which it must fail for that register, and a shift-mode file whose
+       budget on scan_in[0] counts from a register behind a clock gate held
+       open (``tests/cases/handoff_gated_reference.sdc``), on which it must
+       fail for the unclocked register.
      - written
    * - port budgets and ECO reserve
      - The partition port budgets of the specification, section 6.4, in each
