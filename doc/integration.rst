@@ -247,18 +247,20 @@ Note that OpenSTA with the kit's Liberty passes no clock through a clock
 gate whose test enable is held at 1, since the gate's arc from CLK to GCLK
 carries a condition on ENA and SE, so in such a session the registers
 behind the gates are untimed in shift mode. Sign-off reads copies of the
-libraries without the condition and times them. In the recovered base the
+libraries without the condition and times them. In every product the
 register that sign-off takes for a shift-mode budget can sit behind such a
-gate (fec_stats' u_trigger.sum_data[45] at SS behind clockgate$_34). The
-shift-mode file then names the ungated register of the same clock with the
-nearest arrival, and moves each delay by the two registers' difference in
-arrival, late for setup and early for hold, so that every port keeps
-sign-off's budget at that corner. The file's header names both registers
-and the difference (run handoff-02). In the plain session the port paths to
-and from gated registers stay untimed in shift mode: at SS, fec_stats'
-file times 60 input and 9 output paths of the setup check there, against
-351 and 108 in func mode. A timer that passes the clock through a gate held
-open times them all.
+gate (in 39 of the 45 shift-mode files; in the recovered base's
+second-stepping fec_stats at SS, u_trigger.sum_data[45] behind
+clockgate$_34). The shift-mode file then names the ungated register of the
+same clock with the nearest arrival, and moves each delay by the two
+registers' difference in arrival, late for setup and early for hold, so
+that every port keeps sign-off's budget at that corner. The file's header
+names both registers and the differences (run handoff-02). In the plain
+session the port paths to and from gated registers stay untimed in shift
+mode: at SS, the recovered base's fec_stats file times 60 input and 9
+output paths of the setup check there, against 351 and 108 in func mode
+(handoff-02). A timer that passes the clock through a gate held open times
+them all.
 
 
 7 Revisions

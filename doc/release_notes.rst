@@ -71,7 +71,7 @@ Release  Commit   Closing run  Content
                                masks only
 1.2      981be2b  signoff-06   compact derivative (specification, section 13)
 1.3      5f5e120  signoff-08   1.2 GHz speed grade (specification, section 14)
-1.4      aaa394c  signoff-09   power recovery of the base (specification, section 15)
+1.4      835ec18  signoff-10   power recovery of the base (specification, section 15)
 =======  =======  ===========  ===========================================================
 
 2.2 Release 1.3
@@ -161,8 +161,11 @@ stage                 to smaller cells, with the second stepping's cone,   eco-0
                       fec_stats and 20 ps at the top
 Spare cells, top      a cluster beside any register beyond the 25 um       signoff-09
                       reach, as in the derivative and the grade
-Hand-off SDC          standard SDC, one file per mode and corner, each     handoff-01
-                      budget naming its reference register (all products)
+Hand-off SDC          standard SDC, one file per mode and corner, each     handoff-01,
+                      budget naming its reference register (all products); handoff-02
+                      in shift mode an ungated register where sign-off's
+                      sits behind a clock gate held open
+Idle-power self-test  every clock gate held open, the inserted ones too    power-05
 ====================  ===================================================  ==========
 
 3 Sign-off status
@@ -170,13 +173,17 @@ Hand-off SDC          standard SDC, one file per mode and corner, each     hando
 
 Every level of the three products and both steppings is routed, streamed to
 GDS and run through the whole sign-off command by one ``make signoff`` run,
-signoff-09, from a clean checkout of aaa394c. The same run ran the project's
-own checks on all six layouts. ``make handoff`` stopped at its first level
-in that build (section 5). The commits after aaa394c change only documents,
-run records and pending rows. The figures of the derivative and the grade
-equal signoff-08's, which this document names.
+signoff-10, from a clean checkout of 835ec18. The same run ran the project's
+own checks on all six layouts, and ``make handoff`` then wrote and checked
+every product's hand-off in that build (handoff-02). Its netlists, layouts
+and sign-off figures equal those of signoff-09 on aaa394c, the first
+closing run of the recovered base, which this document names for the
+figures. The commits after 835ec18 add the hand-off check's test of its
+reference registers and change documents, run records and pending rows.
+The figures of the derivative and the grade equal signoff-08's, which this
+document names.
 
-The verdicts of signoff-09 are listed below.
+The verdicts of signoff-10 are listed below.
 
 ========================  ===============  =========================================
 Configuration             Verdict          Open items
@@ -208,12 +215,11 @@ share the RTL and testbench. The six tops are open on their levels check,
 which needs a passing fec_stats. Under ``--release`` only the top's
 testbench counts, and fec_stats then catches 24 of 30.
 
-The project's own checks pass on all six layouts, the base's spread bound
-at both corners among them (31.8 ps against 64.8 ps at FF), but the
-idle-power check's self-test is not caught on the recovered base. The base's
-fec_stats misses its power goal after three attempts (power-02 to
-power-04). Each open item
-stands in ``signoff/pending`` with its figure.
+The project's own checks and their self-tests pass on all six layouts,
+the base's spread bound at both corners among them (31.8 ps against 64.8 ps
+at FF). The base's fec_stats misses its power goal after three attempts
+(power-02 to power-04). Each open item stands in ``signoff/pending`` with
+its figure.
 
 4 Results
 =========

@@ -124,3 +124,18 @@ signoff-09,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,aaa394c
 signoff-09,dunite_fec_1200,sign-off,66.6,0.0,3.7,0,0,1871.7,aaa394c
 signoff-09,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,aaa394c
 signoff-09,dunite_fec_1200_eco,sign-off,66.6,0.0,3.7,0,0,1871.7,aaa394c
+signoff-10,fec_slice,sign-off,60.3,0.0,8.1,0,0,5743.3,835ec18
+signoff-10,fec_stats,sign-off,19.1,0.0,12.6,0,0,1512.9,835ec18
+signoff-10,dunite_fec,sign-off,11.4,0.0,13.0,0,0,1823.9,835ec18
+signoff-10,fec_stats_eco,sign-off,14.4,0.0,12.7,0,0,1512.9,835ec18
+signoff-10,dunite_fec_eco,sign-off,11.4,0.0,13.0,0,0,1823.9,835ec18
+signoff-10,fec_slice_compact,sign-off,54.6,0.0,9.1,0,0,6177.5,835ec18
+signoff-10,fec_stats_compact,sign-off,57.9,0.0,9.9,0,0,1536.5,835ec18
+signoff-10,dunite_fec_compact,sign-off,65.6,0.0,8.7,0,0,1851.0,835ec18
+signoff-10,fec_stats_compact_eco,sign-off,55.1,0.0,10.8,0,0,1536.5,835ec18
+signoff-10,dunite_fec_compact_eco,sign-off,65.6,0.0,8.7,0,0,1851.0,835ec18
+signoff-10,fec_slice_1200,sign-off,30.2,0.0,11.5,0,0,6333.6,835ec18
+signoff-10,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,835ec18
+signoff-10,dunite_fec_1200,sign-off,66.6,0.0,3.7,0,0,1871.7,835ec18
+signoff-10,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,835ec18
+signoff-10,dunite_fec_1200_eco,sign-off,66.6,0.0,3.7,0,0,1871.7,835ec18
