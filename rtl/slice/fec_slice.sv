@@ -356,8 +356,8 @@ module fec_slice #(
   logic        head_valid;
   logic [15:0] head_seq;
   logic        head_decode;
-  logic [7:0]  head_dropped;
-  logic [7:0]  head_framing;
+  logic [11:0] head_dropped;
+  logic [11:0] head_framing;
   logic        pop;
   logic [15:0] push_seq;
   logic        result_busy;

@@ -16,8 +16,8 @@ module slice_order (
   output logic        head_valid,
   output logic [15:0] head_seq,
   output logic        head_decode,
-  output logic [7:0]  head_dropped,
-  output logic [7:0]  head_framing
+  output logic [11:0] head_dropped,
+  output logic [11:0] head_framing
 );
 
   // ==========================================================================
@@ -29,19 +29,19 @@ module slice_order (
   // and across the runs of an entry. Records are never merged into the head
   // entry, which the result queue may be sending and popping, so an entry
   // does not change once it is at the head.
-  localparam int         DEPTH     = 16;
-  localparam logic [7:0] COUNT_MAX = 8'd255;
+  localparam int          DEPTH     = 16;
+  localparam logic [11:0] COUNT_MAX = 12'd4095;
 
   logic [DEPTH-1:0][15:0] entry_seq;
   logic [DEPTH-1:0]       entry_decode;
-  logic [DEPTH-1:0][7:0]  entry_dropped;
-  logic [DEPTH-1:0][7:0]  entry_framing;
+  logic [DEPTH-1:0][11:0] entry_dropped;
+  logic [DEPTH-1:0][11:0] entry_framing;
   logic [4:0]             write_index;
   logic [4:0]             read_index;
   logic [4:0]             count;
   logic [3:0]             tail;
-  logic [7:0]             tail_dropped;
-  logic [7:0]             tail_framing;
+  logic [11:0]            tail_dropped;
+  logic [11:0]            tail_framing;
   logic                   tail_open;
   logic                   merge_dropped;
   logic                   merge_framing;
@@ -52,7 +52,7 @@ module slice_order (
   // is taken from them, so a pop only steps the read index.
   assign count         = write_index - read_index;
   assign tail_open     = count >= 5'd2;
-  assign merge_dropped = push_dropped & tail_open & tail_framing == 8'd0 & tail_dropped != COUNT_MAX;
+  assign merge_dropped = push_dropped & tail_open & tail_framing == 12'd0 & tail_dropped != COUNT_MAX;
   assign merge_framing = push_framing & tail_open & tail_framing != COUNT_MAX;
   assign append        = push_decode | (push_dropped & ~merge_dropped) | (push_framing & ~merge_framing);
 
@@ -69,12 +69,12 @@ module slice_order (
   always_ff @(posedge clk) begin
     if (append) begin
       tail         <= write_index[3:0];
-      tail_dropped <= 8'(push_dropped);
-      tail_framing <= 8'(push_framing);
+      tail_dropped <= 12'(push_dropped);
+      tail_framing <= 12'(push_framing);
     end else if (merge_dropped) begin
-      tail_dropped <= tail_dropped + 8'd1;
+      tail_dropped <= tail_dropped + 12'd1;
     end else if (merge_framing) begin
-      tail_framing <= tail_framing + 8'd1;
+      tail_framing <= tail_framing + 12'd1;
     end
   end
 
@@ -82,16 +82,16 @@ module slice_order (
     if (append) begin
       entry_seq[write_index[3:0]]     <= push_seq;
       entry_decode[write_index[3:0]]  <= push_decode;
-      entry_dropped[write_index[3:0]] <= 8'(push_dropped);
-      entry_framing[write_index[3:0]] <= 8'(push_framing);
+      entry_dropped[write_index[3:0]] <= 12'(push_dropped);
+      entry_framing[write_index[3:0]] <= 12'(push_framing);
     end
 
     if (merge_dropped) begin
-      entry_dropped[tail] <= tail_dropped + 8'd1;
+      entry_dropped[tail] <= tail_dropped + 12'd1;
     end
 
     if (merge_framing) begin
-      entry_framing[tail] <= tail_framing + 8'd1;
+      entry_framing[tail] <= tail_framing + 12'd1;
     end
   end
 
@@ -122,7 +122,7 @@ module slice_order (
 
   logic [15:0] tail_next_seq;
 
-  assign tail_next_seq = entry_seq[tail] + {5'd0, 9'(entry_decode[tail]) + 9'(tail_dropped) + 9'(tail_framing), 2'd0};
+  assign tail_next_seq = entry_seq[tail] + {1'b0, 13'(entry_decode[tail]) + 13'(tail_dropped) + 13'(tail_framing), 2'd0};
 
   always_ff @(posedge clk) begin
     if (!rst) begin

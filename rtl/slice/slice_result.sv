@@ -10,8 +10,8 @@ module slice_result (
   input  logic        head_valid,
   input  logic [15:0] head_seq,
   input  logic        head_decode,
-  input  logic [7:0]  head_dropped,
-  input  logic [7:0]  head_framing,
+  input  logic [11:0] head_dropped,
+  input  logic [11:0] head_framing,
   output logic        pop,
 
   output logic        dec_space,
@@ -109,8 +109,8 @@ module slice_result (
   // The head entry of the order queue is sent record by record, and it is
   // popped with its last record.
   logic        decode_sent;
-  logic [7:0]  dropped_sent;
-  logic [7:0]  framing_sent;
+  logic [11:0] dropped_sent;
+  logic [11:0] framing_sent;
   logic [3:0]  beat;
   logic        in_decode;
   logic        in_dropped;
@@ -129,7 +129,7 @@ module slice_result (
 
   assign beat_count = uncorrectable[drain_index] ? 4'd0 : fill[drain_index];
   assign last_beat  = beat == beat_count;
-  assign record_seq = head_seq + {5'd0, 9'(decode_sent) + 9'(dropped_sent) + 9'(framing_sent), 2'd0};
+  assign record_seq = head_seq + {1'b0, 13'(decode_sent) + 13'(dropped_sent) + 13'(framing_sent), 2'd0};
 
   assign emit        = ~stage_full & ((in_decode & ended[drain_index]) | in_dropped | in_framing);
   assign record_done = emit & (~in_decode | last_beat);
@@ -137,11 +137,11 @@ module slice_result (
 
   always_comb begin
     if (in_decode) begin
-      entry_done = head_dropped == 8'd0 && head_framing == 8'd0;
+      entry_done = head_dropped == 12'd0 && head_framing == 12'd0;
     end else if (in_dropped) begin
-      entry_done = dropped_sent + 8'd1 == head_dropped && head_framing == 8'd0;
+      entry_done = dropped_sent + 12'd1 == head_dropped && head_framing == 12'd0;
     end else begin
-      entry_done = framing_sent + 8'd1 == head_framing;
+      entry_done = framing_sent + 12'd1 == head_framing;
     end
   end
 
@@ -150,13 +150,13 @@ module slice_result (
   always_ff @(posedge clk) begin
     if (rst) begin
       decode_sent  <= 1'b0;
-      dropped_sent <= 8'd0;
-      framing_sent <= 8'd0;
+      dropped_sent <= 12'd0;
+      framing_sent <= 12'd0;
       beat         <= 4'd0;
     end else if (pop) begin
       decode_sent  <= 1'b0;
-      dropped_sent <= 8'd0;
-      framing_sent <= 8'd0;
+      dropped_sent <= 12'd0;
+      framing_sent <= 12'd0;
       beat         <= 4'd0;
     end else if (emit) begin
       if (in_decode) begin
@@ -164,10 +164,10 @@ module slice_result (
         beat        <= last_beat ? 4'd0 : beat + 4'd1;
       end
       if (in_dropped) begin
-        dropped_sent <= dropped_sent + 8'd1;
+        dropped_sent <= dropped_sent + 12'd1;
       end
       if (in_framing) begin
-        framing_sent <= framing_sent + 8'd1;
+        framing_sent <= framing_sent + 12'd1;
       end
     end
   end

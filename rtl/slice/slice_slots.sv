@@ -40,10 +40,8 @@ module slice_slots (
   // Constants
   // ==========================================================================
 
-  localparam int         SLOTS         = 7;
-  localparam int         ROWS_PER_SLOT = 17;
-  localparam int         FREEZE_DELAY  = 192;
-  localparam logic [7:0] DELAY_LAST    = 8'(FREEZE_DELAY - 1);
+  localparam int SLOTS         = 7;
+  localparam int ROWS_PER_SLOT = 17;
 
   localparam logic [2:0] STATE_FREE      = 3'd0;
   localparam logic [2:0] STATE_WRITING   = 3'd1;
@@ -115,12 +113,14 @@ module slice_slots (
 
   assign capture_low_next = capture_low[15:4] + 12'd1;
 
-  // No second freeze can come before the release, so while a settled capture
-  // holds its window the other slots skip the freeze delay. Four live slots
-  // then keep up with the nominal rate during a readout.
-  logic capture_settled;
-
-  assign capture_settled = capture_now & ~compare & ~apply;
+  // A codeword is decided once freeze_seq, the seq of the latest summary of
+  // fec_stats, is 8 or more past it. No later freeze can hold it, because a
+  // window starts 7 seqs before its trigger.
+  function automatic logic decided(input logic [15:0] seq, input logic [15:0] summary_seq);
+    logic [15:0] distance;
+    distance = summary_seq - seq;
+    return !distance[15] && distance[14:3] != 12'd0;
+  endfunction
 
   // ==========================================================================
   // Slot states
@@ -133,7 +133,9 @@ module slice_slots (
   // that starts in between and would take a slot that may be held is
   // dropped, so held content is never overwritten.
   logic [6:0] enter_free;
+  logic [6:0] aborted;
   logic [6:0] eligible;
+  logic [6:0] leaving;
 
   for (genvar n = 0; n < SLOTS; n++) begin : g_slot
     logic       alloc_here;
@@ -145,14 +147,13 @@ module slice_slots (
     logic       held_end;
     logic       held_next;
     logic [2:0] state_next;
-    logic [7:0] delay;
 
     assign alloc_here    = alloc && next_onehot[n];
     assign complete_here = complete && write_slot == n;
     assign abort_here    = abort && write_slot == n;
     assign start_here    = read_start && read_slot == n;
     assign done_here     = done && done_slot == n;
-    assign expire        = slot_state[n] == STATE_DONE_WAIT && (delay == DELAY_LAST || capture_settled);
+    assign expire        = slot_state[n] == STATE_DONE_WAIT && decided(slot_seq[n], freeze_seq);
 
     assign held_end = ~release_pending & (slot_held[n] | (apply & candidate[n]));
 
@@ -180,7 +181,7 @@ module slice_slots (
       end else if (expire) begin
         state_next = held_end ? STATE_HELD : STATE_FREE;
       end else if (slot_state[n] == STATE_HELD && release_pending) begin
-        state_next = STATE_FREE;
+        state_next = STATE_DONE_WAIT;
       end else if (slot_state[n] == STATE_FREE && held_end) begin
         state_next = STATE_HELD;
       end else begin
@@ -188,8 +189,10 @@ module slice_slots (
       end
     end
 
-    assign enter_free[n] = state_next == STATE_FREE && slot_state[n] != STATE_FREE;
+    assign enter_free[n] = state_next == STATE_FREE && slot_state[n] != STATE_FREE && !abort_here;
+    assign aborted[n]    = abort_here;
     assign eligible[n]   = slot_state[n] == STATE_FREE && !(apply && candidate[n]) && !alloc_here;
+    assign leaving[n]    = expire;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -207,19 +210,11 @@ module slice_slots (
       end
     end
 
-    // done comes from a register set on the res_last handshake, so the delay
-    // count starts at 1 and the slot leaves DONE_WAIT FREEZE_DELAY edges
-    // after the handshake. A slot taken on the compare edge had no valid
-    // content, and the allocation itself holds its new seq.
+    // A slot taken on the compare edge had no valid content, and the
+    // allocation itself holds its new seq.
     always_ff @(posedge clk) begin
       if (alloc_here) begin
         slot_seq[n] <= alloc_seq;
-      end
-
-      if (done_here) begin
-        delay <= 8'd1;
-      end else if (slot_state[n] == STATE_DONE_WAIT) begin
-        delay <= delay + 8'd1;
       end
 
       if (compare) begin
@@ -233,7 +228,8 @@ module slice_slots (
   // ==========================================================================
 
   // older[pair(n, m)] for n < m: slot n became free before slot m. Slots
-  // that become free on the same edge keep their order.
+  // that become free on the same edge keep their order. A cut-short codeword
+  // leaves its slot as the oldest, so a run of them reuses one slot.
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
 
   function automatic int pair(input int n, input int m);
@@ -249,6 +245,10 @@ module slice_slots (
       always_ff @(posedge clk) begin
         if (rst) begin
           older[pair(n, m)] <= 1'b1;
+        end else if (aborted[n]) begin
+          older[pair(n, m)] <= 1'b1;
+        end else if (aborted[m]) begin
+          older[pair(n, m)] <= 1'b0;
         end else if (enter_free[n] && !enter_free[m]) begin
           older[pair(n, m)] <= 1'b0;
         end else if (enter_free[m] && !enter_free[n]) begin
@@ -300,10 +300,12 @@ module slice_slots (
   // Work
   // ==========================================================================
 
+  // A slot in DONE_WAIT holds no work until fec_stats has decided it, which
+  // freeze_seq shows on the ungated clock.
   always_comb begin
-    busy = compare | apply;
+    busy = compare | apply | |leaving;
     for (int n = 0; n < SLOTS; n++) begin
-      if (slot_state[n] != STATE_FREE && slot_state[n] != STATE_HELD) begin
+      if (slot_state[n] != STATE_FREE && slot_state[n] != STATE_HELD && slot_state[n] != STATE_DONE_WAIT) begin
         busy = 1'b1;
       end
     end

@@ -49,10 +49,10 @@ module slice_wake (
     rst <= ~rst_n;
   end
 
+  // frz_seq carries the latest summary's seq in every cycle, and the freeze's
+  // seq with frz_valid.
   always_ff @(posedge clk) begin
-    if (frz_valid) begin
-      freeze_seq <= frz_seq;
-    end
+    freeze_seq <= frz_seq;
   end
 
   // ==========================================================================

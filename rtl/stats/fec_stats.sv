@@ -117,8 +117,10 @@ module fec_stats (
   logic        beat_header;
   logic        beat_last;
   logic [23:0] beat_data;
+  logic [3:0]  beat_interval;
   logic [31:0] interval_length;
   logic        advance_request;
+  logic        events_busy;
   logic        analysis_busy;
   logic        intake_busy;
   logic [5:0]  frame_position;
@@ -136,9 +138,10 @@ module fec_stats (
     .beat_header     (beat_header),
     .beat_last       (beat_last),
     .beat_data       (beat_data),
+    .beat_interval   (beat_interval),
     .interval_length (interval_length),
     .advance_request (advance_request),
-    .analysis_busy   (analysis_busy),
+    .events_busy     (events_busy),
     .frame_position  (frame_position),
     .interval        (interval),
     .interval_switch (interval_switch),
@@ -175,8 +178,8 @@ module fec_stats (
     .beat_header          (beat_header),
     .beat_last            (beat_last),
     .beat_data            (beat_data),
+    .beat_interval        (beat_interval),
     .ab_select            (ab_select),
-    .interval             (interval),
     .interval_switch      (interval_switch),
     .threshold_interval   (threshold_interval),
     .corrected_valid      (corrected_valid),
@@ -199,6 +202,7 @@ module fec_stats (
     .end_longest          (end_longest),
     .end_lanes            (end_lanes),
     .end_interval_reached (end_interval_reached),
+    .events_busy          (events_busy),
     .busy                 (analysis_busy)
   );
 
@@ -228,6 +232,7 @@ module fec_stats (
     .end_longest          (end_longest),
     .end_lanes            (end_lanes),
     .end_interval_reached (end_interval_reached),
+    .interval_switch      (interval_switch),
     .armed                (armed),
     .release_capture      (release_capture),
     .trigger_enable       (trigger_enable),

@@ -11,9 +11,9 @@ module stats_analysis (
   input  logic        beat_header,
   input  logic        beat_last,
   input  logic [23:0] beat_data,
+  input  logic [3:0]  beat_interval,
 
   input  logic        ab_select,
-  input  logic [3:0]  interval,
   input  logic        interval_switch,
   input  logic [31:0] threshold_interval,
 
@@ -39,6 +39,7 @@ module stats_analysis (
   output logic [15:0] end_lanes,
   output logic        end_interval_reached,
 
+  output logic        events_busy,
   output logic        busy
 );
 
@@ -74,6 +75,7 @@ module stats_analysis (
   logic [3:0]  decode_lane;
   logic [3:0]  decode_bits;
   logic        decode_adjacent;
+  logic [3:0]  decode_interval;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -98,6 +100,7 @@ module stats_analysis (
       decode_dropped       <= beat_data[17];
       decode_uncorrectable <= beat_data[18] && !beat_data[16] && !beat_data[17];
       decode_count         <= beat_data[23:19];
+      decode_interval      <= beat_interval;
       decode_lane          <= {position[2:0], position[3] ^ ab_select};
       decode_bits          <= popcount;
       decode_adjacent      <= entry_seen && position == previous_position + 10'd1;
@@ -170,7 +173,7 @@ module stats_analysis (
       codeword_uncorrectable <= decode_uncorrectable;
       codeword_framing       <= decode_framing;
       codeword_dropped       <= decode_dropped;
-      codeword_interval      <= interval;
+      codeword_interval      <= decode_interval;
       codeword_reached       <= header_reached;
       run_length             <= 4'd0;
       longest                <= 4'd0;
@@ -234,7 +237,7 @@ module stats_analysis (
       end_uncorrectable    <= decode_uncorrectable;
       end_framing          <= decode_framing;
       end_dropped          <= decode_dropped;
-      end_interval         <= interval;
+      end_interval         <= decode_interval;
       end_interval_reached <= header_reached;
       end_bits             <= 8'd0;
       end_longest          <= 4'd0;
@@ -253,6 +256,8 @@ module stats_analysis (
     end
   end
 
-  assign busy = beat_valid || decode_valid || corrected_valid || lane_valid || burst_valid || run_valid;
+  assign events_busy = (decode_valid && !decode_framing && !decode_dropped) || corrected_valid || lane_valid
+                       || burst_valid || run_valid;
+  assign busy        = beat_valid || decode_valid || corrected_valid || lane_valid || burst_valid || run_valid;
 
 endmodule

@@ -16,10 +16,11 @@ module stats_intake (
   output logic         beat_header,
   output logic         beat_last,
   output logic [23:0]  beat_data,
+  output logic [3:0]   beat_interval,
 
   input  logic [31:0]  interval_length,
   input  logic         advance_request,
-  input  logic         analysis_busy,
+  input  logic         events_busy,
   input  logic [5:0]   frame_position,
   output logic [3:0]   interval,
   output logic         interval_switch,
@@ -98,24 +99,30 @@ module stats_intake (
   logic [1:0]      slice;
   logic [15:0]     expected_seq;
   logic            in_codeword;
-  logic            after_last;
+  logic            after_decoded;
   logic            advance_pending;
   interval_state_t state;
   logic            head_valid;
   logic [23:0]     head_data;
   logic            head_last;
+  logic            head_decoded;
   logic            header_allowed;
   logic            take;
   logic            take_last;
+  logic            boundary;
+  logic            next_interval;
 
   // Head of the expected slice
   assign head_valid = not_empty[slice];
   assign head_data  = entry_data[slice][read_index[slice]];
   assign head_last  = entry_last[slice][read_index[slice]];
 
-  // A header waits one cycle after each codeword, so the interval length is
-  // compared against a settled count before the next codeword is assigned.
-  assign header_allowed = state == INTERVAL_RUN && !after_last && !advance_pending;
+  // Framing and dropped records carry no counts, so they are merged at one a
+  // cycle and never wait for a boundary. A decoded header waits one cycle
+  // after a decoded codeword, so the interval length is compared against a
+  // settled count, and waits for the flush of a boundary.
+  assign head_decoded   = !head_data[16] && !head_data[17];
+  assign header_allowed = !head_decoded || (state == INTERVAL_RUN && !after_decoded && !advance_pending);
   assign take           = head_valid && (in_codeword || header_allowed);
   assign take_last      = take && head_last;
 
@@ -128,9 +135,9 @@ module stats_intake (
     if (rst) begin
       slice        <= 2'd0;
       expected_seq <= 16'd0;
-      in_codeword  <= 1'b0;
-      after_last   <= 1'b0;
-      beat_valid   <= 1'b0;
+      in_codeword   <= 1'b0;
+      after_decoded <= 1'b0;
+      beat_valid    <= 1'b0;
     end else begin
       if (take_last) begin
         slice        <= slice + 2'd1;
@@ -139,16 +146,21 @@ module stats_intake (
       if (take) begin
         in_codeword <= !head_last;
       end
-      after_last <= take_last;
-      beat_valid <= take;
+      after_decoded <= take_last && (in_codeword || head_decoded);
+      beat_valid    <= take;
     end
   end
 
+  // A record merged from a boundary until the pointer moves belongs to the
+  // new interval.
+  assign next_interval = boundary || state != INTERVAL_RUN;
+
   always_ff @(posedge clk) begin
     if (take) begin
-      beat_header <= !in_codeword;
-      beat_last   <= head_last;
-      beat_data   <= head_data;
+      beat_header   <= !in_codeword;
+      beat_last     <= head_last;
+      beat_data     <= head_data;
+      beat_interval <= in_codeword ? beat_interval : interval + 4'(next_interval);
     end
   end
 
@@ -165,9 +177,9 @@ module stats_intake (
 
   logic [31:0] interval_codewords;
   logic        length_reached;
-  logic        boundary;
 
-  assign length_reached = after_last && interval_length != 32'd0 && interval_codewords >= interval_length;
+  // Only decoded codewords count towards the interval length.
+  assign length_reached = after_decoded && interval_length != 32'd0 && interval_codewords >= interval_length;
   assign boundary       = state == INTERVAL_RUN && !in_codeword && (advance_pending || length_reached);
 
   // The switch is made in the flush frame's last write slot, so the write of
@@ -204,21 +216,22 @@ module stats_intake (
       if (interval_switch) begin
         interval           <= interval + 4'd1;
         interval_codewords <= 32'd0;
-      end else if (take_last) begin
+      end else if (take && !in_codeword && head_decoded) begin
         interval_codewords <= interval_codewords + 32'd1;
       end
     end
   end
 
-  // The last beat is taken at least two cycles before the drain starts, so
-  // its events reach the accumulators before the flush frame takes bin 0.
+  // The last decoded beat is taken at least two cycles before the drain
+  // starts, so its events reach the accumulators before the flush frame takes
+  // bin 0.
   always_ff @(posedge clk) begin
     if (!rst && state == INTERVAL_FLUSH && frame_position != 6'd0) begin
-      assert (!analysis_busy);
+      assert (!events_busy);
     end
   end
 
   // Work held
-  assign busy = |not_empty || in_codeword || after_last || advance_pending || state != INTERVAL_RUN;
+  assign busy = |not_empty || in_codeword || after_decoded || advance_pending || state != INTERVAL_RUN;
 
 endmodule

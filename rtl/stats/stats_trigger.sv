@@ -18,6 +18,7 @@ module stats_trigger (
   input  logic [3:0]  end_longest,
   input  logic [15:0] end_lanes,
   input  logic        end_interval_reached,
+  input  logic        interval_switch,
 
   input  logic        armed,
   input  logic        release_capture,
@@ -46,10 +47,13 @@ module stats_trigger (
   logic [3:0] causes;
   logic       capture_held;
   logic       freeze;
+  logic       interval_fired;
 
+  // Cause 2 fires once an interval, also when TH_INTERVAL is raised above the
+  // count after it fired.
   assign cause_met[0] = threshold_symbols != 5'd0 && end_count >= threshold_symbols;
   assign cause_met[1] = end_uncorrectable;
-  assign cause_met[2] = end_interval_reached;
+  assign cause_met[2] = end_interval_reached && !interval_fired;
   assign cause_met[3] = threshold_burst != 4'd0 && end_longest >= threshold_burst;
   assign causes       = cause_met & trigger_enable & {4{armed && end_valid}};
 
@@ -86,17 +90,23 @@ module stats_trigger (
     end
   end
 
-  // frz_seq doubles as the capture seq of TRIG_STATUS, so it is reset.
+  // frz_seq follows every summary, so the slices know which codewords no
+  // later freeze can hold.
   always_ff @(posedge clk) begin
     if (rst) begin
-      frz_seq <= 16'd0;
-    end else if (freeze) begin
-      frz_seq <= end_seq;
+      frz_seq     <= 16'd0;
+      capture_seq <= 16'd0;
+    end else begin
+      if (end_valid) begin
+        frz_seq <= end_seq;
+      end
+      if (freeze) begin
+        capture_seq <= end_seq;
+      end
     end
   end
 
   assign sum_data[63:60] = 4'd0;
-  assign capture_seq     = frz_seq;
 
   // ==========================================================================
   // Capture and status
@@ -107,7 +117,9 @@ module stats_trigger (
     if (rst) begin
       sticky_causes  <= 4'd0;
       capture_active <= 1'b0;
+      interval_fired <= 1'b0;
     end else begin
+      interval_fired <= !interval_switch && (interval_fired || causes[2]);
       sticky_causes  <= (sticky_causes & ~status_clear) | causes;
       capture_active <= capture_held || freeze;
     end
