@@ -60,9 +60,10 @@ scan_in         in   84               south  scan chain inputs (section 2.4)
 scan_out        out  84               south  scan chain outputs
 ==============  ===  =====  ========  =====  ================================================
 
-Each input goes to a port register beside its pin, and each output comes
-from one. sum_data holds the last summary between pulses. Before the first
-summary after a reset, sum_data and trig_cause are undefined.
+The cw_* inputs and the sum_* and trig_* outputs have port registers beside
+their pins, except sum_data[63:60], which is tied to 0. sum_data holds the
+last summary between pulses. Before the first summary after a reset,
+sum_data and trig_cause are undefined.
 
 2.2 fec_slice
 -------------
@@ -169,7 +170,8 @@ an earlier seq is awaited from another slice.
 At the partition ports, rst_n is low for at least 39 clk cycles and
 ring_rst_n for at least 5 ring_clk cycles. The top's pins take 40 ns and 60 ns
 (specification, section 3.4), and sampling at the pin shortens a pulse by at
-most one period.
+most one period. After its core reset a slice takes cw_load from the third
+clk edge that samples rst_n high.
 
 frz_valid reaches all slices in the same cycle, from fec_stats with no
 register in the top. ctl_release reaches fec_stats in cycle a and the slices
@@ -263,7 +265,8 @@ Byte  Content
 The stops are the top (position 0), slice 0 to slice 3 (positions 1 to 4) and
 fec_stats (position 5). The stop that receives byte 0 equal to 0 answers, and
 each stop decrements byte 0. A frame returns with byte 0 six lower than sent
-(modulo 256). Each stop delays the ring by one ring_clk register.
+(modulo 256). Each stop delays the ring by one ring_clk register. A frame
+takes 6 ring_clk cycles from ring_in to ring_out.
 
 5.2 Operations
 --------------
@@ -418,7 +421,8 @@ fec_stats has the registers below.
 Addr            Name             Access  Reset  Content
 ==============  ===============  ======  =====  =======================================================
 0x0000          LANE_CONFIG      RW      0      bit 0 ab_select, 0 for A codewords, 1 for B
-0x0001          INTERVAL_LENGTH  RW      0      codewords per interval, 0 for advances on request only
+0x0001          INTERVAL_LENGTH  RW      0      bits 31:0, codewords per interval, 0 for advances on
+                                                request only
 0x0002          INTERVAL         RO/W    0      bits 3:0 read the current interval. A write with bit
                                                 0 = 1 requests an advance (INTERVAL_ADVANCE).
 0x0003          TRIG_ENABLE      RW      0      bits 3:0 enable of causes 0 to 3
@@ -483,7 +487,9 @@ resource, or state that their order is free.
        before the write.
    * - A preset of a bin of the current interval before the bin's first visit
        in that interval (within one sweep after the pointer moves)
-     - The first visit replaces the word, and the preset is lost.
+     - The first visit replaces the word, and the preset is lost. The first
+       sweep of a new interval runs as the pointer moves, whether results
+       arrive or not.
    * - A preset of a bin of an interval other than the current one
      - The word stands until the pointer next enters that interval, whose
        first visit of each bin replaces it.
@@ -667,10 +673,13 @@ In the second stepping the cases below apply to hist2 as well.
    * - Requests
      - Outcome
    * - A frame to a stop whose core domain is in reset
-     - IN_RESET, and nothing is taken. A result frame for a read that
-       completed before the reset returns READY with its data. Within 3
-       ring_clk cycles of the start or the end of the core reset at the stop,
-       the frame may see the core domain in or out of reset.
+     - IN_RESET, and nothing is taken. The stop samples its core reset at
+       byte 1 of every frame and, for a write or read request, again at
+       byte 8. A reset seen at either byte gives this answer. A result frame
+       for a read that completed before the reset returns READY with its
+       data. Within 3 ring_clk cycles of the start or the end of the core
+       reset at the stop, the frame may see the core domain in or out of
+       reset.
    * - A core reset while a read is pending
      - The next result frame returns IN_RESET and later ones NO_READ
        (section 5.4). Software repeats the read.
@@ -678,10 +687,11 @@ In the second stepping the cases below apply to hist2 as well.
      - A write whose handshake has started is performed before the reset or
        not at all, not after it. Registers return to their reset values
        anyway, but a histogram write may or may not have reached its SRAM.
-   * - A core reset that starts between byte 1 and byte 8 of a write frame
-     - The stop takes the write at byte 1 and starts its handshake only after
-       byte 8. If the stop's core side has left the reset by byte 8, the
-       write is ACCEPTED and performed once, after the reset. If the reset
+   * - A core reset that starts between byte 1 and byte 8 of a write or read
+       request frame
+     - The stop takes the access at byte 1 and starts its handshake only
+       after byte 8. If the stop's core side has left the reset by byte 8, the
+       access is ACCEPTED and performed once, after the reset. If the reset
        still holds it, as a reset of the minimum length mostly does, the
        frame answers IN_RESET and nothing is taken, as in the first row.
    * - A ring reset while an access is pending
