@@ -148,6 +148,7 @@ class Analyzer:
         self.interval            = 0
         self.interval_codewords  = 0
         self.interval_symbols    = 0
+        self.interval_fired      = False
 
         # The SRAM content is unknown at power-up. Words of intervals not yet
         # entered are held at zero, which matches a testbench that clears
@@ -164,6 +165,7 @@ class Analyzer:
         self.interval = interval
         self.interval_codewords = 0
         self.interval_symbols = 0
+        self.interval_fired = False
 
         # The first sweep write of a new interval replaces the word, so the
         # new interval starts from zero.
@@ -226,10 +228,12 @@ class Analyzer:
             causes |= 1 << CAUSE_UNCORRECTABLE
 
         # Fires on the codeword that takes the interval count from below the
-        # threshold to or past it, so at most once per interval.
-        if self.cause_enabled(CAUSE_INTERVAL):
+        # threshold to or past it, and not again in that interval even where
+        # TH_INTERVAL is raised after it.
+        if self.cause_enabled(CAUSE_INTERVAL) and not self.interval_fired:
             if symbols_before < self.th_interval <= self.interval_symbols:
                 causes |= 1 << CAUSE_INTERVAL
+                self.interval_fired = True
 
         if self.cause_enabled(CAUSE_BURST):
             if self.th_burst != 0 and figures.longest_burst >= self.th_burst:
@@ -280,8 +284,10 @@ class Analyzer:
         self.count_result(result)
         word = summary_word(result, figures, interval, causes)
 
-        self.interval_codewords += 1
-        if self.interval_length != 0 and self.interval_codewords >= self.interval_length:
-            self.advance_interval()
+        # Only decoded codewords count towards INTERVAL_LENGTH.
+        if result.kind == KIND_DECODED:
+            self.interval_codewords += 1
+            if self.interval_length != 0 and self.interval_codewords >= self.interval_length:
+                self.advance_interval()
 
         return word

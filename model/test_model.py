@@ -291,6 +291,32 @@ class AnalyzerTest(unittest.TestCase):
         self.assertEqual(stats.histogram_word(analyzer.HIST_CORRECTED, 0, 1), 1)
         self.assertEqual(stats.histogram_word(analyzer.HIST_CORRECTED, 15, 1), 2)
 
+    def test_interval_counts_decoded_only(self):
+        stats = analyzer.Analyzer()
+        stats.interval_length = 2
+        words = [stats.merge(decoded_result(0, [5]))]
+        words.append(stats.merge(analyzer.Result(1, analyzer.KIND_FRAMING)))
+        words.append(stats.merge(analyzer.Result(2, analyzer.KIND_DROPPED)))
+        words.append(stats.merge(uncorrectable_result(3)))
+        words.append(stats.merge(analyzer.Result(4, analyzer.KIND_FRAMING)))
+        words.append(stats.merge(decoded_result(5, [6])))
+        self.assertEqual([(word >> 32) & 0xF for word in words], [0, 0, 0, 0, 1, 1])
+        self.assertEqual(stats.histogram_word(analyzer.HIST_CORRECTED, 0, 1)
+                         + stats.histogram_word(analyzer.HIST_BURSTS, 0, 0), 2)
+
+    def test_interval_cause_once_an_interval(self):
+        stats = analyzer.Analyzer()
+        stats.armed = True
+        stats.trig_enable = 1 << analyzer.CAUSE_INTERVAL
+        stats.th_interval = 20
+        causes = [stats.merge(decoded_result(seq, list(range(12)))) >> 56 for seq in range(2)]
+        stats.th_interval = 40
+        causes += [stats.merge(decoded_result(seq, list(range(10)))) >> 56 for seq in range(2, 4)]
+        self.assertEqual(causes, [0x0, 0x4, 0x0, 0x0])
+        stats.advance_interval()
+        stats.th_interval = 5
+        self.assertEqual(stats.merge(decoded_result(4, list(range(6)))) >> 56, 0x4)
+
     def test_count_wraps_at_48_bits(self):
         stats = analyzer.Analyzer()
         stats.write_histogram_word(analyzer.HIST_BITS, 0, 0, (1 << 48) - 2)
