@@ -41,7 +41,8 @@
       "+test=trigger",
       "+test=intervals",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=repair"
     ]
   },
   "spec": "doc/spec.rst",

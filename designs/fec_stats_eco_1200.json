@@ -43,6 +43,7 @@
       "+test=intervals",
       "+test=ring",
       "+test=resets",
+      "+test=repair",
       "+test=saturation"
     ]
   },
