@@ -189,6 +189,34 @@ ring_clk cycles, which the runs have to budget for.
        disarmed. It prints the start and end of its idle window for the power
        script.
      - passes
+   * - +test=repair
+     - Six cases, each after a core reset, which +case=NAME runs alone.
+       delay and flood start a codeword in every cycle for 2,400 and 34,000
+       cycles, each cut short after one beat by the next, and end with a
+       clean codeword whose other 16 beats follow 32 cycles after its start.
+       Every summary comes in seq order, each framing summary within 40
+       cycles of the start that cut its codeword short, and the clean
+       codeword is isolated and takes exactly 226 cycles. back_to_back sends
+       full codewords one every 17 cycles, with 0 to 10 errors and 15 from
+       seq 16 on, until one triggers on TH_SYMBOLS = 15, with INTERVAL_LENGTH
+       1 and then 2. second_capture has eight trials of a capture, a release
+       once the summary of the second window's first seq has left, and a
+       second trigger 12 to 18 seqs after the first, with gaps of 6 to 9
+       cycles. cut sends twelve codewords 300 cycles apart, an uncorrectable
+       one and at once 36 to 47 codewords of 1 to 3 beats, each cut short by
+       the next start. After each of these captures every decoded codeword
+       of the window is held in a slot of its slice, and the low halves of
+       its rows read back over the ring equal what was sent, in row 0 and
+       one more, and in every row for the window's oldest codeword of each
+       slice in back_to_back and cut. In cut the
+       slots of seqs 0 to 3, free before the run, also keep their content,
+       because the run takes one slot in each slice. With
+       INTERVAL_LENGTH 1 and 2 the last completed interval holds exactly
+       that many codewords in hist0 and bin 0 of hist3. cause raises
+       TH_INTERVAL from 20 to 40 after cause 2 has fired at 24 symbols, and
+       the codewords that take the interval to 44 fire nothing (summary
+       causes, trig_fire and TRIG_STATUS).
+     - passes
 
 Error values reach the top's ports only through their bit counts and lanes,
 and a wrong value with the same population count on the same lane passes
