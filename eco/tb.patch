@@ -1,5 +1,5 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index 7e9393c..56e2a03 100644
+index 371eb62..aa7bfc4 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
 @@ -2020,8 +2020,8 @@ module dunite_fec_tb;
@@ -283,7 +283,7 @@ index 7e9393c..56e2a03 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -2976,6 +3229,7 @@ module dunite_fec_tb;
+@@ -2989,6 +3242,7 @@ module dunite_fec_tb;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
        "repair":    limit_us = 2000.0;
@@ -291,7 +291,7 @@ index 7e9393c..56e2a03 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -3063,4 +3317,12 @@ module dunite_fec_tb;
+@@ -3076,4 +3330,12 @@ module dunite_fec_tb;
      end
    end
  
