@@ -90,7 +90,7 @@ res_ready          in   1      clk       fec_stats takes the beat
 res_last           out  1      clk       last beat of a codeword's result
 res_data           out  32     clk       header or error entry (section 3)
 frz_valid          in   1      clk       pulse, freeze around frz_seq
-frz_seq            in   16     clk       with frz_valid
+frz_seq            in   16     clk       seq of the latest summary, the trigger's with frz_valid
 ctl_release        in   1      clk       pulse, release all held slots and end the capture
 ring_in_data       in   8      ring_clk  ring byte from the previous stop
 ring_in_frame      in   1      ring_clk  first byte of a frame
@@ -119,7 +119,7 @@ res_ready          out  4      clk       beat taken, one bit a slice
 res_last           in   4      clk       last beat of a codeword's result
 res_data           in   128    clk       header or error entry, 32 bits a slice
 frz_valid          out  1      clk       pulse, freeze around frz_seq
-frz_seq            out  16     clk       with frz_valid
+frz_seq            out  16     clk       seq of the latest summary, the trigger's with frz_valid
 ctl_armed          in   1      clk       level, CONTROL.ARMED
 ctl_release        in   1      clk       pulse, end the capture
 sum_data           out  64     clk       summary (section 4)
@@ -157,15 +157,17 @@ The cw\_ interface carries one codeword to its slice as a cw_load with
 cw_start and cw_seq, then 16 more cw_load beats, with any gaps. A codeword cut
 short ends with cw_abort instead, in a cycle without cw_load. A slice does not
 receive a new cw_start before the last beat or the cw_abort of its previous
-codeword. A beat that arrives without cw_wake high at least two cycles
+codeword, nor within 4 cycles of its previous cw_start. A beat that arrives without cw_wake high at least two cycles
 before it is lost.
 
 On the res\_ interface a beat moves in a cycle where res_valid and res_ready
 are both high. Once res_valid is high, res_valid, res_last and res_data hold
 until the beat moves. fec_stats raises res_ready for a slice while its intake
 buffer for that slice, two beats deep, has room. The merge takes results in
-seq order, so res_ready of a slice may stay low for any number of cycles while
-an earlier seq is awaited from another slice.
+seq order, so res_ready of a slice stays low while an earlier seq is awaited
+from another slice. The slice holds its records meanwhile, up to seven
+decoded codewords and behind each of them up to 4,095 dropped and 4,095
+framing records (specification, section 4.2.6).
 
 At the partition ports, rst_n is low for at least 39 clk cycles and
 ring_rst_n for at least 5 ring_clk cycles. The top's pins take 40 ns and 60 ns
@@ -173,8 +175,10 @@ ring_rst_n for at least 5 ring_clk cycles. The top's pins take 40 ns and 60 ns
 most one period. After its core reset a slice takes cw_load from the third
 clk edge that samples rst_n high.
 
-frz_valid reaches all slices in the same cycle, from fec_stats with no
-register in the top. ctl_release reaches fec_stats in cycle a and the slices
+frz_seq carries the seq of the latest summary in every cycle, and the
+trigger's seq in the cycle of frz_valid, whose summary it is. It is 0 after
+a core reset until the first summary. frz_valid and frz_seq reach all slices
+in the same cycle, from fec_stats with no register in the top. ctl_release reaches fec_stats in cycle a and the slices
 in cycle a + 2. ctl_armed is a level that may change in any cycle.
 
 
@@ -397,9 +401,8 @@ FRAMING can then fall behind the top's FRAMING_ERRORS.
 A core reset clears bits 31:16 of SLOT_n (FREE, not held, no valid content)
 and leaves bits 15:0 at the seq of the last content, which is undefined
 after power-up. The state codes of SLOT_n are listed below. A held slot shows its state code
-with bit 17 set. A slot whose freeze delay ends while it is held goes to code
-5, and so does a FREE slot that a freeze holds. Both return to code 0 at the
-release.
+with bit 17 set. A held slot goes to code 5 when its codeword is decided
+(specification, section 4.2.1), and returns to code 4 at the release.
 
 ====  ==========
 Code  State
@@ -492,7 +495,8 @@ resource, or state that their order is free.
        arrive or not.
    * - A preset of a bin of an interval other than the current one
      - The word stands until the pointer next enters that interval, whose
-       first visit of each bin replaces it.
+       first visit of each bin replaces it. In an interval that the pointer
+       skipped (section 7.2) the word reads 0 until then.
    * - Another histogram access between the low-half and the high-half access
        to a word
      - A high-half read returns the latch of the most recent low-half read. A
@@ -558,8 +562,17 @@ In the second stepping the cases below apply to hist2 as well.
        merged before the write's core access belong to the old interval, and
        the next header merged belongs to the new one.
    * - An INTERVAL_ADVANCE write while no result arrives
-     - The pointer moves after the sweep in progress and one flush sweep
-       (specification, section 4.3.5).
+     - The pointer moves after the sweep in progress, and after one more
+       flush sweep if the interval holds a decoded codeword (specification,
+       section 4.3.5).
+   * - A framing or dropped codeword that reaches the merge while a boundary
+       holds decoded codewords
+     - It is merged without waiting and belongs to the new interval. It can
+       end that interval too.
+   * - An interval that the merge enters and leaves within one sweep, with
+       framing and dropped codewords only
+     - The pointer skips it. Its histogram words read 0 until the pointer
+       next enters it.
    * - An INTERVAL_ADVANCE write at a boundary where INTERVAL_LENGTH also ends
        the interval, or during a flush
      - The pointer moves once. Requests that arrive before it moves join that
@@ -624,26 +637,22 @@ In the second stepping the cases below apply to hist2 as well.
 
    * - Requests
      - Outcome
-   * - A freeze while a slot of the window is in DONE_WAIT (its freeze delay)
-     - The slot is held. Once the capture has settled, three edges after the
-       freeze, it goes to HELD, and it goes to FREE on release. A release
-       before the capture has settled lets it finish the delay.
-   * - A freeze while a slot of the window is FREE with valid content
-     - The slot is held and goes to HELD. The writer cannot take it until the
-       release, after which it counts as newly freed.
+   * - A freeze while a slot of the window is in DONE_WAIT
+     - The slot is held. It goes to HELD when its codeword is decided, back
+       to DONE_WAIT on release, and then to FREE as usual.
    * - A freeze while a codeword of the window is being written or decoded, or
        has not arrived yet
      - Its slot is held, at once or when the codeword starts. The codeword
        finishes decoding and sends its result as usual.
-   * - A slot outside the window in DONE_WAIT, or one that reaches DONE_WAIT,
-       during a capture
-     - Once the capture has settled, the slot leaves DONE_WAIT for FREE at
-       once, without the freeze delay. From the release on, the delay applies
-       again.
-   * - A cw_start within about 6 cycles of frz_valid at the slice, whose
-       codeword would take a slot with valid content
+   * - A freeze soon after a release, whose window overlaps that of the
+       released capture
+     - The released slots are in DONE_WAIT or have been decided, so every
+       codeword of the new window is still in its slot and is held.
+   * - A cw_start in the cycle of frz_valid at the slice or in the next cycle,
+       whose codeword would take a slot with valid content, or a cw_start two
+       cycles after frz_valid, whose codeword would take a slot of the window
      - The codeword is dropped, so that the slot's content stays for the
-       window compare.
+       window compare. A later start takes a slot as usual.
    * - A freeze whose window holds a dropped or cut-short codeword
      - Nothing is held for that codeword.
    * - A freeze while the slice's clock gate is closed

@@ -113,13 +113,22 @@ module slice_slots (
 
   assign capture_low_next = capture_low[15:4] + 12'd1;
 
+  // While a settled capture holds its window no freeze can come before the
+  // release. A codeword that finds no free slot then takes the oldest slot
+  // whose codeword is not decided yet, which only a freeze soon after the
+  // release can need, so four live slots keep up with the nominal rate.
+  logic capture_settled;
+
+  assign capture_settled = capture_now & ~compare & ~apply;
+
   // A codeword is decided once freeze_seq, the seq of the latest summary of
-  // fec_stats, is 8 or more past it. No later freeze can hold it, because a
-  // window starts 7 seqs before its trigger.
+  // fec_stats, is 7 or more past it. A window starts 7 seqs before its
+  // trigger, so only the freeze that comes with that summary can still hold
+  // it, and the freeze edges keep such a FREE slot from the writer.
   function automatic logic decided(input logic [15:0] seq, input logic [15:0] summary_seq);
     logic [15:0] distance;
     distance = summary_seq - seq;
-    return !distance[15] && distance[14:3] != 12'd0;
+    return !distance[15] && (distance[14:3] != 12'd0 || distance[2:0] == 3'd7);
   endfunction
 
   // ==========================================================================
@@ -132,9 +141,10 @@ module slice_slots (
   // choice register skips the candidates from the third edge on. A codeword
   // that starts in between and would take a slot that may be held is
   // dropped, so held content is never overwritten.
-  logic [6:0] enter_free;
+  logic [6:0] enter_wait;
   logic [6:0] aborted;
   logic [6:0] eligible;
+  logic [6:0] spare;
   logic [6:0] leaving;
 
   for (genvar n = 0; n < SLOTS; n++) begin : g_slot
@@ -153,9 +163,8 @@ module slice_slots (
     assign abort_here    = abort && write_slot == n;
     assign start_here    = read_start && read_slot == n;
     assign done_here     = done && done_slot == n;
-    assign expire        = slot_state[n] == STATE_DONE_WAIT && decided(slot_seq[n], freeze_seq);
-
     assign held_end = ~release_pending & (slot_held[n] | (apply & candidate[n]));
+    assign expire   = slot_state[n] == STATE_DONE_WAIT && (held_end || decided(slot_seq[n], freeze_seq));
 
     always_comb begin
       if (alloc_here) begin
@@ -189,9 +198,10 @@ module slice_slots (
       end
     end
 
-    assign enter_free[n] = state_next == STATE_FREE && slot_state[n] != STATE_FREE && !abort_here;
+    assign enter_wait[n] = state_next == STATE_DONE_WAIT && slot_state[n] != STATE_DONE_WAIT;
     assign aborted[n]    = abort_here;
     assign eligible[n]   = slot_state[n] == STATE_FREE && !(apply && candidate[n]) && !alloc_here;
+    assign spare[n]      = capture_settled && slot_state[n] == STATE_DONE_WAIT && !expire && !alloc_here;
     assign leaving[n]    = expire;
 
     always_ff @(posedge clk) begin
@@ -227,9 +237,10 @@ module slice_slots (
   // Slot choice
   // ==========================================================================
 
-  // older[pair(n, m)] for n < m: slot n became free before slot m. Slots
-  // that become free on the same edge keep their order. A cut-short codeword
-  // leaves its slot as the oldest, so a run of them reuses one slot.
+  // older[pair(n, m)] for n < m: slot n finished before slot m, where a slot
+  // finishes as it enters DONE_WAIT. Slots that finish on the same edge keep
+  // their order. A cut-short codeword leaves its slot as the oldest, so a run
+  // of them reuses one slot.
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
 
   function automatic int pair(input int n, input int m);
@@ -237,6 +248,7 @@ module slice_slots (
   endfunction
 
   logic [PAIRS-1:0] older;
+  logic [6:0]       choice;
   logic [6:0]       pick;
   logic [2:0]       pick_slot;
 
@@ -249,24 +261,26 @@ module slice_slots (
           older[pair(n, m)] <= 1'b1;
         end else if (aborted[m]) begin
           older[pair(n, m)] <= 1'b0;
-        end else if (enter_free[n] && !enter_free[m]) begin
+        end else if (enter_wait[n] && !enter_wait[m]) begin
           older[pair(n, m)] <= 1'b0;
-        end else if (enter_free[m] && !enter_free[n]) begin
+        end else if (enter_wait[m] && !enter_wait[n]) begin
           older[pair(n, m)] <= 1'b1;
         end
       end
     end
   end
 
+  assign choice = |eligible ? eligible : spare;
+
   always_comb begin
     pick_slot = 3'd0;
     for (int n = 0; n < SLOTS; n++) begin
-      pick[n] = eligible[n];
+      pick[n] = choice[n];
       for (int m = 0; m < SLOTS; m++) begin
         if (m < n) begin
-          pick[n] = pick[n] & (~eligible[m] | ~older[pair(m, n)]);
+          pick[n] = pick[n] & (~choice[m] | ~older[pair(m, n)]);
         end else if (m > n) begin
-          pick[n] = pick[n] & (~eligible[m] | older[pair(n, m)]);
+          pick[n] = pick[n] & (~choice[m] | older[pair(n, m)]);
         end
       end
       if (pick[n]) begin
@@ -275,21 +289,21 @@ module slice_slots (
     end
   end
 
-  logic any_eligible;
+  logic any_choice;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      any_eligible <= 1'b0;
-      next_onehot  <= 7'b0000000;
+      any_choice  <= 1'b0;
+      next_onehot <= 7'b0000000;
     end else begin
-      any_eligible <= |eligible;
-      next_onehot  <= pick;
+      any_choice  <= |choice;
+      next_onehot <= pick;
     end
   end
 
   // No codeword may take a slot with valid content while the window compare
   // is still ahead, and none may take a candidate on the edge that holds it.
-  assign next_valid = any_eligible & ~((freeze_go | compare) & |(slot_valid & next_onehot)) & ~(apply & |(candidate & next_onehot));
+  assign next_valid = any_choice & ~((freeze_go | compare) & |(slot_valid & next_onehot)) & ~(apply & |(candidate & next_onehot));
 
   always_ff @(posedge clk) begin
     next_slot <= pick_slot;
@@ -317,7 +331,8 @@ module slice_slots (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(alloc && slot_state[next_slot] != STATE_FREE));
+      assert (!(alloc && slot_state[next_slot] != STATE_FREE && slot_state[next_slot] != STATE_DONE_WAIT));
+      assert (!(alloc && slot_state[next_slot] == STATE_DONE_WAIT && (!capture_active || slot_held[next_slot])));
       assert (!(complete && slot_state[write_slot] != STATE_WRITING));
       assert (!(read_start && slot_state[read_slot] != STATE_WRITTEN));
       assert (!(done && slot_state[done_slot] != STATE_DECODING));

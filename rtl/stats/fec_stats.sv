@@ -118,6 +118,8 @@ module fec_stats (
   logic        beat_last;
   logic [23:0] beat_data;
   logic [3:0]  beat_interval;
+  logic        beat_first;
+  logic [15:0] merge_seq;
   logic [31:0] interval_length;
   logic        advance_request;
   logic        events_busy;
@@ -126,6 +128,7 @@ module fec_stats (
   logic [5:0]  frame_position;
   logic [3:0]  interval;
   logic        interval_switch;
+  logic [15:0] interval_unswept;
 
   stats_intake u_intake (
     .clk             (core_clk),
@@ -139,13 +142,16 @@ module fec_stats (
     .beat_last       (beat_last),
     .beat_data       (beat_data),
     .beat_interval   (beat_interval),
+    .beat_first      (beat_first),
+    .merge_seq       (merge_seq),
     .interval_length (interval_length),
     .advance_request (advance_request),
     .events_busy     (events_busy),
     .frame_position  (frame_position),
-    .interval        (interval),
-    .interval_switch (interval_switch),
-    .busy            (intake_busy)
+    .interval         (interval),
+    .interval_switch  (interval_switch),
+    .interval_unswept (interval_unswept),
+    .busy             (intake_busy)
   );
 
   logic        ab_select;
@@ -170,6 +176,7 @@ module fec_stats (
   logic [3:0]  end_longest;
   logic [15:0] end_lanes;
   logic        end_interval_reached;
+  logic        end_first;
 
   stats_analysis u_analysis (
     .clk                  (core_clk),
@@ -179,8 +186,8 @@ module fec_stats (
     .beat_last            (beat_last),
     .beat_data            (beat_data),
     .beat_interval        (beat_interval),
+    .beat_first           (beat_first),
     .ab_select            (ab_select),
-    .interval_switch      (interval_switch),
     .threshold_interval   (threshold_interval),
     .corrected_valid      (corrected_valid),
     .corrected_bin        (corrected_bin),
@@ -202,6 +209,7 @@ module fec_stats (
     .end_longest          (end_longest),
     .end_lanes            (end_lanes),
     .end_interval_reached (end_interval_reached),
+    .end_first            (end_first),
     .events_busy          (events_busy),
     .busy                 (analysis_busy)
   );
@@ -232,7 +240,8 @@ module fec_stats (
     .end_longest          (end_longest),
     .end_lanes            (end_lanes),
     .end_interval_reached (end_interval_reached),
-    .interval_switch      (interval_switch),
+    .end_first            (end_first),
+    .merge_seq            (merge_seq),
     .armed                (armed),
     .release_capture      (release_capture),
     .trigger_enable       (trigger_enable),
@@ -324,9 +333,10 @@ module fec_stats (
   stats_sweep u_sweep (
     .clk             (core_clk),
     .rst             (reset),
-    .interval        (interval),
-    .interval_switch (interval_switch),
-    .frame_position  (frame_position),
+    .interval         (interval),
+    .interval_switch  (interval_switch),
+    .interval_unswept (interval_unswept),
+    .frame_position   (frame_position),
     .chip_enable     (chip_enable),
     .write_enable    (write_enable),
     .address         (address),

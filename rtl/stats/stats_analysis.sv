@@ -12,9 +12,9 @@ module stats_analysis (
   input  logic        beat_last,
   input  logic [23:0] beat_data,
   input  logic [3:0]  beat_interval,
+  input  logic        beat_first,
 
   input  logic        ab_select,
-  input  logic        interval_switch,
   input  logic [31:0] threshold_interval,
 
   output logic        corrected_valid,
@@ -38,6 +38,7 @@ module stats_analysis (
   output logic [3:0]  end_longest,
   output logic [15:0] end_lanes,
   output logic        end_interval_reached,
+  output logic        end_first,
 
   output logic        events_busy,
   output logic        busy
@@ -76,6 +77,7 @@ module stats_analysis (
   logic [3:0]  decode_bits;
   logic        decode_adjacent;
   logic [3:0]  decode_interval;
+  logic        decode_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,6 +103,7 @@ module stats_analysis (
       decode_uncorrectable <= beat_data[18] && !beat_data[16] && !beat_data[17];
       decode_count         <= beat_data[23:19];
       decode_interval      <= beat_interval;
+      decode_first         <= beat_first;
       decode_lane          <= {position[2:0], position[3] ^ ab_select};
       decode_bits          <= popcount;
       decode_adjacent      <= entry_seen && position == previous_position + 10'd1;
@@ -112,16 +115,19 @@ module stats_analysis (
   // Interval symbol count
   // ==========================================================================
 
-  // The count saturates, so a long manual interval cannot wrap past the
-  // threshold and fire a second time.
+  // The count starts again with the first codeword of each interval, and it
+  // saturates, so a long manual interval cannot wrap past the threshold.
   logic [31:0] interval_symbols;
+  logic [31:0] symbols_before;
   logic [32:0] interval_symbols_sum;
   logic        reached_before;
+  logic        reached_after;
 
-  assign interval_symbols_sum = {1'b0, interval_symbols} + {28'd0, beat_data[23:19]};
+  assign symbols_before       = beat_first ? 32'd0 : interval_symbols;
+  assign interval_symbols_sum = {1'b0, symbols_before} + {28'd0, beat_data[23:19]};
 
   always_ff @(posedge clk) begin
-    if (rst || interval_switch) begin
+    if (rst) begin
       interval_symbols <= 32'd0;
     end else if (beat_valid && beat_header) begin
       interval_symbols <= interval_symbols_sum[31:0] | {32{interval_symbols_sum[32]}};
@@ -130,7 +136,8 @@ module stats_analysis (
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_header) begin
-      reached_before <= interval_symbols >= threshold_interval;
+      reached_before <= symbols_before >= threshold_interval;
+      reached_after  <= (interval_symbols_sum[31:0] | {32{interval_symbols_sum[32]}}) >= threshold_interval;
     end
   end
 
@@ -144,6 +151,7 @@ module stats_analysis (
   logic        codeword_framing;
   logic        codeword_dropped;
   logic [3:0]  codeword_interval;
+  logic        codeword_first;
   logic        codeword_reached;
   logic [3:0]  run_length;
   logic [3:0]  longest;
@@ -158,7 +166,7 @@ module stats_analysis (
   logic [15:0] lanes_next;
 
   assign header_correctable = !decode_framing && !decode_dropped && !decode_uncorrectable;
-  assign header_reached     = !reached_before && interval_symbols >= threshold_interval;
+  assign header_reached     = !reached_before && reached_after;
 
   // Figures including this beat
   assign run_next     = decode_adjacent ? run_length + 4'd1 : 4'd1;
@@ -174,6 +182,7 @@ module stats_analysis (
       codeword_framing       <= decode_framing;
       codeword_dropped       <= decode_dropped;
       codeword_interval      <= decode_interval;
+      codeword_first         <= decode_first;
       codeword_reached       <= header_reached;
       run_length             <= 4'd0;
       longest                <= 4'd0;
@@ -238,6 +247,7 @@ module stats_analysis (
       end_framing          <= decode_framing;
       end_dropped          <= decode_dropped;
       end_interval         <= decode_interval;
+      end_first            <= decode_first;
       end_interval_reached <= header_reached;
       end_bits             <= 8'd0;
       end_longest          <= 4'd0;
@@ -249,6 +259,7 @@ module stats_analysis (
       end_framing          <= codeword_framing;
       end_dropped          <= codeword_dropped;
       end_interval         <= codeword_interval;
+      end_first            <= codeword_first;
       end_interval_reached <= codeword_reached;
       end_bits             <= bits_next;
       end_longest          <= longest_next;

@@ -17,6 +17,8 @@ module stats_intake (
   output logic         beat_last,
   output logic [23:0]  beat_data,
   output logic [3:0]   beat_interval,
+  output logic         beat_first,
+  output logic [15:0]  merge_seq,
 
   input  logic [31:0]  interval_length,
   input  logic         advance_request,
@@ -24,6 +26,7 @@ module stats_intake (
   input  logic [5:0]   frame_position,
   output logic [3:0]   interval,
   output logic         interval_switch,
+  output logic [15:0]  interval_unswept,
   output logic         busy
 );
 
@@ -96,6 +99,11 @@ module stats_intake (
   // Ordered merge
   // ==========================================================================
 
+  // Framing and dropped records carry no counts, so they are merged at one a
+  // cycle and never wait for a boundary. A decoded codeword is merged only
+  // while the sweep is in its interval, and a decoded header waits one cycle
+  // after a decoded codeword, so hist0 takes at most one count every other
+  // cycle.
   logic [1:0]      slice;
   logic [15:0]     expected_seq;
   logic            in_codeword;
@@ -106,25 +114,26 @@ module stats_intake (
   logic [23:0]     head_data;
   logic            head_last;
   logic            head_decoded;
+  logic            decoded_allowed;
   logic            header_allowed;
   logic            take;
   logic            take_last;
   logic            boundary;
-  logic            next_interval;
+  logic [3:0]      merge_interval;
+  logic            merge_fresh;
+  logic            merge_counted;
 
   // Head of the expected slice
-  assign head_valid = not_empty[slice];
-  assign head_data  = entry_data[slice][read_index[slice]];
-  assign head_last  = entry_last[slice][read_index[slice]];
+  assign head_valid   = not_empty[slice];
+  assign head_data    = entry_data[slice][read_index[slice]];
+  assign head_last    = entry_last[slice][read_index[slice]];
+  assign head_decoded = !head_data[16] && !head_data[17];
 
-  // Framing and dropped records carry no counts, so they are merged at one a
-  // cycle and never wait for a boundary. A decoded header waits one cycle
-  // after a decoded codeword, so the interval length is compared against a
-  // settled count, and waits for the flush of a boundary.
-  assign head_decoded   = !head_data[16] && !head_data[17];
-  assign header_allowed = !head_decoded || (state == INTERVAL_RUN && !after_decoded && !advance_pending);
-  assign take           = head_valid && (in_codeword || header_allowed);
-  assign take_last      = take && head_last;
+  assign decoded_allowed = state == INTERVAL_RUN && interval == merge_interval && !interval_unswept[merge_interval]
+                           && !after_decoded && !boundary;
+  assign header_allowed  = !head_decoded || decoded_allowed;
+  assign take            = head_valid && (in_codeword || header_allowed);
+  assign take_last       = take && head_last;
 
   always_comb begin
     pop = 4'b0000;
@@ -133,8 +142,8 @@ module stats_intake (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slice        <= 2'd0;
-      expected_seq <= 16'd0;
+      slice         <= 2'd0;
+      expected_seq  <= 16'd0;
       in_codeword   <= 1'b0;
       after_decoded <= 1'b0;
       beat_valid    <= 1'b0;
@@ -151,18 +160,20 @@ module stats_intake (
     end
   end
 
-  // A record merged from a boundary until the pointer moves belongs to the
-  // new interval.
-  assign next_interval = boundary || state != INTERVAL_RUN;
-
+  // A header merged in the cycle of a boundary opens the new interval.
   always_ff @(posedge clk) begin
     if (take) begin
-      beat_header   <= !in_codeword;
-      beat_last     <= head_last;
-      beat_data     <= head_data;
-      beat_interval <= in_codeword ? beat_interval : interval + 4'(next_interval);
+      beat_header <= !in_codeword;
+      beat_last   <= head_last;
+      beat_data   <= head_data;
+      if (!in_codeword) begin
+        beat_interval <= merge_interval + 4'(boundary);
+        beat_first    <= merge_fresh || boundary;
+      end
     end
   end
+
+  assign merge_seq = expected_seq;
 
   // Sequence order
   always_ff @(posedge clk) begin
@@ -172,32 +183,84 @@ module stats_intake (
   end
 
   // ==========================================================================
-  // Interval control
+  // Merge interval
   // ==========================================================================
 
+  // The merge assigns codewords to its own interval, which runs ahead of the
+  // sweep's while intervals end that hold no decoded codeword. The decision
+  // that a codeword ends its interval is registered, so the next header is
+  // merged in the following cycle.
   logic [31:0] interval_codewords;
-  logic        length_reached;
+  logic [31:0] length_less_one;
+  logic        length_one;
+  logic        ends_interval;
+  logic        length_end;
 
-  // Only decoded codewords count towards the interval length.
-  assign length_reached = after_decoded && interval_length != 32'd0 && interval_codewords >= interval_length;
-  assign boundary       = state == INTERVAL_RUN && !in_codeword && (advance_pending || length_reached);
+  assign ends_interval = interval_length != 32'd0
+                         && (boundary ? length_one : interval_codewords >= length_less_one);
+  assign boundary      = !in_codeword && (length_end || advance_pending);
 
-  // The switch is made in the flush frame's last write slot, so the write of
-  // bin 15 still goes to the old interval and the next frame reads the new one.
-  assign interval_switch = state == INTERVAL_FLUSH && frame_position == LAST_WRITE_SLOT;
+  always_ff @(posedge clk) begin
+    length_less_one <= interval_length - 32'd1;
+    length_one      <= interval_length == 32'd1;
+  end
+
+  // An advance requested while a flush is pending joins that boundary.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_interval     <= 4'd0;
+      merge_fresh        <= 1'b1;
+      merge_counted      <= 1'b0;
+      interval_codewords <= 32'd0;
+      length_end         <= 1'b0;
+      advance_pending    <= 1'b0;
+    end else begin
+      length_end      <= take_last && ends_interval;
+      advance_pending <= !boundary && (advance_pending || (advance_request && state == INTERVAL_RUN));
+
+      if (boundary) begin
+        merge_interval     <= merge_interval + 4'd1;
+        merge_fresh        <= !take;
+        merge_counted      <= 1'b0;
+        interval_codewords <= 32'(take_last);
+      end else begin
+        if (take && !in_codeword) begin
+          merge_fresh <= 1'b0;
+        end
+        if (take && !in_codeword && head_decoded) begin
+          merge_counted <= 1'b1;
+        end
+        if (take_last) begin
+          interval_codewords <= interval_codewords + 32'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sweep interval
+  // ==========================================================================
+
+  // A boundary after decoded codewords holds decoded headers until the sweep
+  // in progress has ended and one flush sweep has written every bin into the
+  // old interval. The sweep then moves to the merge's interval. It also
+  // follows the merge at the end of any sweep once the merge has left it.
+  // Intervals that the merge entered and left before the sweep reached them
+  // hold no counts, and they read 0 until the sweep next enters them.
+  logic follow;
+
+  assign follow          = state == INTERVAL_RUN && (interval != merge_interval || interval_unswept[merge_interval]);
+  assign interval_switch = frame_position == LAST_WRITE_SLOT && (state == INTERVAL_FLUSH || follow);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state              <= INTERVAL_RUN;
-      interval           <= 4'd0;
-      interval_codewords <= 32'd0;
-      advance_pending    <= 1'b0;
+      state            <= INTERVAL_RUN;
+      interval         <= 4'd0;
+      interval_unswept <= 16'd0;
     end else begin
-      advance_pending <= advance_request || (advance_pending && !boundary);
-
       case (state)
         INTERVAL_RUN: begin
-          if (boundary) begin
+          if (boundary && merge_counted) begin
             state <= INTERVAL_DRAIN;
           end
         end
@@ -214,10 +277,15 @@ module stats_intake (
       endcase
 
       if (interval_switch) begin
-        interval           <= interval + 4'd1;
-        interval_codewords <= 32'd0;
-      end else if (take && !in_codeword && head_decoded) begin
-        interval_codewords <= interval_codewords + 32'd1;
+        interval <= merge_interval;
+      end
+
+      for (int i = 0; i < 16; i++) begin
+        if (boundary && 4'(i) == merge_interval + 4'd1) begin
+          interval_unswept[i] <= 1'b1;
+        end else if (interval_switch && 4'(i) == merge_interval) begin
+          interval_unswept[i] <= 1'b0;
+        end
       end
     end
   end
@@ -232,6 +300,7 @@ module stats_intake (
   end
 
   // Work held
-  assign busy = |not_empty || in_codeword || after_decoded || advance_pending || state != INTERVAL_RUN;
+  assign busy = |not_empty || in_codeword || after_decoded || advance_pending || length_end
+                || state != INTERVAL_RUN || interval != merge_interval || interval_unswept[merge_interval];
 
 endmodule

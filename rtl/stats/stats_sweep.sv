@@ -4,34 +4,35 @@
 // ============================================================================
 
 module stats_sweep (
-  input  logic       clk,
-  input  logic       rst,
+  input  logic         clk,
+  input  logic         rst,
 
-  input  logic [3:0] interval,
-  input  logic       interval_switch,
-  output logic [5:0] frame_position,
+  input  logic [3:0]   interval,
+  input  logic         interval_switch,
+  input  logic [15:0]  interval_unswept,
+  output logic [5:0]   frame_position,
 
-  output logic [3:0] chip_enable,
-  output logic [3:0] write_enable,
-  output logic [7:0] address [4],
-  output logic [3:0] read_load,
-  output logic       take,
-  output logic [3:0] take_bin,
-  output logic       sum_load,
-  output logic       read_clear,
-  output logic [3:0] read_staged,
-  output logic [3:0] staged_load,
+  output logic [3:0]   chip_enable,
+  output logic [3:0]   write_enable,
+  output logic [7:0]   address [4],
+  output logic [3:0]   read_load,
+  output logic         take,
+  output logic [3:0]   take_bin,
+  output logic         sum_load,
+  output logic         read_clear,
+  output logic [3:0]   read_staged,
+  output logic [3:0]   staged_load,
 
-  input  logic       slot_request,
-  input  logic       slot_write,
-  input  logic [1:0] slot_sram,
-  input  logic [7:0] slot_word,
-  output logic       slot_write_done,
-  output logic       slot_read_done,
-  output logic [1:0] slot_read_sram,
+  input  logic         slot_request,
+  input  logic         slot_write,
+  input  logic [1:0]   slot_sram,
+  input  logic [7:0]   slot_word,
+  output logic         slot_write_done,
+  output logic         slot_read_done,
+  output logic [1:0]   slot_read_sram,
 
-  input  logic       activity,
-  output logic       work_held
+  input  logic         activity,
+  output logic         work_held
 );
 
   // ==========================================================================
@@ -119,7 +120,7 @@ module stats_sweep (
   always_ff @(posedge clk) begin
     if (slot_issue) begin
       slot_read_sram <= slot_sram;
-      slot_read_zero <= first_frame && slot_in_flight;
+      slot_read_zero <= (first_frame && slot_in_flight) || interval_unswept[slot_word[7:4]];
     end
   end
 
@@ -128,7 +129,8 @@ module stats_sweep (
   // Bin 15 is between its read and its write during the slot. A ring write
   // to it replaces the word just read as the base of that bin's sum, and a
   // ring read of it in the first frame returns 0, the value it is about to
-  // be replaced by. The first frame clears every sweep read, so the sums
+  // be replaced by. An interval that the sweep has not entered since the
+  // merge last entered it holds no counts and reads 0. The first frame clears every sweep read, so the sums
   // replace the old words.
   assign read_staged = slot_target & {4{slot_write && slot_in_flight}};
   assign read_clear  = frame_position == FRAME_LAST ? slot_read_zero : first_frame;

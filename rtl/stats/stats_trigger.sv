@@ -18,7 +18,8 @@ module stats_trigger (
   input  logic [3:0]  end_longest,
   input  logic [15:0] end_lanes,
   input  logic        end_interval_reached,
-  input  logic        interval_switch,
+  input  logic        end_first,
+  input  logic [15:0] merge_seq,
 
   input  logic        armed,
   input  logic        release_capture,
@@ -50,10 +51,10 @@ module stats_trigger (
   logic       interval_fired;
 
   // Cause 2 fires once an interval, also when TH_INTERVAL is raised above the
-  // count after it fired.
+  // count after it fired. The first codeword of an interval starts afresh.
   assign cause_met[0] = threshold_symbols != 5'd0 && end_count >= threshold_symbols;
   assign cause_met[1] = end_uncorrectable;
-  assign cause_met[2] = end_interval_reached && !interval_fired;
+  assign cause_met[2] = end_interval_reached && (end_first || !interval_fired);
   assign cause_met[3] = threshold_burst != 4'd0 && end_longest >= threshold_burst;
   assign causes       = cause_met & trigger_enable & {4{armed && end_valid}};
 
@@ -90,15 +91,31 @@ module stats_trigger (
     end
   end
 
-  // frz_seq follows every summary, so the slices know which codewords no
-  // later freeze can hold.
+  // frz_seq tells the slices which codewords no later freeze can hold: those
+  // 7 or more seqs before the latest summary, or, while no cause can fire,
+  // every codeword up to the results that the intake may hold.
+  localparam logic [15:0] INTAKE_AHEAD = 16'd15;
+
+  logic        can_fire;
+  logic [15:0] summary_seq;
+
+  assign can_fire = armed && trigger_enable != 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      summary_seq <= 16'd0;
       frz_seq     <= 16'd0;
       capture_seq <= 16'd0;
     end else begin
       if (end_valid) begin
+        summary_seq <= end_seq;
+      end
+      if (!can_fire) begin
+        frz_seq <= merge_seq + INTAKE_AHEAD;
+      end else if (end_valid) begin
         frz_seq <= end_seq;
+      end else begin
+        frz_seq <= summary_seq;
       end
       if (freeze) begin
         capture_seq <= end_seq;
@@ -119,7 +136,9 @@ module stats_trigger (
       capture_active <= 1'b0;
       interval_fired <= 1'b0;
     end else begin
-      interval_fired <= !interval_switch && (interval_fired || causes[2]);
+      if (end_valid) begin
+        interval_fired <= causes[2] || (interval_fired && !end_first);
+      end
       sticky_causes  <= (sticky_causes & ~status_clear) | causes;
       capture_active <= capture_held || freeze;
     end
