@@ -82,7 +82,7 @@ are marked planned where they do not exist yet.
        bin k no longer equalled the sum of hist1 in either interval.
      - serious
      - Each codeword is assigned to one interval as its header is merged, and
-       the merge holds its intake during the flush sweep.
+       the merge holds decoded headers during the flush sweep.
      - Bench run intervals: boundaries under traffic, checking that sum
        in each interval and all counts against the model.
    * - R6 Throughput fell below 212.5 Gb/s at P = 6
@@ -127,8 +127,8 @@ are marked planned where they do not exist yet.
        rewritten within 68 cycles, while the result and the freeze came about
        150 cycles later.
      - minor
-     - A slot is held until its result has been accepted and the freeze delay
-       of 192 cycles has passed.
+     - A slot is held until its result has been accepted and its codeword is
+       decided, when fec_stats has summarized the codeword 7 seqs later.
      - Bench run trigger: a trigger late in a back-to-back run, with the
        triggering codeword read back.
    * - R11 SRAM timing was planned at typical speed
@@ -221,13 +221,14 @@ derived. They are listed below.
      - Covered by
    * - O1 A capture at the full nominal rate drops codewords
      - During a capture each slice decodes in four slots. A slot is occupied
-       for about 426 cycles, the freeze delay of 192 included, so four slots
-       take one codeword per about 107 cycles against 102.4, and a few per
-       cent of the codewords are dropped.
+       until its codeword is decided, about 436 cycles, so four slots take one
+       codeword per about 109 cycles against 102.4, and a few per cent of the
+       codewords are dropped.
      - minor
-     - Fixed. Once a capture has settled, a slot that is not held skips the
-       freeze delay, because no second freeze can come before the release.
-       A slot is then occupied for about 234 cycles.
+     - Fixed. Once a capture has settled, a codeword that finds no free slot
+       takes the oldest undecided slot that is not held, because no second
+       freeze can come before the release. Only a freeze within 7 seqs after
+       the release can need that codeword, and only above about 200 Gb/s.
      - Bench run trigger: dropped codewords counted during a capture at
        the nominal rate (FIGURE capture_dropped_at_nominal_rate).
    * - O2 A release crossed a freeze in flight
@@ -246,8 +247,9 @@ derived. They are listed below.
 3 Cases found while building the design
 =======================================
 
-Two more cases were found by reasoning over the RTL as it was written. Both
-are limits that the design keeps, and they are listed below.
+Two more cases were found by reasoning over the RTL as it was written. They
+are listed below. O3 has been fixed since, and O4 is a limit that the design
+keeps.
 
 .. list-table::
    :header-rows: 1
@@ -260,23 +262,28 @@ are limits that the design keeps, and they are listed below.
      - Covered by
    * - O3 The order queue's bound rests on timing
      - At most seven entries start with a decoded codeword and two more with
-       other records, which leaves seven of the 16 entries for runs longer
-       than 255. About 1,800 framing or dropped records while one codeword
-       waits at the head would overflow the queue.
-     - minor
-     - None. The records would take at least 7,200 cycles of input, while a
-       codeword waits at the head for a few hundred cycles at most. This is
-       an argument from timing and not a strict proof (specification,
-       section 4.2.6).
-     - The slice's assertion that the queue never overflows.
+       other records, which leaves seven of the 16 entries for long runs. A
+       merge slower than the input, such as one framing record every 2
+       cycles against one cut-short codeword a cycle, fills them.
+     - serious
+     - Fixed. The merge takes framing and dropped records at one a cycle and
+       never holds them at a boundary, and a run counts up to 4,095 records,
+       so a slice holds at least 28,665 of them, against a few hundred that
+       can wait behind a decoded codeword (specification, section 4.2.6).
+     - The slice's assertion that the queue never overflows, and runs of
+       one-beat codewords cut short every cycle at the top and with res_ready
+       low at the slice.
    * - O4 Short intervals back up the slices
      - With INTERVAL_LENGTH below about 8 and 15 errors in every codeword,
        the flush holds of 34 to 67 cycles at each boundary outrun the 8.6
        cycles that each codeword leaves spare in the merge at the nominal
        rate.
      - minor
-     - None. Intervals of 8 codewords or more absorb the hold
-       (specification, section 4.3.5).
+     - None for decoded codewords. Intervals of 8 codewords or more absorb
+       the hold, and shorter ones make the slices drop codewords for lack of
+       a free slot. Framing and dropped codewords are never held, and an
+       interval without decoded codewords needs no flush (specification,
+       section 4.3.5).
      - Bench run intervals prints the codewords dropped with short intervals
        under traffic (FIGURE intervals_dropped).
 

@@ -42,9 +42,10 @@ north   ring_clk, ring_rst_n, ring_in_data[7:0], ring_in_frame,      M7     regi
 south   scan_en, scan_in[83:0], scan_out[83:0]                       M7     scan controller
 ======  ===========================================================  =====  ===================
 
-Each input goes to a port register beside its pin, and each output comes
-from one. Port budgets count from the mean clock arrival at these registers,
-and the chip's paths must fit the budgets below.
+The cw_* inputs and the sum_* and trig_* outputs have port registers beside
+their pins. The ring ports connect to the first and last ring stops, and the
+scan ports to the ends of the chains. Port budgets count from the mean clock
+arrival at these registers, and the chip's paths must fit the budgets below.
 
 ===================  =====  ==================================  ==================================
 Ports                Mode   Chip side before the pin            Chip side after the pin

@@ -165,9 +165,9 @@ are both high. Once res_valid is high, res_valid, res_last and res_data hold
 until the beat moves. fec_stats raises res_ready for a slice while its intake
 buffer for that slice, two beats deep, has room. The merge takes results in
 seq order, so res_ready of a slice stays low while an earlier seq is awaited
-from another slice. The slice holds its records meanwhile, up to seven
-decoded codewords and behind each of them up to 4,095 dropped and 4,095
-framing records (specification, section 4.2.6).
+from another slice. The slice holds its records meanwhile, at least
+28,665 framing and dropped records beside its decoded codewords
+(specification, section 4.2.6).
 
 At the partition ports, rst_n is low for at least 39 clk cycles and
 ring_rst_n for at least 5 ring_clk cycles. The top's pins take 40 ns and 60 ns

@@ -331,12 +331,13 @@ SRAMs, because the PCS cannot be stalled. A dropped codeword holds the SRAMs
 only in the cycle of its start beat, when the writer learns that no slot is
 free, and leaves them to the readers for its other 16 beats.
 
-At cw_start the writer takes the oldest free slot, which is the one that has
-been free longest. A codeword that finds no free slot is dropped. Its dropped
-record is queued at once and its beats are ignored. On cw_abort the slot of
-the partial codeword is freed at once with its content marked invalid, and a
-framing record is queued. A dropped codeword that is then cut short is
-reported as dropped only.
+At cw_start the writer takes the oldest free slot, which is the one whose
+result was accepted first. A codeword that finds no free slot is dropped. Its
+dropped record is queued at once and its beats are ignored. On cw_abort the
+slot of the partial codeword is freed at once with its content marked
+invalid, as the oldest free slot, and a framing record is queued. A run of
+cut-short codewords therefore reuses one slot. A dropped codeword that is
+then cut short is reported as dropped only.
 
 Each slot keeps the seq of its content and a valid bit, and is in one of the
 states below.
@@ -348,14 +349,18 @@ FREE        may be taken by the writer. Its content stays valid until then.
 WRITING     beats are arriving
 WRITTEN     complete, waiting for the syndrome unit
 DECODING    in the syndrome unit, solver, Chien and Forney or result queue
-DONE_WAIT   result accepted by fec_stats, freeze delay running
-HELD        held by a capture after its freeze delay, or held while FREE
+DONE_WAIT   result accepted by fec_stats, codeword not decided yet
+HELD        held by a capture, with its result accepted
 ==========  ===============================================================
 
 A slot becomes FREE when fec_stats has accepted its whole result (the
-handshake of res_last), FREEZE_DELAY = 192 clk cycles have passed since then,
-and the slot is not held. Section 5.2 derives the delay, and section 4.2.2
-gives the one case in which it is skipped.
+handshake of res_last), its codeword is decided and the slot is not held. A
+codeword is decided once frz_seq is 7 or more past its seq, modulo 2^16 and
+within half that range (section 4.3.6). No later freeze can then hold it, so
+the writer never overwrites a codeword that a freeze may still need. Section
+5.2 derives the rule, and section 4.2.2 gives the one case in which it gives
+way. A slot waiting in DONE_WAIT holds no work, and the slice's root clock
+gate opens for it when frz_seq decides its codeword.
 
 4.2.2 Freeze and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,27 +368,28 @@ gives the one case in which it is skipped.
 frz_valid carries frz_seq and opens the window W = [frz_seq - 7, frz_seq + 4]
 modulo 2^16, twelve codewords and three in each slice. The slice enters a
 capture. Each slot whose content is valid and has a seq in W is held, in
-whatever state it is, and a FREE slot so held goes to HELD. While the capture
+whatever state it is, and a held slot goes to HELD once its result has been
+accepted. While the capture
 lasts, a slot written later with a seq in W is held as well. A held slot
 finishes its decoding and sends its result as usual, but does not become
 FREE. A frz_valid during a capture is ignored.
 
 The slice registers the freeze on its ungated clock, and three edges of its
 gated clock then load the capture seq, compare each slot's seq with W and set
-the held bits. The freeze therefore acts within about 6 cycles of frz_valid at
-the slice's port. A codeword that starts in that time and would take a slot
-with valid content is dropped, so that content which may be held is never
-overwritten.
+the held bits. A codeword whose cw_start comes in the cycle of frz_valid at
+the slice's port or in the next cycle, and that would take a slot with valid
+content, is dropped, and so is one whose cw_start comes two cycles after
+frz_valid and that would take a slot of W. Content which may be held is
+therefore never overwritten. A later start takes a slot as usual.
 
-Once the capture has settled, three edges after the freeze, a slot whose
-result has been accepted and which is not held leaves DONE_WAIT at once,
-without the freeze delay. This is safe because no second freeze can come
-before the release, and it lets the four slots that are not held keep up
-with the nominal rate (section 5.2).
+Once the capture has settled, three edges after the freeze, no second freeze
+can come before the release. A codeword that then finds no FREE slot takes
+the oldest slot in DONE_WAIT that is not held, rather than being dropped, so
+that the four slots outside W keep up with the nominal rate (section 5.2).
+Only a freeze soon after the release can need the codeword in that slot.
 
-ctl_release ends the capture. Held slots whose life has ended become FREE and
-count as newly freed in the writer's choice. The others go on to FREE in the
-normal way, and from the release on the freeze delay applies again.
+ctl_release ends the capture. Held slots go back to DONE_WAIT, count as
+newly finished in the writer's choice, and become FREE once decided.
 Codewords cut short have no valid content and dropped codewords have no
 slot, so neither is ever held.
 
@@ -457,15 +463,23 @@ codeword completes, a framing record when it is cut short and a dropped
 record at its cw_start. A framing or dropped record therefore cannot overtake
 an earlier codeword of the same slice. An entry holds a seq, a decode flag, a
 count of dropped records and a count of framing records, in that order of
-arrival. Consecutive records share an entry, up to 255 of each kind, since
+arrival. Consecutive records share an entry, up to 4,095 of each kind, since
 their seqs step by 4, but a record never joins the entry at the head.
 
-The queue has 16 entries. At most seven entries start with a decoded
-codeword, one for each slot, and at most two more start with a framing or
-dropped record. Further entries arise only when a run exceeds 255 records,
-which would take about 1,800 framing or dropped records while one codeword
-waits at the head. The bound therefore rests on this timing and not on a
-strict proof. An assertion checks that the queue never overflows.
+The queue has 16 entries. At most seven start with a decoded codeword, one
+for each slot, and at most two more start with a framing or dropped record,
+because a record never joins the head. A dropped record never follows a
+framing one in a slice, since a cut-short codeword leaves its slot as the
+oldest free one and the next start, at least 4 cycles later, takes it.
+Further entries arise only when a run passes 4,095 records, so the queue
+holds at least 7 x 4,095 framing and dropped records behind its decoded
+codewords. The merge takes framing and dropped records at one a cycle, as
+fast as the distributor can cut codewords short, and records collect only
+while it waits for a decoded codeword. Once every earlier codeword of its
+slice has been merged, a decoded codeword's result is ready within about 260
+cycles, and its entries and a flush take at most 83 cycles more. A slice
+therefore holds a few hundred framing and dropped records at most, far below
+that capacity. An assertion checks that the queue never overflows.
 
 4.2.7 Root clock gate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -477,8 +491,9 @@ clock, by any of these:
 * cw_wake
 * a pending ring request (core_wake)
 * a pending freeze or release
-* held work, that is a slot in WRITING, WRITTEN, DECODING or DONE_WAIT, or an
-  order or result queue that is not empty
+* held work, that is a slot in WRITING, WRITTEN or DECODING, a slot in
+  DONE_WAIT whose codeword frz_seq decides, or an order or result queue that
+  is not empty
 
 Its test enable is scan_en.
 
@@ -560,20 +575,31 @@ INTERVAL_LENGTH sets the number of codewords in an interval, counting every
 merged codeword including framing and dropped ones, and the interval ends
 right after its INTERVAL_LENGTH-th codeword. At 0 the interval advances only
 on request. A ring write to INTERVAL_ADVANCE ends the interval at the next
-codeword boundary. At a boundary the merge holds its intake until the sweep
-in progress has ended and then for one flush sweep, which writes all bins
-into the old interval. The intake is therefore held for 34 to 67 cycles, and
-an advance takes effect up to about 70 cycles after its write. The pointer
-then moves on modulo 16, and the codeword count and the interval's
-symbol-error count start again from 0. The symbol-error count runs whether or
-not the block is armed.
+codeword boundary. The merge keeps its own interval pointer, which moves on
+modulo 16 at each boundary, and the codeword count and the interval's
+symbol-error count start again from 0 with the next codeword. The
+symbol-error count runs whether or not the block is armed.
 
-The slices' result queues absorb the hold. A codeword costs its entries plus
-2 cycles in the merge, which is 17 cycles at 15 errors, against 25.6 cycles
-between codewords at the nominal rate. The 8.6 cycles to spare make up a hold
-of 67 cycles only over about 8 codewords. An INTERVAL_LENGTH below about 8
-therefore backs up the slices at the nominal rate when the codewords carry
-15 errors each.
+The sweep's pointer, which INTERVAL reads, follows the merge's. An interval
+that holds no decoded codeword ends at once, and the sweep's pointer moves to
+the merge's at the end of the sweep in progress. After an interval that holds
+a decoded codeword, the merge holds decoded headers until the sweep in
+progress has ended and then for one flush sweep, which writes all bins into
+the old interval, and the sweep's pointer then moves. Decoded headers are
+therefore held for 34 to 67 cycles, and an advance takes effect up to about
+70 cycles after its write. Framing and dropped headers carry no counts and
+are merged meanwhile, in the new interval, and they can end it too. The sweep
+then skips the intervals that the merge entered and left within one sweep.
+These hold framing and dropped codewords only, and their words read 0 until
+the sweep next enters them.
+
+A framing or dropped codeword takes one cycle in the merge, and a decoded
+codeword its entries plus 2 cycles, which is 17 cycles at 15 errors, against
+25.6 cycles between codewords at the nominal rate. The 8.6 cycles to spare
+make up a hold of 67 cycles only over about 8 codewords. An INTERVAL_LENGTH
+below about 8 therefore backs up the slices at the nominal rate when the
+codewords carry 15 errors each, and the slices then drop codewords for lack
+of a free slot. Cut-short codewords, one a cycle at most, never back up.
 
 4.3.6 Triggers
 ~~~~~~~~~~~~~~
@@ -588,7 +614,8 @@ Cause  Fires on a codeword when
        which an uncorrectable codeword never does
 1      it is uncorrectable
 2      its errors take the interval's symbol-error count from below TH_INTERVAL
-       to TH_INTERVAL or above, at most once an interval (0 disables it)
+       to TH_INTERVAL or above, at most once an interval, even where
+       TH_INTERVAL is raised after it fired (0 disables it)
 3      its longest burst reaches TH_BURST (1 to 15, 0 disables the cause)
 =====  ==========================================================================
 
@@ -597,7 +624,12 @@ gives the causes that fired. A cause that fires also sets its sticky bit in
 TRIG_STATUS.
 
 The first trigger while no capture is active sends frz_valid for one cycle,
-with frz_seq set to the codeword's seq, and starts a capture. Later triggers
+with frz_seq set to the codeword's seq, and starts a capture. In every other
+cycle frz_seq tells the slices how far no later freeze can reach (section
+4.2.2). While a cause can fire, that is with ctl_armed at 1 and TRIG_ENABLE
+not 0, it gives the seq of the latest summary. Otherwise it gives the next
+seq that the merge expects plus 15, which is past every result that the
+intake can hold. Later triggers
 only pulse trig_fire and set sticky bits until ctl_release ends the capture.
 One freeze a capture is enough, and a second would hold three more slots in
 each slice and leave one to decode. fec_stats drives frz_valid no later than
@@ -878,33 +910,40 @@ merge. These terms are not exact. In the probe of run rate-01, with the
 workload's codewords sent back to back, the latency of decoded codewords ran
 from 240 to 379 cycles, against 240 to 427 before the changes of section 1.3.
 
-The freeze window runs from frz_seq - 7 to frz_seq + 4. The oldest codeword of
-the window must still be in its ring when the freeze arrives. Under sustained
-overload the merge accepts one codeword per 83/4 = 20.8 cycles, and codeword
-frz_seq - 7 was accepted about 145 cycles before the triggering one. Adding
-16 cycles for the freeze (section 4.3.6) and about 6 for the slice to act
-(section 4.2.2) gives 167 cycles, within the freeze delay of 192 with 25 to
-spare. At lower rates the slices have other free slots, and the writer takes
-the one free longest first. A slot is held until its result has been accepted
-and the freeze delay has passed. The triggering codeword is therefore in its
-ring at any input rate.
+The freeze window runs from frz_seq - 7 to frz_seq + 4, so a codeword s lies
+in the window of a trigger T when T - 7 <= s <= T + 4. Triggers are decided
+in seq order at their summaries, and frz_seq shows each decision in the cycle
+of its frz_valid. Once frz_seq is 7 past s, every trigger that could hold s
+has therefore been decided, and the slice has acted on any freeze among them
+before the slot can be taken. Until then the writer leaves the slot alone,
+whatever the input rate, the merge's speed or INTERVAL_LENGTH. Every decoded
+codeword of a window is therefore in its ring when the freeze arrives, and a
+FREE slot is never in the window of a later freeze. While no cause can fire,
+fec_stats decides every accepted codeword at once (section 4.3.6), so a
+trigger enabled while codewords are in flight can find some of the seven
+codewords before it overwritten. Exact changes are made while the block is
+disarmed and idle.
 
-During a capture each slice keeps decoding in its four other slots. Because
-these skip the freeze delay (section 4.2.2), a slot is occupied only from its
-first beat until its result has been accepted. At the nominal rate that is
-about 234 cycles (17 writing, 70 syndrome, 62 solver, 70 Chien, 15 for the
-divider tail and the result). Four slots then take one codeword per about 59
-cycles against the 102.4 of the nominal rate, so a capture drops nothing at
-that rate. With the freeze delay of 192 cycles a slot would be occupied for
-about 426 cycles, and four slots would fall short at one codeword per about
-107 cycles.
+During a capture each slice keeps decoding in its four other slots. At the
+nominal rate a slot is occupied from its first beat until its codeword is
+decided at the summary of the codeword 7 seqs later, that is 17 cycles of
+beats, about 240 cycles of latency and 7 x 25.6 = 179 cycles, about 436 cycles
+in all. Four slots would take one codeword per about 109 cycles against the
+102.4 of the nominal rate and would drop about one codeword in 16. Once the
+capture has settled, a codeword that finds no free slot therefore takes the
+oldest undecided slot that is not held (section 4.2.2). A slot is then
+occupied for about 257 cycles, and four slots take one codeword per about 64
+cycles, so a capture drops nothing at the nominal rate. The codeword given
+up can only be needed by a freeze within 7 seqs after the release, and it is
+given up only above about 200 Gb/s, where four slots fall short.
 
 After the input stops, all summaries leave within 1,000 cycles of the last
-beat. A slice holds at most seven codewords, and the last of them waits for
-six syndrome passes (6 x 83 = 498), then takes its own pass, the solver, the
-Chien pass with the divider and the merge (83 + 62 + 96 + 16), about 760
-cycles.
-
+beat, plus one cycle for each framing or dropped codeword and 67 cycles for
+each boundary after a decoded codeword that the merge has not passed when the
+input stops. A slice holds at most seven codewords, and the last of them
+waits for six syndrome passes (6 x 83 = 498), then takes its own pass, the
+solver, the Chien pass with the divider and the merge (83 + 62 + 96 + 16),
+about 760 cycles.
 
 6 Timing
 ========
@@ -2107,8 +2146,8 @@ clock-domain crossing and on the asynchronous reset pins is one core period,
 At P = 8 a slice takes at most 83 cycles a codeword (section 5.1), so the
 block's capacity is 4 x 5440 bits over 83 x 0.833 ns, about 315 Gb/s. The
 requirement stays at 212.5 Gb/s, which brings each slice a codeword every
-102.4 ns, or 122.9 cycles at 833 ps. Latencies, the freeze window and delay
-and the drain of all summaries within 1,000 cycles of the last beat
+102.4 ns, or 122.9 cycles at 833 ps. Latencies, the freeze window and the
+drain of all summaries within 1,000 cycles of the last beat
 (section 5.2) are counted in clk cycles. They are unchanged in cycles and
 about 17% shorter in time.
 
