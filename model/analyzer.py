@@ -284,10 +284,8 @@ class Analyzer:
         self.count_result(result)
         word = summary_word(result, figures, interval, causes)
 
-        # Only decoded codewords count towards INTERVAL_LENGTH.
-        if result.kind == KIND_DECODED:
-            self.interval_codewords += 1
-            if self.interval_length != 0 and self.interval_codewords >= self.interval_length:
-                self.advance_interval()
+        self.interval_codewords += 1
+        if self.interval_length != 0 and self.interval_codewords >= self.interval_length:
+            self.advance_interval()
 
         return word

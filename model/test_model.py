@@ -291,7 +291,7 @@ class AnalyzerTest(unittest.TestCase):
         self.assertEqual(stats.histogram_word(analyzer.HIST_CORRECTED, 0, 1), 1)
         self.assertEqual(stats.histogram_word(analyzer.HIST_CORRECTED, 15, 1), 2)
 
-    def test_interval_counts_decoded_only(self):
+    def test_interval_counts_every_codeword(self):
         stats = analyzer.Analyzer()
         stats.interval_length = 2
         words = [stats.merge(decoded_result(0, [5]))]
@@ -299,10 +299,13 @@ class AnalyzerTest(unittest.TestCase):
         words.append(stats.merge(analyzer.Result(2, analyzer.KIND_DROPPED)))
         words.append(stats.merge(uncorrectable_result(3)))
         words.append(stats.merge(analyzer.Result(4, analyzer.KIND_FRAMING)))
-        words.append(stats.merge(decoded_result(5, [6])))
-        self.assertEqual([(word >> 32) & 0xF for word in words], [0, 0, 0, 0, 1, 1])
-        self.assertEqual(stats.histogram_word(analyzer.HIST_CORRECTED, 0, 1)
-                         + stats.histogram_word(analyzer.HIST_BURSTS, 0, 0), 2)
+        words.append(stats.merge(analyzer.Result(5, analyzer.KIND_DROPPED)))
+        self.assertEqual([(word >> 32) & 0xF for word in words], [0, 0, 1, 1, 2, 2])
+
+        # Decoded codewords of each interval, from hist0 and bin 0 of hist3
+        decoded = [sum(stats.histogram_word(analyzer.HIST_CORRECTED, interval, b) for b in range(16))
+                   + stats.histogram_word(analyzer.HIST_BURSTS, interval, 0) for interval in range(3)]
+        self.assertEqual(decoded, [1, 1, 0])
 
     def test_interval_cause_once_an_interval(self):
         stats = analyzer.Analyzer()
