@@ -1,8 +1,8 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index 371eb62..aa7bfc4 100644
+index 7cd3859..f067040 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
-@@ -2020,8 +2020,8 @@ module dunite_fec_tb;
+@@ -2021,8 +2021,8 @@ module dunite_fec_tb;
  
    // A hist2 word preset 12 below full scale in the current interval, then
    // two codewords of 10 bit errors each on its lane. The first leaves it 2
@@ -13,7 +13,7 @@ index 371eb62..aa7bfc4 100644
    task automatic hist2_full_scale();
      localparam int LANE = 14;
      logic [63:0] word;
-@@ -2046,14 +2046,267 @@ module dunite_fec_tb;
+@@ -2047,14 +2047,267 @@ module dunite_fec_tb;
  
      send_lane_errors(lanes, values, "hist2 count past full scale");
      ring.read_word(STOP_STATS, hist_address(2, current, LANE), word);
@@ -283,7 +283,7 @@ index 371eb62..aa7bfc4 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -2989,6 +3242,7 @@ module dunite_fec_tb;
+@@ -3008,6 +3261,7 @@ module dunite_fec_tb;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
        "repair":    limit_us = 2000.0;
@@ -291,7 +291,7 @@ index 371eb62..aa7bfc4 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -3076,4 +3330,12 @@ module dunite_fec_tb;
+@@ -3095,4 +3349,12 @@ module dunite_fec_tb;
      end
    end
  
@@ -318,18 +318,18 @@ index efaccb1..8bb5d8b 100644
  
    // Slice registers
 diff --git a/tb/tb_summary_monitor.sv b/tb/tb_summary_monitor.sv
-index 513213c..c25e4f0 100644
+index 72b4097..96cbb49 100644
 --- a/tb/tb_summary_monitor.sv
 +++ b/tb/tb_summary_monitor.sv
-@@ -49,6 +49,7 @@ module tb_summary_monitor
+@@ -48,6 +48,7 @@ module tb_summary_monitor
    int          advance_deadline  = -1;
  
    longint      histogram[HIST_SRAMS][INTERVALS][BINS];
 +  logic [15:0] overflow          = 16'h0;
+   longint      dropped_histogram[HIST_SRAMS][INTERVALS][BINS];
    bit          defined[INTERVALS];
- 
-   // The model of the vector files drops nothing, so its intervals are runs
-@@ -100,10 +101,15 @@ module tb_summary_monitor
+   int          decoded_in[INTERVALS];
+@@ -96,10 +97,15 @@ module tb_summary_monitor
      end
    endfunction
  
@@ -345,10 +345,10 @@ index 513213c..c25e4f0 100644
      seen_summary      = 1'b0;
      last_summary      = -1;
      ab_select         = 1'b0;
-@@ -212,6 +218,12 @@ module tb_summary_monitor
+@@ -210,6 +216,12 @@ module tb_summary_monitor
        for (int b = 0; b < BINS; b++) begin
-         if (into_model) begin
-           model_histogram[s][iv][b] += add[s][b];
+         if (into_dropped) begin
+           dropped_histogram[s][iv][b] += add[s][b];
 +        end else if (s == 2) begin
 +          histogram[s][iv][b] = histogram[s][iv][b] + add[s][b];
 +          if (histogram[s][iv][b] > HIST2_FULL_SCALE) begin
