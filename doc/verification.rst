@@ -102,10 +102,13 @@ ring_clk cycles, which the runs have to budget for.
      - All 512 codewords of the set back to back (320 Gb/s offered), which
        are eight intervals of the model's stream. Every summary is compared,
        decoded ones with the model's file and dropped ones in their dropped
-       form. The model's histograms less the dropped codewords are compared
-       with the bench's own for intervals 0 to 7, and one word of each SRAM
-       and interval is read back over the ring. The rate of decoded
-       codewords is printed as FIGURE throughput_gbps. This run gives the
+       form. Every merged codeword counts towards INTERVAL_LENGTH, dropped
+       ones included, so the design's intervals are the model's and
+       INTERVAL must read 8 at the end. The model's histograms less the
+       dropped codewords are compared with the bench's own for intervals 0
+       to 7, and one word of each SRAM and interval is read back over the
+       ring. The rate of decoded codewords is printed as FIGURE
+       throughput_gbps. This run gives the
        activity for the power figures. The decode rate of each slice is
        taken at the sum port from its decoded summaries of seqs 64 to 511,
        past the special cases of the set. The specification gives a
@@ -144,6 +147,13 @@ ring_clk cycles, which the runs have to budget for.
        in order, each leaves within 1,000 cycles of the last beat, and the
        FRAMING counters agree but for dropped codewords cut short (interface
        specification, section 6.2). Beats with no open codeword are counted.
+       Four full codewords, 448 codewords cut after one beat, 28 full
+       codewords back to back that take every slot, then 64 codewords cut
+       after one beat and one full codeword, all with INTERVAL_LENGTH 1 and
+       cause 0 enabled at TH_SYMBOLS = 31, which no codeword reaches. A slot
+       is then kept until the summary of a seq 7 past its own, and exactly
+       the last 65 codewords must be dropped, their summaries in order
+       behind the decoded ones.
      - passes
    * - +test=trigger
      - Each cause at and around its threshold. trig_fire with sum_valid, one
@@ -157,7 +167,14 @@ ring_clk cycles, which the runs have to budget for.
        second firing on the single-error codeword after it. Sixteen
        captures five seqs apart, which put frz_seq at every value modulo 16,
        each with the held slots of all slices read and all twelve codewords
-       of the window required.
+       of the window required. With the input quiet every slot's state must
+       be exactly the one that the slices' rule gives. A held slot is HELD,
+       a slot with an accepted result is in DONE_WAIT until frz_seq is 7 to
+       32,767 past its seq, and every other slot is FREE. The bench takes
+       frz_seq as the latest summary's seq while a cause can fire, and as
+       15 past the next seq of the merge while none can. The capture at the
+       nominal rate drops no codeword but one that starts as the freeze
+       acts.
      - passes
    * - +test=intervals
      - Automatic and requested advances under traffic, with the sum of k
@@ -194,6 +211,7 @@ ring_clk cycles, which the runs have to budget for.
        delay and flood start a codeword in every cycle for 2,400 and 34,000
        cycles, each cut short after one beat by the next, and end with a
        clean codeword whose other 16 beats follow 32 cycles after its start.
+       delay runs with INTERVAL_LENGTH 0 and again with 1, and flood with 0.
        Every summary comes in seq order, each framing summary within 40
        cycles of the start that cut its codeword short, and the clean
        codeword is isolated and takes exactly 226 cycles. back_to_back sends
@@ -210,12 +228,14 @@ ring_clk cycles, which the runs have to budget for.
        one more, and in every row for the window's oldest codeword of each
        slice in back_to_back and cut. In cut the
        slots of seqs 0 to 3, free before the run, also keep their content,
-       because the run takes one slot in each slice. With
-       INTERVAL_LENGTH 1 and 2 the last completed interval holds exactly
-       that many codewords in hist0 and bin 0 of hist3. cause raises
-       TH_INTERVAL from 20 to 40 after cause 2 has fired at 24 symbols, and
-       the codewords that take the interval to 44 fire nothing (summary
-       causes, trig_fire and TRIG_STATUS).
+       because the run takes one slot in each slice. In back_to_back every
+       word of hist0 and bin 0 of hist3 is read for each completed interval
+       up to 15 before the current one. Each word must equal the bench's
+       count, and their sum the number of decoded codewords that the bench
+       assigns to the interval. At least one of them must hold a decoded
+       codeword. cause raises TH_INTERVAL from 20 to 40 after cause 2 has
+       fired at 24 symbols, and the codewords that take the interval to 44
+       fire nothing (summary causes, trig_fire and TRIG_STATUS).
      - passes
 
 Error values reach the top's ports only through their bit counts and lanes,
