@@ -87,7 +87,8 @@ and its commit gives that reason. The base's die outline is 341.44 x
 The RTL changes made since the freeze are listed below. The first two come
 from a trace of one slice under back-to-back input (run rate-01), which took
 85.3 cycles per codeword against the 83 derived in section 5.1. The third
-prepares the second stepping (section 11.4).
+prepares the second stepping (section 11.4). The last two come from failing
+tests of inputs that the specifications allow (run repair-01).
 
 =======  ==================  =====================================================
 Commit   Modules             Change and reason
@@ -108,6 +109,17 @@ Commit   Modules             Change and reason
                              steppings, so software could not tell them apart,
                              and a constant ID folded into the read multiplexer
                              could not be changed without new base layers.
+91b33bc  stats_intake,       Framing and dropped records take one cycle in the
+         stats_sweep,        merge and never wait at a boundary, an interval
+         stats_analysis,     with no decoded codeword needs no flush, and cause
+         stats_trigger,      2 fires once an interval. Framing records used to
+         slice_order,        take two cycles and wait at every boundary, so cut
+         slice_result        codewords overflowed the order queue.
+91b33bc  slice_slots,        A slot stays in DONE_WAIT until frz_seq decides its
+         slice_wake,         codeword (sections 4.2.1 and 5.2). A fixed delay of
+         fec_stats           192 cycles, skipped during a capture, let a slow
+                             merge, a release or cut codewords overwrite a
+                             codeword of the next window.
 =======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
