@@ -83,5 +83,19 @@ fec_stats power_mw     18.71               18.753
 fec_slice power_mw     17.55               17.614
 =====================  ==================  ==================
 
-Slack and electrical passed at both levels, and both levels placed with no
-negative slack.
+The top's trial gave +11.5 ps of setup and +12.6 ps of hold (signoff-09:
++11.4 and +13.0 ps). ``make GRADE=1200 views`` and ``make OUTLINE=compact
+views`` on the same commit, with ``--only slack,electrical`` on each level,
+gave the figures below.
+
+=============  ======================  ======================
+Level          Grade, setup and hold   Derivative, setup and
+                                       hold
+=============  ======================  ======================
+fec_slice      +21.3 ps, +11.5 ps      +49.2 ps, +10.3 ps
+fec_stats      +26.3 ps, +8.4 ps       +66.5 ps, +8.5 ps
+dunite_fec     +78.1 ps, +7.1 ps       +102.9 ps, +11.9 ps
+=============  ======================  ======================
+
+Slack and electrical passed at all nine levels, and the base's slice and
+fec_stats placed with no negative slack.
