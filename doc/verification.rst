@@ -301,8 +301,14 @@ extra bench of that level on one slice at position 2 of the ring, with the
 other stops modelled as in fec_stats_tb. It drives the cw\_ ports as the top's
 distributor may, with seqs stepping by 4, and compares every beat of the
 result stream, header and entries, with decoded.hex. While res_valid is high
-and the beat has not moved, res_valid, res_last and res_data must hold. Its
-runs are listed below.
+and the beat has not moved, res_valid, res_last and res_data must hold. It
+plays fec_stats on frz_seq, with the seq of the latest result taken plus a
+lead, and keeps frz_seq one short of a trigger's seq until its freeze, as
+the summary order of fec_stats does. Its runs are listed below. On release
+1.4's RTL (a2b2069) the runs backlog and framing fail on the order queue's
+overflow assertion, window on a window codeword missing from its slot, burst
+on seven slots overwritten by the burst, and protect on slots FREE while
+undecided (simulator runs with seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +326,37 @@ runs are listed below.
      - passes
    * - +test=backlog
      - res_ready held low while seven codewords with 15 errors fill the
-       slots and 2,396 more are started and cut short, each of which is
-       dropped. With up to 255 records an entry and none joining the head
+       slots and 36,856 more are started and cut short, each of which is
+       dropped. With up to 4,095 records an entry and none joining the head
        entry (specification, section 4.2.6), they take all 16 entries of the
-       order queue without overflowing it. The stream of 2,403 results is
-       then taken and compared, ten more codewords follow, and the counters
-       are read. fec_stats never holds res_ready low for this long.
+       order queue without overflowing it. The whole stream is then taken
+       and compared, more codewords follow, and the counters are read.
+       fec_stats never holds res_ready low for this long.
+     - passes
+   * - +test=framing
+     - res_ready held low behind one decoded codeword while 5,000 one-beat
+       codewords are each cut short, with starts 4 cycles apart. The framing
+       records share order-queue entries behind the decoded one, and the
+       whole stream is compared once res_ready rises.
+     - passes
+   * - +test=window
+     - Capture A on seven isolated codewords, four more during it, the
+       release, three more, and a codeword that starts 4 cycles before the
+       freeze of capture B. B must hold the oldest codeword of its window,
+       which frz_seq has passed by 6 only, with its content.
+     - passes
+   * - +test=burst
+     - Ten codewords of 1 to 3 beats, each cut short, after a trigger and
+       before its freeze, then one whole codeword. They use one slot, every
+       other slot keeps its content, and the freeze holds its window.
+     - passes
+   * - +test=protect
+     - One slot at a time against frz_seq, across the wrap of 2^16: DONE_WAIT
+       while frz_seq is behind or 0 to 6 past, for 3,000 cycles, and FREE at
+       7 past, also after the root gate has closed. A held slot is HELD at
+       once and, at the release, FREE or in DONE_WAIT by the same rule. In a
+       settled capture a start with no FREE slot takes the oldest undecided
+       slot, and outside a capture the same start is dropped.
      - passes
 
 3.2 Start of a run
