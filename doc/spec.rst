@@ -348,7 +348,8 @@ result was accepted first. A codeword that finds no free slot is dropped. Its
 dropped record is queued at once and its beats are ignored. On cw_abort the
 slot of the partial codeword is freed at once with its content marked
 invalid, as the oldest free slot, and a framing record is queued. A run of
-cut-short codewords therefore reuses one slot. A dropped codeword that is
+cut-short codewords therefore reuses one slot, or two where a start comes in
+the cycle after the cw_abort, which the top never sends. A dropped codeword that is
 then cut short is reported as dropped only.
 
 Each slot keeps the seq of its content and a valid bit, and is in one of the
