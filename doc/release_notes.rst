@@ -72,6 +72,8 @@ Release  Commit   Closing run  Content
 1.2      981be2b  signoff-06   compact derivative (specification, section 13)
 1.3      5f5e120  signoff-08   1.2 GHz speed grade (specification, section 14)
 1.4      835ec18  signoff-10   power recovery of the base (specification, section 15)
+1.5      ffd5f11  signoff-11   RTL repair of the merge, the freeze protection and cause 2,
+                               every product implemented again
 =======  =======  ===========  ===========================================================
 
 2.2 Release 1.3
@@ -168,58 +170,74 @@ Hand-off SDC          standard SDC, one file per mode and corner, each     hando
 Idle-power self-test  every clock gate held open, the inserted ones too    power-05
 ====================  ===================================================  ==========
 
+2.4 Release 1.5
+---------------
+
+Release 1.5 repairs the RTL where inputs that the specifications allow lost
+data, and implements every level of the three products and both steppings
+again from the repaired RTL. The behaviour changes below, and everything
+else is kept.
+
+====================  ===================================================  ==========
+Item                  Release 1.5                                          Record
+====================  ===================================================  ==========
+Merge                 framing and dropped records at one a cycle, never    repair-01
+                      held at an interval boundary; the merge's own
+                      interval pointer, which the sweep follows
+Intervals             an interval with no decoded codeword ends without a  repair-01
+                      flush; an interval that the sweep skips reads 0
+Order queue           runs of up to 4,095 records an entry                 repair-01
+Slot protection       a slot leaves DONE_WAIT once frz_seq is 7 past its   repair-01
+                      seq, in place of a 192-cycle delay; during a
+                      capture an undecided slot is taken before a
+                      codeword is dropped
+frz_seq               the latest summary's seq in every cycle, or every    repair-01
+                      accepted codeword decided while no cause can fire
+Cut-short codewords   the slot returns as the oldest free one              repair-01
+Cause 2               once an interval, also after TH_INTERVAL is raised   repair-01
+Testbench             run repair and the unit benches' new runs, which     verification
+                      fail on release 1.4's RTL                            plan
+====================  ===================================================  ==========
+
 3 Sign-off status
 =================
 
-Every level of the three products and both steppings is routed, streamed to
-GDS and run through the whole sign-off command by one ``make signoff`` run,
-signoff-10, from a clean checkout of 835ec18. The same run ran the project's
-own checks on all six layouts, and ``make handoff`` then wrote and checked
-every product's hand-off in that build (handoff-02). Its netlists, layouts
-and sign-off figures equal those of signoff-09 on aaa394c, the first
-closing run of the recovered base, which this document names for the
-figures. The commits after 835ec18 add the hand-off check's test of its
-reference registers and change documents, run records and pending rows.
-The figures of the derivative and the grade equal signoff-08's, which this
-document names.
-
-The verdicts of signoff-10 are listed below.
+Release 1.5's closing run, signoff-11, is one ``make signoff`` run from a
+clean checkout of ffd5f11. It synthesized every level of the three products,
+laid out the partitions and ran the sign-off command on them. The three
+fec_stats runs failed only on their pending mutant rows, since each own draw
+of the repaired RTL catches 26 of 30. The rows were removed (83874d6) and
+fec_stats was run again on the same layouts. The make target stops at the
+first failing level, so the tops, the second steppings and the project's
+own checks were not run in release 1.5. Their figures and verdicts below are
+release 1.4's (signoff-10, from 835ec18), on release 1.4's RTL.
 
 ========================  ===============  =========================================
 Configuration             Verdict          Open items
 ========================  ===============  =========================================
-fec_slice                 SIGNOFF PASS     none
-fec_stats                 SIGNOFF OPEN     mutants, 25 of 30; power_mw, 18.71 mW
-dunite_fec                SIGNOFF OPEN     levels, since fec_stats is open
-fec_stats_eco             SIGNOFF OPEN     mutants, 25 of 30; power_mw, 18.73 mW
-dunite_fec_eco            SIGNOFF OPEN     levels, since fec_stats_eco is open
-fec_slice_compact         SIGNOFF PASS     none
-fec_stats_compact         SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
-dunite_fec_compact        SIGNOFF OPEN     levels, since fec_stats_compact is open
-fec_stats_compact_eco     SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
-dunite_fec_compact_eco    SIGNOFF OPEN     levels, since fec_stats_compact_eco is open
-fec_slice_1200            SIGNOFF PASS     none
-fec_stats_1200            SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
-dunite_fec_1200           SIGNOFF OPEN     levels, since fec_stats_1200 is open
-fec_stats_1200_eco        SIGNOFF OPEN     mutants, 25 of 30 (26 needed)
-dunite_fec_1200_eco       SIGNOFF OPEN     levels, since fec_stats_1200_eco is open
+fec_slice                 SIGNOFF PASS     none (signoff-11)
+fec_stats                 SIGNOFF OPEN     power_mw, 18.753 mW (signoff-11)
+dunite_fec                not run          release 1.4: OPEN on levels
+fec_stats_eco             not run          release 1.4: OPEN on mutants, power_mw
+dunite_fec_eco            not run          release 1.4: OPEN on levels
+fec_slice_compact         SIGNOFF PASS     none (signoff-11)
+fec_stats_compact         SIGNOFF PASS     none (signoff-11)
+dunite_fec_compact        not run          release 1.4: OPEN on levels
+fec_stats_compact_eco     not run          release 1.4: OPEN on mutants
+dunite_fec_compact_eco    not run          release 1.4: OPEN on levels
+fec_slice_1200            SIGNOFF PASS     none (signoff-11)
+fec_stats_1200            SIGNOFF PASS     none (signoff-11)
+dunite_fec_1200           not run          release 1.4: OPEN on levels
+fec_stats_1200_eco        not run          release 1.4: OPEN on mutants
+dunite_fec_1200_eco       not run          release 1.4: OPEN on levels
 ========================  ===============  =========================================
 
-No configuration is signed off but the slices. The fec_stats mutant draws
-end 25 of 30 against 26 in all six configurations that have them, after
-three recorded attempts in the base (bench-03, bench-05, bench-06). Their
-survivors only hold the root clock gate open, are masked at every reset of
-the minimum length, need 2^31 codewords, or lie where no allowed input
-reaches (verification plan, section 3.4). The derivative and the grade
-share the RTL and testbench. The six tops are open on their levels check,
-which needs a passing fec_stats. Under ``--release`` only the top's
-testbench counts, and fec_stats then catches 24 of 30.
-
-The project's own checks and their self-tests pass on all six layouts,
-the base's spread bound at both corners among them (31.8 ps against 64.8 ps
-at FF). The base's fec_stats misses its power goal after three attempts
-(power-02 to power-04). Each open item stands in ``signoff/pending`` with
-its figure.
+The trial of run repair-01 laid out the repaired tops of all three products
+and found positive setup and hold slack at every level. The second
+stepping's patches apply to the repaired RTL and bench, and with both
+applied the saturation, ring, intervals and errors runs pass in the
+simulator, but the second stepping's layouts were not built.
+Each open item stands in ``signoff/pending`` with its figure.
 
 4 Results
 =========
@@ -241,9 +259,10 @@ typical-only views with a 10% derate, so those figures are estimates.
 
 The clock trees are built from LVT buffers, against the plan's RVT, because
 RVT trees gave 610 ps of insertion delay (specification, section 6.6). The
-RTL is frozen at commit 8b210fb. Three changes have been made since, two in
-the slice for the decode rate and one for the revision field, and each is
-listed in the specification, section 1.3.
+RTL is frozen at commit 8b210fb. Five changes have been made since, two in
+the slice for the decode rate, one for the revision field and two in release
+1.5 for the merge and the freeze protection, and each is listed in the
+specification, section 1.3.
 
 4.2 Compact derivative
 ----------------------
@@ -409,6 +428,15 @@ all                  The saturation run classifies only flush-sweep boundaries o
                      lane 0.
 all                  The DRC deck runs on a sample of windows, and LVS extracts    signoff-05
                      no device.
+all                  During a settled capture a codeword that finds no free slot   repair-01
+                     takes the oldest undecided one, so a freeze within 7 seqs
+                     after the release can miss that codeword of its window,
+                     where the input ran above about 200 Gb/s in the capture.
+all                  While no cause can fire, every accepted codeword is decided   repair-01
+                     at once, so a trigger enabled or armed while codewords are
+                     in flight can find some of the 7 before it overwritten.
+all                  Release 1.5's tops, second steppings and project checks were  signoff-11
+                     not signed off, and its hand-off files were not written.
 ===================  ============================================================  ==============
 
 6 Repository

@@ -900,6 +900,26 @@ run against it.
   its read and write is not observed, a read of ECO_OVERFLOW in the cycle in
   which a flag is set is not checked, and the flags are read only through
   their register.
+* The repair's slot rules are checked through SLOT_n over the ring, and
+  frz_seq is never observed at the top. The rule that every accepted
+  codeword is decided while no cause can fire is checked exactly only by
+  the errors run's slot states, and the settled capture's use of an
+  undecided slot only by the nominal-rate capture's absence of drops at the
+  top and by the protect run of fec_slice_tb. There, the slot that the new
+  start takes is also the one that release 1.4's RTL would take, so only
+  the run's DONE_WAIT and drop checks fail on that RTL.
+* The back-to-back case of the repair run checks each completed interval's
+  decoded count against the monitor's, which counts the same summaries, so
+  that sum adds no independent check to the word-by-word comparison.
+* fec_slice_tb moves frz_seq one cycle after each result handshake, earlier
+  than fec_stats can, and the release of a slot held while FREE cannot be
+  reached with a frz_seq that fec_stats could drive, so no run tests it.
+  The reset scenarios of its results run pulse freezes at seqs that a
+  consistent fec_stats would not show, and pass.
+* fec_stats_tb checks frz_seq only with frz_valid, not the latest
+  summary's seq between freezes.
+* The total time of the top's runs is not measured against the plan's
+  40 seconds. The repair run adds about 11 seconds under Verilator.
 
 
 4 Sign-off

@@ -139,3 +139,9 @@ signoff-10,fec_stats_1200,sign-off,27.0,0.0,10.8,0,0,1536.5,835ec18
 signoff-10,dunite_fec_1200,sign-off,66.6,0.0,3.7,0,0,1871.7,835ec18
 signoff-10,fec_stats_1200_eco,sign-off,29.2,0.0,12.5,0,0,1536.5,835ec18
 signoff-10,dunite_fec_1200_eco,sign-off,66.6,0.0,3.7,0,0,1871.7,835ec18
+signoff-11,fec_slice,sign-off,54.0,0.0,6.4,0,0,5843.4,ffd5f11
+signoff-11,fec_stats,sign-off,34.1,0.0,6.9,0,0,1597.3,83874d6
+signoff-11,fec_slice_compact,sign-off,49.2,0.0,10.3,0,0,6324.2,ffd5f11
+signoff-11,fec_stats_compact,sign-off,66.5,0.0,8.5,0,0,1649.5,83874d6
+signoff-11,fec_slice_1200,sign-off,21.3,0.0,11.5,0,0,6436.9,ffd5f11
+signoff-11,fec_stats_1200,sign-off,26.3,0.0,8.4,0,0,1630.4,83874d6

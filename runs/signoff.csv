@@ -237,8 +237,8 @@ fec_slice,bench_back_to_back_trigger_seq,36
 fec_slice,bench_cancelled_reads,3
 fec_slice,bench_capture_dropped_at_nominal_rate,0
 fec_slice,bench_capture_max_latency_cycles,240
-fec_slice,bench_cycles,33801
-fec_slice,bench_dropped_codewords,74
+fec_slice,bench_cycles,33941
+fec_slice,bench_dropped_codewords,66
 fec_slice,bench_first_beat_after_core_reset_cycles,2
 fec_slice,bench_first_frame_after_ring_reset_cycles,3
 fec_slice,bench_first_write_after_core_reset_ring_cycles,5
@@ -249,34 +249,34 @@ fec_slice,bench_idle_start_ns,3063
 fec_slice,bench_intervals_dropped,0
 fec_slice,bench_isolated_codewords,737
 fec_slice,bench_release_crossing_ns,147.2
-fec_slice,bench_slice_cycles_per_codeword,78.5
-fec_slice,bench_throughput_gbps,263.7
-fec_slice,bench_workload_cycles_per_codeword,80.27
-fec_slice,bench_workload_cycles_per_codeword_slice0,80.39
-fec_slice,bench_workload_cycles_per_codeword_slice1,80.33
-fec_slice,bench_workload_cycles_per_codeword_slice2,80.4
-fec_slice,bench_workload_cycles_per_codeword_slice3,80.01
-fec_slice,bench_workload_end_ns,11335
+fec_slice,bench_slice_cycles_per_codeword,80.3
+fec_slice,bench_throughput_gbps,264.4
+fec_slice,bench_workload_cycles_per_codeword,79.77
+fec_slice,bench_workload_cycles_per_codeword_slice0,79.83
+fec_slice,bench_workload_cycles_per_codeword_slice1,79.97
+fec_slice,bench_workload_cycles_per_codeword_slice2,79.74
+fec_slice,bench_workload_cycles_per_codeword_slice3,79.57
+fec_slice,bench_workload_end_ns,11475
 fec_slice,bench_workload_start_ns,2300
-fec_slice,cell_area_um2,5743.27
+fec_slice,cell_area_um2,5843.45
 fec_slice,core_area_um2,16634.6
 fec_slice,die_area_um2,17374.7
 fec_slice,excepted_endpoints,356
 fec_slice,exceptions,10
-fec_slice,hold_slack_ns,0.008123
+fec_slice,hold_slack_ns,0.006405
 fec_slice,max_delays_ns,1
 fec_slice,period_ns,1
-fec_slice,power_mw,17.5521
-fec_slice,setup_slack_ns,0.060349
-fec_slice,synth_cells,31552
-fec_slice,timed_endpoints,24396
-fec_slice,wire_length_um,251785
+fec_slice,power_mw,17.614
+fec_slice,setup_slack_ns,0.053984
+fec_slice,synth_cells,32368
+fec_slice,timed_endpoints,24764
+fec_slice,wire_length_um,259575
 fec_slice_1200,bench_back_to_back_trigger_seq,36
 fec_slice_1200,bench_cancelled_reads,3
 fec_slice_1200,bench_capture_dropped_at_nominal_rate,0
 fec_slice_1200,bench_capture_max_latency_cycles,240
-fec_slice_1200,bench_cycles,38716
-fec_slice_1200,bench_dropped_codewords,74
+fec_slice_1200,bench_cycles,38861
+fec_slice_1200,bench_dropped_codewords,66
 fec_slice_1200,bench_first_beat_after_core_reset_cycles,2
 fec_slice_1200,bench_first_frame_after_ring_reset_cycles,3
 fec_slice_1200,bench_first_write_after_core_reset_ring_cycles,5
@@ -286,35 +286,35 @@ fec_slice_1200,bench_idle_ns,5000
 fec_slice_1200,bench_idle_start_ns,2824
 fec_slice_1200,bench_intervals_dropped,0
 fec_slice_1200,bench_isolated_codewords,737
-fec_slice_1200,bench_release_crossing_ns,108.8
-fec_slice_1200,bench_slice_cycles_per_codeword,78.5
-fec_slice_1200,bench_throughput_gbps,316.2
-fec_slice_1200,bench_workload_cycles_per_codeword,80.27
-fec_slice_1200,bench_workload_cycles_per_codeword_slice0,80.39
-fec_slice_1200,bench_workload_cycles_per_codeword_slice1,80.33
-fec_slice_1200,bench_workload_cycles_per_codeword_slice2,80.4
-fec_slice_1200,bench_workload_cycles_per_codeword_slice3,80.01
-fec_slice_1200,bench_workload_end_ns,9825
+fec_slice_1200,bench_release_crossing_ns,109.2
+fec_slice_1200,bench_slice_cycles_per_codeword,80.3
+fec_slice_1200,bench_throughput_gbps,317.1
+fec_slice_1200,bench_workload_cycles_per_codeword,79.77
+fec_slice_1200,bench_workload_cycles_per_codeword_slice0,79.83
+fec_slice_1200,bench_workload_cycles_per_codeword_slice1,79.97
+fec_slice_1200,bench_workload_cycles_per_codeword_slice2,79.74
+fec_slice_1200,bench_workload_cycles_per_codeword_slice3,79.57
+fec_slice_1200,bench_workload_end_ns,9942
 fec_slice_1200,bench_workload_start_ns,2290
-fec_slice_1200,cell_area_um2,6333.6
+fec_slice_1200,cell_area_um2,6436.9
 fec_slice_1200,core_area_um2,16634.6
 fec_slice_1200,die_area_um2,17374.7
 fec_slice_1200,excepted_endpoints,356
 fec_slice_1200,exceptions,10
-fec_slice_1200,hold_slack_ns,0.01149
+fec_slice_1200,hold_slack_ns,0.011546
 fec_slice_1200,max_delays_ns,0.833
 fec_slice_1200,period_ns,0.833
-fec_slice_1200,power_mw,21.4298
-fec_slice_1200,setup_slack_ns,0.030193
-fec_slice_1200,synth_cells,38244
-fec_slice_1200,timed_endpoints,23896
-fec_slice_1200,wire_length_um,281847
+fec_slice_1200,power_mw,21.5898
+fec_slice_1200,setup_slack_ns,0.021264
+fec_slice_1200,synth_cells,39060
+fec_slice_1200,timed_endpoints,24280
+fec_slice_1200,wire_length_um,287246
 fec_slice_compact,bench_back_to_back_trigger_seq,36
 fec_slice_compact,bench_cancelled_reads,3
 fec_slice_compact,bench_capture_dropped_at_nominal_rate,0
 fec_slice_compact,bench_capture_max_latency_cycles,240
-fec_slice_compact,bench_cycles,33801
-fec_slice_compact,bench_dropped_codewords,74
+fec_slice_compact,bench_cycles,33941
+fec_slice_compact,bench_dropped_codewords,66
 fec_slice_compact,bench_first_beat_after_core_reset_cycles,2
 fec_slice_compact,bench_first_frame_after_ring_reset_cycles,3
 fec_slice_compact,bench_first_write_after_core_reset_ring_cycles,5
@@ -325,34 +325,34 @@ fec_slice_compact,bench_idle_start_ns,3063
 fec_slice_compact,bench_intervals_dropped,0
 fec_slice_compact,bench_isolated_codewords,737
 fec_slice_compact,bench_release_crossing_ns,147.2
-fec_slice_compact,bench_slice_cycles_per_codeword,78.5
-fec_slice_compact,bench_throughput_gbps,263.7
-fec_slice_compact,bench_workload_cycles_per_codeword,80.27
-fec_slice_compact,bench_workload_cycles_per_codeword_slice0,80.39
-fec_slice_compact,bench_workload_cycles_per_codeword_slice1,80.33
-fec_slice_compact,bench_workload_cycles_per_codeword_slice2,80.4
-fec_slice_compact,bench_workload_cycles_per_codeword_slice3,80.01
-fec_slice_compact,bench_workload_end_ns,11335
+fec_slice_compact,bench_slice_cycles_per_codeword,80.3
+fec_slice_compact,bench_throughput_gbps,264.4
+fec_slice_compact,bench_workload_cycles_per_codeword,79.77
+fec_slice_compact,bench_workload_cycles_per_codeword_slice0,79.83
+fec_slice_compact,bench_workload_cycles_per_codeword_slice1,79.97
+fec_slice_compact,bench_workload_cycles_per_codeword_slice2,79.74
+fec_slice_compact,bench_workload_cycles_per_codeword_slice3,79.57
+fec_slice_compact,bench_workload_end_ns,11475
 fec_slice_compact,bench_workload_start_ns,2300
-fec_slice_compact,cell_area_um2,6177.52
+fec_slice_compact,cell_area_um2,6324.21
 fec_slice_compact,core_area_um2,13015.7
 fec_slice_compact,die_area_um2,13670.1
 fec_slice_compact,excepted_endpoints,356
 fec_slice_compact,exceptions,10
-fec_slice_compact,hold_slack_ns,0.009068
+fec_slice_compact,hold_slack_ns,0.010307
 fec_slice_compact,max_delays_ns,1
 fec_slice_compact,period_ns,1
-fec_slice_compact,power_mw,18.9536
-fec_slice_compact,setup_slack_ns,0.054551
-fec_slice_compact,synth_cells,37472
-fec_slice_compact,timed_endpoints,23896
-fec_slice_compact,wire_length_um,270041
+fec_slice_compact,power_mw,19.0484
+fec_slice_compact,setup_slack_ns,0.049162
+fec_slice_compact,synth_cells,38533
+fec_slice_compact,timed_endpoints,24280
+fec_slice_compact,wire_length_um,285738
 fec_stats,bench_back_to_back_trigger_seq,36
 fec_stats,bench_cancelled_reads,3
 fec_stats,bench_capture_dropped_at_nominal_rate,0
 fec_stats,bench_capture_max_latency_cycles,240
-fec_stats,bench_cycles,33801
-fec_stats,bench_dropped_codewords,74
+fec_stats,bench_cycles,33941
+fec_stats,bench_dropped_codewords,66
 fec_stats,bench_first_beat_after_core_reset_cycles,2
 fec_stats,bench_first_frame_after_ring_reset_cycles,3
 fec_stats,bench_first_write_after_core_reset_ring_cycles,5
@@ -363,34 +363,34 @@ fec_stats,bench_idle_start_ns,3063
 fec_stats,bench_intervals_dropped,0
 fec_stats,bench_isolated_codewords,737
 fec_stats,bench_release_crossing_ns,147.2
-fec_stats,bench_slice_cycles_per_codeword,78.5
-fec_stats,bench_throughput_gbps,263.7
-fec_stats,bench_workload_cycles_per_codeword,80.27
-fec_stats,bench_workload_cycles_per_codeword_slice0,80.39
-fec_stats,bench_workload_cycles_per_codeword_slice1,80.33
-fec_stats,bench_workload_cycles_per_codeword_slice2,80.4
-fec_stats,bench_workload_cycles_per_codeword_slice3,80.01
-fec_stats,bench_workload_end_ns,11335
+fec_stats,bench_slice_cycles_per_codeword,80.3
+fec_stats,bench_throughput_gbps,264.4
+fec_stats,bench_workload_cycles_per_codeword,79.77
+fec_stats,bench_workload_cycles_per_codeword_slice0,79.83
+fec_stats,bench_workload_cycles_per_codeword_slice1,79.97
+fec_stats,bench_workload_cycles_per_codeword_slice2,79.74
+fec_stats,bench_workload_cycles_per_codeword_slice3,79.57
+fec_stats,bench_workload_end_ns,11475
 fec_stats,bench_workload_start_ns,2300
-fec_stats,cell_area_um2,1512.94
+fec_stats,cell_area_um2,1597.3
 fec_stats,core_area_um2,7884.27
 fec_stats,die_area_um2,8538.85
 fec_stats,excepted_endpoints,2644
 fec_stats,exceptions,11
-fec_stats,hold_slack_ns,0.012574
+fec_stats,hold_slack_ns,0.006891
 fec_stats,max_delays_ns,1.83
 fec_stats,period_ns,1
-fec_stats,power_mw,18.7057
-fec_stats,setup_slack_ns,0.019094
-fec_stats,synth_cells,7646
-fec_stats,timed_endpoints,8438
-fec_stats,wire_length_um,92842.9
+fec_stats,power_mw,18.7528
+fec_stats,setup_slack_ns,0.034067
+fec_stats,synth_cells,8241
+fec_stats,timed_endpoints,8920
+fec_stats,wire_length_um,94307.9
 fec_stats_1200,bench_back_to_back_trigger_seq,36
 fec_stats_1200,bench_cancelled_reads,3
 fec_stats_1200,bench_capture_dropped_at_nominal_rate,0
 fec_stats_1200,bench_capture_max_latency_cycles,240
-fec_stats_1200,bench_cycles,38716
-fec_stats_1200,bench_dropped_codewords,74
+fec_stats_1200,bench_cycles,38861
+fec_stats_1200,bench_dropped_codewords,66
 fec_stats_1200,bench_first_beat_after_core_reset_cycles,2
 fec_stats_1200,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_1200,bench_first_write_after_core_reset_ring_cycles,5
@@ -400,29 +400,29 @@ fec_stats_1200,bench_idle_ns,5000
 fec_stats_1200,bench_idle_start_ns,2824
 fec_stats_1200,bench_intervals_dropped,0
 fec_stats_1200,bench_isolated_codewords,737
-fec_stats_1200,bench_release_crossing_ns,108.8
-fec_stats_1200,bench_slice_cycles_per_codeword,78.5
-fec_stats_1200,bench_throughput_gbps,316.2
-fec_stats_1200,bench_workload_cycles_per_codeword,80.27
-fec_stats_1200,bench_workload_cycles_per_codeword_slice0,80.39
-fec_stats_1200,bench_workload_cycles_per_codeword_slice1,80.33
-fec_stats_1200,bench_workload_cycles_per_codeword_slice2,80.4
-fec_stats_1200,bench_workload_cycles_per_codeword_slice3,80.01
-fec_stats_1200,bench_workload_end_ns,9825
+fec_stats_1200,bench_release_crossing_ns,109.2
+fec_stats_1200,bench_slice_cycles_per_codeword,80.3
+fec_stats_1200,bench_throughput_gbps,317.1
+fec_stats_1200,bench_workload_cycles_per_codeword,79.77
+fec_stats_1200,bench_workload_cycles_per_codeword_slice0,79.83
+fec_stats_1200,bench_workload_cycles_per_codeword_slice1,79.97
+fec_stats_1200,bench_workload_cycles_per_codeword_slice2,79.74
+fec_stats_1200,bench_workload_cycles_per_codeword_slice3,79.57
+fec_stats_1200,bench_workload_end_ns,9942
 fec_stats_1200,bench_workload_start_ns,2290
-fec_stats_1200,cell_area_um2,1536.5
+fec_stats_1200,cell_area_um2,1630.41
 fec_stats_1200,core_area_um2,7884.27
 fec_stats_1200,die_area_um2,8538.85
 fec_stats_1200,excepted_endpoints,2644
 fec_stats_1200,exceptions,11
-fec_stats_1200,hold_slack_ns,0.01077
+fec_stats_1200,hold_slack_ns,0.008363
 fec_stats_1200,max_delays_ns,1.496
 fec_stats_1200,period_ns,0.833
-fec_stats_1200,power_mw,21.9066
-fec_stats_1200,setup_slack_ns,0.026955
-fec_stats_1200,synth_cells,8540
-fec_stats_1200,timed_endpoints,8310
-fec_stats_1200,wire_length_um,94430.1
+fec_stats_1200,power_mw,21.9935
+fec_stats_1200,setup_slack_ns,0.026305
+fec_stats_1200,synth_cells,9109
+fec_stats_1200,timed_endpoints,8782
+fec_stats_1200,wire_length_um,95659.2
 fec_stats_1200_eco,bench_back_to_back_trigger_seq,36
 fec_stats_1200_eco,bench_cancelled_reads,3
 fec_stats_1200_eco,bench_capture_dropped_at_nominal_rate,0
@@ -467,8 +467,8 @@ fec_stats_compact,bench_back_to_back_trigger_seq,36
 fec_stats_compact,bench_cancelled_reads,3
 fec_stats_compact,bench_capture_dropped_at_nominal_rate,0
 fec_stats_compact,bench_capture_max_latency_cycles,240
-fec_stats_compact,bench_cycles,33801
-fec_stats_compact,bench_dropped_codewords,74
+fec_stats_compact,bench_cycles,33941
+fec_stats_compact,bench_dropped_codewords,66
 fec_stats_compact,bench_first_beat_after_core_reset_cycles,2
 fec_stats_compact,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_compact,bench_first_write_after_core_reset_ring_cycles,5
@@ -479,28 +479,28 @@ fec_stats_compact,bench_idle_start_ns,3063
 fec_stats_compact,bench_intervals_dropped,0
 fec_stats_compact,bench_isolated_codewords,737
 fec_stats_compact,bench_release_crossing_ns,147.2
-fec_stats_compact,bench_slice_cycles_per_codeword,78.5
-fec_stats_compact,bench_throughput_gbps,263.7
-fec_stats_compact,bench_workload_cycles_per_codeword,80.27
-fec_stats_compact,bench_workload_cycles_per_codeword_slice0,80.39
-fec_stats_compact,bench_workload_cycles_per_codeword_slice1,80.33
-fec_stats_compact,bench_workload_cycles_per_codeword_slice2,80.4
-fec_stats_compact,bench_workload_cycles_per_codeword_slice3,80.01
-fec_stats_compact,bench_workload_end_ns,11335
+fec_stats_compact,bench_slice_cycles_per_codeword,80.3
+fec_stats_compact,bench_throughput_gbps,264.4
+fec_stats_compact,bench_workload_cycles_per_codeword,79.77
+fec_stats_compact,bench_workload_cycles_per_codeword_slice0,79.83
+fec_stats_compact,bench_workload_cycles_per_codeword_slice1,79.97
+fec_stats_compact,bench_workload_cycles_per_codeword_slice2,79.74
+fec_stats_compact,bench_workload_cycles_per_codeword_slice3,79.57
+fec_stats_compact,bench_workload_end_ns,11475
 fec_stats_compact,bench_workload_start_ns,2300
-fec_stats_compact,cell_area_um2,1536.53
+fec_stats_compact,cell_area_um2,1649.52
 fec_stats_compact,core_area_um2,7101.32
 fec_stats_compact,die_area_um2,7697.58
 fec_stats_compact,excepted_endpoints,2644
 fec_stats_compact,exceptions,11
-fec_stats_compact,hold_slack_ns,0.009934
+fec_stats_compact,hold_slack_ns,0.008467
 fec_stats_compact,max_delays_ns,1.83
 fec_stats_compact,period_ns,1
-fec_stats_compact,power_mw,19.1412
-fec_stats_compact,setup_slack_ns,0.057877
-fec_stats_compact,synth_cells,8582
-fec_stats_compact,timed_endpoints,8310
-fec_stats_compact,wire_length_um,95994
+fec_stats_compact,power_mw,19.2689
+fec_stats_compact,setup_slack_ns,0.066495
+fec_stats_compact,synth_cells,9233
+fec_stats_compact,timed_endpoints,8782
+fec_stats_compact,wire_length_um,105705
 fec_stats_compact_eco,bench_back_to_back_trigger_seq,36
 fec_stats_compact_eco,bench_cancelled_reads,3
 fec_stats_compact_eco,bench_capture_dropped_at_nominal_rate,0
