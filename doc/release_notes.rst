@@ -208,26 +208,29 @@ laid out the partitions and ran the sign-off command on them. The three
 fec_stats runs failed only on their pending mutant rows, since each own draw
 of the repaired RTL catches 26 of 30. The rows were removed (83874d6) and
 fec_stats was run again on the same layouts. The make target stops at the
-first failing level, so the tops, the second steppings and the project's
-own checks were not run in release 1.5. Their figures and verdicts below are
-release 1.4's (signoff-10, from 835ec18), on release 1.4's RTL.
+first failing level. The tops were then laid out on the same build, and
+their sign-off runs, started at c2b6f3b, passed every check that they
+reached but had not finished when the session ended. The second steppings
+and the project's own checks were not run in release 1.5. The verdicts that
+the table gives for them are release 1.4's (signoff-10, from 835ec18), on
+release 1.4's RTL.
 
 ========================  ===============  =========================================
 Configuration             Verdict          Open items
 ========================  ===============  =========================================
 fec_slice                 SIGNOFF PASS     none (signoff-11)
 fec_stats                 SIGNOFF OPEN     power_mw, 18.753 mW (signoff-11)
-dunite_fec                not run          release 1.4: OPEN on levels
+dunite_fec                unfinished       release 1.4: OPEN on levels
 fec_stats_eco             not run          release 1.4: OPEN on mutants, power_mw
 dunite_fec_eco            not run          release 1.4: OPEN on levels
 fec_slice_compact         SIGNOFF PASS     none (signoff-11)
 fec_stats_compact         SIGNOFF PASS     none (signoff-11)
-dunite_fec_compact        not run          release 1.4: OPEN on levels
+dunite_fec_compact        unfinished       release 1.4: OPEN on levels
 fec_stats_compact_eco     not run          release 1.4: OPEN on mutants
 dunite_fec_compact_eco    not run          release 1.4: OPEN on levels
 fec_slice_1200            SIGNOFF PASS     none (signoff-11)
 fec_stats_1200            SIGNOFF PASS     none (signoff-11)
-dunite_fec_1200           not run          release 1.4: OPEN on levels
+dunite_fec_1200           unfinished       release 1.4: OPEN on levels
 fec_stats_1200_eco        not run          release 1.4: OPEN on mutants
 dunite_fec_1200_eco       not run          release 1.4: OPEN on levels
 ========================  ===============  =========================================

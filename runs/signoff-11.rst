@@ -35,11 +35,16 @@ fec_stats_compact         SIGNOFF PASS    none
 fec_stats_1200            SIGNOFF PASS    none
 ========================  ==============  ================================================
 
-The tops, the second steppings and the project's own checks were not run,
-because the make target stops at the first failing level and the session's
-time did not allow their layouts and runs after the fec_stats runs. Their
-items stay open in signoff/pending as before, and the trial layouts of run
-repair-01 are the only figures of the repaired tops.
+The make target stops at the first failing level, so the tops were laid out
+afterwards on the same build (``make views-dunite_fec`` for each product),
+during the fec_stats runs. With fec_stats_compact and fec_stats_1200
+passing, the levels rows of their tops were removed from the pending list
+(c2b6f3b), and the three tops' sign-off runs were started at that commit.
+They passed every check that they reached, from lock to the bench, coverage
+and gate-level runs, and were still running their mutants when the session
+ended, so they have no verdict. The second steppings and the project's own
+checks were not run, and their items stay open in signoff/pending as
+before. The trial of run repair-01 gives the repaired tops' timing.
 
 The partitions' figures are listed below, with release 1.4's (signoff-09
 for the base, signoff-08 for the derivative and the grade).
