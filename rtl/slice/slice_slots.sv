@@ -139,13 +139,14 @@ module slice_slots (
   // compares every slot's seq with the window and the third sets the held
   // bits, so no compare starts from the ungated freeze register. The slot
   // choice register skips the candidates from the third edge on. A codeword
-  // that starts in between and would take a slot that may be held is
-  // dropped, so held content is never overwritten.
+  // that starts in between and would take a slot of the window is dropped,
+  // so held content is never overwritten (slot choice below).
   logic [6:0] enter_wait;
   logic [6:0] aborted;
   logic [6:0] eligible;
   logic [6:0] spare;
   logic [6:0] leaving;
+  logic [6:0] deciding;
 
   for (genvar n = 0; n < SLOTS; n++) begin : g_slot
     logic       alloc_here;
@@ -200,9 +201,11 @@ module slice_slots (
 
     assign enter_wait[n] = state_next == STATE_DONE_WAIT && slot_state[n] != STATE_DONE_WAIT;
     assign aborted[n]    = abort_here;
-    assign eligible[n]   = slot_state[n] == STATE_FREE && !(apply && candidate[n]) && !alloc_here;
+    assign eligible[n]   = (slot_state[n] == STATE_FREE || (expire && !held_end) || abort_here) &&
+                           !(apply && candidate[n]) && !alloc_here;
     assign spare[n]      = capture_settled && slot_state[n] == STATE_DONE_WAIT && !expire && !alloc_here;
     assign leaving[n]    = expire;
+    assign deciding[n]   = expire && !held_end && !abort_here;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -220,8 +223,8 @@ module slice_slots (
       end
     end
 
-    // A slot taken on the compare edge had no valid content, and the
-    // allocation itself holds its new seq.
+    // A slot taken on the compare edge had no valid content in the window,
+    // and the allocation itself holds its new seq.
     always_ff @(posedge clk) begin
       if (alloc_here) begin
         slot_seq[n] <= alloc_seq;
@@ -270,7 +273,12 @@ module slice_slots (
     end
   end
 
-  assign choice = |eligible ? eligible : spare;
+  // A slot that becomes FREE on this edge, by its decision or by an abort,
+  // is already in the choice, and an aborted slot comes first.
+  logic [6:0] aborting;
+
+  assign aborting = aborted & eligible;
+  assign choice   = |aborting ? aborting : |eligible ? eligible : spare;
 
   always_comb begin
     pick_slot = 3'd0;
@@ -301,9 +309,35 @@ module slice_slots (
     end
   end
 
-  // No codeword may take a slot with valid content while the window compare
-  // is still ahead, and none may take a candidate on the edge that holds it.
-  assign next_valid = any_choice & ~((freeze_go | compare) & |(slot_valid & next_onehot)) & ~(apply & |(candidate & next_onehot));
+  function automatic logic in_freeze_window(input logic [15:0] seq, input logic [15:0] trigger_seq);
+    logic [15:0] distance;
+    distance = seq - trigger_seq;
+    return distance >= 16'hFFF9 || distance <= 16'd4;
+  endfunction
+
+  // The choice is registered, so the writer takes it one cycle later.
+  // Every FREE slot's codeword was decided at an earlier summary, before the
+  // freeze's trigger, and so lies before its window. Only two choices can
+  // hold a codeword of the window while the compare is still ahead: a slot
+  // in DONE_WAIT taken during a settled capture, in the cycle of freeze_go
+  // with the release, and the slot that the freeze itself decides, seq
+  // frz_seq - 7, chosen in the cycle of freeze_go. No codeword takes either
+  // then, and none takes a candidate on the edge that holds it.
+  logic chosen_undecided;
+  logic chosen_decided_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_undecided   <= 1'b0;
+      chosen_decided_now <= 1'b0;
+    end else begin
+      chosen_undecided   <= ~|eligible & |spare;
+      chosen_decided_now <= |(pick & deciding);
+    end
+  end
+
+  assign next_valid = any_choice & ~(freeze_go & chosen_undecided) & ~(compare & chosen_decided_now) &
+                      ~(apply & |(candidate & next_onehot));
 
   always_ff @(posedge clk) begin
     next_slot <= pick_slot;
@@ -338,6 +372,8 @@ module slice_slots (
       assert (!(done && slot_state[done_slot] != STATE_DECODING));
       assert ((pick & (pick - 7'd1)) == 7'd0);
       assert ((slot_held & ~slot_valid) == 7'd0);
+      assert (!(alloc && (freeze_go || compare) && slot_valid[next_slot] &&
+                in_freeze_window(slot_seq[next_slot], freeze_go ? freeze_seq : capture_seq)));
     end
   end
 

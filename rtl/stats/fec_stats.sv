@@ -119,7 +119,6 @@ module fec_stats (
   logic [23:0] beat_data;
   logic [3:0]  beat_interval;
   logic        beat_first;
-  logic [15:0] merge_seq;
   logic [31:0] interval_length;
   logic        advance_request;
   logic        events_busy;
@@ -143,7 +142,6 @@ module fec_stats (
     .beat_data       (beat_data),
     .beat_interval   (beat_interval),
     .beat_first      (beat_first),
-    .merge_seq       (merge_seq),
     .interval_length (interval_length),
     .advance_request (advance_request),
     .events_busy     (events_busy),
@@ -241,7 +239,6 @@ module fec_stats (
     .end_lanes            (end_lanes),
     .end_interval_reached (end_interval_reached),
     .end_first            (end_first),
-    .merge_seq            (merge_seq),
     .armed                (armed),
     .release_capture      (release_capture),
     .trigger_enable       (trigger_enable),

@@ -18,7 +18,6 @@ module stats_intake (
   output logic [23:0]  beat_data,
   output logic [3:0]   beat_interval,
   output logic         beat_first,
-  output logic [15:0]  merge_seq,
 
   input  logic [31:0]  interval_length,
   input  logic         advance_request,
@@ -172,8 +171,6 @@ module stats_intake (
       end
     end
   end
-
-  assign merge_seq = expected_seq;
 
   // Sequence order
   always_ff @(posedge clk) begin

@@ -19,7 +19,6 @@ module stats_trigger (
   input  logic [15:0] end_lanes,
   input  logic        end_interval_reached,
   input  logic        end_first,
-  input  logic [15:0] merge_seq,
 
   input  logic        armed,
   input  logic        release_capture,
@@ -91,31 +90,17 @@ module stats_trigger (
     end
   end
 
-  // frz_seq tells the slices which codewords no later freeze can hold: those
-  // 7 or more seqs before the latest summary, or, while no cause can fire,
-  // every codeword up to the results that the intake may hold.
-  localparam logic [15:0] INTAKE_AHEAD = 16'd15;
-
-  logic        can_fire;
-  logic [15:0] summary_seq;
-
-  assign can_fire = armed && trigger_enable != 4'd0;
-
+  // frz_seq carries the seq of the latest summary in every cycle, and is 0
+  // after a core reset until the first summary. The slices free a codeword
+  // only once frz_seq is 7 or more past it, since no later freeze can hold
+  // it then.
   always_ff @(posedge clk) begin
     if (rst) begin
-      summary_seq <= 16'd0;
       frz_seq     <= 16'd0;
       capture_seq <= 16'd0;
     end else begin
       if (end_valid) begin
-        summary_seq <= end_seq;
-      end
-      if (!can_fire) begin
-        frz_seq <= merge_seq + INTAKE_AHEAD;
-      end else if (end_valid) begin
         frz_seq <= end_seq;
-      end else begin
-        frz_seq <= summary_seq;
       end
       if (freeze) begin
         capture_seq <= end_seq;
