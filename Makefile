@@ -735,13 +735,23 @@ check-model:
 # Sign-off
 # ============================================================================
 
-# Within an outline each level's sign-off runs alone, the partitions first,
-# and the project's own checks follow on the same layouts. The second
-# stepping follows, and its checks read its own build folder and sources.
-# Every group of checks runs even where an earlier one failed, and the run
-# fails at the end.
-signoff-outline: $(LEVELS:%=signoff-%)
-	$(MAKE) signoff-dunite_fec_eco
+# Within an outline the layouts of every level and of the second stepping
+# come first. The partitions' sign-off runs then go side by side, with the
+# second stepping's fec_stats and the project's own checks, which read the
+# layouts alone. The two tops follow, since each top's levels check reads
+# its partitions' runs. Every group runs even where an earlier one failed,
+# and the run fails at the end.
+SIGNOFF_RUNS := fec_slice fec_stats fec_stats_eco dunite_fec dunite_fec_eco
+
+.PHONY: signoff-outline project-checks $(SIGNOFF_RUNS:%=signoff-run-%)
+
+signoff-outline: $(LEVELS:%=views-%) eco eco-bench-patch
+	failed=0; \
+	$(MAKE) -j 4 -k signoff-run-fec_slice signoff-run-fec_stats signoff-run-fec_stats_eco project-checks || failed=1; \
+	$(MAKE) -j 2 -k signoff-run-dunite_fec signoff-run-dunite_fec_eco || failed=1; \
+	exit $$failed
+
+project-checks:
 	failed=0; \
 	$(MAKE) -k sim-checks checks || failed=1; \
 	$(MAKE) -k check-self-test || failed=1; \
@@ -749,10 +759,15 @@ signoff-outline: $(LEVELS:%=signoff-%)
 	$(MAKE) -k checks $(ECO_CHECKS) || failed=1; \
 	exit $$failed
 
-# Every product, the three side by side. Within a product one sign-off run
-# goes at a time. The derivative lays out the base's netlists and every
+signoff-run-fec_slice signoff-run-fec_stats signoff-run-dunite_fec: signoff-run-%:
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS)
+
+signoff-run-fec_stats_eco signoff-run-dunite_fec_eco: signoff-run-%:
+	signoff run signoff/$(subst _eco,,$*)$(SIGNOFF_SUFFIX)_eco.toml $(SIGNOFF_FLAGS)
+
+# Every product, the three side by side. The derivative lays out the base's netlists and every
 # second stepping reads the same patched sources, so both are made first.
-# SIGNOFF_FLAGS sets each run's cores (-j), about a third of the machine's.
+# SIGNOFF_FLAGS sets each run's cores (-j). Up to twelve runs go at once.
 .PHONY: signoff-base signoff-compact signoff-1200
 signoff:
 	mkdir -p build
