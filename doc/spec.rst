@@ -344,13 +344,15 @@ only in the cycle of its start beat, when the writer learns that no slot is
 free, and leaves them to the readers for its other 16 beats.
 
 At cw_start the writer takes the oldest free slot, which is the one whose
-result was accepted first. A codeword that finds no free slot is dropped. Its
-dropped record is queued at once and its beats are ignored. On cw_abort the
-slot of the partial codeword is freed at once with its content marked
-invalid, as the oldest free slot, and a framing record is queued. A run of
-cut-short codewords therefore reuses one slot, or two where a start comes in
-the cycle after the cw_abort, which the top never sends. A dropped codeword that is
-then cut short is reported as dropped only.
+result was accepted first. The choice is registered on the edge before the
+writer takes it and already includes a slot that becomes FREE on that edge,
+by its decision or by a cw_abort, so a start in the next cycle can take it. A
+codeword that finds no free slot is dropped. Its dropped record is queued at
+once and its beats are ignored. On cw_abort the slot of the partial codeword
+is freed at once with its content marked invalid and comes first in the
+choice, as the oldest free slot, and a framing record is queued. A run of
+cut-short codewords therefore always reuses one slot. A dropped codeword that
+is then cut short is reported as dropped only.
 
 Each slot keeps the seq of its content and a valid bit, and is in one of the
 states below.
