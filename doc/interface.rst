@@ -175,11 +175,14 @@ ring_rst_n for at least 5 ring_clk cycles. The top's pins take 40 ns and 60 ns
 most one period. After its core reset a slice takes cw_load from the third
 clk edge that samples rst_n high.
 
-frz_seq carries the seq of the latest summary in every cycle, and the
-trigger's seq in the cycle of frz_valid, whose summary it is. It is 0 after
-a core reset until the first summary. frz_valid and frz_seq reach all slices
-in the same cycle, from fec_stats with no register in the top. ctl_release reaches fec_stats in cycle a and the slices
-in cycle a + 2. ctl_armed is a level that may change in any cycle.
+frz_seq carries the seq of the latest summary in every cycle, whatever
+CONTROL.ARMED and TRIG_ENABLE hold. It changes in the cycle of that
+summary's sum_valid and is 0 after a core reset until the first summary.
+frz_valid marks the summary that starts a freeze, so frz_seq is then the
+trigger's seq. frz_valid and frz_seq reach all slices in the same cycle, from
+fec_stats with no register in the top. ctl_release reaches fec_stats in
+cycle a and the slices in cycle a + 2. ctl_armed is a level that may change
+in any cycle.
 
 
 3 Result stream

@@ -374,8 +374,10 @@ codeword is decided once frz_seq is 7 or more past its seq, modulo 2^16 and
 within half that range (section 4.3.6). No later freeze can then hold it, so
 the writer never overwrites a codeword that a freeze may still need. Section
 5.2 derives the rule, and section 4.2.2 gives the one case in which it gives
-way. A slot waiting in DONE_WAIT holds no work, and the slice's root clock
-gate opens for it when frz_seq decides its codeword.
+way. While the input is quiet, frz_seq stays at the last summary, so the
+slots of the codewords among the seven latest summaries stay in DONE_WAIT. A
+slot waiting in DONE_WAIT holds no work, and the slice's root clock gate
+opens for it when frz_seq decides its codeword.
 
 4.2.2 Freeze and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -638,14 +640,14 @@ trig_fire pulses in the same cycle as the codeword's sum_valid, and trig_cause
 gives the causes that fired. A cause that fires also sets its sticky bit in
 TRIG_STATUS.
 
-The first trigger while no capture is active sends frz_valid for one cycle,
-with frz_seq set to the codeword's seq, and starts a capture. In every other
-cycle frz_seq tells the slices how far no later freeze can reach (section
-4.2.2). While a cause can fire, that is with ctl_armed at 1 and TRIG_ENABLE
-not 0, it gives the seq of the latest summary. Otherwise it gives the next
-seq that the merge expects plus 15, which is past every result that the
-intake can hold. Later triggers
-only pulse trig_fire and set sticky bits until ctl_release ends the capture.
+frz_seq gives the seq of the latest summary in every cycle, whatever
+ctl_armed and TRIG_ENABLE hold, and tells the slices which codewords no later
+freeze can reach (section 4.2.1). It changes in the cycle of that summary's
+sum_valid and is 0 after a core reset until the first summary. The first
+trigger while no capture is active sends frz_valid for one cycle with its own
+summary, so frz_seq is then the trigger's seq, and starts a capture. Later
+triggers only pulse trig_fire and set sticky bits until ctl_release ends the
+capture.
 One freeze a capture is enough, and a second would hold three more slots in
 each slice and leave one to decode. fec_stats drives frz_valid no later than
 16 cycles after the later of two events: its acceptance of the last result
@@ -931,13 +933,11 @@ in seq order at their summaries, and frz_seq shows each decision in the cycle
 of its frz_valid. Once frz_seq is 7 past s, every trigger that could hold s
 has therefore been decided, and the slice has acted on any freeze among them
 before the slot can be taken. Until then the writer leaves the slot alone,
-whatever the input rate, the merge's speed or INTERVAL_LENGTH. Every decoded
-codeword of a window is therefore in its ring when the freeze arrives, and a
-FREE slot is never in the window of a later freeze. While no cause can fire,
-fec_stats decides every accepted codeword at once (section 4.3.6), so a
-trigger enabled while codewords are in flight can find some of the seven
-codewords before it overwritten. Exact changes are made while the block is
-disarmed and idle.
+whatever the input rate, the merge's speed, INTERVAL_LENGTH, ARMED or
+TRIG_ENABLE. Every decoded codeword of a window is therefore in its ring when
+the freeze arrives, also for a cause enabled or ARMED set while codewords
+flow, and a FREE slot is never in the window of a later freeze. The one
+exception is a codeword given up during a settled capture, below.
 
 During a capture each slice keeps decoding in its four other slots. At the
 nominal rate a slot is occupied from its first beat until its codeword is
