@@ -651,11 +651,16 @@ In the second stepping the cases below apply to hist2 as well.
        released capture
      - The released slots are in DONE_WAIT or have been decided, so every
        codeword of the new window is still in its slot and is held.
-   * - A cw_start in the cycle of frz_valid at the slice or in the next cycle,
-       whose codeword would take a slot with valid content, or a cw_start two
-       cycles after frz_valid, whose codeword would take a slot of the window
-     - The codeword is dropped, so that the slot's content stays for the
-       window compare. A later start takes a slot as usual.
+   * - A cw_start at the slice in the cycle of frz_valid or in one of the two
+       cycles after it
+     - The codeword takes its FREE slot as usual, since every FREE slot's
+       codeword lies before the window. It is dropped, so that the slot's
+       content stays for the window compare, only where its slot may hold a
+       codeword of the window. In the cycle of frz_valid that is a slot in
+       DONE_WAIT taken under the settled-capture rule (specification, section
+       4.2.2), when the freeze comes with ctl_release. In the next cycle it is
+       the slot of seq frz_seq - 7, which the freeze decides, and two cycles
+       after frz_valid it is a slot of the window.
    * - A freeze whose window holds a dropped or cut-short codeword
      - Nothing is held for that codeword.
    * - A freeze while the slice's clock gate is closed

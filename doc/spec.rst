@@ -393,11 +393,21 @@ FREE. A frz_valid during a capture is ignored.
 
 The slice registers the freeze on its ungated clock, and three edges of its
 gated clock then load the capture seq, compare each slot's seq with W and set
-the held bits. A codeword whose cw_start comes in the cycle of frz_valid at
-the slice's port or in the next cycle, and that would take a slot with valid
-content, is dropped, and so is one whose cw_start comes two cycles after
-frz_valid and that would take a slot of W. Content which may be held is
-therefore never overwritten. A later start takes a slot as usual.
+the held bits. A slot that is FREE when the freeze arrives was decided at a
+summary before the trigger's, so its codeword lies before W. A codeword whose
+cw_start comes at the slice's ports in the cycle of frz_valid or in one of
+the two cycles after it therefore takes its slot as usual. It is dropped only
+where its slot may hold a codeword of W, as listed below by the cycle of its
+cw_start.
+
+* In the cycle of frz_valid, a slot in DONE_WAIT taken under the
+  settled-capture rule below, which happens only when the freeze comes with
+  the release.
+* In the next cycle, the slot of seq frz_seq - 7, which the freeze's own
+  summary decides.
+* Two cycles after frz_valid, a slot of W.
+
+Content which may be held is therefore never overwritten.
 
 Once the capture has settled, three edges after the freeze, no second freeze
 can come before the release. A codeword that then finds no FREE slot takes
