@@ -403,9 +403,10 @@ FRAMING can then fall behind the top's FRAMING_ERRORS.
 
 A core reset clears bits 31:16 of SLOT_n (FREE, not held, no valid content)
 and leaves bits 15:0 at the seq of the last content, which is undefined
-after power-up. The state codes of SLOT_n are listed below. A held slot shows its state code
-with bit 17 set. A held slot goes to code 5 when its codeword is decided
-(specification, section 4.2.1), and returns to code 4 at the release.
+after power-up. The state codes of SLOT_n are listed below. A held slot
+reads its state with bit 17 set, and goes to code 5 once its result has been
+accepted (specification, section 4.2.2). At the release bit 17 clears, and a
+slot in code 5 returns to code 4.
 
 ====  ==========
 Code  State
@@ -641,12 +642,13 @@ In the second stepping the cases below apply to hist2 as well.
    * - Requests
      - Outcome
    * - A freeze while a slot of the window is in DONE_WAIT
-     - The slot is held. It goes to HELD when its codeword is decided, back
-       to DONE_WAIT on release, and then to FREE as usual.
+     - The slot is held and goes to HELD as its held bit is set, back to
+       DONE_WAIT on release, and then to FREE once its codeword is decided.
    * - A freeze while a codeword of the window is being written or decoded, or
        has not arrived yet
      - Its slot is held, at once or when the codeword starts. The codeword
-       finishes decoding and sends its result as usual.
+       finishes decoding and sends its result as usual, and the slot goes to
+       HELD once its result has been accepted.
    * - A freeze soon after a release, whose window overlaps that of the
        released capture
      - The released slots are in DONE_WAIT or have been decided, so every

@@ -386,10 +386,9 @@ frz_valid carries frz_seq and opens the window W = [frz_seq - 7, frz_seq + 4]
 modulo 2^16, twelve codewords and three in each slice. The slice enters a
 capture. Each slot whose content is valid and has a seq in W is held, in
 whatever state it is, and a held slot goes to HELD once its result has been
-accepted. While the capture
-lasts, a slot written later with a seq in W is held as well. A held slot
-finishes its decoding and sends its result as usual, but does not become
-FREE. A frz_valid during a capture is ignored.
+accepted. While the capture lasts, a slot written later with a seq in W is
+held as well. A held slot finishes its decoding and sends its result as
+usual, but does not become FREE. A frz_valid during a capture is ignored.
 
 The slice registers the freeze on its ungated clock, and three edges of its
 gated clock then load the capture seq, compare each slot's seq with W and set
