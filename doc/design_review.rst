@@ -227,8 +227,10 @@ derived. They are listed below.
      - minor
      - Fixed. Once a capture has settled, a codeword that finds no free slot
        takes the oldest undecided slot that is not held, because no second
-       freeze can come before the release. Only a freeze within 7 seqs after
-       the release can need that codeword, and only above about 200 Gb/s.
+       freeze can come before the release. Four slots keep up only to about
+       190 Gb/s, so at the nominal rate a long capture gives up codewords this
+       way, and a freeze whose trigger comes within 7 seqs after the release
+       misses those of its window (specification, section 5.2).
      - Bench run trigger: dropped codewords counted during a capture at
        the nominal rate (FIGURE capture_dropped_at_nominal_rate).
    * - O2 A release crossed a freeze in flight

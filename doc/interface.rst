@@ -651,8 +651,10 @@ In the second stepping the cases below apply to hist2 as well.
        HELD once its result has been accepted.
    * - A freeze soon after a release, whose window overlaps that of the
        released capture
-     - The released slots are in DONE_WAIT or have been decided, so every
-       codeword of the new window is still in its slot and is held.
+     - The released slots are in DONE_WAIT or have been decided, and every
+       codeword of the new window that is still in its slot is held. A
+       codeword that was given up under the settled-capture rule
+       (specification, section 4.2.2) is missing from the new window.
    * - A cw_start at the slice in the cycle of frz_valid or in one of the two
        cycles after it
      - The codeword takes its FREE slot as usual, since every FREE slot's
