@@ -744,12 +744,13 @@ cycles to write bursts. A burst of 17 beats holds all five SRAMs. At the worst
 phase the prefetch buffer holds one row (32/P cycles of work) when the burst
 starts, and the registered read adds two cycles. The pass therefore stalls
 for 19 - 32/P cycles. Each codeword written into a slice holds its SRAMs once,
-a dropped codeword only for its start beat, and in steady state a slice takes
-at most 544/P + 19 - 32/P cycles per codeword. The block's capacity is then
-4 x 5440 bits over that time, and the PCS input itself is limited to one
-codeword in 17 cycles (320 Gb/s). A stream of 212.5 Gb/s brings one codeword
-every 25.6 ns, which is one every 102.4 cycles for each slice. The figures for
-the allowed range of P are given below.
+a dropped codeword only for its start beat, and in steady state, while each
+codeword finds a free slot, a slice takes at most 544/P + 19 - 32/P cycles
+per codeword. The block's capacity is then 4 x 5440 bits over that time, and
+the PCS input itself is limited to one codeword in 17 cycles (320 Gb/s). A
+stream of 212.5 Gb/s brings one codeword every 25.6 ns, which is one every
+102.4 cycles for each slice. The figures for the allowed range of P are given
+below.
 
 ==  ===================  =======================  ==================
 P   Stall 19 - 32/P      Worst cycles per         Capacity (Gb/s)
@@ -761,7 +762,13 @@ P   Stall 19 - 32/P      Worst cycles per         Capacity (Gb/s)
 12  16.3                 62.3                     320, input limit
 ==  ===================  =======================  ==================
 
-At P = 8 a slice has 23% margin against the 102.4 cycles.
+At P = 8 a slice has 23% margin against the 102.4 cycles. A slot waits for
+frz_seq's decision (section 4.2.1), so a slice offered codewords faster than
+it decodes them runs out of slots before its decoder does. At P = 12, with
+one codeword every 34 cycles at the slice's own ports and frz_seq following
+each accepted result at once, a decoded codeword took 64.4 to 66.4 cycles
+(run repair-02). The top gives a slice at most one codeword every 68 cycles,
+so the capacities above stand.
 
 At P = 8 the reader is granted a row every 4 cycles and keeps at most two
 rows, counting the one in flight. When a write burst begins, it therefore
@@ -792,14 +799,19 @@ stall at phase 1 is 12, phase 1 is the only phase that repeats itself. A pass
 that started at another phase, after the ring ran empty, came back to phase 1
 within two bursts in run rate-01. Once there, a slice whose syndrome unit
 never waits for the solver or for a written codeword starts a syndrome pass
-exactly every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles (272
+every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles (272
 Gb/s). The syndrome unit waits for the solver only when a Chien pass takes
 longer than 80 cycles, which needs more than 12 Chien stall cycles (section
-5.2), or when the result queue is full (section 4.2.6). At the sum port the
-spacing of one slice's summaries varies around the 80 cycles with each
-codeword's latency terms (section 5.2) and with the merge order, so 80 cycles
-is exact there only as the long-term mean. Other burst spacings give other
-phases, and then only the bound of 83 cycles applies.
+5.2), or when the result queue is full (section 4.2.6). At this rate each
+slot also stays in DONE_WAIT until the summary 7 seqs later decides it,
+whatever TRIG_ENABLE holds, so codewords are dropped for lack of a slot and
+the syndrome unit sometimes waits for a written codeword. In run repair-02,
+the workload run with 320 Gb/s offered gave 258.4 Gb/s with 81 of its 512
+codewords dropped, and slices 0 to 3 took 79.8, 84.9, 82.4 and 82.3 cycles
+per decoded codeword. At the sum port the spacing of one slice's summaries
+also varies with each codeword's latency terms (section 5.2) and with the
+merge order. Other burst spacings give other phases, and a slice whose
+syndrome unit waits for nothing then keeps within the bound of 83 cycles.
 
 The testbench's workload run measures each slice's rate from its decoded
 summaries over seqs 64 to 511. A summary's delay after its syndrome pass was
@@ -809,10 +821,9 @@ nothing reaches. The rate is therefore taken between the least delayed
 summary in the first quarter of the window and that in the last quarter,
 each found against a pass every 80 cycles, and not between the window's
 first and last summaries. With the two D decoded summaries apart, the rate
-must lie within 80 +- 80 / D cycles. That allowance of one pass is the
-test's choice. It also covers the passes of the window that start late, which
-put the mean pass of the four slices at 80.0 to 80.5 cycles in a trace of run
-bench-08.
+must be no faster than 80 - 80 / D cycles, an allowance of one pass that is
+the test's choice. The verification plan, section 3.1, gives its upper
+bound.
 
 The figures below come from run rate-01. A probe bench sent the 512
 codewords of the testbench's workload run back to back into the top and
