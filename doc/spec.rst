@@ -87,8 +87,11 @@ and its commit gives that reason. The base's die outline is 341.44 x
 The RTL changes made since the freeze are listed below. The first two come
 from a trace of one slice under back-to-back input (run rate-01), which took
 85.3 cycles per codeword against the 83 derived in section 5.1. The third
-prepares the second stepping (section 11.4). The last two come from failing
-tests of inputs that the specifications allow (run repair-01).
+prepares the second stepping (section 11.4). The two of 91b33bc come from
+failing tests of inputs that the specifications allow (run repair-01), and
+the three of 588e1b2 from inputs that the specifications allow in which a
+window lost codewords or a start was dropped beside a free slot (run
+repair-02).
 
 =======  ==================  =====================================================
 Commit   Modules             Change and reason
@@ -120,6 +123,25 @@ Commit   Modules             Change and reason
          fec_stats           192 cycles, skipped during a capture, let a slow
                              merge, a release or cut codewords overwrite a
                              codeword of the next window.
+588e1b2  stats_trigger,      frz_seq gives the seq of the latest summary in every
+         stats_intake,       cycle, whatever ARMED and TRIG_ENABLE hold (section
+         fec_stats           4.3.6). While no cause could fire it gave the
+                             merge's next seq plus 15, which decided every
+                             codeword at once, so a cause enabled or ARMED set
+                             while codewords flowed could find the seven
+                             codewords before its trigger overwritten.
+588e1b2  slice_slots         A slot that becomes FREE on an edge, by its decision
+                             or by a cw_abort, is in the writer's choice of that
+                             edge, and an aborted slot comes first (section
+                             4.2.1). Such a slot used to enter the choice one
+                             edge later, so a start in the next cycle was
+                             dropped beside a free slot, and a run of cut-short
+                             codewords could use two slots.
+588e1b2  slice_slots         A start in the cycles of a freeze is dropped only
+                             where its slot may hold a codeword of the window
+                             (section 4.2.2). Every start whose slot held valid
+                             content used to be dropped in the first two of
+                             these cycles.
 =======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
