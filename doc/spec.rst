@@ -988,25 +988,26 @@ During a capture each slice keeps decoding in its four other slots. A slot
 is occupied from its first beat until its codeword is decided at the summary
 of the codeword 7 seqs later, that is 17 cycles of beats, about 240 cycles of
 latency and seven codeword times. At the nominal rate the seven codeword
-times are 7 x 25.6 = 179 cycles, about 436 cycles in all. Four slots would take one codeword per
-about 109 cycles against the 102.4 of the nominal rate and would drop about
-one codeword in 16. With one codeword every t cycles at the input, a slot
-is occupied for about 17 + 240 + 7t cycles and a slice receives a codeword
-every 4t, so four slots keep up while 257 + 7t <= 16t. That is t of 28.6
-cycles or more, up to about 190 Gb/s.
+times are 7 x 25.6 = 179 cycles, about 436 cycles in all. Four slots would
+take one codeword per about 109 cycles against the 102.4 of the nominal rate
+and would drop about one codeword in 16. With one codeword every t cycles at
+the input, a slot is occupied for about 17 + 240 + 7t cycles and a slice
+receives a codeword every 4t, so four slots keep up while 257 + 7t <= 16t.
+That is t of 28.6 cycles or more, up to about 190 Gb/s.
 
 The ring of seven slots per slice therefore cannot both keep the three held
 codewords and every codeword that a freeze after the release could need at
 the nominal rate. At a start each slice must keep, besides its three held
-codewords, the new codeword, those in flight (about 2.4 at 242 cycles of
-latency) and those among the seven latest summaries (1 or 2), 7.4 to 8.4
-slots in all. Once the capture has settled, a codeword that finds no free
-slot takes the oldest undecided slot that is not held (section 4.2.2). A
-slot is then occupied for about 257 cycles, and four slots take one codeword
-per about 64 cycles, so a capture drops nothing at the nominal rate. The
-nominal rate is above the bound of four slots, so a long capture gives up
-codewords this way, and a freeze whose trigger comes within 7 seqs after the
-release misses every codeword of its window that was given up.
+codewords, the new codeword, those in flight (about 2.4, for about 240 cycles
+of latency against 102.4 between its codewords) and those among the seven
+latest summaries (1 or 2), 7.4 to 8.4 slots in all. Once the capture has
+settled, a codeword that finds no free slot takes the oldest undecided slot
+that is not held (section 4.2.2). A slot is then occupied for about 257
+cycles, and four slots take one codeword per about 64 cycles, so a capture
+drops nothing at the nominal rate. The nominal rate is above the bound of
+four slots, so a long capture gives up codewords this way, and a freeze whose
+trigger comes within 7 seqs after the release misses every codeword of its
+window that was given up.
 
 After the input stops, all summaries leave within 1,000 cycles of the last
 beat, plus one cycle for each framing or dropped codeword and 67 cycles for
