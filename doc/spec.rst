@@ -434,10 +434,9 @@ Once the capture has settled, three edges after the freeze, no second freeze
 can come before the release. Under the settled-capture rule a codeword that
 then finds no FREE slot takes the oldest slot in DONE_WAIT that is not held,
 rather than being dropped, and the codeword in that slot is given up before
-it is decided. Only a freeze
-whose trigger comes within 7 seqs after the release can need a codeword given
-up, and such a freeze misses it. At the nominal rate a long capture gives up
-codewords this way (section 5.2).
+it is decided. Only a freeze whose trigger comes within 7 seqs after the
+release can need a codeword given up, and such a freeze misses it. At the
+nominal rate a long capture gives up codewords this way (section 5.2).
 
 ctl_release ends the capture. Held slots go back to DONE_WAIT, count as
 newly finished in the writer's choice, and become FREE once decided.
