@@ -175,11 +175,14 @@ ring_rst_n for at least 5 ring_clk cycles. The top's pins take 40 ns and 60 ns
 most one period. After its core reset a slice takes cw_load from the third
 clk edge that samples rst_n high.
 
-frz_seq carries the seq of the latest summary in every cycle, and the
-trigger's seq in the cycle of frz_valid, whose summary it is. It is 0 after
-a core reset until the first summary. frz_valid and frz_seq reach all slices
-in the same cycle, from fec_stats with no register in the top. ctl_release reaches fec_stats in cycle a and the slices
-in cycle a + 2. ctl_armed is a level that may change in any cycle.
+frz_seq carries the seq of the latest summary in every cycle, whatever
+CONTROL.ARMED and TRIG_ENABLE hold. It changes in the cycle of that
+summary's sum_valid and is 0 after a core reset until the first summary.
+frz_valid marks the summary that starts a freeze, so frz_seq is then the
+trigger's seq. frz_valid and frz_seq reach all slices in the same cycle, from
+fec_stats with no register in the top. ctl_release reaches fec_stats in
+cycle a and the slices in cycle a + 2. ctl_armed is a level that may change
+in any cycle.
 
 
 3 Result stream
@@ -400,9 +403,10 @@ FRAMING can then fall behind the top's FRAMING_ERRORS.
 
 A core reset clears bits 31:16 of SLOT_n (FREE, not held, no valid content)
 and leaves bits 15:0 at the seq of the last content, which is undefined
-after power-up. The state codes of SLOT_n are listed below. A held slot shows its state code
-with bit 17 set. A held slot goes to code 5 when its codeword is decided
-(specification, section 4.2.1), and returns to code 4 at the release.
+after power-up. The state codes of SLOT_n are listed below. A held slot
+reads its state with bit 17 set, and goes to code 5 once its result has been
+accepted (specification, section 4.2.2). At the release bit 17 clears, and a
+slot in code 5 returns to code 4.
 
 ====  ==========
 Code  State
@@ -638,21 +642,29 @@ In the second stepping the cases below apply to hist2 as well.
    * - Requests
      - Outcome
    * - A freeze while a slot of the window is in DONE_WAIT
-     - The slot is held. It goes to HELD when its codeword is decided, back
-       to DONE_WAIT on release, and then to FREE as usual.
+     - The slot is held and goes to HELD as its held bit is set, back to
+       DONE_WAIT on release, and then to FREE once its codeword is decided.
    * - A freeze while a codeword of the window is being written or decoded, or
        has not arrived yet
      - Its slot is held, at once or when the codeword starts. The codeword
-       finishes decoding and sends its result as usual.
+       finishes decoding and sends its result as usual, and the slot goes to
+       HELD once its result has been accepted.
    * - A freeze soon after a release, whose window overlaps that of the
        released capture
-     - The released slots are in DONE_WAIT or have been decided, so every
-       codeword of the new window is still in its slot and is held.
-   * - A cw_start in the cycle of frz_valid at the slice or in the next cycle,
-       whose codeword would take a slot with valid content, or a cw_start two
-       cycles after frz_valid, whose codeword would take a slot of the window
-     - The codeword is dropped, so that the slot's content stays for the
-       window compare. A later start takes a slot as usual.
+     - The released slots are in DONE_WAIT or have been decided, and every
+       codeword of the new window that is still in its slot is held. A
+       codeword that was given up under the settled-capture rule
+       (specification, section 4.2.2) is missing from the new window.
+   * - A cw_start at the slice in the cycle of frz_valid or in one of the two
+       cycles after it
+     - The codeword takes its FREE slot as usual, since every FREE slot's
+       codeword lies before the window. It is dropped, so that the slot's
+       content stays for the window compare, only where its slot may hold a
+       codeword of the window. In the cycle of frz_valid that is a slot in
+       DONE_WAIT taken under the settled-capture rule (specification, section
+       4.2.2), when the freeze comes with ctl_release. In the next cycle it is
+       the slot of seq frz_seq - 7, which the freeze decides, and two cycles
+       after frz_valid it is a slot of the window.
    * - A freeze whose window holds a dropped or cut-short codeword
      - Nothing is held for that codeword.
    * - A freeze while the slice's clock gate is closed

@@ -87,8 +87,11 @@ and its commit gives that reason. The base's die outline is 341.44 x
 The RTL changes made since the freeze are listed below. The first two come
 from a trace of one slice under back-to-back input (run rate-01), which took
 85.3 cycles per codeword against the 83 derived in section 5.1. The third
-prepares the second stepping (section 11.4). The last two come from failing
-tests of inputs that the specifications allow (run repair-01).
+prepares the second stepping (section 11.4). The two of 91b33bc come from
+failing tests of inputs that the specifications allow (run repair-01), and
+the three of 588e1b2 from inputs that the specifications allow in which a
+window lost codewords or a start was dropped beside a free slot (run
+repair-02).
 
 =======  ==================  =====================================================
 Commit   Modules             Change and reason
@@ -120,6 +123,25 @@ Commit   Modules             Change and reason
          fec_stats           192 cycles, skipped during a capture, let a slow
                              merge, a release or cut codewords overwrite a
                              codeword of the next window.
+588e1b2  stats_trigger,      frz_seq gives the seq of the latest summary in every
+         stats_intake,       cycle, whatever ARMED and TRIG_ENABLE hold (section
+         fec_stats           4.3.6). While no cause could fire it gave the
+                             merge's next seq plus 15, which decided every
+                             codeword at once, so a cause enabled or ARMED set
+                             while codewords flowed could find the seven
+                             codewords before its trigger overwritten.
+588e1b2  slice_slots         A slot that becomes FREE on an edge, by its decision
+                             or by a cw_abort, is in the writer's choice of that
+                             edge, and an aborted slot comes first (section
+                             4.2.1). Such a slot used to enter the choice one
+                             edge later, so a start in the next cycle was
+                             dropped beside a free slot, and a run of cut-short
+                             codewords could use two slots.
+588e1b2  slice_slots         A start in the cycles of a freeze is dropped only
+                             where its slot may hold a codeword of the window
+                             (section 4.2.2). Every start whose slot held valid
+                             content used to be dropped in the first two of
+                             these cycles.
 =======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
@@ -344,13 +366,15 @@ only in the cycle of its start beat, when the writer learns that no slot is
 free, and leaves them to the readers for its other 16 beats.
 
 At cw_start the writer takes the oldest free slot, which is the one whose
-result was accepted first. A codeword that finds no free slot is dropped. Its
-dropped record is queued at once and its beats are ignored. On cw_abort the
-slot of the partial codeword is freed at once with its content marked
-invalid, as the oldest free slot, and a framing record is queued. A run of
-cut-short codewords therefore reuses one slot, or two where a start comes in
-the cycle after the cw_abort, which the top never sends. A dropped codeword that is
-then cut short is reported as dropped only.
+result was accepted first. The choice is registered on the edge before the
+writer takes it and already includes a slot that becomes FREE on that edge,
+by its decision or by a cw_abort, so a start in the next cycle can take it. A
+codeword that finds no free slot is dropped. Its dropped record is queued at
+once and its beats are ignored. On cw_abort the slot of the partial codeword
+is freed at once with its content marked invalid and comes first in the
+choice, as the oldest free slot, and a framing record is queued. A run of
+cut-short codewords therefore always reuses one slot. A dropped codeword that
+is then cut short is reported as dropped only.
 
 Each slot keeps the seq of its content and a valid bit, and is in one of the
 states below.
@@ -372,8 +396,10 @@ codeword is decided once frz_seq is 7 or more past its seq, modulo 2^16 and
 within half that range (section 4.3.6). No later freeze can then hold it, so
 the writer never overwrites a codeword that a freeze may still need. Section
 5.2 derives the rule, and section 4.2.2 gives the one case in which it gives
-way. A slot waiting in DONE_WAIT holds no work, and the slice's root clock
-gate opens for it when frz_seq decides its codeword.
+way. While the input is quiet, frz_seq stays at the last summary, so the
+slots of the codewords among the seven latest summaries stay in DONE_WAIT. A
+slot waiting in DONE_WAIT holds no work, and the slice's root clock gate
+opens for it when frz_seq decides its codeword.
 
 4.2.2 Freeze and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,24 +408,35 @@ frz_valid carries frz_seq and opens the window W = [frz_seq - 7, frz_seq + 4]
 modulo 2^16, twelve codewords and three in each slice. The slice enters a
 capture. Each slot whose content is valid and has a seq in W is held, in
 whatever state it is, and a held slot goes to HELD once its result has been
-accepted. While the capture
-lasts, a slot written later with a seq in W is held as well. A held slot
-finishes its decoding and sends its result as usual, but does not become
-FREE. A frz_valid during a capture is ignored.
+accepted. While the capture lasts, a slot written later with a seq in W is
+held as well. A held slot finishes its decoding and sends its result as
+usual, but does not become FREE. A frz_valid during a capture is ignored.
 
 The slice registers the freeze on its ungated clock, and three edges of its
 gated clock then load the capture seq, compare each slot's seq with W and set
-the held bits. A codeword whose cw_start comes in the cycle of frz_valid at
-the slice's port or in the next cycle, and that would take a slot with valid
-content, is dropped, and so is one whose cw_start comes two cycles after
-frz_valid and that would take a slot of W. Content which may be held is
-therefore never overwritten. A later start takes a slot as usual.
+the held bits. A slot that is FREE when the freeze arrives was decided at a
+summary before the trigger's, so its codeword lies before W. A codeword whose
+cw_start comes at the slice's ports in the cycle of frz_valid or in one of
+the two cycles after it therefore takes its slot as usual. It is dropped only
+where its slot may hold a codeword of W, as listed below by the cycle of its
+cw_start.
+
+* In the cycle of frz_valid, a slot in DONE_WAIT taken under the
+  settled-capture rule below, which happens only when the freeze comes with
+  the release.
+* In the next cycle, the slot of seq frz_seq - 7, which the freeze's own
+  summary decides.
+* Two cycles after frz_valid, a slot of W.
+
+Content which may be held is therefore never overwritten.
 
 Once the capture has settled, three edges after the freeze, no second freeze
-can come before the release. A codeword that then finds no FREE slot takes
-the oldest slot in DONE_WAIT that is not held, rather than being dropped, so
-that the four slots outside W keep up with the nominal rate (section 5.2).
-Only a freeze soon after the release can need the codeword in that slot.
+can come before the release. Under the settled-capture rule a codeword that
+then finds no FREE slot takes the oldest slot in DONE_WAIT that is not held,
+rather than being dropped, and the codeword in that slot is given up before
+it is decided. Only a freeze whose trigger comes within 7 seqs after the
+release can need a codeword given up, and such a freeze misses it. At the
+nominal rate a long capture gives up codewords this way (section 5.2).
 
 ctl_release ends the capture. Held slots go back to DONE_WAIT, count as
 newly finished in the writer's choice, and become FREE once decided.
@@ -636,14 +673,14 @@ trig_fire pulses in the same cycle as the codeword's sum_valid, and trig_cause
 gives the causes that fired. A cause that fires also sets its sticky bit in
 TRIG_STATUS.
 
-The first trigger while no capture is active sends frz_valid for one cycle,
-with frz_seq set to the codeword's seq, and starts a capture. In every other
-cycle frz_seq tells the slices how far no later freeze can reach (section
-4.2.2). While a cause can fire, that is with ctl_armed at 1 and TRIG_ENABLE
-not 0, it gives the seq of the latest summary. Otherwise it gives the next
-seq that the merge expects plus 15, which is past every result that the
-intake can hold. Later triggers
-only pulse trig_fire and set sticky bits until ctl_release ends the capture.
+frz_seq gives the seq of the latest summary in every cycle, whatever
+ctl_armed and TRIG_ENABLE hold, and tells the slices which codewords no later
+freeze can reach (section 4.2.1). It changes in the cycle of that summary's
+sum_valid and is 0 after a core reset until the first summary. The first
+trigger while no capture is active sends frz_valid for one cycle with its own
+summary, so frz_seq is then the trigger's seq, and starts a capture. Later
+triggers only pulse trig_fire and set sticky bits until ctl_release ends the
+capture.
 One freeze a capture is enough, and a second would hold three more slots in
 each slice and leave one to decode. fec_stats drives frz_valid no later than
 16 cycles after the later of two events: its acceptance of the last result
@@ -729,12 +766,13 @@ cycles to write bursts. A burst of 17 beats holds all five SRAMs. At the worst
 phase the prefetch buffer holds one row (32/P cycles of work) when the burst
 starts, and the registered read adds two cycles. The pass therefore stalls
 for 19 - 32/P cycles. Each codeword written into a slice holds its SRAMs once,
-a dropped codeword only for its start beat, and in steady state a slice takes
-at most 544/P + 19 - 32/P cycles per codeword. The block's capacity is then
-4 x 5440 bits over that time, and the PCS input itself is limited to one
-codeword in 17 cycles (320 Gb/s). A stream of 212.5 Gb/s brings one codeword
-every 25.6 ns, which is one every 102.4 cycles for each slice. The figures for
-the allowed range of P are given below.
+a dropped codeword only for its start beat, and in steady state, while each
+codeword finds a free slot, a slice takes at most 544/P + 19 - 32/P cycles
+per codeword. The block's capacity is then 4 x 5440 bits over that time, and
+the PCS input itself is limited to one codeword in 17 cycles (320 Gb/s). A
+stream of 212.5 Gb/s brings one codeword every 25.6 ns, which is one every
+102.4 cycles for each slice. The figures for the allowed range of P are given
+below.
 
 ==  ===================  =======================  ==================
 P   Stall 19 - 32/P      Worst cycles per         Capacity (Gb/s)
@@ -746,7 +784,13 @@ P   Stall 19 - 32/P      Worst cycles per         Capacity (Gb/s)
 12  16.3                 62.3                     320, input limit
 ==  ===================  =======================  ==================
 
-At P = 8 a slice has 23% margin against the 102.4 cycles.
+At P = 8 a slice has 23% margin against the 102.4 cycles. A slot waits for
+frz_seq's decision (section 4.2.1), so a slice offered codewords faster than
+it decodes them runs out of slots before its decoder does. At P = 12, with
+one codeword every 34 cycles at the slice's own ports and frz_seq following
+each accepted result at once, a decoded codeword took 64.4 to 66.4 cycles
+(run repair-02). The top gives a slice at most one codeword every 68 cycles,
+so the capacities above stand.
 
 At P = 8 the reader is granted a row every 4 cycles and keeps at most two
 rows, counting the one in flight. When a write burst begins, it therefore
@@ -777,14 +821,19 @@ stall at phase 1 is 12, phase 1 is the only phase that repeats itself. A pass
 that started at another phase, after the ring ran empty, came back to phase 1
 within two bursts in run rate-01. Once there, a slice whose syndrome unit
 never waits for the solver or for a written codeword starts a syndrome pass
-exactly every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles (272
+every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles (272
 Gb/s). The syndrome unit waits for the solver only when a Chien pass takes
 longer than 80 cycles, which needs more than 12 Chien stall cycles (section
-5.2), or when the result queue is full (section 4.2.6). At the sum port the
-spacing of one slice's summaries varies around the 80 cycles with each
-codeword's latency terms (section 5.2) and with the merge order, so 80 cycles
-is exact there only as the long-term mean. Other burst spacings give other
-phases, and then only the bound of 83 cycles applies.
+5.2), or when the result queue is full (section 4.2.6). At this rate each
+slot also stays in DONE_WAIT until the summary 7 seqs later decides it,
+whatever TRIG_ENABLE holds, so codewords are dropped for lack of a slot and
+the syndrome unit sometimes waits for a written codeword. In run repair-02,
+the workload run with 320 Gb/s offered gave 258.4 Gb/s with 81 of its 512
+codewords dropped, and slices 0 to 3 took 79.8, 84.9, 82.4 and 82.3 cycles
+per decoded codeword. At the sum port the spacing of one slice's summaries
+also varies with each codeword's latency terms (section 5.2) and with the
+merge order. Other burst spacings give other phases, and a slice whose
+syndrome unit waits for nothing then keeps within the bound of 83 cycles.
 
 The testbench's workload run measures each slice's rate from its decoded
 summaries over seqs 64 to 511. A summary's delay after its syndrome pass was
@@ -794,10 +843,9 @@ nothing reaches. The rate is therefore taken between the least delayed
 summary in the first quarter of the window and that in the last quarter,
 each found against a pass every 80 cycles, and not between the window's
 first and last summaries. With the two D decoded summaries apart, the rate
-must lie within 80 +- 80 / D cycles. That allowance of one pass is the
-test's choice. It also covers the passes of the window that start late, which
-put the mean pass of the four slices at 80.0 to 80.5 cycles in a trace of run
-bench-08.
+must be no faster than 80 - 80 / D cycles, an allowance of one pass that is
+the test's choice. The verification plan, section 3.1, gives its upper
+bound.
 
 The figures below come from run rate-01. A probe bench sent the 512
 codewords of the testbench's workload run back to back into the top and
@@ -929,26 +977,36 @@ in seq order at their summaries, and frz_seq shows each decision in the cycle
 of its frz_valid. Once frz_seq is 7 past s, every trigger that could hold s
 has therefore been decided, and the slice has acted on any freeze among them
 before the slot can be taken. Until then the writer leaves the slot alone,
-whatever the input rate, the merge's speed or INTERVAL_LENGTH. Every decoded
-codeword of a window is therefore in its ring when the freeze arrives, and a
-FREE slot is never in the window of a later freeze. While no cause can fire,
-fec_stats decides every accepted codeword at once (section 4.3.6), so a
-trigger enabled while codewords are in flight can find some of the seven
-codewords before it overwritten. Exact changes are made while the block is
-disarmed and idle.
+whatever the input rate, the merge's speed, INTERVAL_LENGTH, ARMED or
+TRIG_ENABLE. Every decoded codeword of a window is therefore in its ring when
+the freeze arrives, also for a cause enabled or ARMED set while codewords
+flow, and a FREE slot is never in the window of a later freeze. The one
+exception is a codeword given up during a settled capture, below.
 
-During a capture each slice keeps decoding in its four other slots. At the
-nominal rate a slot is occupied from its first beat until its codeword is
-decided at the summary of the codeword 7 seqs later, that is 17 cycles of
-beats, about 240 cycles of latency and 7 x 25.6 = 179 cycles, about 436 cycles
-in all. Four slots would take one codeword per about 109 cycles against the
-102.4 of the nominal rate and would drop about one codeword in 16. Once the
-capture has settled, a codeword that finds no free slot therefore takes the
-oldest undecided slot that is not held (section 4.2.2). A slot is then
-occupied for about 257 cycles, and four slots take one codeword per about 64
-cycles, so a capture drops nothing at the nominal rate. The codeword given
-up can only be needed by a freeze within 7 seqs after the release, and it is
-given up only above about 200 Gb/s, where four slots fall short.
+During a capture each slice keeps decoding in its four other slots. A slot
+is occupied from its first beat until its codeword is decided at the summary
+of the codeword 7 seqs later, that is 17 cycles of beats, about 240 cycles of
+latency and seven codeword times. At the nominal rate the seven codeword
+times are 7 x 25.6 = 179 cycles, about 436 cycles in all. Four slots would
+take one codeword per about 109 cycles against the 102.4 of the nominal rate
+and would drop about one codeword in 16. With one codeword every t cycles at
+the input, a slot is occupied for about 17 + 240 + 7t cycles and a slice
+receives a codeword every 4t, so four slots keep up while 257 + 7t <= 16t.
+That is t of 28.6 cycles or more, up to about 190 Gb/s.
+
+The ring of seven slots per slice therefore cannot both keep the three held
+codewords and every codeword that a freeze after the release could need at
+the nominal rate. At a start each slice must keep, besides its three held
+codewords, the new codeword, those in flight (about 2.4, for about 240 cycles
+of latency against 102.4 between its codewords) and those among the seven
+latest summaries (1 or 2), 7.4 to 8.4 slots in all. Once the capture has
+settled, a codeword that finds no free slot takes the oldest undecided slot
+that is not held (section 4.2.2). A slot is then occupied for about 257
+cycles, and four slots take one codeword per about 64 cycles, so a capture
+drops nothing at the nominal rate. The nominal rate is above the bound of
+four slots, so a long capture gives up codewords this way, and a freeze whose
+trigger comes within 7 seqs after the release misses every codeword of its
+window that was given up.
 
 After the input stops, all summaries leave within 1,000 cycles of the last
 beat, plus one cycle for each framing or dropped codeword and 67 cycles for
