@@ -114,7 +114,9 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing [lsort -st
 # takes the signal from that buffer and so loads no net of the base. Wires
 # from the registers straight to the region broke the slew limit and slowed
 # the base's own increment path. The taps are dont_touch, as the hooks are.
-set tap_master [$db findMaster [eco_master BUFx2_ASAP7_75t_R]]
+# A level whose settings give eco_tap_master stocks taps of that master.
+set tap_name   [expr {[info exists ::eco_tap_master] ? $::eco_tap_master : "BUFx2_ASAP7_75t_R"}]
+set tap_master [$db findMaster [eco_master $tap_name]]
 set tap_index 0
 set record [open $place_dir/eco_taps.txt w]
 puts $record "# taps of the second stepping's patch, written by eco_spares.tcl"

@@ -19,3 +19,7 @@ set repair_modes {func shift}
 # increment path, 663 ps, which regular-Vt hooks, taps and spare gates
 # missed by 93 ps. They are LVT here.
 set eco_vt L
+
+# The taps drive the wires to the spare region. BUFx2 taps left the patch's
+# path into hist2's write data 17.5 ps short of that bound.
+set eco_tap_master BUFx4f_ASAP7_75t_R
