@@ -142,7 +142,7 @@ reason = "read data held on clk until the next request, read on the ring side be
 [[extra_bench]]
 top      = "fec_stats_tb"
 files    = ["tb/tb_fec_pkg.sv", "tb/tb_ring_master.sv", "tb/tb_summary_monitor.sv", "tb/fec_stats_tb.sv"]
-plusargs = ["+test=gaps", "+test=order", "+test=resets"]
+plusargs = ["+test=gaps", "+test=order", "+test=resets", "+test=frz"]
 
 # ============================================================================
 # Power

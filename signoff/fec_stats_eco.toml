@@ -143,7 +143,7 @@ reason = "read data held on clk until the next request, read on the ring side be
 top      = "fec_stats_tb"
 files    = ["build/eco/src/tb/tb_fec_pkg.sv", "build/eco/src/tb/tb_ring_master.sv", "build/eco/src/tb/tb_summary_monitor.sv",
             "build/eco/src/tb/fec_stats_tb.sv"]
-plusargs = ["+test=gaps", "+test=order", "+test=resets"]
+plusargs = ["+test=gaps", "+test=order", "+test=resets", "+test=frz"]
 
 # ============================================================================
 # Power
