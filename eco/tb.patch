@@ -1,8 +1,8 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index 7cd3859..f067040 100644
+index 0625d97..094341d 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
-@@ -2021,8 +2021,8 @@ module dunite_fec_tb;
+@@ -2023,8 +2023,8 @@ module dunite_fec_tb;
  
    // A hist2 word preset 12 below full scale in the current interval, then
    // two codewords of 10 bit errors each on its lane. The first leaves it 2
@@ -13,7 +13,7 @@ index 7cd3859..f067040 100644
    task automatic hist2_full_scale();
      localparam int LANE = 14;
      logic [63:0] word;
-@@ -2047,14 +2047,267 @@ module dunite_fec_tb;
+@@ -2049,14 +2049,267 @@ module dunite_fec_tb;
  
      send_lane_errors(lanes, values, "hist2 count past full scale");
      ring.read_word(STOP_STATS, hist_address(2, current, LANE), word);
@@ -283,7 +283,7 @@ index 7cd3859..f067040 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -3008,6 +3261,7 @@ module dunite_fec_tb;
+@@ -3490,6 +3743,7 @@ module dunite_fec_tb;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
        "repair":    limit_us = 2000.0;
@@ -291,7 +291,7 @@ index 7cd3859..f067040 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -3095,4 +3349,12 @@ module dunite_fec_tb;
+@@ -3577,4 +3831,12 @@ module dunite_fec_tb;
      end
    end
  
@@ -318,7 +318,7 @@ index efaccb1..8bb5d8b 100644
  
    // Slice registers
 diff --git a/tb/tb_summary_monitor.sv b/tb/tb_summary_monitor.sv
-index 72b4097..96cbb49 100644
+index a2deaa8..00b1290 100644
 --- a/tb/tb_summary_monitor.sv
 +++ b/tb/tb_summary_monitor.sv
 @@ -48,6 +48,7 @@ module tb_summary_monitor
@@ -329,7 +329,7 @@ index 72b4097..96cbb49 100644
    longint      dropped_histogram[HIST_SRAMS][INTERVALS][BINS];
    bit          defined[INTERVALS];
    int          decoded_in[INTERVALS];
-@@ -96,10 +97,15 @@ module tb_summary_monitor
+@@ -95,10 +96,15 @@ module tb_summary_monitor
      end
    endfunction
  
@@ -345,7 +345,7 @@ index 72b4097..96cbb49 100644
      seen_summary      = 1'b0;
      last_summary      = -1;
      ab_select         = 1'b0;
-@@ -210,6 +216,12 @@ module tb_summary_monitor
+@@ -208,6 +214,12 @@ module tb_summary_monitor
        for (int b = 0; b < BINS; b++) begin
          if (into_dropped) begin
            dropped_histogram[s][iv][b] += add[s][b];
