@@ -116,8 +116,14 @@ ring_clk cycles, which the runs have to budget for.
        after its pass varies by more than a pass, so the rate is taken
        between the least delayed summary of the window's first quarter and
        that of its last quarter (specification, section 5.1), and not from
-       the window's ends. With the two D decoded summaries apart, each
-       slice's rate must lie within 80 +- 80/D cycles. The rates are
+       the window's ends. With the two D decoded summaries apart, no
+       slice may take fewer than 80 - 80/D cycles a codeword. Slots wait for
+       frz_seq's decision also with no cause enabled, so a slice's syndrome
+       unit can wait for a written codeword and the pass spacing has no
+       upper bound of its own. The upper bound is therefore the nominal
+       rate's need of 102.4 cycles a codeword in each slice (specification,
+       section 5.1). The RTL of 588e1b2 gave 79.8, 84.9, 82.4 and 82.3
+       cycles with the simulator's seed 1. The rates are
        printed as FIGURE
        workload_cycles_per_codeword_slice0 to 3, and over the four slices
        as FIGURE workload_cycles_per_codeword.
@@ -139,7 +145,12 @@ ring_clk cycles, which the runs have to budget for.
        queue applied to its positions. The bench also evaluates the closed
        form of X and fails where the two differ. An uncorrectable codeword
        must take 226 to 240 cycles. The count of latencies checked is
-       printed as FIGURE isolated_codewords.
+       printed as FIGURE isolated_codewords. At the end each slice's seven
+       slots hold its last seven codewords, unheld. frz_seq is the seq of
+       the last summary with no cause enabled too, so the slots of the last
+       seven codewords are in DONE_WAIT and the others FREE. The RTL of
+       cf12c33, which decided every accepted codeword at once while no cause
+       could fire, fails this check.
      - passes
    * - +test=framing
      - Codewords cut short at each beat, including while earlier codewords
@@ -207,7 +218,7 @@ ring_clk cycles, which the runs have to budget for.
        script.
      - passes
    * - +test=repair
-     - Six cases, each after a core reset, which +case=NAME runs alone.
+     - Nine cases, each after a core reset, which +case=NAME runs alone.
        delay and flood start a codeword in every cycle for 2,400 and 34,000
        cycles, each cut short after one beat by the next, and end with a
        clean codeword whose other 16 beats follow 32 cycles after its start.
@@ -236,7 +247,53 @@ ring_clk cycles, which the runs have to budget for.
        codeword. cause raises TH_INTERVAL from 20 to 40 after cause 2 has
        fired at 24 symbols, and the codewords that take the interval to 44
        fire nothing (summary causes, trig_fire and TRIG_STATUS).
-     - passes
+
+       enable sends full codewords one every 17 cycles with 0 to 10 errors,
+       armed and with no cause enabled. Six trials write TRIG_ENABLE = 2 0
+       to 200 cycles after the start of a seq T of 80 to 100, and T to T + 3
+       are uncorrectable, so that one of them is decoded and triggers. A
+       seventh trial clears and sets ARMED, with cause 1 enabled, while 40
+       such codewords are in flight, and the first codeword after it is
+       uncorrectable. Every decoded codeword of the trigger's window is
+       held, with its content as sent. Writes 240 to 300 cycles after T's
+       start came after T's summary at this load, about 390 cycles after
+       T's start, and are not sent. The case passed on the RTL of cf12c33
+       too with the simulator's seed 1. It misses the change of frz_seq,
+       because at that RTL the seven codewords before the trigger were
+       still in their slots at the freeze in every trial.
+
+       choice has four trials of full codewords one every 17 cycles with 0
+       to 10 errors and eight with 15 from seq 90, the first decoded of
+       which triggers on TH_SYMBOLS = 15, with INTERVAL_LENGTH 0. The bench
+       rebuilds each slice's slots from its pins. A decoded codeword holds
+       its slot from its start until the summary of the seq 7 past it,
+       unless the capture holds it. A start's choice is made on the edge
+       that ends the fourth cycle after its start beat at the top's pins,
+       and a summary decides on the edge that ends its cycle at the sum
+       port. In
+       the settled capture a start with no FREE slot takes the slot of the
+       oldest unheld codeword not yet decided, which is certainly in
+       DONE_WAIT once its own summary has left. A codeword dropped with
+       such a slot or a FREE one open at its choice edge fails, but on the
+       freeze's own three edges, and so does a decoded one outside a settled
+       capture that had none. The case also needs at least one start whose
+       only open slots were decided on its choice edge. The RTL of cf12c33,
+       which put such a slot into the choice one edge later, drops those
+       starts and fails.
+
+       freeze_drop sends codewords at the nominal rate, each with 15 errors,
+       with INTERVAL_LENGTH 16 and TH_SYMBOLS 15, so that every summary
+       fires cause 0. RELEASE is written after 180 codewords and again after
+       each of eight captures, and the first summary after each release
+       freezes again. The codewords of each round have 0 to 7 of their
+       errors in positions 536 to 543, which delays their summaries by as
+       many cycles, so the freezes meet starts in each of their first
+       cycles. No codeword may be dropped. Each window is held but for the
+       codewords before the trigger whose slots the capture before gave up
+       under the settled-capture rule, which the rebuild of the slots names
+       and which must then be gone from every slot. The RTL of cf12c33
+       drops a start in the cycle of a freeze and fails.
+     - passes. enable passes on the RTL of cf12c33 as well
 
 Error values reach the top's ports only through their bit counts and lanes,
 and a wrong value with the same population count on the same lane passes
