@@ -308,7 +308,11 @@ the summary order of fec_stats does. Its runs are listed below. On release
 1.4's RTL (a2b2069) the runs backlog and framing fail on the order queue's
 overflow assertion, window on a window codeword missing from its slot, burst
 on seven slots overwritten by the burst, and protect on slots FREE while
-undecided (simulator runs with seed 1).
+undecided (simulator runs with seed 1). On release 1.5's RTL (cf12c33) the
+run choice fails where a start in the cycle after a decision or an abort is
+dropped or takes another slot, and freeze where a start in the cycle of
+frz_valid or the next is dropped beside a FREE slot of decided content
+(simulator runs with seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +362,27 @@ undecided (simulator runs with seed 1).
        settled capture a start with no FREE slot takes the oldest undecided
        slot, and outside a capture the same start is dropped.
      - passes
+   * - +test=choice
+     - A slot freed on an edge is taken by a start in the next cycle. With
+       seven slots undecided in DONE_WAIT, frz_seq decides the oldest one
+       cycle before a start, outside a capture and during a settled capture,
+       where the oldest undecided slot would otherwise be taken. Two runs of
+       ten cut-short codewords, with the next start 1 to 3 cycles after each
+       cw_abort, each end in a whole codeword and use one slot, first with
+       every slot FREE and then with that slot the only one open. The other
+       slots must read as before, and no start may be dropped.
+     - passes in the simulator, not yet run in Verilator
+   * - +test=freeze
+     - Starts in the cycles of a freeze. A start in the cycle of frz_valid,
+       and one in the next cycle, take a FREE slot of decided content and
+       are held with the window. In the next cycle, the slot of frz_seq - 7,
+       which the freeze itself decides, is not taken: the start takes an
+       older FREE slot, or is dropped where it has no other, and that
+       codeword ends HELD with its content. At a freeze that comes with the
+       release after a settled capture, a start whose choice is an undecided
+       slot of the new window is dropped, and that slot ends HELD with its
+       content.
+     - passes in the simulator, not yet run in Verilator
 
 3.2 Start of a run
 ------------------
@@ -918,6 +943,13 @@ run against it.
   consistent fec_stats would not show, and pass.
 * fec_stats_tb checks frz_seq only with frz_valid, not the latest
   summary's seq between freezes.
+* The two drop cases of the freeze run of fec_slice_tb, a start beside the
+  slot of frz_seq - 7 with no other slot and a start at a freeze with the
+  release, pass on release 1.5's RTL as well, because that RTL dropped
+  every start in those cycles whose slot had content. Each was seen to fail
+  only on a copy of the present RTL with its own drop condition taken out,
+  which is not kept in the repository. The choice and freeze runs check
+  exact cycles against one slice alone and are not repeated at the top.
 * The total time of the top's runs is not measured against the plan's
   40 seconds. The repair run adds about 11 seconds under Verilator.
 
