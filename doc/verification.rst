@@ -276,8 +276,15 @@ ring_clk cycles, which the runs have to budget for.
        DONE_WAIT once its own summary has left. A codeword dropped with
        such a slot or a FREE one open at its choice edge fails, but on the
        freeze's own three edges, and so does a decoded one outside a settled
-       capture that had none. The case also needs at least one start whose
-       only open slots were decided on its choice edge. The RTL of cf12c33,
+       capture that had none. The case then has 34 short trials of 64 such
+       codewords from empty slots with the same settings and no capture,
+       checked in the same way. Their slots first run full near seq 50, and
+       a gap of 0 to 33 cycles, one more in each trial, before seq 44 moves
+       the starts there against the decisions over two codeword times. The
+       case needs at least one start whose only open slots were decided on
+       its choice edge. With the simulator's seeds 1 and 2 the full repair
+       run had 11 and 20 such starts, against 1 and 4 without the short
+       trials. The RTL of cf12c33,
        which put such a slot into the choice one edge later, drops those
        starts and fails.
 
@@ -293,7 +300,11 @@ ring_clk cycles, which the runs have to budget for.
        under the settled-capture rule, which the rebuild of the slots names
        and which must then be gone from every slot. The RTL of cf12c33
        drops a start in the cycle of a freeze and fails.
-     - passes. enable passes on the RTL of cf12c33 as well
+     - passes with the simulator's seed 1. enable passes on the RTL of
+       cf12c33 as well. With seed 2 the run fails twice. In the enable
+       trial 200 cycles after the start of seq 85 the four uncorrectable
+       codewords are all dropped and nothing triggers, and in freeze_drop
+       seq 445 is dropped at the nominal rate next to the freeze of seq 434
 
 Error values reach the top's ports only through their bit counts and lanes,
 and a wrong value with the same population count on the same lane passes
