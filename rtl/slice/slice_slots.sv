@@ -131,6 +131,13 @@ module slice_slots (
     return !distance[15] && (distance[14:3] != 12'd0 || distance[2:0] == 3'd7);
   endfunction
 
+  // W of a freeze whose trigger is trigger_seq
+  function automatic logic in_freeze_window(input logic [15:0] seq, input logic [15:0] trigger_seq);
+    logic [15:0] distance;
+    distance = seq - trigger_seq;
+    return distance >= 16'hFFF9 || distance <= 16'd4;
+  endfunction
+
   // ==========================================================================
   // Slot states
   // ==========================================================================
@@ -146,7 +153,7 @@ module slice_slots (
   logic [6:0] eligible;
   logic [6:0] spare;
   logic [6:0] leaving;
-  logic [6:0] deciding;
+  logic [6:0] in_window_now;
 
   for (genvar n = 0; n < SLOTS; n++) begin : g_slot
     logic       alloc_here;
@@ -165,7 +172,8 @@ module slice_slots (
     assign start_here    = read_start && read_slot == n;
     assign done_here     = done && done_slot == n;
     assign held_end = ~release_pending & (slot_held[n] | (apply & candidate[n]));
-    assign expire   = slot_state[n] == STATE_DONE_WAIT && (held_end || decided(slot_seq[n], freeze_seq));
+    assign expire   = (slot_state[n] == STATE_DONE_WAIT || (slot_state[n] == STATE_HELD && release_pending)) &&
+                      (held_end || decided(slot_seq[n], freeze_seq));
 
     always_comb begin
       if (alloc_here) begin
@@ -199,13 +207,14 @@ module slice_slots (
       end
     end
 
-    assign enter_wait[n] = state_next == STATE_DONE_WAIT && slot_state[n] != STATE_DONE_WAIT;
+    assign enter_wait[n] = (state_next == STATE_DONE_WAIT && slot_state[n] != STATE_DONE_WAIT) ||
+                           (slot_state[n] == STATE_HELD && release_pending);
     assign aborted[n]    = abort_here;
     assign eligible[n]   = (slot_state[n] == STATE_FREE || (expire && !held_end) || abort_here) &&
                            !(apply && candidate[n]) && !alloc_here;
     assign spare[n]      = capture_settled && slot_state[n] == STATE_DONE_WAIT && !expire && !alloc_here;
     assign leaving[n]    = expire;
-    assign deciding[n]   = expire && !held_end && !abort_here;
+    assign in_window_now[n] = slot_valid[n] && !abort_here && in_freeze_window(slot_seq[n], freeze_seq);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -309,34 +318,28 @@ module slice_slots (
     end
   end
 
-  function automatic logic in_freeze_window(input logic [15:0] seq, input logic [15:0] trigger_seq);
-    logic [15:0] distance;
-    distance = seq - trigger_seq;
-    return distance >= 16'hFFF9 || distance <= 16'd4;
-  endfunction
-
   // The choice is registered, so the writer takes it one cycle later.
   // Every FREE slot's codeword was decided at an earlier summary, before the
-  // freeze's trigger, and so lies before its window. Only two choices can
-  // hold a codeword of the window while the compare is still ahead: a slot
-  // in DONE_WAIT taken during a settled capture, in the cycle of freeze_go
-  // with the release, and the slot that the freeze itself decides, seq
-  // frz_seq - 7, chosen in the cycle of freeze_go. No codeword takes either
-  // then, and none takes a candidate on the edge that holds it.
+  // freeze's trigger, and so lies before its window. In the cycle of
+  // freeze_go only a slot in DONE_WAIT taken during a settled capture, with
+  // the release, can hold a codeword of the window. The choice made in that
+  // cycle is compared with the window of its freeze seq, which catches the
+  // slot of seq frz_seq - 7 that the freeze itself decides. No codeword
+  // takes such a slot, and none takes a candidate on the edge that holds it.
   logic chosen_undecided;
-  logic chosen_decided_now;
+  logic chosen_in_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chosen_undecided   <= 1'b0;
-      chosen_decided_now <= 1'b0;
+      chosen_undecided <= 1'b0;
+      chosen_in_window <= 1'b0;
     end else begin
-      chosen_undecided   <= ~|eligible & |spare;
-      chosen_decided_now <= |(pick & deciding);
+      chosen_undecided <= ~|eligible & |spare;
+      chosen_in_window <= |(pick & in_window_now);
     end
   end
 
-  assign next_valid = any_choice & ~(freeze_go & chosen_undecided) & ~(compare & chosen_decided_now) &
+  assign next_valid = any_choice & ~(freeze_go & chosen_undecided) & ~(compare & chosen_in_window) &
                       ~(apply & |(candidate & next_onehot));
 
   always_ff @(posedge clk) begin
