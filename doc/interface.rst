@@ -406,7 +406,8 @@ and leaves bits 15:0 at the seq of the last content, which is undefined
 after power-up. The state codes of SLOT_n are listed below. A held slot
 reads its state with bit 17 set, and goes to code 5 once its result has been
 accepted (specification, section 4.2.2). At the release bit 17 clears, and a
-slot in code 5 returns to code 4.
+slot in code 5 goes to code 0 if its codeword is decided and to code 4 if
+not.
 
 ====  ==========
 Code  State
@@ -642,8 +643,9 @@ In the second stepping the cases below apply to hist2 as well.
    * - Requests
      - Outcome
    * - A freeze while a slot of the window is in DONE_WAIT
-     - The slot is held and goes to HELD as its held bit is set, back to
-       DONE_WAIT on release, and then to FREE once its codeword is decided.
+     - The slot is held and goes to HELD as its held bit is set. At the
+       release it goes to FREE if its codeword is decided, and otherwise back
+       to DONE_WAIT until it is.
    * - A freeze while a codeword of the window is being written or decoded, or
        has not arrived yet
      - Its slot is held, at once or when the codeword starts. The codeword
@@ -651,7 +653,7 @@ In the second stepping the cases below apply to hist2 as well.
        HELD once its result has been accepted.
    * - A freeze soon after a release, whose window overlaps that of the
        released capture
-     - The released slots are in DONE_WAIT or have been decided, and every
+     - The released slots are FREE or in DONE_WAIT, and every
        codeword of the new window that is still in its slot is held. A
        codeword that was given up under the settled-capture rule
        (specification, section 4.2.2) is missing from the new window.

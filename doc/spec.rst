@@ -89,8 +89,8 @@ from a trace of one slice under back-to-back input (run rate-01), which took
 85.3 cycles per codeword against the 83 derived in section 5.1. The third
 prepares the second stepping (section 11.4). The two of 91b33bc come from
 failing tests of inputs that the specifications allow (run repair-01), and
-the three of 588e1b2 from inputs that the specifications allow in which a
-window lost codewords or a start was dropped beside a free slot (run
+those of 588e1b2 and 0b30ac0 from inputs that the specifications allow in
+which a window lost codewords or a start was dropped beside a free slot (run
 repair-02).
 
 =======  ==================  =====================================================
@@ -142,6 +142,12 @@ Commit   Modules             Change and reason
                              (section 4.2.2). Every start whose slot held valid
                              content used to be dropped in the first two of
                              these cycles.
+0b30ac0  slice_slots         A held slot whose codeword is decided becomes FREE
+                             at the release edge and is in the writer's choice
+                             of that edge (section 4.2.2). It used to pass
+                             through DONE_WAIT for one edge, so a start in the
+                             next cycle could find no slot beside the slots that
+                             the release gave back.
 =======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
@@ -424,8 +430,9 @@ cw_start.
 * In the cycle of frz_valid, a slot in DONE_WAIT taken under the
   settled-capture rule below, which happens only when the freeze comes with
   the release.
-* In the next cycle, the slot of seq frz_seq - 7, which the freeze's own
-  summary decides.
+* In the next cycle, a slot whose valid content lies in W. That is the slot
+  of seq frz_seq - 7, which the freeze's own summary decides, or, when the
+  freeze comes with the release, a slot that the release gives back.
 * Two cycles after frz_valid, a slot of W.
 
 Content which may be held is therefore never overwritten.
@@ -438,8 +445,10 @@ it is decided. Only a freeze whose trigger comes within 7 seqs after the
 release can need a codeword given up, and such a freeze misses it. At the
 nominal rate a long capture gives up codewords this way (section 5.2).
 
-ctl_release ends the capture. Held slots go back to DONE_WAIT, count as
-newly finished in the writer's choice, and become FREE once decided.
+ctl_release ends the capture. Held slots count as newly finished in the
+writer's choice. A held slot whose codeword is decided becomes FREE at the
+release and is in the choice of that edge, and one not yet decided goes
+back to DONE_WAIT.
 Codewords cut short have no valid content and dropped codewords have no
 slot, so neither is ever held.
 
