@@ -250,8 +250,12 @@ ring_clk cycles, which the runs have to budget for.
 
        enable sends full codewords one every 17 cycles with 0 to 10 errors,
        armed and with no cause enabled. Six trials write TRIG_ENABLE = 2 0
-       to 200 cycles after the start of a seq T of 80 to 100, and T to T + 3
-       are uncorrectable, so that one of them is decoded and triggers. A
+       to 200 cycles after the start of a seq T of 80 to 100. T to T + 7 are
+       uncorrectable, and the first of them decoded must trigger. At this
+       load T to T + 3 can all be dropped, so T + 4 is held back until the
+       summary of T - 17. At most six codewords of its slice are then
+       undecided, and T + 4 must be decoded, so every trial captures. The
+       gap was 25 to 82 cycles with the simulator's seeds 1 to 4. A
        seventh trial clears and sets ARMED, with cause 1 enabled, while 40
        such codewords are in flight, and the first codeword after it is
        uncorrectable. Every decoded codeword of the trigger's window is
@@ -300,11 +304,12 @@ ring_clk cycles, which the runs have to budget for.
        under the settled-capture rule, which the rebuild of the slots names
        and which must then be gone from every slot. The RTL of cf12c33
        drops a start in the cycle of a freeze and fails.
-     - passes with the simulator's seed 1. enable passes on the RTL of
-       cf12c33 as well. With seed 2 the run fails twice. In the enable
-       trial 200 cycles after the start of seq 85 the four uncorrectable
-       codewords are all dropped and nothing triggers, and in freeze_drop
-       seq 445 is dropped at the nominal rate next to the freeze of seq 434
+     - passes on the RTL of 0b30ac0 with the simulator's seeds 1 to 4.
+       enable passes on the RTL of cf12c33 as well, with seeds 1 and 2.
+       Before T + 4 was held back, seed 2 failed in the enable trial 200
+       cycles after the start of seq 85, whose four uncorrectable codewords
+       were all dropped, so that nothing triggered. A drop of T + 4 fails
+       the summary check, but no run has dropped it yet
 
 Error values reach the top's ports only through their bit counts and lanes,
 and a wrong value with the same population count on the same lane passes
