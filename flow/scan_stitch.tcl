@@ -301,12 +301,15 @@ puts "scan_en tree: $level levels, [llength $old_buffers] placement buffers repl
 
 # place_pin takes a spot that another pin holds without a warning, which
 # global routing then refuses. Each try steps one track further along the
-# edge, alternately each way, until the spot is free.
+# edge, alternately each way, until the spot is free or the whole edge has
+# been tried.
 proc place_free_pin {port layer location edge} {
     global block
     set pitch [microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
     set along [expr {$edge in {left right} ? 1 : 0}]
-    for {set try 0} {$try < 400} {incr try} {
+    set die   [$block getDieArea]
+    set tries [expr {2 * int([microns [expr {$along ? [$die dy] : [$die dx]}]] / $pitch) + 2}]
+    for {set try 0} {$try < $tries} {incr try} {
         set step  [expr {($try + 1) / 2 * ($try % 2 ? 1 : -1) * $pitch}]
         set where [lreplace $location $along $along [expr {[lindex $location $along] + $step}]]
         place_pin -pin_name $port -layer $layer -location $where -force_to_die_boundary
