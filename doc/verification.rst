@@ -258,7 +258,11 @@ ring_clk cycles, which the runs have to budget for.
        gap was 25 to 82 cycles with the simulator's seeds 1 to 4. A
        seventh trial clears and sets ARMED, with cause 1 enabled, while 40
        such codewords are in flight, and the first codeword after it is
-       uncorrectable. Every decoded codeword of the trigger's window is
+       uncorrectable. The 40th stops after 8 beats until both CONTROL
+       writes have completed (16 ring_clk cycles after each answer), so
+       it is open when ARMED is set at any ratio of ring_clk to clk. Before
+       that the writes followed the 40th codeword, and at 1.2 GHz every
+       summary could leave first. Every decoded codeword of the trigger's window is
        held, with its content as sent. Writes 240 to 300 cycles after T's
        start came after T's summary at this load, about 390 cycles after
        T's start, and are not sent. The case passed on the RTL of cf12c33
@@ -302,9 +306,22 @@ ring_clk cycles, which the runs have to budget for.
        cycles. No codeword may be dropped. Each window is held but for the
        codewords before the trigger whose slots the capture before gave up
        under the settled-capture rule, which the rebuild of the slots names
-       and which must then be gone from every slot. The RTL of cf12c33
-       drops a start in the cycle of a freeze and fails.
-     - passes on the RTL of 0b30ac0 with the simulator's seeds 1 to 4.
+       and which must then be gone from every slot. The rebuild takes the
+       oldest slot by entry into DONE_WAIT, where a held slot enters again
+       as the youngest at its release. A release reaches the slices between
+       two summaries, so a choice edge between them splits the rebuild into
+       two orders of events, and the slots read after each freeze keep the
+       orders that they match. A window that matches no order fails. The
+       rebuild used to follow one order only and to give up the first
+       codeword in start order, and seq 1410 failed at 1.2 GHz on the second
+       stepping's sources (Verilator and the simulator's seed 1). The RTL
+       of cf12c33 drops a start in the cycle of a freeze and fails.
+     - passes on the RTL of 6d31532 with the simulator's seeds 1 to 5,
+       and on the second stepping's sources with seeds 1 to 3. At 1.2 GHz
+       (period_ns 0.833) on those sources seeds 2 and 3 pass, and seed 1
+       fails in the enable trial 200 cycles after the start of seq 89. Its
+       TRIG_ENABLE write completed after that seq's summary, so seq 90
+       triggered. The trials' offsets do not yet allow for the slower ring.
        enable passes on the RTL of cf12c33 as well, with seeds 1 and 2.
        Before T + 4 was held back, seed 2 failed in the enable trial 200
        cycles after the start of seq 85, whose four uncorrectable codewords
