@@ -252,10 +252,16 @@ ring_clk cycles, which the runs have to budget for.
        armed and with no cause enabled. Six trials write TRIG_ENABLE = 2 0
        to 200 cycles after the start of a seq T of 80 to 100. T to T + 7 are
        uncorrectable, and the first of them decoded must trigger. At this
-       load T to T + 3 can all be dropped, so T + 4 is held back until the
-       summary of T - 17. At most six codewords of its slice are then
-       undecided, and T + 4 must be decoded, so every trial captures. The
-       gap was 25 to 82 cycles with the simulator's seeds 1 to 4. A
+       load T to T + 3 can all be dropped, so T and T + 4 are each held back
+       until the summary of the seq 21 before them. At most six codewords
+       of their slice are then undecided, and both must be decoded, so every
+       trial captures on T. T stops before its last beat until the write
+       has completed (16 ring_clk cycles after its answer), and must not be
+       summarized by then. The trigger's summary must come after that point,
+       so the write lands first at every ratio of ring_clk to clk. In the
+       full run with the simulator's seeds 1 to 3 at period_ns 0.833 the
+       write completed 382 to 589 cycles after T's start, T was summarized
+       241 cycles after that, and T was held back 3 to 66 cycles. A
        seventh trial clears and sets ARMED, with cause 1 enabled, while 40
        such codewords are in flight, and the first codeword after it is
        uncorrectable. The 40th stops after 8 beats until both CONTROL
@@ -263,12 +269,14 @@ ring_clk cycles, which the runs have to budget for.
        it is open when ARMED is set at any ratio of ring_clk to clk. Before
        that the writes followed the 40th codeword, and at 1.2 GHz every
        summary could leave first. Every decoded codeword of the trigger's window is
-       held, with its content as sent. Writes 240 to 300 cycles after T's
-       start came after T's summary at this load, about 390 cycles after
-       T's start, and are not sent. The case passed on the RTL of cf12c33
-       too with the simulator's seed 1. It misses the change of frz_seq,
-       because at that RTL the seven codewords before the trigger were
-       still in their slots at the freeze in every trial.
+       held, with its content as sent. The case passes on the RTL of cf12c33
+       too, with the simulator's seed 1 at period_ns 1.0 and 0.833. It
+       misses the change of frz_seq, because at that RTL the seven codewords
+       before the trigger were still in their slots at the freeze in every
+       trial. Since T is held open, the input is idle while the write lands,
+       and the trials no longer meet the write with codewords flowing. A
+       bench that sends T's last beat at once fails both write checks in
+       five of the six trials at period_ns 0.833.
 
        choice has four trials of full codewords one every 17 cycles with 0
        to 10 errors and eight with 15 from seq 90, the first decoded of
@@ -316,17 +324,16 @@ ring_clk cycles, which the runs have to budget for.
        codeword in start order, and seq 1410 failed at 1.2 GHz on the second
        stepping's sources (Verilator and the simulator's seed 1). The RTL
        of cf12c33 drops a start in the cycle of a freeze and fails.
-     - passes on the RTL of 6d31532 with the simulator's seeds 1 to 5,
-       and on the second stepping's sources with seeds 1 to 3. At 1.2 GHz
-       (period_ns 0.833) on those sources seeds 2 and 3 pass, and seed 1
-       fails in the enable trial 200 cycles after the start of seq 89. Its
-       TRIG_ENABLE write completed after that seq's summary, so seq 90
-       triggered. The trials' offsets do not yet allow for the slower ring.
-       enable passes on the RTL of cf12c33 as well, with seeds 1 and 2.
+     - passes on the RTL of 6d31532 and on the second stepping's sources,
+       each with the simulator's seeds 1 to 3 at period_ns 1.0 and 0.833.
+       Before T was held open, seed 1 at period_ns 0.833 on the second
+       stepping's sources failed in the enable trial 200 cycles after the
+       start of seq 89. Its TRIG_ENABLE write completed after that seq's
+       summary, so seq 90 triggered.
        Before T + 4 was held back, seed 2 failed in the enable trial 200
        cycles after the start of seq 85, whose four uncorrectable codewords
-       were all dropped, so that nothing triggered. A drop of T + 4 fails
-       the summary check, but no run has dropped it yet
+       were all dropped, so that nothing triggered. A drop of T or T + 4
+       fails the summary check, but no run has dropped either of them yet.
 
 Error values reach the top's ports only through their bit counts and lanes,
 and a wrong value with the same population count on the same lane passes

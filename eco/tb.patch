@@ -1,5 +1,5 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index 1f2623d..1c141e3 100644
+index 6ab84c7..3151f0c 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
 @@ -2023,8 +2023,8 @@ module dunite_fec_tb;
@@ -283,7 +283,7 @@ index 1f2623d..1c141e3 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -3831,6 +4084,7 @@ module dunite_fec_tb;
+@@ -3854,6 +4107,7 @@ module dunite_fec_tb;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
        "repair":    limit_us = 2000.0;
@@ -291,7 +291,7 @@ index 1f2623d..1c141e3 100644
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -3918,4 +4172,12 @@ module dunite_fec_tb;
+@@ -3941,4 +4195,12 @@ module dunite_fec_tb;
      end
    end
  
