@@ -1038,11 +1038,11 @@ run against it.
   which a flag is set is not checked, and the flags are read only through
   their register.
 * The repair's slot rules are checked through SLOT_n over the ring, and
-  frz_seq is never observed at the top. The rule that every accepted
-  codeword is decided while no cause can fire is checked exactly only by
-  the errors run's slot states, and the settled capture's use of an
-  undecided slot only by the nominal-rate capture's absence of drops at the
-  top and by the protect run of fec_slice_tb. There, the slot that the new
+  frz_seq is never observed at the top. That slots wait for the decision
+  whatever TRIG_ENABLE holds is checked at the top only by the errors run's
+  slot states, and the settled capture's use of an undecided slot by the
+  nominal-rate capture's absence of drops, the freeze_drop case's slot
+  rebuild and the protect run of fec_slice_tb. There, the slot that the new
   start takes is also the one that release 1.4's RTL would take, so only
   the run's DONE_WAIT and drop checks fail on that RTL.
 * The back-to-back case of the repair run checks each completed interval's
