@@ -74,6 +74,8 @@ Release  Commit   Closing run  Content
 1.4      835ec18  signoff-10   power recovery of the base (specification, section 15)
 1.5      ffd5f11  signoff-11   RTL repair of the merge, the freeze protection and cause 2,
                                every product implemented again
+1.6      feea2a9  signoff-12   RTL repair of frz_seq, the slot choice and the drops at a
+                               freeze, every product implemented again
 =======  =======  ===========  ===========================================================
 
 2.2 Release 1.3
@@ -164,9 +166,9 @@ stage                 to smaller cells, with the second stepping's cone,   eco-0
 Spare cells, top      a cluster beside any register beyond the 25 um       signoff-09
                       reach, as in the derivative and the grade
 Hand-off SDC          standard SDC, one file per mode and corner, each     handoff-01,
-                      budget naming its reference register (all products); handoff-02
-                      in shift mode an ungated register where sign-off's
-                      sits behind a clock gate held open
+                      budget naming its reference register (all            handoff-02
+                      products); in shift mode an ungated register where
+                      sign-off's sits behind a clock gate held open
 Idle-power self-test  every clock gate held open, the inserted ones too    power-05
 ====================  ===================================================  ==========
 
@@ -199,48 +201,71 @@ Testbench             run repair and the unit benches' new runs, which     verif
                       fail on release 1.4's RTL                            plan
 ====================  ===================================================  ==========
 
+2.5 Release 1.6
+---------------
+
+Release 1.6 repairs the RTL where a window lost codewords or a start was
+dropped beside a free slot, and implements every level of the three
+products and both steppings again. The behaviour changes below, and
+everything else of release 1.5 is kept.
+
+====================  ===================================================  ==========
+Item                  Release 1.6                                          Record
+====================  ===================================================  ==========
+frz_seq               the latest summary's seq in every cycle, whatever    repair-02
+                      ARMED and TRIG_ENABLE hold
+Slot choice           a slot freed on an edge, by its decision, an abort   repair-02
+                      or the release, is in the choice of that edge; an
+                      aborted slot comes first
+Drops at a freeze     only where the start's slot may hold a codeword of   repair-02
+                      the window
+Throughput            258.4 Gb/s with 81 of 512 dropped in the workload    repair-02
+                      run, since slots wait for the decision also with
+                      no cause enabled
+Grade's ECO taps      BUFx4f, for the second stepping's hist2 path         repair-02
+Testbench             the frz check and run of fec_stats_tb, the choice    verification
+                      and freeze runs of fec_slice_tb and the repair       plan
+                      run's enable, choice and freeze_drop cases
+====================  ===================================================  ==========
+
 3 Sign-off status
 =================
 
-Release 1.5's closing run, signoff-11, is one ``make signoff`` run from a
-clean checkout of ffd5f11. It synthesized every level of the three products,
-laid out the partitions and ran the sign-off command on them. The three
-fec_stats runs failed only on their pending mutant rows, since each own draw
-of the repaired RTL catches 26 of 30. The rows were removed (83874d6) and
-fec_stats was run again on the same layouts. The make target stops at the
-first failing level. The tops were then laid out on the same build, and
-their sign-off runs, started at c2b6f3b, passed every check that they
-reached but had not finished when the session ended. The second steppings
-and the project's own checks were not run in release 1.5. The verdicts that
-the table gives for them are release 1.4's (signoff-10, from 835ec18), on
-release 1.4's RTL.
+Release 1.6's closing run is signoff-12. Every level of the three products
+and both steppings was laid out from a clean checkout of 6d31532, and the
+sign-off command ran on them from that checkout and from one of feea2a9,
+which differs in the testbench and documents only (run signoff-12). The
+verdicts are listed below. The base's two tops were still running when the
+session ended, having passed every check that they had reached, and have
+no verdict. Runs that did not end have no figures of release 1.6.
 
-========================  ===============  =========================================
+========================  ===============  ==========================================
 Configuration             Verdict          Open items
-========================  ===============  =========================================
-fec_slice                 SIGNOFF PASS     none (signoff-11)
-fec_stats                 SIGNOFF OPEN     power_mw, 18.753 mW (signoff-11)
-dunite_fec                unfinished       release 1.4: OPEN on levels
-fec_stats_eco             not run          release 1.4: OPEN on mutants, power_mw
-dunite_fec_eco            not run          release 1.4: OPEN on levels
-fec_slice_compact         SIGNOFF PASS     none (signoff-11)
-fec_stats_compact         SIGNOFF PASS     none (signoff-11)
-dunite_fec_compact        unfinished       release 1.4: OPEN on levels
-fec_stats_compact_eco     not run          release 1.4: OPEN on mutants
-dunite_fec_compact_eco    not run          release 1.4: OPEN on levels
-fec_slice_1200            SIGNOFF PASS     none (signoff-11)
-fec_stats_1200            SIGNOFF PASS     none (signoff-11)
-dunite_fec_1200           unfinished       release 1.4: OPEN on levels
-fec_stats_1200_eco        not run          release 1.4: OPEN on mutants
-dunite_fec_1200_eco       not run          release 1.4: OPEN on levels
-========================  ===============  =========================================
+========================  ===============  ==========================================
+fec_slice                 SIGNOFF PASS     none
+fec_stats                 SIGNOFF OPEN     power_mw, 18.727 mW (18.43)
+dunite_fec                running          no verdict: the run had not ended
+fec_stats_eco             SIGNOFF OPEN     power_mw, 18.750 mW (18.43)
+dunite_fec_eco            running          no verdict: the run had not ended
+fec_slice_compact         stopped          no verdict: out of memory after 71 minutes
+fec_stats_compact         SIGNOFF PASS     none
+dunite_fec_compact        not run          its slice has no passing run
+fec_stats_compact_eco     stopped          electrical failed: slew on scan_en nets
+dunite_fec_compact_eco    not run          its fec_stats failed electrical
+fec_slice_1200            SIGNOFF PASS     none
+fec_stats_1200            SIGNOFF PASS     none
+dunite_fec_1200           not run          no time left in the session
+fec_stats_1200_eco        SIGNOFF PASS     none
+dunite_fec_1200_eco       not run          no time left in the session
+========================  ===============  ==========================================
 
-The trial of run repair-01 laid out the repaired tops of all three products
-and found positive setup and hold slack at every level. The second
-stepping's patches apply to the repaired RTL and bench, and with both
-applied the saturation, ring, intervals and errors runs pass in the
-simulator, but the second stepping's layouts were not built.
-Each open item stands in ``signoff/pending`` with its figure.
+The project's own checks ran on the layouts of all three products and both
+steppings. They pass, except the base's insertion delay inside each slice
+(327.4 ps against 320 ps at SS) and the grade's register spread at FF (60.1
+ps against 52.8 ps). Each open item stands in ``signoff/pending`` with its
+figure. ``make handoff`` was not run as a whole in release 1.6. The hand-off views
+of the base's partitions were written from signoff-12's runs, and the
+others were last written in release 1.4.
 
 4 Results
 =========
@@ -262,10 +287,11 @@ typical-only views with a 10% derate, so those figures are estimates.
 
 The clock trees are built from LVT buffers, against the plan's RVT, because
 RVT trees gave 610 ps of insertion delay (specification, section 6.6). The
-RTL is frozen at commit 8b210fb. Five changes have been made since, two in
-the slice for the decode rate, one for the revision field and two in release
-1.5 for the merge and the freeze protection, and each is listed in the
-specification, section 1.3.
+RTL is frozen at commit 8b210fb. Nine changes have been made since, two in
+the slice for the decode rate, one for the revision field, two in release
+1.5 for the merge and the freeze protection, and four in release 1.6 for
+frz_seq, the slot choice and the drops at a freeze, and each is listed in
+the specification, section 1.3.
 
 4.2 Compact derivative
 ----------------------
@@ -431,15 +457,16 @@ all                  The saturation run classifies only flush-sweep boundaries o
                      lane 0.
 all                  The DRC deck runs on a sample of windows, and LVS extracts    signoff-05
                      no device.
-all                  During a settled capture a codeword that finds no free slot   repair-01
-                     takes the oldest undecided one, so a freeze within 7 seqs
-                     after the release can miss that codeword of its window,
-                     where the input ran above about 200 Gb/s in the capture.
-all                  While no cause can fire, every accepted codeword is decided   repair-01
-                     at once, so a trigger enabled or armed while codewords are
-                     in flight can find some of the 7 before it overwritten.
-all                  Release 1.5's tops, second steppings and project checks were  signoff-11
-                     not signed off, and its hand-off files were not written.
+all                  During a settled capture a codeword that finds no free slot   repair-02
+                     takes the oldest undecided one, so a freeze whose trigger
+                     comes within 7 seqs after the release can miss that
+                     codeword of its window. This happens at the nominal rate,
+                     above the bound of about 190 Gb/s of four slots, and the
+                     ring of seven slots cannot both keep the held codewords
+                     and every codeword that such a freeze may need.
+all                  The repair run's enable case passes on release 1.5's RTL      repair-02
+                     as well, so only fec_stats_tb's frz check shows frz_seq
+                     running ahead while no cause can fire.
 ===================  ============================================================  ==============
 
 6 Repository

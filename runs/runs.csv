@@ -145,3 +145,10 @@ signoff-11,fec_slice_compact,sign-off,49.2,0.0,10.3,0,0,6324.2,ffd5f11
 signoff-11,fec_stats_compact,sign-off,66.5,0.0,8.5,0,0,1649.5,83874d6
 signoff-11,fec_slice_1200,sign-off,21.3,0.0,11.5,0,0,6436.9,ffd5f11
 signoff-11,fec_stats_1200,sign-off,26.3,0.0,8.4,0,0,1630.4,83874d6
+signoff-12,fec_slice,sign-off,44.5,0.0,10.3,0,0,5914.3,6d31532
+signoff-12,fec_stats,sign-off,45.8,0.0,9.8,0,0,1563.0,6d31532
+signoff-12,fec_stats_eco,sign-off,45.0,0.0,9.8,0,0,1563.0,feea2a9
+signoff-12,fec_stats_compact,sign-off,39.7,0.0,10.9,0,0,1618.8,6d31532
+signoff-12,fec_slice_1200,sign-off,27.8,0.0,11.2,0,0,6578.4,feea2a9
+signoff-12,fec_stats_1200,sign-off,36.4,0.0,10.8,0,0,1616.5,feea2a9
+signoff-12,fec_stats_1200_eco,sign-off,25.3,0.0,10.7,0,0,1616.5,feea2a9
