@@ -21,21 +21,21 @@ Changes
 
 The changes are listed below by commit.
 
-=======  ============  ===============================================================
-Commit   Module        Change
-=======  ============  ===============================================================
-588e1b2  stats_trigger frz_seq carries the latest summary's seq in every cycle, whatever
-                       ARMED and TRIG_ENABLE hold; the merge's seq output is gone
-588e1b2  slice_slots   a slot freed on an edge, by its decision or by a cw_abort, is in
-                       the choice of that edge, and an aborted slot comes first
-588e1b2  slice_slots   a start in the cycle of freeze_go is dropped only for a slot
-                       taken under the settled-capture rule, and one in the next cycle
-                       only for the slot of frz_seq - 7
-0b30ac0  slice_slots   a held slot already decided becomes FREE at the release edge and
-                       is in its choice; the start after freeze_go is dropped only where
-                       its slot's content lies in the window
-5034b54  flow          the grade's ECO taps are BUFx4f (below)
-=======  ============  ===============================================================
+=======  =============  ===============================================================
+Commit   Module         Change
+=======  =============  ===============================================================
+588e1b2  stats_trigger  frz_seq carries the latest summary's seq in every cycle, whatever
+                        ARMED and TRIG_ENABLE hold; the merge's seq output is gone
+588e1b2  slice_slots    a slot freed on an edge, by its decision or by a cw_abort, is in
+                        the choice of that edge, and an aborted slot comes first
+588e1b2  slice_slots    a start in the cycle of freeze_go is dropped only for a slot
+                        taken under the settled-capture rule, and one in the next cycle
+                        only for the slot of frz_seq - 7
+0b30ac0  slice_slots    a held slot already decided becomes FREE at the release edge and
+                        is in its choice; the start after freeze_go is dropped only where
+                        its slot's content lies in the window
+5034b54  flow           the grade's ECO taps are BUFx4f (below)
+=======  =============  ===============================================================
 
 588e1b2 alone still dropped seq 445 of the repair run's freeze_drop case
 with seed 2, at the nominal rate, next to the freeze of seq 434 that came
