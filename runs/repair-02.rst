@@ -12,7 +12,7 @@ every start in the first two cycles of a freeze whose slot held valid
 content was dropped, which at the nominal rate dropped about one codeword
 in twelve freezes.
 
-The repair was judged in the simulator (Poppy, seed 1 unless named) on the
+The repair was judged in the simulator (seed 1 unless named) on the
 benches of the working tree, whose new runs and cases were written from the
 changed contract. The sign-off command then ran the top bench in Verilator.
 
