@@ -795,10 +795,10 @@ P   Stall 19 - 32/P      Worst cycles per         Capacity (Gb/s)
 
 At P = 8 a slice has 23% margin against the 102.4 cycles. A slot waits for
 frz_seq's decision (section 4.2.1), so a slice offered codewords faster than
-it decodes them runs out of slots before its decoder does. That can happen at
-P = 12 at the slice's own ports, which take one codeword every 34 cycles. The
-top gives a slice at most one codeword every 68 cycles, so the capacities
-above stand.
+it decodes them runs out of slots before its decoder does. At the top this happens at P = 7
+and 8 under input above the capacity, and at P = 12 only at the slice's own
+ports, which may receive a codeword every 17 cycles. The capacities hold for
+input up to them.
 
 At P = 8 the reader is granted a row every 4 cycles and keeps at most two
 rows, counting the one in flight. When a write burst begins, it therefore
