@@ -50,7 +50,7 @@ module slice_slots (
   localparam logic [2:0] STATE_DONE_WAIT = 3'd4;
   localparam logic [2:0] STATE_HELD      = 3'd5;
 
-  // Window [low, low + 11] modulo 2^16, with low = frz_seq - 7. The upper
+  // Window [low, low + 11] modulo 2^16, with low = frz_seq - 3. The upper
   // 12 bits are compared for equality with low or with low + 16, chosen by
   // the borrow of the lower 4 bits, so no 16-bit subtract is needed.
   function automatic logic in_window(input logic [15:0] seq, input logic [15:0] low, input logic [11:0] low_next);
@@ -91,7 +91,7 @@ module slice_slots (
     end
   end
 
-  localparam logic [15:0] WINDOW_BEFORE = 16'd7;
+  localparam logic [15:0] WINDOW_BEFORE = 16'd3;
 
   logic [15:0] capture_low;
   logic [11:0] capture_low_next;
@@ -113,29 +113,21 @@ module slice_slots (
 
   assign capture_low_next = capture_low[15:4] + 12'd1;
 
-  // While a settled capture holds its window no freeze can come before the
-  // release. A codeword that finds no free slot then takes the oldest slot
-  // whose codeword is not decided yet, which only a freeze soon after the
-  // release can need, so four live slots keep up with the nominal rate.
-  logic capture_settled;
-
-  assign capture_settled = capture_now & ~compare & ~apply;
-
   // A codeword is decided once freeze_seq, the seq of the latest summary of
-  // fec_stats, is 7 or more past it. A window starts 7 seqs before its
+  // fec_stats, is 3 or more past it. A window starts 3 seqs before its
   // trigger, so only the freeze that comes with that summary can still hold
   // it, and the freeze edges keep such a FREE slot from the writer.
   function automatic logic decided(input logic [15:0] seq, input logic [15:0] summary_seq);
     logic [15:0] distance;
     distance = summary_seq - seq;
-    return !distance[15] && (distance[14:3] != 12'd0 || distance[2:0] == 3'd7);
+    return !distance[15] && (distance[14:2] != 13'd0 || distance[1:0] == 2'd3);
   endfunction
 
   // W of a freeze whose trigger is trigger_seq
   function automatic logic in_freeze_window(input logic [15:0] seq, input logic [15:0] trigger_seq);
     logic [15:0] distance;
     distance = seq - trigger_seq;
-    return distance >= 16'hFFF9 || distance <= 16'd4;
+    return distance >= 16'hFFFD || distance <= 16'd8;
   endfunction
 
   // ==========================================================================
@@ -151,7 +143,6 @@ module slice_slots (
   logic [6:0] enter_wait;
   logic [6:0] aborted;
   logic [6:0] eligible;
-  logic [6:0] spare;
   logic [6:0] leaving;
   logic [6:0] in_window_now;
 
@@ -212,7 +203,6 @@ module slice_slots (
     assign aborted[n]    = abort_here;
     assign eligible[n]   = (slot_state[n] == STATE_FREE || (expire && !held_end) || abort_here) &&
                            !(apply && candidate[n]) && !alloc_here;
-    assign spare[n]      = capture_settled && slot_state[n] == STATE_DONE_WAIT && !expire && !alloc_here;
     assign leaving[n]    = expire;
     assign in_window_now[n] = slot_valid[n] && !abort_here && in_freeze_window(slot_seq[n], freeze_seq);
 
@@ -233,14 +223,15 @@ module slice_slots (
     end
 
     // A slot taken on the compare edge had no valid content in the window,
-    // and the allocation itself holds its new seq.
+    // and the allocation itself holds its new seq. Content cut short on that
+    // edge is no longer valid, so its slot is no candidate.
     always_ff @(posedge clk) begin
       if (alloc_here) begin
         slot_seq[n] <= alloc_seq;
       end
 
       if (compare) begin
-        candidate[n] <= slot_valid[n] & in_window(slot_seq[n], capture_low, capture_low_next);
+        candidate[n] <= slot_valid[n] & ~abort_here & in_window(slot_seq[n], capture_low, capture_low_next);
       end
     end
   end
@@ -287,7 +278,7 @@ module slice_slots (
   logic [6:0] aborting;
 
   assign aborting = aborted & eligible;
-  assign choice   = |aborting ? aborting : |eligible ? eligible : spare;
+  assign choice   = |aborting ? aborting : eligible;
 
   always_comb begin
     pick_slot = 3'd0;
@@ -320,27 +311,22 @@ module slice_slots (
 
   // The choice is registered, so the writer takes it one cycle later.
   // Every FREE slot's codeword was decided at an earlier summary, before the
-  // freeze's trigger, and so lies before its window. In the cycle of
-  // freeze_go only a slot in DONE_WAIT taken during a settled capture, with
-  // the release, can hold a codeword of the window. The choice made in that
-  // cycle is compared with the window of its freeze seq, which catches the
-  // slot of seq frz_seq - 7 that the freeze itself decides. No codeword
-  // takes such a slot, and none takes a candidate on the edge that holds it.
-  logic chosen_undecided;
+  // freeze's trigger, and so lies before its window. The choice made in the
+  // cycle of freeze_go is compared with the window of its freeze seq, which
+  // catches the slot of seq frz_seq - 3 that the freeze itself decides and a
+  // slot that a release on the same edge gives back. No codeword takes such
+  // a slot, and none takes a candidate on the edge that holds it.
   logic chosen_in_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chosen_undecided <= 1'b0;
       chosen_in_window <= 1'b0;
     end else begin
-      chosen_undecided <= ~|eligible & |spare;
       chosen_in_window <= |(pick & in_window_now);
     end
   end
 
-  assign next_valid = any_choice & ~(freeze_go & chosen_undecided) & ~(compare & chosen_in_window) &
-                      ~(apply & |(candidate & next_onehot));
+  assign next_valid = any_choice & ~(compare & chosen_in_window) & ~(apply & |(candidate & next_onehot));
 
   always_ff @(posedge clk) begin
     next_slot <= pick_slot;
@@ -368,8 +354,7 @@ module slice_slots (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(alloc && slot_state[next_slot] != STATE_FREE && slot_state[next_slot] != STATE_DONE_WAIT));
-      assert (!(alloc && slot_state[next_slot] == STATE_DONE_WAIT && (!capture_active || slot_held[next_slot])));
+      assert (!(alloc && slot_state[next_slot] != STATE_FREE));
       assert (!(complete && slot_state[write_slot] != STATE_WRITING));
       assert (!(read_start && slot_state[read_slot] != STATE_WRITTEN));
       assert (!(done && slot_state[done_slot] != STATE_DECODING));
