@@ -128,7 +128,7 @@ are marked planned where they do not exist yet.
        150 cycles later.
      - minor
      - A slot is held until its result has been accepted and its codeword is
-       decided, when fec_stats has summarized the codeword 7 seqs later.
+       decided, when fec_stats has summarized the codeword 3 seqs later.
      - Bench run trigger: a trigger late in a back-to-back run, with the
        triggering codeword read back.
    * - R11 SRAM timing was planned at typical speed
@@ -225,12 +225,13 @@ derived. They are listed below.
        codeword per about 109 cycles against 102.4, and a few per cent of the
        codewords are dropped.
      - minor
-     - Fixed. Once a capture has settled, a codeword that finds no free slot
-       takes the oldest undecided slot that is not held, because no second
-       freeze can come before the release. Four slots keep up only to about
-       190 Gb/s, so at the nominal rate a long capture gives up codewords this
-       way, and a freeze whose trigger comes within 7 seqs after the release
-       misses those of its window (specification, section 5.2).
+     - Fixed in release 1.7. The window runs from 3 seqs before the trigger
+       to 8 after it, and a codeword is decided 3 seqs on, so a slot is
+       occupied for about 334 cycles and four slots keep up with the nominal
+       rate for latencies up to 315 cycles (specification, section 5.2).
+       Releases 1.5 and 1.6 instead let a codeword take an undecided slot
+       during a capture, which lost window codewords of a freeze soon after
+       the release (run repair-03).
      - Bench run trigger: dropped codewords counted during a capture at
        the nominal rate (FIGURE capture_dropped_at_nominal_rate).
    * - O2 A release crossed a freeze in flight

@@ -653,22 +653,21 @@ In the second stepping the cases below apply to hist2 as well.
        HELD once its result has been accepted.
    * - A freeze soon after a release, whose window overlaps that of the
        released capture
-     - The released slots are FREE or in DONE_WAIT, and every
-       codeword of the new window that is still in its slot is held. A
-       codeword that was given up under the settled-capture rule
-       (specification, section 4.2.2) is missing from the new window.
+     - The released slots are FREE or in DONE_WAIT, and every decoded
+       codeword of the new window is held, since a slot in DONE_WAIT is
+       never taken.
    * - A cw_start at the slice in the cycle of frz_valid or in one of the two
        cycles after it
      - The codeword takes its FREE slot as usual, since every FREE slot's
        codeword lies before the window. It is dropped, so that the slot's
        content stays for the window compare, only where its slot may hold a
-       codeword of the window. In the cycle of frz_valid that is a slot in
-       DONE_WAIT taken under the settled-capture rule (specification, section
-       4.2.2), when the freeze comes with ctl_release. In the next cycle it is
-       the slot of seq frz_seq - 7, which the freeze decides, and two cycles
-       after frz_valid it is a slot of the window.
+       codeword of the window. In the cycle of frz_valid that never happens.
+       In the next cycle it is the slot of seq frz_seq - 3, which the freeze
+       decides, or a slot that a release in the same cycle as the freeze gives
+       back, and two cycles after frz_valid it is a slot of the window.
    * - A freeze whose window holds a dropped or cut-short codeword
-     - Nothing is held for that codeword.
+     - Nothing is held for that codeword, also where the cw_abort comes at
+       the slice's edge that compares the slots with the window.
    * - A freeze while the slice's clock gate is closed
      - The freeze is captured on the ungated clock, opens the gate and is acted
        on.

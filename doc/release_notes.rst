@@ -457,13 +457,6 @@ all                  The saturation run classifies only flush-sweep boundaries o
                      lane 0.
 all                  The DRC deck runs on a sample of windows, and LVS extracts    signoff-05
                      no device.
-all                  During a settled capture a codeword that finds no free slot   repair-02
-                     takes the oldest undecided one, so a freeze whose trigger
-                     comes within 7 seqs after the release can miss that
-                     codeword of its window. This happens at the nominal rate,
-                     above the bound of about 190 Gb/s of four slots, and the
-                     ring of seven slots cannot both keep the held codewords
-                     and every codeword that such a freeze may need.
 all                  The repair run's enable case passes on release 1.5's RTL      repair-02
                      as well, so only fec_stats_tb's frz check shows frz_seq
                      running ahead while no cause can fire.

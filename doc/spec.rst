@@ -91,7 +91,9 @@ prepares the second stepping (section 11.4). The two of 91b33bc come from
 failing tests of inputs that the specifications allow (run repair-01), and
 those of 588e1b2 and 0b30ac0 from inputs that the specifications allow in
 which a window lost codewords or a start was dropped beside a free slot (run
-repair-02).
+repair-02). Those of 2308d0d come from inputs that the specifications allow
+in which a freeze soon after a release missed a window codeword, or a
+codeword cut short at a freeze left its slot held (run repair-03).
 
 =======  ==================  =====================================================
 Commit   Modules             Change and reason
@@ -148,6 +150,17 @@ Commit   Modules             Change and reason
                              through DONE_WAIT for one edge, so a start in the
                              next cycle could find no slot beside the slots that
                              the release gave back.
+2308d0d  slice_slots         The window runs from frz_seq - 3 to frz_seq + 8, a
+                             codeword is decided once frz_seq is 3 past it, and a
+                             slot in DONE_WAIT is never taken (sections 4.2.2
+                             and 5.2). With the window from frz_seq - 7 a
+                             capture at the nominal rate needed more slots than
+                             the ring has, so a codeword took an undecided slot
+                             and a freeze soon after the release missed it.
+2308d0d  slice_slots         A codeword cut short on the edge that compares the
+                             slots with the window is no candidate of the freeze
+                             (section 4.2.2). Its slot used to be held with no
+                             valid content until the release.
 =======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
@@ -398,19 +411,19 @@ HELD        held by a capture, with its result accepted
 
 A slot becomes FREE when fec_stats has accepted its whole result (the
 handshake of res_last), its codeword is decided and the slot is not held. A
-codeword is decided once frz_seq is 7 or more past its seq, modulo 2^16 and
+codeword is decided once frz_seq is 3 or more past its seq, modulo 2^16 and
 within half that range (section 4.3.6). No later freeze can then hold it, so
 the writer never overwrites a codeword that a freeze may still need. Section
-5.2 derives the rule, and section 4.2.2 gives the one case in which it gives
-way. While the input is quiet, frz_seq stays at the last summary, so the
-slots of the codewords among the seven latest summaries stay in DONE_WAIT. A
+5.2 derives the rule. A slot in DONE_WAIT is never taken, also during a
+capture. While the input is quiet, frz_seq stays at the last summary, so the
+slots of the codewords among the three latest summaries stay in DONE_WAIT. A
 slot waiting in DONE_WAIT holds no work, and the slice's root clock gate
 opens for it when frz_seq decides its codeword.
 
 4.2.2 Freeze and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-frz_valid carries frz_seq and opens the window W = [frz_seq - 7, frz_seq + 4]
+frz_valid carries frz_seq and opens the window W = [frz_seq - 3, frz_seq + 8]
 modulo 2^16, twelve codewords and three in each slice. The slice enters a
 capture. Each slot whose content is valid and has a seq in W is held, in
 whatever state it is, and a held slot goes to HELD once its result has been
@@ -427,23 +440,20 @@ the two cycles after it therefore takes its slot as usual. It is dropped only
 where its slot may hold a codeword of W, as listed below by the cycle of its
 cw_start.
 
-* In the cycle of frz_valid, a slot in DONE_WAIT taken under the
-  settled-capture rule below, which happens only when the freeze comes with
-  the release.
-* In the next cycle, a slot whose valid content lies in W. That is the slot
-  of seq frz_seq - 7, which the freeze's own summary decides, or, when the
-  freeze comes with the release, a slot that the release gives back.
+* In the cycle after frz_valid, a slot whose valid content lies in W. That
+  is the slot of seq frz_seq - 3, which the freeze's own summary decides, or,
+  when the freeze comes with the release, a slot that the release gives back.
 * Two cycles after frz_valid, a slot of W.
 
-Content which may be held is therefore never overwritten.
+A start in the cycle of frz_valid is never dropped for the freeze. Content
+which may be held is therefore never overwritten. A codeword cut short on the
+edge that compares the slots with W is no candidate, so its slot is FREE and
+not held, as after a cut in any other cycle.
 
-Once the capture has settled, three edges after the freeze, no second freeze
-can come before the release. Under the settled-capture rule a codeword that
-then finds no FREE slot takes the oldest slot in DONE_WAIT that is not held,
-rather than being dropped, and the codeword in that slot is given up before
-it is decided. Only a freeze whose trigger comes within 7 seqs after the
-release can need a codeword given up, and such a freeze misses it. At the
-nominal rate a long capture gives up codewords this way (section 5.2).
+During a capture the writer has the slots that are not held, and a codeword
+that finds none of them FREE is dropped. Every decoded codeword of a window
+is therefore held, also for a freeze soon after a release, and at the
+nominal rate a capture drops nothing (section 5.2).
 
 ctl_release ends the capture. Held slots count as newly finished in the
 writer's choice. A held slot whose codeword is decided becomes FREE at the
@@ -833,7 +843,7 @@ every 80 cycles, and the block decodes 4 x 5440 bits in 80 cycles (272
 Gb/s). The syndrome unit waits for the solver only when a Chien pass takes
 longer than 80 cycles, which needs more than 12 Chien stall cycles (section
 5.2), or when the result queue is full (section 4.2.6). At this rate each
-slot also stays in DONE_WAIT until the summary 7 seqs later decides it,
+slot also stays in DONE_WAIT until the summary 3 seqs later decides it,
 whatever TRIG_ENABLE holds, so codewords are dropped for lack of a slot and
 the syndrome unit sometimes waits for a written codeword. In run repair-02,
 the workload run with 320 Gb/s offered gave 258.4 Gb/s with 81 of its 512
@@ -979,42 +989,36 @@ merge. These terms are not exact. In the probe of run rate-01, with the
 workload's codewords sent back to back, the latency of decoded codewords ran
 from 240 to 379 cycles, against 240 to 427 before the changes of section 1.3.
 
-The freeze window runs from frz_seq - 7 to frz_seq + 4, so a codeword s lies
-in the window of a trigger T when T - 7 <= s <= T + 4. Triggers are decided
+The freeze window runs from frz_seq - 3 to frz_seq + 8, so a codeword s lies
+in the window of a trigger T when T - 3 <= s <= T + 8. Triggers are decided
 in seq order at their summaries, and frz_seq shows each decision in the cycle
-of its frz_valid. Once frz_seq is 7 past s, every trigger that could hold s
+of its frz_valid. Once frz_seq is 3 past s, every trigger that could hold s
 has therefore been decided, and the slice has acted on any freeze among them
 before the slot can be taken. Until then the writer leaves the slot alone,
-whatever the input rate, the merge's speed, INTERVAL_LENGTH, ARMED or
-TRIG_ENABLE. Every decoded codeword of a window is therefore in its ring when
-the freeze arrives, also for a cause enabled or ARMED set while codewords
-flow, and a FREE slot is never in the window of a later freeze. The one
-exception is a codeword given up during a settled capture, below.
+whatever the input rate, the merge's speed, INTERVAL_LENGTH, ARMED,
+TRIG_ENABLE or a capture. Every decoded codeword of a window is therefore in
+its ring when the freeze arrives, also for a cause enabled or ARMED set while
+codewords flow and for a freeze soon after a release, and a FREE slot is
+never in the window of a later freeze.
 
-During a capture each slice keeps decoding in its four other slots. A slot
-is occupied from its first beat until its codeword is decided at the summary
-of the codeword 7 seqs later, that is 17 cycles of beats, about 240 cycles of
-latency and seven codeword times. At the nominal rate the seven codeword
-times are 7 x 25.6 = 179 cycles, about 436 cycles in all. Four slots would
-take one codeword per about 109 cycles against the 102.4 of the nominal rate
-and would drop about one codeword in 16. With one codeword every t cycles at
-the input, a slot is occupied for about 17 + 240 + 7t cycles and a slice
-receives a codeword every 4t, so four slots keep up while 257 + 7t <= 16t.
-That is t of 28.6 cycles or more, up to about 190 Gb/s.
+A window holds three slots in each slice wherever it lies around its
+trigger, but the number of its codewords before the trigger sets the decision
+distance and with it how long every slot is occupied. A slot is occupied
+from its first beat until its codeword is decided at the summary of the
+codeword 3 seqs later, that is 17 cycles of beats, the latency L and three
+codeword times. With one codeword every t cycles at the input, a slice
+receives a codeword every 4t, and during a capture it keeps decoding in its
+four slots that are not held. These keep up while about 17 + L + 3t <= 16t,
+so at the nominal rate (t = 25.6) a capture drops nothing while L is at most
+315 cycles, against 226 to 255 for an isolated codeword. Outside a capture
+the seven slots allow L up to 623 cycles. The same count with the window
+[T - 7, T + 4] of release 1.6 gave 17 + L + 7t, about 436 cycles, more than
+the four slots' 409.6, so that window could not be held whole at the nominal
+rate.
 
-The ring of seven slots per slice therefore cannot both keep the three held
-codewords and every codeword that a freeze after the release could need at
-the nominal rate. At a start each slice must keep, besides its three held
-codewords, the new codeword, those in flight (about 2.4, for about 240 cycles
-of latency against 102.4 between its codewords) and those among the seven
-latest summaries (1 or 2), 7.4 to 8.4 slots in all. Once the capture has
-settled, a codeword that finds no free slot takes the oldest undecided slot
-that is not held (section 4.2.2). A slot is then occupied for about 257
-cycles, and four slots take one codeword per about 64 cycles, so a capture
-drops nothing at the nominal rate. The nominal rate is above the bound of
-four slots, so a long capture gives up codewords this way, and a freeze whose
-trigger comes within 7 seqs after the release misses every codeword of its
-window that was given up.
+At the 1.2 GHz grade t is 30.72 cycles, and the bound on L is 382 cycles.
+Above the nominal rate a capture drops codewords once the slots run short,
+and a dropped codeword is in no window (section 4.2.2).
 
 After the input stops, all summaries leave within 1,000 cycles of the last
 beat, plus one cycle for each framing or dropped codeword and 67 cycles for
