@@ -117,9 +117,7 @@ module slice_slots (
   // fec_stats, is 3 or more past it. A window starts 3 seqs before its
   // trigger, so only the freeze that comes with that summary can still hold
   // it, and the freeze edges keep such a FREE slot from the writer.
-  function automatic logic decided(input logic [15:0] seq, input logic [15:0] summary_seq);
-    logic [15:0] distance;
-    distance = summary_seq - seq;
+  function automatic logic decided(input logic [15:0] distance);
     return !distance[15] && (distance[14:2] != 13'd0 || distance[1:0] == 2'd3);
   endfunction
 
@@ -145,6 +143,7 @@ module slice_slots (
   logic [6:0] eligible;
   logic [6:0] leaving;
   logic [6:0] in_window_now;
+  logic [6:0] slot_decided;
 
   for (genvar n = 0; n < SLOTS; n++) begin : g_slot
     logic       alloc_here;
@@ -153,6 +152,9 @@ module slice_slots (
     logic       start_here;
     logic       done_here;
     logic       expire;
+    logic [15:0] distance;
+    logic       decided_here;
+    logic       stale;
     logic       held_end;
     logic       held_next;
     logic [2:0] state_next;
@@ -164,7 +166,15 @@ module slice_slots (
     assign done_here     = done && done_slot == n;
     assign held_end = ~release_pending & (slot_held[n] | (apply & candidate[n]));
     assign expire   = (slot_state[n] == STATE_DONE_WAIT || (slot_state[n] == STATE_HELD && release_pending)) &&
-                      (held_end || decided(slot_seq[n], freeze_seq));
+                      (held_end || decided_here);
+
+    // A decision is kept, since a capture that lasts 2^15 seqs would take a
+    // held codeword out of the range that decided() reads. For the same
+    // reason FREE content that old loses its valid bit, so that it never
+    // aliases into a later window.
+    assign distance     = freeze_seq - slot_seq[n];
+    assign decided_here = slot_decided[n] | decided(distance);
+    assign stale        = slot_state[n] == STATE_FREE && distance[15];
 
     always_comb begin
       if (alloc_here) begin
@@ -204,7 +214,7 @@ module slice_slots (
     assign eligible[n]   = (slot_state[n] == STATE_FREE || (expire && !held_end) || abort_here) &&
                            !(apply && candidate[n]) && !alloc_here;
     assign leaving[n]    = expire;
-    assign in_window_now[n] = slot_valid[n] && !abort_here && in_freeze_window(slot_seq[n], freeze_seq);
+    assign in_window_now[n] = slot_valid[n] && !abort_here && !stale && in_freeze_window(slot_seq[n], freeze_seq);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -216,9 +226,17 @@ module slice_slots (
         slot_held[n]  <= held_next;
         if (alloc_here) begin
           slot_valid[n] <= 1'b1;
-        end else if (abort_here) begin
+        end else if (abort_here || stale) begin
           slot_valid[n] <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || alloc_here) begin
+        slot_decided[n] <= 1'b0;
+      end else if (slot_valid[n] && decided_here) begin
+        slot_decided[n] <= 1'b1;
       end
     end
 
@@ -231,7 +249,7 @@ module slice_slots (
       end
 
       if (compare) begin
-        candidate[n] <= slot_valid[n] & ~abort_here & in_window(slot_seq[n], capture_low, capture_low_next);
+        candidate[n] <= slot_valid[n] & ~abort_here & ~stale & in_window(slot_seq[n], capture_low, capture_low_next);
       end
     end
   end

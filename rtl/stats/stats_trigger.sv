@@ -92,7 +92,7 @@ module stats_trigger (
 
   // frz_seq carries the seq of the latest summary in every cycle, and is 0
   // after a core reset until the first summary. The slices free a codeword
-  // only once frz_seq is 7 or more past it, since no later freeze can hold
+  // only once frz_seq is 3 or more past it, since no later freeze can hold
   // it then.
   always_ff @(posedge clk) begin
     if (rst) begin
