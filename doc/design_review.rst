@@ -601,3 +601,73 @@ The runs that cover them are named below.
        scenes (specification, section 15.8).
      - Sign-off's hold slack in shift mode at FF and the scan-shift
        simulation on the recovered layouts (run power-04).
+
+8 Review of the release 1.7 change
+==================================
+
+Release 1.7 moves the capture window to [frz_seq - 3, frz_seq + 8], decides
+a codeword 3 seqs on and never takes a slot in DONE_WAIT (specification,
+sections 4.2.2 and 5.2). The change was reviewed against the statement of
+work, the plan, the RTL change and the specification's counts, by cycle
+counts and small arithmetic models of the merge and the slot budget, with
+no simulation. Findings R33 to R37 came from that review, and R35 came up
+while R34 was worked through. The window and decision arithmetic across the
+seq wrap, starts in each cycle of a freeze, release against freeze, aborts
+on each freeze edge, a stopped slice, quiet input, the grade and P = 12 gave
+no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R33 Two close interval boundaries during a capture drop codewords
+     - At the nominal rate with 15 errors in every codeword, two boundaries
+       after decoded codewords within about 6 codewords of each other hold
+       the merge twice and raise L to about 372 cycles, against the 320.8
+       that four slots allow. One codeword in each slice is dropped, in 26 of
+       the 35 phases of the flush.
+     - medium
+     - No RTL change. Such boundaries need INTERVAL_LENGTH below 8 or an
+       INTERVAL_ADVANCE soon after another boundary, and specification 4.3.5
+       and 5.2 now state the condition. Nothing is dropped outside a capture
+       or at the grade.
+     - Counted only (specification, section 5.2). No bench run has two close
+       boundaries during a capture.
+   * - R34 FREE content aliased into a window after the seq wrap
+     - A run of cut-short codewords always reuses one slot, so the slice's
+       other FREE slots keep valid content. After seqs 0 and 4 in slots 0 and
+       1 and cut-short codewords up to seq 65532, the freeze of T = 1 (W =
+       [65534, 9]) held both old slots beside the new seqs 0, 4 and 8.
+     - medium
+     - Fixed in ccf7366. FREE content loses its valid bit once frz_seq is
+       2^15 past it, and such a slot is no candidate.
+     - fec_slice_tb, run wrap
+   * - R35 A long capture left its held slots undecided after the release
+     - decided() reads the distance from frz_seq within half the seq range.
+       A capture of 32,768 summaries or more (0.84 ms at the nominal rate)
+       sent its held slots back to DONE_WAIT at the release for up to 32,768
+       more summaries, and a second capture then had one slot a slice.
+     - medium
+     - Fixed in ccf7366. A slot keeps its decision until it is taken again.
+     - fec_slice_tb, run wrap
+   * - R36 One boundary at P = 7 leaves no margin
+     - At P = 8 a codeword after one boundary reaches about 314 cycles, 7
+       under the bound. At P = 7, which the plan allows, an isolated codeword
+       takes about 20 cycles more, and one boundary during a capture drops a
+       codeword in each slice.
+     - low
+     - The specification, section 5.2, gives the bound from the exact count,
+       the latency after one boundary and the limit at P = 7. The block is
+       built at P = 8.
+     - Counted only.
+   * - R37 Text still gave the old decision distance
+     - The comment on frz_seq in stats_trigger, the README and the
+       verification plan still gave 7 seqs and the settled-capture rule.
+     - low
+     - Changed in release 1.7.
+     - Reading of the files.

@@ -407,7 +407,8 @@ after power-up. The state codes of SLOT_n are listed below. A held slot
 reads its state with bit 17 set, and goes to code 5 once its result has been
 accepted (specification, section 4.2.2). At the release bit 17 clears, and a
 slot in code 5 goes to code 0 if its codeword is decided and to code 4 if
-not.
+not. A codeword decided once stays decided, however long the capture. Bit 16
+of a slot in code 0 clears once frz_seq is 2^15 past its seq.
 
 ====  ==========
 Code  State

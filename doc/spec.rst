@@ -93,7 +93,8 @@ those of 588e1b2 and 0b30ac0 from inputs that the specifications allow in
 which a window lost codewords or a start was dropped beside a free slot (run
 repair-02). Those of 2308d0d come from inputs that the specifications allow
 in which a freeze soon after a release missed a window codeword, or a
-codeword cut short at a freeze left its slot held (run repair-03).
+codeword cut short at a freeze left its slot held (run repair-03), and that
+of ccf7366 from the review of that change.
 
 =======  ==================  =====================================================
 Commit   Modules             Change and reason
@@ -161,6 +162,13 @@ Commit   Modules             Change and reason
                              slots with the window is no candidate of the freeze
                              (section 4.2.2). Its slot used to be held with no
                              valid content until the release.
+ccf7366  slice_slots         A slot keeps its decision until it is taken again,
+                             and FREE content loses its valid bit once frz_seq
+                             is 2^15 past it (section 4.2.1). A capture of 2^15
+                             summaries or more used to send its held slots back
+                             to DONE_WAIT at the release for up to 2^15 more, and
+                             FREE content never taken again aliased into a window
+                             2^16 seqs later (design review, R34 and R35).
 =======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
@@ -401,7 +409,8 @@ states below.
 ==========  ===============================================================
 State       Meaning
 ==========  ===============================================================
-FREE        may be taken by the writer. Its content stays valid until then.
+FREE        may be taken by the writer. Its content stays valid until then,
+            or until frz_seq is 2^15 past it.
 WRITING     beats are arriving
 WRITTEN     complete, waiting for the syndrome unit
 DECODING    in the syndrome unit, solver, Chien and Forney or result queue
@@ -414,7 +423,10 @@ handshake of res_last), its codeword is decided and the slot is not held. A
 codeword is decided once frz_seq is 3 or more past its seq, modulo 2^16 and
 within half that range (section 4.3.6). No later freeze can then hold it, so
 the writer never overwrites a codeword that a freeze may still need. Section
-5.2 derives the rule. A slot in DONE_WAIT is never taken, also during a
+5.2 derives the rule. A slot keeps its decision until it is taken again, so a
+held codeword whose capture lasted 2^15 summaries or more is still decided
+at the release. FREE content loses its valid bit once frz_seq is 2^15 past
+it, so that it never aliases into a later window. A slot in DONE_WAIT is never taken, also during a
 capture. While the input is quiet, frz_seq stays at the last summary, so the
 slots of the codewords among the three latest summaries stay in DONE_WAIT. A
 slot waiting in DONE_WAIT holds no work, and the slice's root clock gate
@@ -669,6 +681,9 @@ make up a hold of 67 cycles only over about 8 codewords. An INTERVAL_LENGTH
 below about 8 therefore backs up the slices at the nominal rate when the
 codewords carry 15 errors each, and the slices then drop codewords for lack
 of a free slot. Cut-short codewords, one a cycle at most, never back up.
+During a capture the slices have fewer free slots, and two boundaries after
+decoded codewords less than 7 codewords apart drop codewords at the nominal
+rate (section 5.2).
 
 4.3.6 Triggers
 ~~~~~~~~~~~~~~
@@ -1003,21 +1018,32 @@ never in the window of a later freeze.
 
 A window holds three slots in each slice wherever it lies around its
 trigger, but the number of its codewords before the trigger sets the decision
-distance and with it how long every slot is occupied. A slot is occupied
-from its first beat until its codeword is decided at the summary of the
-codeword 3 seqs later, that is 17 cycles of beats, the latency L and three
-codeword times. With one codeword every t cycles at the input, a slice
-receives a codeword every 4t, and during a capture it keeps decoding in its
-four slots that are not held. These keep up while about 17 + L + 3t <= 16t,
-so at the nominal rate (t = 25.6) a capture drops nothing while L is at most
-315 cycles, against 226 to 255 for an isolated codeword. Outside a capture
-the seven slots allow L up to 623 cycles. The same count with the window
-[T - 7, T + 4] of release 1.6 gave 17 + L + 7t, about 436 cycles, more than
-the four slots' 409.6, so that window could not be held whole at the nominal
-rate.
+distance and with it how long every slot is occupied. Take b(s) as the cycle
+of the last beat of codeword s at the top's ports, with one codeword every t
+cycles. The cw_start of s reaches its slice in cycle b(s) - 12, and the slot
+of s can be taken again from the summary of s + 3, in cycle b(s + 3) + L(s +
+3). A slice receives every fourth codeword, and during a capture it keeps
+decoding in its four slots that are not held, so codeword s + 16 finds a
+slot while
 
-At the 1.2 GHz grade t is 30.72 cycles, and the bound on L is 382 cycles.
-Above the nominal rate a capture drops codewords once the slots run short,
+    L(s + 3) <= b(s + 16) - 12 - b(s + 3) = 13t - 12
+
+At the nominal rate (t = 25.6) that is 320.8 cycles. At P = 8 an isolated
+codeword takes 226 to 255 cycles, and a codeword after one interval boundary
+up to about 314, since the merge then holds decoded headers for 34 to 67
+cycles (section 4.3.5), so a capture at the nominal rate drops nothing. Two
+boundaries after decoded codewords less than 7 codewords apart raise L to
+about 372 cycles, and a capture then drops one codeword in each slice. That
+needs INTERVAL_LENGTH below 8 or an INTERVAL_ADVANCE soon after another
+boundary. At P = 7 an isolated codeword takes about 20 cycles more, and one
+boundary during a capture can drop a codeword in each slice. Outside a
+capture the seven slots allow L up to 25t - 12, 628 cycles at the nominal
+rate. The same count with the window [T - 7, T + 4] of release 1.6 gave 9t -
+12 = 218 cycles, below every codeword's latency, so that window could not be
+held whole at the nominal rate.
+
+At the 1.2 GHz grade t is 30.72 cycles, and the bound during a capture is
+387 cycles, which two close boundaries keep to. Above the nominal rate a capture drops codewords once the slots run short,
 and a dropped codeword is in no window (section 4.2.2).
 
 After the input stops, all summaries leave within 1,000 cycles of the last
