@@ -269,8 +269,7 @@ foreach flag $flags {
 # ============================================================================
 
 # The flags join the recorded chain after its recorded register, in bin
-# order. Each takes scan_en from the tree net of a nearby register on its
-# leaf that has the fewest loads.
+# order.
 set after    [$block findInst [dict get $provision after]]
 set link     [pin_net $after QN]
 set next_in  {}
@@ -298,23 +297,133 @@ if {[llength $next_in]} {
     }
 }
 
+# ============================================================================
+# Scan enable
+# ============================================================================
+
+# Each flag takes scan_en from the net with the fewest loads among those of
+# the registers on its leaf whose estimated slew stays within the budget
+# with the flag on it. Where none does, it takes the net of the nearest
+# register beyond the leaf that does. A net's slew is estimated from the
+# base's worst slew at its loads, scaled with the driver's load, to which
+# each flag adds its pin and the wire from the nearest pin of the net. The
+# budget keeps 15% of the limit for the error of that estimate.
+#
+# The router's timer gives a net held constant by case analysis no
+# transition at all, so scan_en's case analysis is lifted while the enable
+# nets are measured. The constraints read after extraction set it again.
+unset_case_analysis [get_ports scan_en]
+set slew_budget [expr {0.85 * [sta::max_slew_check_limit]}]
+set scan_corner [sta::find_corner $corner]
+
+set flag_pin [get_pins [[lindex $flags 0] getName]/SE]
+set flag_capacitance [tcl::mathfunc::max {*}[lmap edge {rise fall} {[$flag_pin liberty_port] capacitance $edge max}]]
+
+# Enable nets of the base's registers, spares aside
 set enable_nets {}
-foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $flags} {
-        set net [pin_net $inst SE]
-        dict set enable_nets [$net getName] [llength [$net getITerms]]
+set registers {}
+set wire_capacitance 0.0
+set wire_length 0.0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set net [pin_net $inst SE]
+    lappend registers [list $inst [center [list $inst]]]
+    if {[dict exists $enable_nets [$net getName]]} continue
+
+    set slew 0.0
+    set points {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        lappend points [center [list $load]]
+        if {[$iterm isOutputSignal]} continue
+        set pin  [get_pins [string map {[ \\[ ] \\]} "[$load getName]/[[$iterm getMTerm] getName]"]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set sta_net [sta::find_net [$net getName]]
+    dict set enable_nets [$net getName] [dict create \
+        slew        $slew \
+        capacitance [$sta_net capacitance $scan_corner max] \
+        added       0.0 \
+        loads       [llength [$net getITerms]] \
+        points      $points]
+
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set wire_capacitance [expr {$wire_capacitance + [$sta_net wire_capacitance $scan_corner max]}]
+        set wire_length      [expr {$wire_length + [microns [$wire getLength]]}]
     }
 }
-if {![dict size $enable_nets]} {
+set capacitance_per_micron [expr {$wire_capacitance / $wire_length}]
+
+proc flag_load {name at} {
+    global enable_nets flag_capacitance capacitance_per_micron
+    set nearest inf
+    foreach point [dict get $enable_nets $name points] {
+        set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $at 0]) + abs([lindex $point 1] - [lindex $at 1]))}]
+    }
+    expr {$flag_capacitance + $capacitance_per_micron * [microns $nearest]}
+}
+
+proc estimated_slew {name at} {
+    global enable_nets
+    set net [dict get $enable_nets $name]
+    set load [expr {[dict get $net capacitance] + [dict get $net added] + [flag_load $name $at]}]
+    expr {[dict get $net slew] * $load / [dict get $net capacitance]}
+}
+
+set leaf_nets {}
+foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set name [[pin_net $inst SE] getName]
+        dict set leaf_nets $name [dict get $enable_nets $name loads]
+    }
+}
+if {![dict size $leaf_nets]} {
     error "no register on [$leaf getName] gives a scan enable net"
 }
+
+set chosen {}
 foreach flag $flags {
-    set name [lindex [lsort -stride 2 -index 1 -integer $enable_nets] 0]
+    set at [center [list $flag]]
+    set name ""
+    foreach {candidate loads} [lsort -stride 2 -index 1 -integer $leaf_nets] {
+        if {[estimated_slew $candidate $at] <= $slew_budget} {
+            set name $candidate
+            break
+        }
+    }
+
+    if {$name eq ""} {
+        set nearby [lsort -real -index 1 [lmap register $registers {
+            lassign $register inst point
+            list $inst [expr {abs([lindex $point 0] - [lindex $at 0]) + abs([lindex $point 1] - [lindex $at 1])}]
+        }]]
+        foreach register $nearby {
+            set candidate [[pin_net [lindex $register 0] SE] getName]
+            if {[estimated_slew $candidate $at] <= $slew_budget} {
+                set name $candidate
+                break
+            }
+        }
+    }
+    if {$name eq ""} {
+        error "no scan enable net keeps [format %.0f $slew_budget] ps of slew with [$flag getName]"
+    }
+
+    set slew [estimated_slew $name $at]
+    dict set enable_nets $name added [expr {[dict get $enable_nets $name added] + [flag_load $name $at]}]
+    dict set enable_nets $name points [concat [dict get $enable_nets $name points] [list $at]]
+    dict set enable_nets $name loads [expr {[dict get $enable_nets $name loads] + 1}]
+    if {[dict exists $leaf_nets $name]} {
+        dict set leaf_nets $name [dict get $enable_nets $name loads]
+    }
     join_net $flag SE [$block findNet $name]
-    dict incr enable_nets $name
+    dict set chosen $name [format "%d loads, %.0f to %.0f ps" [dict get $enable_nets $name loads] [dict get $enable_nets $name slew] $slew]
 }
-puts "scan_en loads on the flags' nets: $enable_nets"
+dict for {name figures} $chosen {
+    puts "scan_en net $name: $figures estimated"
+}
 
 # Chain list of the second stepping
 set chains {}
