@@ -1616,6 +1616,20 @@ The routed repair and final steps of the second stepping repair nothing and
 place no fill, and the repair step fails on any miss that only cells could
 mend.
 
+Each flag takes scan_en from a net of the scan-enable tree. Among the
+enable nets of the registers on the flag's leaf, it takes the one with the
+fewest loads whose slew at SS, estimated with the flag on it, stays within
+85% of the limit. Where none does, the flag takes the net of the nearest
+register beyond the leaf that does. The estimate scales the base's worst
+slew at the net's loads with the driver's load, to which each flag adds its
+pin and the wire from the nearest pin of the net. On the nine nets that the
+flags take in the three products' layouts, it lay between 9% below and 0.2%
+above the routed slew, so the budget leaves 15% of the limit for it (run
+eco-04). Load count alone is not enough, because a net with few loads can
+hang from a weak buffer on a long trunk. In the derivative's layout the
+leaf's net with the fewest loads is driven by a BUFx2 over 63 um of trunk to
+five tree buffers, and with all 16 flags on it 30 pins broke the slew limit.
+
 The patch is built by query rather than copied from the resynthesized
 netlist, whose cones of the hist2 write data and of the ring read data reach
 back into the accumulators and the whole register read multiplexer. The

@@ -152,3 +152,5 @@ signoff-12,fec_stats_compact,sign-off,39.7,0.0,10.9,0,0,1618.8,6d31532
 signoff-12,fec_slice_1200,sign-off,27.8,0.0,11.2,0,0,6578.4,feea2a9
 signoff-12,fec_stats_1200,sign-off,36.4,0.0,10.8,0,0,1616.5,feea2a9
 signoff-12,fec_stats_1200_eco,sign-off,25.3,0.0,10.7,0,0,1616.5,feea2a9
+eco-04,fec_stats_compact_eco,sign-off (--only),34.9,0.0,1.7,-,-,-,feea2a9
+eco-04,fec_stats_compact_eco,sign-off (--only),34.3,0.0,5.6,-,-,-,7b7045f
