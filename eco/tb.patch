@@ -1,8 +1,8 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index 6ab84c7..3151f0c 100644
+index d0305bd..872052d 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
-@@ -2023,8 +2023,8 @@ module dunite_fec_tb;
+@@ -2029,8 +2029,8 @@ module dunite_fec_tb;
  
    // A hist2 word preset 12 below full scale in the current interval, then
    // two codewords of 10 bit errors each on its lane. The first leaves it 2
@@ -13,7 +13,7 @@ index 6ab84c7..3151f0c 100644
    task automatic hist2_full_scale();
      localparam int LANE = 14;
      logic [63:0] word;
-@@ -2049,14 +2049,267 @@ module dunite_fec_tb;
+@@ -2055,14 +2055,267 @@ module dunite_fec_tb;
  
      send_lane_errors(lanes, values, "hist2 count past full scale");
      ring.read_word(STOP_STATS, hist_address(2, current, LANE), word);
@@ -283,15 +283,15 @@ index 6ab84c7..3151f0c 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -3854,6 +4107,7 @@ module dunite_fec_tb;
+@@ -3770,6 +4023,7 @@ module dunite_fec_tb;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
-       "repair":    limit_us = 2000.0;
+       "repair":    limit_us = 2500.0;
 +      "saturation": limit_us = 400.0;
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -3941,4 +4195,12 @@ module dunite_fec_tb;
+@@ -3857,4 +4111,12 @@ module dunite_fec_tb;
      end
    end
  
@@ -318,10 +318,10 @@ index efaccb1..8bb5d8b 100644
  
    // Slice registers
 diff --git a/tb/tb_summary_monitor.sv b/tb/tb_summary_monitor.sv
-index a2deaa8..00b1290 100644
+index feb54d4..268c1c6 100644
 --- a/tb/tb_summary_monitor.sv
 +++ b/tb/tb_summary_monitor.sv
-@@ -48,6 +48,7 @@ module tb_summary_monitor
+@@ -46,6 +46,7 @@ module tb_summary_monitor
    int          advance_deadline  = -1;
  
    longint      histogram[HIST_SRAMS][INTERVALS][BINS];
@@ -329,7 +329,7 @@ index a2deaa8..00b1290 100644
    longint      dropped_histogram[HIST_SRAMS][INTERVALS][BINS];
    bit          defined[INTERVALS];
    int          decoded_in[INTERVALS];
-@@ -95,10 +96,15 @@ module tb_summary_monitor
+@@ -93,10 +94,15 @@ module tb_summary_monitor
      end
    endfunction
  
@@ -345,7 +345,7 @@ index a2deaa8..00b1290 100644
      seen_summary      = 1'b0;
      last_summary      = -1;
      ab_select         = 1'b0;
-@@ -208,6 +214,12 @@ module tb_summary_monitor
+@@ -205,6 +211,12 @@ module tb_summary_monitor
        for (int b = 0; b < BINS; b++) begin
          if (into_dropped) begin
            dropped_histogram[s][iv][b] += add[s][b];
