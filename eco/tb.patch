@@ -1,5 +1,5 @@
 diff --git a/tb/dunite_fec_tb.sv b/tb/dunite_fec_tb.sv
-index d0305bd..872052d 100644
+index b855404..2d7a845 100644
 --- a/tb/dunite_fec_tb.sv
 +++ b/tb/dunite_fec_tb.sv
 @@ -2029,8 +2029,8 @@ module dunite_fec_tb;
@@ -283,15 +283,15 @@ index d0305bd..872052d 100644
    // --------------------------------------------------------------------------
    // Run: resets
    // --------------------------------------------------------------------------
-@@ -3770,6 +4023,7 @@ module dunite_fec_tb;
+@@ -3777,6 +4030,7 @@ module dunite_fec_tb;
        "ring":      limit_us = 800.0;
        "resets":    limit_us = 1500.0;
-       "repair":    limit_us = 2500.0;
+       "repair":    limit_us = 2000.0;
 +      "saturation": limit_us = 400.0;
        default: begin
          limit_us = 0.0;
          fail($sformatf("unknown run %s", test_name));
-@@ -3857,4 +4111,12 @@ module dunite_fec_tb;
+@@ -3864,4 +4118,12 @@ module dunite_fec_tb;
      end
    end
  
