@@ -148,7 +148,7 @@ ring_clk cycles, which the runs have to budget for.
        printed as FIGURE isolated_codewords. At the end each slice's seven
        slots hold its last seven codewords, unheld. frz_seq is the seq of
        the last summary with no cause enabled too, so the slots of the last
-       seven codewords are in DONE_WAIT and the others FREE. The RTL of
+       three codewords are in DONE_WAIT and the others FREE. The RTL of
        cf12c33, which decided every accepted codeword at once while no cause
        could fire, fails this check.
      - passes
@@ -162,9 +162,10 @@ ring_clk cycles, which the runs have to budget for.
        codewords back to back that take every slot, then 64 codewords cut
        after one beat and one full codeword, all with INTERVAL_LENGTH 1 and
        cause 0 enabled at TH_SYMBOLS = 31, which no codeword reaches. A slot
-       is then kept until the summary of a seq 7 past its own, and exactly
-       the last 65 codewords must be dropped, their summaries in order
-       behind the decoded ones.
+       is then kept until the summary of a seq 3 past its own, which came
+       about 620 cycles after the first of the 28 started, against 541
+       cycles for the last start. Exactly the last 65 codewords must be
+       dropped, their summaries in order behind the decoded ones.
      - passes
    * - +test=trigger
      - Each cause at and around its threshold. trig_fire with sum_valid, one
@@ -172,20 +173,25 @@ ring_clk cycles, which the runs have to budget for.
        codewords read back over the ring and compared with codewords.hex.
        Freeze and release while the slices are idle, a trigger late in a
        back-to-back run and releases at a range of phases around a trigger.
-       The codewords dropped during a capture at the nominal rate and at 95%
-       of it are printed as FIGURE capture_dropped_at_nominal_rate. In a
-       fresh interval, cause 2 on a codeword with a single error, and no
+       Every capture requires the decoded codewords of its window
+       W = [T - 3, T + 8] held. The capture after a pause sends eight
+       codewords after its trigger, and the back-to-back capture requires
+       those of its window that were not dropped. The capture at the nominal rate
+       requires all twelve and may drop no codeword, also in the cycles in
+       which its freeze acts. Its drops are printed as FIGURE
+       capture_dropped_at_nominal_rate. Before the window moved, a drop by a
+       start within 40 cycles of the trigger's summary was allowed there. In
+       a fresh interval, cause 2 on a codeword with a single error, and no
        second firing on the single-error codeword after it. Sixteen
-       captures five seqs apart, which put frz_seq at every value modulo 16,
-       each with the held slots of all slices read and all twelve codewords
-       of the window required. With the input quiet every slot's state must
-       be exactly the one that the slices' rule gives. A held slot is HELD,
-       a slot with an accepted result is in DONE_WAIT until frz_seq is 7 to
-       32,767 past its seq, and every other slot is FREE. The bench takes
-       frz_seq as the latest summary's seq while a cause can fire, and as
-       15 past the next seq of the merge while none can. The capture at the
-       nominal rate drops no codeword but one that starts as the freeze
-       acts.
+       captures nine seqs apart, which put frz_seq at every value modulo 16,
+       each with eight codewords after its trigger, the held slots of all
+       slices read and all twelve codewords of the window required. The
+       three before each trigger are the last three of the window before,
+       released. With the input quiet every slot's state must be exactly
+       the one that the slices' rule gives. A held slot is HELD, a slot with
+       an accepted result is in DONE_WAIT until frz_seq is 3 to 32,767 past
+       its seq, and every other slot is FREE. The bench takes frz_seq as the
+       latest summary's seq whether a cause can fire or not.
      - passes
    * - +test=intervals
      - Automatic and requested advances under traffic, with the sum of k
@@ -218,7 +224,7 @@ ring_clk cycles, which the runs have to budget for.
        script.
      - passes
    * - +test=repair
-     - Nine cases, each after a core reset, which +case=NAME runs alone.
+     - Ten cases, each after a core reset, which +case=NAME runs alone.
        delay and flood start a codeword in every cycle for 2,400 and 34,000
        cycles, each cut short after one beat by the next, and end with a
        clean codeword whose other 16 beats follow 32 cycles after its start.
@@ -229,15 +235,22 @@ ring_clk cycles, which the runs have to budget for.
        full codewords one every 17 cycles, with 0 to 10 errors and 15 from
        seq 16 on, until one triggers on TH_SYMBOLS = 15, with INTERVAL_LENGTH
        1 and then 2. second_capture has eight trials of a capture, a release
-       once the summary of the second window's first seq has left, and a
-       second trigger 12 to 18 seqs after the first, with gaps of 6 to 9
-       cycles. cut sends twelve codewords 300 cycles apart, an uncorrectable
-       one and at once 36 to 47 codewords of 1 to 3 beats, each cut short by
-       the next start. After each of these captures every decoded codeword
-       of the window is held in a slot of its slice, and the low halves of
-       its rows read back over the ring equal what was sent, in row 0 and
-       one more, and in every row for the window's oldest codeword of each
-       slice in back_to_back and cut. In cut the
+       once the summary of the seq 7 before the second trigger has left, and
+       a second trigger 12 to 18 seqs after the first, with gaps of 6 to 9
+       cycles. Before the window moved, that summary was the one of the
+       second window's first seq. The summary of T - 3 leaves only about 75
+       cycles before T's, less than the release needs, so the release is now
+       written four seqs ahead of the window. cut sends twelve codewords 300
+       cycles apart, an uncorrectable one, four more at once and then 36 to
+       47 codewords of 1 to 3 beats, each cut short by the next start. The
+       four after the trigger keep eight decoded codewords in its window
+       while the run goes on, as many as the old window held before the
+       trigger, and all eight must be decoded. After each of these captures
+       every decoded codeword of W = [T - 3, T + 8] is held in a slot of its
+       slice, and the low halves of its rows read back over the ring equal
+       what was sent, in row 0 and one more, and in every row for the
+       window's oldest codeword of each slice (T - 3 to T) in back_to_back
+       and cut. In cut the
        slots of seqs 0 to 3, free before the run, also keep their content,
        because the run takes one slot in each slice. In back_to_back every
        word of hist0 and bin 0 of hist3 is read for each completed interval
@@ -253,7 +266,7 @@ ring_clk cycles, which the runs have to budget for.
        to 200 cycles after the start of a seq T of 80 to 100. T to T + 7 are
        uncorrectable, and the first of them decoded must trigger. At this
        load T to T + 3 can all be dropped, so T and T + 4 are each held back
-       until the summary of the seq 21 before them. At most six codewords
+       until the summary of the seq 21 before them. At most five codewords
        of their slice are then undecided, and both must be decoded, so every
        trial captures on T. T stops before its last beat until the write
        has completed (16 ring_clk cycles after its answer), and must not be
@@ -282,27 +295,31 @@ ring_clk cycles, which the runs have to budget for.
        to 10 errors and eight with 15 from seq 90, the first decoded of
        which triggers on TH_SYMBOLS = 15, with INTERVAL_LENGTH 0. The bench
        rebuilds each slice's slots from its pins. A decoded codeword holds
-       its slot from its start until the summary of the seq 7 past it,
-       unless the capture holds it. A start's choice is made on the edge
-       that ends the fourth cycle after its start beat at the top's pins,
-       and a summary decides on the edge that ends its cycle at the sum
-       port. In
-       the settled capture a start with no FREE slot takes the slot of the
-       oldest unheld codeword not yet decided, which is certainly in
-       DONE_WAIT once its own summary has left. A codeword dropped with
-       such a slot or a FREE one open at its choice edge fails, but on the
-       freeze's own three edges, and so does a decoded one outside a settled
-       capture that had none. The case then has 34 short trials of 64 such
+       its slot from its start until the summary of the seq 3 past it, and
+       until the release if the capture holds it. A start's choice is made
+       on the edge that ends the fourth cycle after its start beat at the
+       top's pins, and a summary decides on the edge that ends its cycle at
+       the sum port. A start with no FREE slot is dropped, during a capture
+       as at any other time. A codeword dropped with a FREE slot open at its
+       choice edge fails, but on the freeze's own edges, and so does a
+       decoded one that had none. Before the settled-capture rule was
+       removed, such a decoded codeword was allowed during a capture when
+       an unheld undecided slot was open, and the rebuild named that
+       codeword as given up. The case then has 34 short trials of 64 such
        codewords from empty slots with the same settings and no capture,
        checked in the same way. Their slots first run full near seq 50, and
        a gap of 0 to 33 cycles, one more in each trial, before seq 44 moves
        the starts there against the decisions over two codeword times. The
        case needs at least one start whose only open slots were decided on
        its choice edge. With the simulator's seeds 1 and 2 the full repair
-       run had 11 and 20 such starts, against 1 and 4 without the short
-       trials. The RTL of cf12c33,
-       which put such a slot into the choice one edge later, drops those
-       starts and fails.
+       run had 11 and 20 such starts on the RTL of 6d31532, against 1 and 4
+       without the short trials, and 4 and 5 on the RTL of 2308d0d, whose
+       slots turn over after three summaries instead of seven. The RTL of
+       cf12c33, which put such a slot into the choice one edge later, drops
+       those starts and fails. A scratch copy of the slot unit of 19f464e
+       with only its window and decision changed to those of 2308d0d, which
+       keeps the settled-capture rule, fails the case at its first capture
+       (seq 148 took a slot at slice 0 with none free, simulator seed 1).
 
        freeze_drop sends codewords at the nominal rate, each with 15 errors,
        with INTERVAL_LENGTH 16 and TH_SYMBOLS 15, so that every summary
@@ -311,24 +328,61 @@ ring_clk cycles, which the runs have to budget for.
        freezes again. The codewords of each round have 0 to 7 of their
        errors in positions 536 to 543, which delays their summaries by as
        many cycles, so the freezes meet starts in each of their first
-       cycles. No codeword may be dropped. Each window is held but for the
-       codewords before the trigger whose slots the capture before gave up
-       under the settled-capture rule, which the rebuild of the slots names
-       and which must then be gone from every slot. The rebuild takes the
-       oldest slot by entry into DONE_WAIT, where a held slot enters again
-       as the youngest at its release. A release reaches the slices between
-       two summaries, so a choice edge between them splits the rebuild into
-       two orders of events, and the slots read after each freeze keep the
-       orders that they match. A window that matches no order fails. The
-       rebuild used to follow one order only and to give up the first
-       codeword in start order, and seq 1410 failed at 1.2 GHz on the second
-       stepping's sources (Verilator and the simulator's seed 1). The RTL
-       of cf12c33 drops a start in the cycle of a freeze and fails.
-     - passes on the RTL of 6d31532 and on the second stepping's sources,
-       each with the simulator's seeds 1 to 3 at period_ns 1.0 and 0.833.
-       Before T was held open, seed 1 at period_ns 0.833 on the second
-       stepping's sources failed in the enable trial 200 cycles after the
-       start of seq 89. Its TRIG_ENABLE write completed after that seq's
+       cycles. No codeword may be dropped. Once the summary of T + 8 has
+       left, all twelve codewords of each window must be decoded and held.
+       Before the settled-capture rule was removed, the codewords before the
+       trigger whose slots the capture before had given up were excused,
+       and had to be gone from every slot. At the end the slots are rebuilt
+       as in the choice case. A release reaches the slices between two
+       summaries, so a choice edge between them splits the rebuild into two
+       orders of events, one with the release come and one without, and the
+       starts and drops after it keep the orders that allow them. The RTL of
+       cf12c33 drops a start in the cycle of a freeze and fails. The scratch
+       copy of 19f464e's slot unit with the new window passes this case
+       (simulator, seed 1), because at the nominal rate its give-ups took no
+       codeword that a later window needed.
+
+       late_release sends codewords with cause 1 enabled and INTERVAL_LENGTH
+       0. An uncorrectable codeword (seq 16) starts a capture, and a second
+       one, T, starts 1,500 to 3,000 cycles later, in steps of 300 over six
+       trials. RELEASE is written after T's start, so that the release
+       reaches fec_stats while T is decoded and T's summary freezes again.
+       In the first six trials the codewords come at the nominal rate, one
+       every 25.6 cycles, and every correctable one has 15 errors. No
+       codeword may be dropped, and all twelve codewords of [T - 3, T + 8]
+       must be held, each read back in row 0 and one more and T - 3 to T in
+       every row. The write is issued 0 to 80 cycles after T's start, in
+       steps of 16. The release acts about 100 ns after the write is issued
+       and T's summary left 242 cycles after its start in every trial, so a
+       write later than about 100 cycles would land after that summary at
+       period_ns 0.833. In six more trials the codewords come back to back,
+       one every 17 cycles with 0 to 10 errors, drops are allowed and every
+       decoded codeword of the window must be held. There the write comes 80
+       to 180 cycles after T's start, in steps of 20, so that the release
+       lands near the trigger's summary, and four uncorrectable codewords
+       stand for the first trigger and eight from T for the second. The
+       capture read back from TRIG_STATUS must be of the first decoded one
+       of them summarized after the release acted, which is no earlier than
+       the write's nine bytes and no later than 16 ring_clk cycles after its
+       answer. On 19f464e the case fails at its first trial, where the slots
+       of T - 7 to T - 4 are held and T + 5 to T + 8 are not. Besides that,
+       with the simulator's seeds 1 to 3 at period_ns 1.0 and 0.833, 19f464e
+       lost a decoded codeword of [T - 3, T + 4] from every slot in 11 of the
+       36 back-to-back trials (T - 3 in nine of them, T - 2 or T - 1 in the
+       others) and one of [T - 7, T - 4] in 23. It lost none in the 36
+       nominal-rate trials. There the release lands 80 to 180 cycles before
+       T's summary, and a give-up of T - 7 needs the release to land after
+       the choice edge of T + 9, 8 cycles before that summary. The scratch
+       copy of 19f464e's slot unit with the new window fails the case too,
+       in the back-to-back trial at 2,700 cycles (seq 172, T - 3, not held,
+       simulator seed 1).
+     - passes on the RTL of 2308d0d and on the second stepping's sources,
+       each with the simulator's seeds 1 to 3 at period_ns 1.0 and 0.833,
+       and in Verilator in the sign-off command's bench check of the base,
+       the grade and the second stepping on commit 08e9b4d. The bench of
+       6d31532 passed the same runs on its own RTL. Before T was held open,
+       seed 1 at period_ns 0.833 on the second stepping's sources failed in
+       the enable trial 200 cycles after the start of seq 89. Its TRIG_ENABLE write completed after that seq's
        summary, so seq 90 triggered.
        Before T + 4 was held back, seed 2 failed in the enable trial 200
        cycles after the start of seq 85, whose four uncorrectable codewords
@@ -1040,11 +1094,27 @@ run against it.
 * The repair's slot rules are checked through SLOT_n over the ring, and
   frz_seq is never observed at the top. That slots wait for the decision
   whatever TRIG_ENABLE holds is checked at the top only by the errors run's
-  slot states, and the settled capture's use of an undecided slot by the
-  nominal-rate capture's absence of drops, the freeze_drop case's slot
-  rebuild and the protect run of fec_slice_tb. There, the slot that the new
-  start takes is also the one that release 1.4's RTL would take, so only
-  the run's DONE_WAIT and drop checks fail on that RTL.
+  slot states. That a start with no FREE slot is dropped during a capture,
+  and never takes an undecided slot, is checked by the slot rebuild of the
+  choice and freeze_drop cases and by the windows of late_release. The
+  rebuild counts the FREE slots of each slice but no longer follows which
+  of them a start takes, since every FREE slot's codeword is decided and
+  lies in no later window. The slots that it allows are not compared with
+  the slots read over the ring.
+* The rebuild does not judge a drop whose choice edge lies within one edge
+  before and two after a freeze, whatever slot the start would have taken.
+  The specification allows a drop there only where the slot holds a
+  codeword of the window, and that narrower rule is not checked at the top.
+* At the nominal rate the late_release trials' releases land 80 to 180
+  cycles before T's summary, and 19f464e lost no codeword of
+  [T - 7, T + 4] in them. A give-up of T - 7 there needs the release to land within
+  the 8 cycles between the choice edge of T + 9 and T's summary, which no
+  fixed write time reaches at both core periods. The give-up rule is
+  caught by the back-to-back trials and the choice case alone.
+* second_capture writes its release four seqs ahead of the second window,
+  because the ring takes longer than the three codeword times between the
+  summaries of T - 3 and T. The codewords of the window before T are then
+  still decoding when the release acts.
 * The back-to-back case of the repair run checks each completed interval's
   decoded count against the monitor's, which counts the same summaries, so
   that sum adds no independent check to the word-by-word comparison.
@@ -1063,8 +1133,18 @@ run against it.
   only on a copy of the present RTL with its own drop condition taken out,
   which is not kept in the repository. The choice and freeze runs check
   exact cycles against one slice alone and are not repeated at the top.
-* The total time of the top's runs is not measured against the plan's
-  40 seconds. The repair run adds about 11 seconds under Verilator.
+* The top's runs exceed the plan's 40 seconds. The sign-off command's
+  bench check of commit 08e9b4d reported 56 s for all runs of the base,
+  65 s for the grade and 68 s for the second stepping, of which the
+  repair run took 39 to 49 s. The changes to the window and the
+  late_release case raised the repair run's simulated time at period_ns
+  1.0 from 1.10 ms (the bench of 2308d0d on 19f464e) to 1.39 ms
+  (simulator, seed 1). The runs of the bench of 2308d0d were not timed in
+  Verilator.
+* fec_slice_tb still holds the window [T - 7, T + 4], the decision 7 seqs
+  on and the settled-capture rule. On 2308d0d its window, burst, protect,
+  choice and freeze runs fail (simulator, seed 1), so the mutants and
+  coverage checks of fec_slice, which run it, fail until it is changed.
 
 
 4 Sign-off
