@@ -496,6 +496,46 @@ frz_valid or the next is dropped beside a FREE slot of decided content
        content.
      - passes in the simulator, not yet run in Verilator
 
+   * - +test=wrap
+     - Slot states against a frz_seq that moves by more than half the seq
+       range. The bench moves it with the records of codewords cut short after
+       one beat, to 3 past each record taken, so the slice's own seqs keep
+       their order and each step opens the root gate as traffic would. In the
+       long capture a freeze at s + 15 holds s + 12, s + 16 and s + 20, which
+       stay HELD while 10,000 such codewords take frz_seq from s + 23 to
+       s + 40,023. At the release all seven slots must be FREE, the three
+       released ones without valid content, and seven whole codewords then
+       start 26 cycles apart. Each must be decoded and wait in DONE_WAIT, with
+       none dropped. After a core reset p and p + 4 are left FREE with their
+       content while 16,382 codewords cut short take frz_seq round the range.
+       SLOT_n must show each valid at 32,767 past and not valid at 32,768. For
+       p + 4, frz_seq reaches 32,768 past 200 cycles after cw_wake falls and
+       200 cycles before two reads of its slot, and only the second read is
+       judged, because the first opens the gate. Five new codewords from p then
+       wait in DONE_WAIT, a freeze at p + 1 has the window p - 2 to p + 9, and
+       X starts in the cycle after frz_valid with the slot of the old p first
+       in the choice. X must take that slot and not be dropped, and exactly the
+       new p, p + 4 and p + 8 must be held, with their content as sent. Every
+       result is compared, and the counters are read after the long capture and
+       again at the end. No whole codeword is decoded while frz_seq makes its
+       long moves. A held slot records its decision on an edge of the gated
+       clock, and in a copy of the run in which frz_seq moved 40,000 seqs in
+       steps of 1,000 with cw_wake low and s + 20 still undecided, that slot
+       went back to DONE_WAIT at the release. At the top every fourth seq is
+       the slice's own (specification, section 4.1), so its codewords and
+       records open the gate while frz_seq passes through the decided range. No
+       run tests a held slot whose whole decided range passes with the gate
+       closed.
+     - passes on the RTL of ccf7366 with the simulator's seeds 1 to 3 at
+       period_ns 1.0 and 0.833, and in Verilator in the sign-off coverage
+       check, with that build also run at period_ns 0.833 (seed 2) and with
+       seed 3. With slice_slots of 2308d0d in its place each case fails in the
+       simulator (seed 1). The slots of s + 12 to s + 20 return to DONE_WAIT at
+       the release and the last three of the seven codewords are dropped, p
+       still reads valid at 32,768 past, and the old p and p + 4 are held
+       beside the new p, p + 4 and p + 8, with X dropped. That RTL was not run
+       in Verilator.
+
 3.2 Start of a run
 ------------------
 
