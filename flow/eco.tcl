@@ -253,6 +253,31 @@ if {[info exists port_clock_tolerance] && !$metal_only} {
     }
 }
 
+# ============================================================================
+# Scan enable
+# ============================================================================
+
+# The router's timer gives scan_en, held by case analysis, no transition, so
+# repair never sees the slew of its tree. Where a level asks for it, the
+# tree's limits are repaired here with the case lifted, and the constraints
+# are read again after it.
+if {[info exists repair_scan_enable] && $repair_scan_enable && !$metal_only} {
+    unset_case_analysis [get_ports scan_en]
+    set free [violation_counts]
+    puts "scan_en free: limit violations [lindex $free 4]"
+    if {[lindex $free 4] > 0} {
+        repair_routed_timing \
+            -setup_margin $eco_setup_margin \
+            -hold_margin  $eco_hold_margin \
+            -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        set free [violation_counts]
+        puts "scan_en free after repair: limit violations [lindex $free 4]"
+    }
+    read_constraints
+    port_budgets
+}
+
 set before [violation_counts]
 puts "before: setup [lindex $before 0] ps (total [lindex $before 1]), hold [lindex $before 2] ps (total [lindex $before 3]), limit violations [lindex $before 4]"
 

@@ -55,3 +55,12 @@ set grid_edge_straps {
 # A register of the trial placement beyond reach of the grid's clusters
 # gets a cluster of its own, since the channels hold lone registers.
 set spare_reach_fill 1
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Repair rebuilt the scan-enable tree without its slew, which the router's
+# timer does not see under case analysis, and left 47 enable pins on a BUFx2
+# at 0.40 ns. The routed stage repairs the tree's limits with scan_en free.
+set repair_scan_enable 1
