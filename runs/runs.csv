@@ -154,3 +154,4 @@ signoff-12,fec_stats_1200,sign-off,36.4,0.0,10.8,0,0,1616.5,feea2a9
 signoff-12,fec_stats_1200_eco,sign-off,25.3,0.0,10.7,0,0,1616.5,feea2a9
 eco-04,fec_stats_compact_eco,sign-off (--only),34.9,0.0,1.7,-,-,-,feea2a9
 eco-04,fec_stats_compact_eco,sign-off (--only),34.3,0.0,5.6,-,-,-,7b7045f
+scan-01,dunite_fec_compact,sign-off (--only),64.9,0.0,6.3,-,-,-,49d61fa
