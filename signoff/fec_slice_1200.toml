@@ -134,11 +134,11 @@ reason = "read data held on clk until the next request, read on the ring side be
 
 # Result streams compared entry by entry with the model's decode, res_ready
 # held low for longer than fec_stats ever holds it, and slot protection
-# against frz_seq across captures and cut-short bursts
+# against frz_seq across captures, cut-short bursts and aborts at a freeze
 [[extra_bench]]
 top      = "fec_slice_tb"
 files    = ["tb/tb_fec_pkg.sv", "tb/tb_ring_master.sv", "tb/fec_slice_tb.sv"]
-plusargs = ["+test=results", "+test=backlog", "+test=framing", "+test=window", "+test=burst", "+test=protect", "+test=choice", "+test=freeze"]
+plusargs = ["+test=results", "+test=backlog", "+test=framing", "+test=window", "+test=burst", "+test=protect", "+test=choice", "+test=freeze", "+test=abort"]
 
 # ============================================================================
 # Power
