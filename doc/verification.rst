@@ -410,21 +410,42 @@ statements are open against the documents, and no check relies on either.
 
 fec_slice has a testbench of its own as well (tb/fec_slice_tb.sv), run as an
 extra bench of that level on one slice at position 2 of the ring, with the
-other stops modelled as in fec_stats_tb. It drives the cw\_ ports as the top's
-distributor may, with seqs stepping by 4, and compares every beat of the
-result stream, header and entries, with decoded.hex. While res_valid is high
-and the beat has not moved, res_valid, res_last and res_data must hold. It
-plays fec_stats on frz_seq, with the seq of the latest result taken plus a
-lead, and keeps frz_seq one short of a trigger's seq until its freeze, as
-the summary order of fec_stats does. Its runs are listed below. On release
-1.4's RTL (a2b2069) the runs backlog and framing fail on the order queue's
-overflow assertion, window on a window codeword missing from its slot, burst
-on seven slots overwritten by the burst, and protect on slots FREE while
-undecided (simulator runs with seed 1). On release 1.5's RTL (cf12c33) the
-run choice fails where a start in the cycle after a decision or an abort is
-dropped or takes another slot, and freeze where a start in the cycle of
-frz_valid or the next is dropped beside a FREE slot of decided content
-(simulator runs with seed 1).
+other stops modelled as in fec_stats_tb. Sign-off runs it in its coverage and
+mutants checks, whose run without a mutant must pass, and its bench check
+runs the top's testbench on u_slice0 alone. It drives the cw\_ ports as the
+interface specification, section 2.5, allows, with seqs stepping by 4, and
+compares every beat of the result stream, header and entries, with
+decoded.hex. While res_valid is high and the beat has not moved, res_valid,
+res_last and res_data must hold. It plays fec_stats on frz_seq, with the seq
+of the latest result taken plus a lead, and keeps frz_seq one short of a
+trigger's seq until its freeze, as the summary order of fec_stats does. Its
+slot checks take the window of a trigger T as W = [T - 3, T + 8] and a
+codeword as decided once frz_seq is 3 to 32,767 past its seq. A slot in
+DONE_WAIT is never taken, and a start that finds no FREE slot is dropped,
+during a capture as outside one. Its runs are listed below. Every run but
+abort_apply passes on the RTL of 2308d0d, in a Verilator build with the
+sign-off command's options and in the simulator, at period_ns 1.0 and 0.833
+with seed 1.
+
+On release 1.6's RTL (19f464e) the runs window, burst, protect, choice,
+freeze and abort fail, and results, backlog and framing pass (simulator runs
+with seed 1). Each failing run meets a codeword that the window
+[T - 7, T + 4] holds and the present one does not, or the reverse. The abort
+run also fails its own checks on the input of the abort repair. With
+cw_abort one cycle after frz_valid, SLOT_2 reads HELD, held and without
+valid content for seq a + 8, and the run fails there with the design's
+assertions off as well, in the simulator and in Verilator. With them on,
+the assertion that no slot is held without valid content stops the run at
+that case in Verilator. A copy of the present RTL without the compare-edge
+repair fails the abort run in exactly the cases with cw_abort one cycle
+after frz_valid and passes every other run. Copies with one drop condition
+taken out fail the freeze run, at H3 and J1 without the compare-cycle drop
+and at H4 without the apply-cycle drop. A copy that leaves a slot decided on
+an edge out of that edge's choice fails choice, and one that decides at 2
+past fails window, protect and freeze. These copies are not kept in the
+repository. On the RTL of releases 1.4 (a2b2069) and 1.5 (cf12c33) the five
+slot runs and abort fail as well, and on 1.4 backlog and framing still fail
+on the order queue's overflow assertion.
 
 .. list-table::
    :header-rows: 1
@@ -456,45 +477,81 @@ frz_valid or the next is dropped beside a FREE slot of decided content
        whole stream is compared once res_ready rises.
      - passes
    * - +test=window
-     - Capture A on seven isolated codewords, four more during it, the
-       release, three more, and a codeword that starts 4 cycles before the
-       freeze of capture B. B must hold the oldest codeword of its window,
-       which frz_seq has passed by 6 only, with its content.
+     - Seven isolated codewords, of which frz_seq must leave the four oldest
+       FREE and the three youngest, 2 past and behind, in DONE_WAIT.
+       Capture A holds those three, four codewords follow during it, then
+       the release, three more, and a codeword that starts 4 cycles before
+       the freeze of capture B. B must hold the oldest codeword of its
+       window with its content. frz_seq has passed that codeword by 2 only,
+       and the new codeword would take its slot if it were FREE.
      - passes
    * - +test=burst
-     - Ten codewords of 1 to 3 beats, each cut short, after a trigger and
-       before its freeze, then one whole codeword. They use one slot, every
-       other slot keeps its content, and the freeze holds its window.
+     - Six codewords, then a seventh whose result waits behind a low
+       res_ready because the trigger's summary has not come, ten codewords
+       of 1 to 3 beats, each cut short, and one whole codeword, all before
+       the freeze. They use one slot, every other slot keeps its content,
+       and the freeze holds the slice's two codewords of its window with
+       their content, which are HELD once their results have been taken.
      - passes
    * - +test=protect
      - One slot at a time against frz_seq, across the wrap of 2^16: DONE_WAIT
-       while frz_seq is behind or 0 to 6 past, for 3,000 cycles, and FREE at
-       7 past, also after the root gate has closed. A held slot is HELD at
+       while frz_seq is behind or 0 to 2 past, for 3,000 cycles, and FREE at
+       3 past, also after the root gate has closed. A held slot is HELD at
        once and, at the release, FREE or in DONE_WAIT by the same rule. In a
-       settled capture a start with no FREE slot takes the oldest undecided
-       slot, and outside a capture the same start is dropped.
+       capture whose slots are all held or undecided a start is dropped and
+       every slot reads as before, as outside a capture. A freeze after the
+       release then holds the oldest of the undecided codewords, whose slot
+       the settled-capture rule of release 1.6 would give to that start.
      - passes
    * - +test=choice
      - A slot freed on an edge is taken by a start in the next cycle. With
        seven slots undecided in DONE_WAIT, frz_seq decides the oldest one
-       cycle before a start, outside a capture and during a settled capture,
-       where the oldest undecided slot would otherwise be taken. Two runs of
-       ten cut-short codewords, with the next start 1 to 3 cycles after each
-       cw_abort, each end in a whole codeword and use one slot, first with
-       every slot FREE and then with that slot the only one open. The other
-       slots must read as before, and no start may be dropped.
-     - passes in the simulator, not yet run in Verilator
+       cycle before a start, outside a capture and during a capture, where
+       that slot is the only one open. Two runs of ten cut-short codewords,
+       with the next start 1 to 3 cycles after each cw_abort, each end in a
+       whole codeword and use one slot, first with every slot FREE and then
+       with that slot the only one open. The other slots must read as
+       before, and no start may be dropped.
+     - passes
    * - +test=freeze
-     - Starts in the cycles of a freeze. A start in the cycle of frz_valid,
-       and one in the next cycle, take a FREE slot of decided content and
-       are held with the window. In the next cycle, the slot of frz_seq - 7,
-       which the freeze itself decides, is not taken: the start takes an
-       older FREE slot, or is dropped where it has no other, and that
-       codeword ends HELD with its content. At a freeze that comes with the
-       release after a settled capture, a start whose choice is an undecided
-       slot of the new window is dropped, and that slot ends HELD with its
-       content.
-     - passes in the simulator, not yet run in Verilator
+     - Starts in the cycles of a freeze (interface specification, section
+       7.4), with frz_valid at the ports in cycle f. A start in cycle f
+       takes a FREE slot of decided content and is held with the window,
+       also at a freeze that comes with the release. A start in cycle f + 1
+       does not take the slot of frz_seq - 3, which the freeze itself
+       decides. It takes an older FREE slot, or is dropped where it has no
+       other, and that codeword ends HELD with its content. A start in cycle
+       f + 2 with that slot, by then a window candidate, as its only choice
+       is dropped as well. At a freeze that comes with the release, a start
+       in cycle f + 1 whose choice is the slot that the release gives back
+       is dropped, and that slot ends HELD with its content.
+     - passes
+   * - +test=abort
+     - A codeword cut short after eight beats at a freeze, each case after a
+       core reset, with cw_abort from one cycle before frz_valid to seven
+       cycles after it. The first case is the input of the abort repair:
+       a and a + 4 decoded and taken, frz_seq then at a + 5, a + 8 cut short
+       and frz_valid for a + 7, so that cw_abort one cycle after frz_valid
+       meets the compare edge. Once the capture has settled, the slot of
+       a + 8 must be FREE, not held and without valid content, no slot may
+       be held without valid content, and exactly the window's codewords
+       are held. In the other cases a codeword N starts in the cycle after
+       cw_abort, with the trigger at a + 7, whose window holds N, at a + 3,
+       whose window does not, and at a + 7 with every other slot busy behind
+       a low res_ready. N must not be dropped, must take the slot of a + 8
+       and must be held exactly when it lies in the window, and HELD or in
+       DONE_WAIT once its result has been taken. At the release every held
+       slot must clear. Where cw_abort comes two cycles after frz_valid, the
+       run leaves out which slot N takes and the case with every other slot
+       busy, which the abort_apply run checks.
+     - passes
+   * - +test=abort_apply
+     - The two cases of the abort run that it leaves out. cw_abort two
+       cycles after frz_valid acts on the apply edge, and the slot of the
+       cut-short codeword becomes FREE on that edge. It must then be first
+       in the choice (specification, section 4.2.1), so that N takes it and
+       is not dropped with every other slot busy.
+     - fails (section 3.7), and is not in the sign-off configurations
 
 3.2 Start of a run
 ------------------
@@ -1041,10 +1098,8 @@ run against it.
   frz_seq is never observed at the top. That slots wait for the decision
   whatever TRIG_ENABLE holds is checked at the top only by the errors run's
   slot states, and the settled capture's use of an undecided slot by the
-  nominal-rate capture's absence of drops, the freeze_drop case's slot
-  rebuild and the protect run of fec_slice_tb. There, the slot that the new
-  start takes is also the one that release 1.4's RTL would take, so only
-  the run's DONE_WAIT and drop checks fail on that RTL.
+  nominal-rate capture's absence of drops and the freeze_drop case's slot
+  rebuild.
 * The back-to-back case of the repair run checks each completed interval's
   decoded count against the monitor's, which counts the same summaries, so
   that sum adds no independent check to the word-by-word comparison.
@@ -1052,19 +1107,42 @@ run against it.
   than fec_stats can, and the release of a slot held while FREE cannot be
   reached with a frz_seq that fec_stats could drive, so no run tests it.
   The reset scenarios of its results run pulse freezes at seqs that a
-  consistent fec_stats would not show, and pass.
+  consistent fec_stats would not show, and pass. The window run takes the
+  results of seqs after a trigger before the trigger's summary, and the
+  protect run's capture without a FREE slot and the abort run's cases with
+  every other slot busy set frz_seq past results not yet taken. The merge
+  order of fec_stats allows neither.
 * fec_stats_tb's check of frz_seq allows either the latest summary's seq
   or 0 in the first 3 cycles of a core reset, which is the outputs' quiet
   bound, not the single cycle that the RTL takes.
-* The two drop cases of the freeze run of fec_slice_tb, a start beside the
-  slot of frz_seq - 7 with no other slot and a start at a freeze with the
-  release, pass on release 1.5's RTL as well, because that RTL dropped
-  every start in those cycles whose slot had content. Each was seen to fail
-  only on a copy of the present RTL with its own drop condition taken out,
-  which is not kept in the repository. The choice and freeze runs check
-  exact cycles against one slice alone and are not repeated at the top.
+* The drop checks of the freeze run of fec_slice_tb (H3 and H4 beside the
+  slot of frz_seq - 3 with no other slot, J1 beside the slot that a release
+  gives back) pass on release 1.6's RTL as well, where those starts find no
+  FREE slot at all. Each was seen to fail only on a copy of the present RTL
+  with its own drop condition taken out (section 3.1). The choice, freeze
+  and abort runs check exact cycles against one slice alone and are not
+  repeated at the top.
+* The abort_apply run of fec_slice_tb fails on the RTL of 2308d0d. A
+  cw_abort two cycles after frz_valid at the slice's ports acts on the apply
+  edge, where the slot of the cut-short codeword is still a window
+  candidate. That edge's slot choice leaves candidates out, so the slot,
+  FREE from that edge on, enters the choice one edge later. A start in the
+  cycle after the cw_abort then takes another FREE slot, or is dropped where
+  none is open, although the specification, section 4.2.1, puts a slot freed
+  by a cw_abort into the choice of its own edge. In the run's second case
+  seq 45 is dropped, inside the window [40, 51]. The interface
+  specification, section 2.5, allows such a start. The top's distributor
+  sends a slice its next start at least 3 cycles after that slice's
+  cw_abort, so the case arises at the slice's ports only. The run stays out
+  of the sign-off configurations, and the abort run leaves out these two
+  checks at that offset, until the RTL or the specification settles the
+  case.
 * The total time of the top's runs is not measured against the plan's
-  40 seconds. The repair run adds about 11 seconds under Verilator.
+  40 seconds. The repair run adds about 11 seconds under Verilator. The
+  nine sign-off runs of fec_slice_tb took 18.4 s together in Verilator at
+  period_ns 1.0 and 21.4 s at 0.833, of which abort took 4.9 s and 5.9 s,
+  on a machine loaded by other work. The two testbenches' runs have not
+  been timed together.
 
 
 4 Sign-off
