@@ -212,7 +212,7 @@ module slice_slots (
                            (slot_state[n] == STATE_HELD && release_pending);
     assign aborted[n]    = abort_here;
     assign eligible[n]   = (slot_state[n] == STATE_FREE || (expire && !held_end) || abort_here) &&
-                           !(apply && candidate[n]) && !alloc_here;
+                           !(apply && candidate[n] && !abort_here) && !alloc_here;
     assign leaving[n]    = expire;
     assign in_window_now[n] = slot_valid[n] && !abort_here && !stale && in_freeze_window(slot_seq[n], freeze_seq);
 
