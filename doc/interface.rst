@@ -668,7 +668,8 @@ In the second stepping the cases below apply to hist2 as well.
        back, and two cycles after frz_valid it is a slot of the window.
    * - A freeze whose window holds a dropped or cut-short codeword
      - Nothing is held for that codeword, also where the cw_abort comes at
-       the slice's edge that compares the slots with the window.
+       one of the freeze's edges. Its slot is free for a start in the next
+       cycle.
    * - A freeze while the slice's clock gate is closed
      - The freeze is captured on the ungated clock, opens the gate and is acted
        on.

@@ -76,6 +76,8 @@ Release  Commit   Closing run  Content
                                every product implemented again
 1.6      feea2a9  signoff-12   RTL repair of frz_seq, the slot choice and the drops at a
                                freeze, every product implemented again
+1.7      RELEASE  signoff-13   capture window [T - 3, T + 8] and the slots' decision,
+                               every product implemented again
 =======  =======  ===========  ===========================================================
 
 2.2 Release 1.3
@@ -226,6 +228,36 @@ Grade's ECO taps      BUFx4f, for the second stepping's hist2 path         repai
 Testbench             the frz check and run of fec_stats_tb, the choice    verification
                       and freeze runs of fec_slice_tb and the repair       plan
                       run's enable, choice and freeze_drop cases
+====================  ===================================================  ==========
+
+2.6 Release 1.7
+---------------
+
+Release 1.7 changes the capture window so that every decoded codeword of a
+window is held, also for a freeze soon after a release, and a capture at
+the nominal rate drops nothing, and implements every level of the three
+products and both steppings again. The behaviour changes below, and
+everything else of release 1.6 is kept.
+
+====================  ===================================================  ==========
+Item                  Release 1.7                                          Record
+====================  ===================================================  ==========
+Window                [frz_seq - 3, frz_seq + 8], twelve codewords as      repair-03
+                      before
+Decision              3 seqs on, kept until the slot is taken again; a     repair-03
+                      slot in DONE_WAIT is never taken, also during a
+                      capture
+Abort at a freeze     a codeword cut short on the compare edge leaves its  repair-03
+                      slot FREE and not held
+Old FREE content      loses its valid bit once frz_seq is 2^15 past it     repair-03
+Throughput            257.9 Gb/s with 78 of 512 dropped in the workload    repair-03
+                      run at 320 Gb/s offered
+Second stepping       each flag takes a scan-enable net that keeps the     eco-04
+                      slew limit
+Derivative's top      the routed stage repairs the scan-enable tree with   scan-01
+                      scan_en free
+Testbench             the late_release case of the top bench's repair      verification
+                      run, and the abort and wrap runs of fec_slice_tb     plan
 ====================  ===================================================  ==========
 
 3 Sign-off status

@@ -93,8 +93,9 @@ those of 588e1b2 and 0b30ac0 from inputs that the specifications allow in
 which a window lost codewords or a start was dropped beside a free slot (run
 repair-02). Those of 2308d0d come from inputs that the specifications allow
 in which a freeze soon after a release missed a window codeword, or a
-codeword cut short at a freeze left its slot held (run repair-03), and that
-of ccf7366 from the review of that change.
+codeword cut short at a freeze left its slot held (run repair-03), that of
+ccf7366 from the review of that change, and that of ebd57d1 from a failing
+test of the slice's testbench.
 
 =======  ==================  =====================================================
 Commit   Modules             Change and reason
@@ -169,6 +170,11 @@ ccf7366  slice_slots         A slot keeps its decision until it is taken again,
                              to DONE_WAIT at the release for up to 2^15 more, and
                              FREE content never taken again aliased into a window
                              2^16 seqs later (design review, R34 and R35).
+ebd57d1  slice_slots         A slot cut short on the edge that sets a freeze's
+                             held bits is in the writer's choice of that edge
+                             (section 4.2.2). It entered the choice one edge
+                             later, so a start at the slice's ports in the next
+                             cycle could be dropped with that slot free.
 =======  ==================  =====================================================
 
 The throughput of the testbench's workload run went from 248.3 Gb/s to
@@ -460,7 +466,9 @@ cw_start.
 A start in the cycle of frz_valid is never dropped for the freeze. Content
 which may be held is therefore never overwritten. A codeword cut short on the
 edge that compares the slots with W is no candidate, so its slot is FREE and
-not held, as after a cut in any other cycle.
+not held, as after a cut in any other cycle. One cut short on the edge that
+sets the held bits frees its slot on that edge, and the slot is first in
+that edge's choice as after any cut.
 
 During a capture the writer has the slots that are not held, and a codeword
 that finds none of them FREE is dropped. Every decoded codeword of a window
