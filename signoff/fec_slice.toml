@@ -126,7 +126,7 @@ reason = "read data held on clk until the next request, read on the ring side be
 [[extra_bench]]
 top      = "fec_slice_tb"
 files    = ["tb/tb_fec_pkg.sv", "tb/tb_ring_master.sv", "tb/fec_slice_tb.sv"]
-plusargs = ["+test=results", "+test=backlog", "+test=framing", "+test=window", "+test=burst", "+test=protect", "+test=choice", "+test=freeze", "+test=abort", "+test=wrap"]
+plusargs = ["+test=results", "+test=backlog", "+test=framing", "+test=window", "+test=burst", "+test=protect", "+test=choice", "+test=freeze", "+test=abort", "+test=abort_apply", "+test=wrap"]
 
 # ============================================================================
 # Power
