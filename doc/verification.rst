@@ -476,10 +476,11 @@ trigger's seq until its freeze, as the summary order of fec_stats does. Its
 slot checks take the window of a trigger T as W = [T - 3, T + 8] and a
 codeword as decided once frz_seq is 3 to 32,767 past its seq. A slot in
 DONE_WAIT is never taken, and a start that finds no FREE slot is dropped,
-during a capture as outside one. Its runs are listed below. Every run but
-abort_apply passes on the RTL of 2308d0d, in a Verilator build with the
-sign-off command's options and in the simulator, at period_ns 1.0 and 0.833
-with seed 1.
+during a capture as outside one. A FREE slot whose seq frz_seq has passed
+by 2^15 or more must read without valid content. Its runs are listed below.
+Every run passes on the RTL of ebd57d1 in the simulator, at period_ns 1.0
+and 0.833 with seed 1, and in the Verilator build of the sign-off coverage
+check at period_ns 1.0.
 
 On release 1.6's RTL (19f464e) the runs window, burst, protect, choice,
 freeze and abort fail, and results, backlog and framing pass (simulator runs
@@ -517,12 +518,15 @@ on the order queue's overflow assertion.
      - passes
    * - +test=backlog
      - res_ready held low while seven codewords with 15 errors fill the
-       slots and 36,856 more are started and cut short, each of which is
+       slots and 36,956 more are started and cut short, each of which is
        dropped. With up to 4,095 records an entry and none joining the head
        entry (specification, section 4.2.6), they take all 16 entries of the
        order queue without overflowing it. The whole stream is then taken
-       and compared, more codewords follow, and the counters are read.
-       fec_stats never holds res_ready low for this long.
+       and compared. The records taken move frz_seq round the seq range
+       after the seven slots are freed, so each must then read FREE, not
+       held and without valid content, with frz_seq less than 2^15 past it.
+       More codewords follow, and the counters are read. fec_stats never
+       holds res_ready low for this long.
      - passes
    * - +test=framing
      - res_ready held low behind one decoded codeword while 5,000 one-beat
@@ -595,17 +599,18 @@ on the order queue's overflow assertion.
        a low res_ready. N must not be dropped, must take the slot of a + 8
        and must be held exactly when it lies in the window, and HELD or in
        DONE_WAIT once its result has been taken. At the release every held
-       slot must clear. Where cw_abort comes two cycles after frz_valid, the
-       run leaves out which slot N takes and the case with every other slot
-       busy, which the abort_apply run checks.
-     - passes
+       slot must clear.
+     - passes on the RTL of ebd57d1. With slice_slots of ccf7366 in its
+       place the three cases with N and cw_abort two cycles after
+       frz_valid fail (simulator, seed 1).
    * - +test=abort_apply
-     - The two cases of the abort run that it leaves out. cw_abort two
-       cycles after frz_valid acts on the apply edge, and the slot of the
-       cut-short codeword becomes FREE on that edge. It must then be first
-       in the choice (specification, section 4.2.1), so that N takes it and
-       is not dropped with every other slot busy.
-     - fails (section 3.7), and is not in the sign-off configurations
+     - The two cases of the abort run with T = a + 7 and cw_abort two
+       cycles after frz_valid, alone. That cw_abort acts on the apply edge,
+       and the slot of the cut-short codeword becomes FREE on that edge. It
+       must then be first in the choice (specification, section 4.2.1), so
+       that N takes it and is not dropped with every other slot busy.
+     - passes on the RTL of ebd57d1, and fails on that of ccf7366
+       (section 3.7)
 
    * - +test=wrap
      - Slot states against a frz_seq that moves by more than half the seq
@@ -1234,21 +1239,18 @@ run against it.
   with its own drop condition taken out (section 3.1). The choice, freeze
   and abort runs check exact cycles against one slice alone and are not
   repeated at the top.
-* The abort_apply run of fec_slice_tb fails on the RTL of 2308d0d. A
-  cw_abort two cycles after frz_valid at the slice's ports acts on the apply
-  edge, where the slot of the cut-short codeword is still a window
-  candidate. That edge's slot choice leaves candidates out, so the slot,
-  FREE from that edge on, enters the choice one edge later. A start in the
-  cycle after the cw_abort then takes another FREE slot, or is dropped where
-  none is open, although the specification, section 4.2.1, puts a slot freed
-  by a cw_abort into the choice of its own edge. In the run's second case
-  seq 45 is dropped, inside the window [40, 51]. The interface
-  specification, section 2.5, allows such a start. The top's distributor
-  sends a slice its next start at least 3 cycles after that slice's
-  cw_abort, so the case arises at the slice's ports only. The run stays out
-  of the sign-off configurations, and the abort run leaves out these two
-  checks at that offset, until the RTL or the specification settles the
-  case.
+* A cw_abort two cycles after frz_valid at the slice's ports acts on the
+  apply edge, where the slot of the cut-short codeword is still a window
+  candidate. Up to ccf7366 that edge's slot choice left every candidate
+  out, so the slot entered the choice one edge later, against the
+  specification, section 4.2.1, and a start in the next cycle took another
+  FREE slot or was dropped (seq 45 of the window [40, 51] in the
+  abort_apply run). The abort and abort_apply runs pass on the RTL of
+  ebd57d1, which puts that slot first in the choice of its own edge. The
+  interface specification, section 2.5, allows such a start, but the top's
+  distributor sends a slice its next start at least 3 cycles after that
+  slice's cw_abort. The case is therefore checked at the slice's ports
+  only, and no run of the top reaches it.
 * The top's runs exceed the plan's 40 seconds. The sign-off command's
   bench check of commit 08e9b4d reported 56 s for all runs of the base,
   65 s for the grade and 68 s for the second stepping, of which the
@@ -1260,7 +1262,10 @@ run against it.
 * The nine sign-off runs of fec_slice_tb took 18.4 s together in Verilator at
   period_ns 1.0 and 21.4 s at 0.833, of which abort took 4.9 s and 5.9 s,
   on a machine loaded by other work. The two testbenches' runs have not
-  been timed together.
+  been timed together. Since abort_apply joined the sign-off runs, the
+  eleven have been timed only in the instrumented build of the sign-off
+  coverage check on commit 77f3c4b, where they took 178 s of CPU time
+  together, abort 40 s and abort_apply 2.6 s, on a loaded machine.
 
 
 4 Sign-off
