@@ -868,9 +868,9 @@ longer than 80 cycles, which needs more than 12 Chien stall cycles (section
 5.2), or when the result queue is full (section 4.2.6). At this rate each
 slot also stays in DONE_WAIT until the summary 3 seqs later decides it,
 whatever TRIG_ENABLE holds, so codewords are dropped for lack of a slot and
-the syndrome unit sometimes waits for a written codeword. In run repair-02,
-the workload run with 320 Gb/s offered gave 258.4 Gb/s with 81 of its 512
-codewords dropped, and slices 0 to 3 took 79.8, 84.9, 82.4 and 82.3 cycles
+the syndrome unit sometimes waits for a written codeword. In run repair-03,
+the workload run with 320 Gb/s offered gave 257.9 Gb/s with 78 of its 512
+codewords dropped, and slices 0 to 3 took 79.6, 84.8, 83.4 and 81.2 cycles
 per decoded codeword. At the sum port the spacing of one slice's summaries
 also varies with each codeword's latency terms (section 5.2) and with the
 merge order. Other burst spacings give other phases, and a slice whose
