@@ -765,22 +765,44 @@ signoff-run-fec_slice signoff-run-fec_stats signoff-run-dunite_fec: signoff-run-
 signoff-run-fec_stats_eco signoff-run-dunite_fec_eco: signoff-run-%:
 	signoff run signoff/$(subst _eco,,$*)$(SIGNOFF_SUFFIX)_eco.toml $(SIGNOFF_FLAGS)
 
-# Every product, the three side by side. The derivative lays out the base's netlists and every
-# second stepping reads the same patched sources, so both are made first.
-# SIGNOFF_FLAGS sets each run's cores (-j). Up to twelve runs go at once.
-.PHONY: signoff-base signoff-compact signoff-1200
-signoff:
+# Every product. The derivative lays out the base's netlists and every
+# second stepping reads the same patched sources, so both are made first,
+# and the three products are then laid out side by side. Of the sign-off
+# runs at most SIGNOFF_JOBS go at once, the partitions', the second
+# steppings' fec_stats and each product's project checks first and the
+# tops after them, since a top's levels check reads its partitions' runs.
+# A run takes up to about 11 GB while it builds its benches, and eight runs
+# side by side were ended by the kernel for lack of memory on a 47 GB
+# machine. SIGNOFF_FLAGS sets each run's cores (-j).
+SIGNOFF_JOBS ?= 4
+PRODUCT_OPTIONS := "OUTLINE=base GRADE=1000" "OUTLINE=compact GRADE=1000" "OUTLINE=base GRADE=1200"
+
+.PHONY: signoff-base signoff-compact signoff-1200 signoff-layouts
+signoff: signoff-layouts
+	failed=0; \
+	for options in $(PRODUCT_OPTIONS); do \
+	    for target in signoff-run-fec_slice signoff-run-fec_stats signoff-run-fec_stats_eco project-checks; do \
+	        echo "$$options $$target"; \
+	    done; \
+	done | xargs -P $(SIGNOFF_JOBS) -L 1 sh -c '$(MAKE) -k $$0 $$1 $$2 > build/$$(echo $$0_$$1_$$2 | tr = _).log 2>&1' \
+	    || failed=1; \
+	for options in $(PRODUCT_OPTIONS); do \
+	    for target in signoff-run-dunite_fec signoff-run-dunite_fec_eco; do \
+	        echo "$$options $$target"; \
+	    done; \
+	done | xargs -P $(SIGNOFF_JOBS) -L 1 sh -c '$(MAKE) -k $$0 $$1 $$2 > build/$$(echo $$0_$$1_$$2 | tr = _).log 2>&1' \
+	    || failed=1; \
+	grep -h -E '^SIGNOFF|^(PASS|FAIL)' build/OUTLINE_*.log; \
+	exit $$failed
+
+signoff-layouts:
 	mkdir -p build
 	$(MAKE) OUTLINE=base GRADE=1000 synth
 	$(MAKE) OUTLINE=base GRADE=1000 eco-source
 	failed=0; \
-	$(MAKE) OUTLINE=compact GRADE=1000 signoff-outline > build/signoff_compact.log 2>&1 & compact=$$!; \
-	$(MAKE) OUTLINE=base GRADE=1200 signoff-outline > build/signoff_1200.log 2>&1 & grade=$$!; \
-	$(MAKE) OUTLINE=base GRADE=1000 signoff-outline || failed=1; \
-	wait $$compact || failed=1; \
-	grep -E '^SIGNOFF|^(PASS|FAIL)' build/signoff_compact.log || tail -20 build/signoff_compact.log; \
-	wait $$grade || failed=1; \
-	grep -E '^SIGNOFF|^(PASS|FAIL)' build/signoff_1200.log || tail -20 build/signoff_1200.log; \
+	for options in $(PRODUCT_OPTIONS); do echo "$$options"; done \
+	    | xargs -P 3 -L 1 sh -c '$(MAKE) $$0 $$1 $(LEVELS:%=views-%) eco eco-bench-patch \
+	          > build/layout_$$(echo $$0_$$1 | tr = _).log 2>&1' || failed=1; \
 	exit $$failed
 
 signoff-base:
