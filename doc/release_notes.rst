@@ -76,7 +76,7 @@ Release  Commit   Closing run  Content
                                every product implemented again
 1.6      feea2a9  signoff-12   RTL repair of frz_seq, the slot choice and the drops at a
                                freeze, every product implemented again
-1.7      RELEASE  signoff-13   capture window [T - 3, T + 8] and the slots' decision,
+1.7      9d8f340  signoff-13   capture window [T - 3, T + 8] and the slots' decision,
                                every product implemented again
 =======  =======  ===========  ===========================================================
 
@@ -263,41 +263,45 @@ Testbench             the late_release case of the top bench's repair      verif
 3 Sign-off status
 =================
 
-Release 1.6's closing run is signoff-12. Every level of the three products
-and both steppings was laid out from a clean checkout of 6d31532, and the
-sign-off command ran on them from that checkout and from one of feea2a9,
-which differs in the testbench and documents only (run signoff-12). The
-verdicts are listed below. The base's two tops were still running when the
-session ended, having passed every check that they had reached, and have
-no verdict. Runs that did not end have no figures of release 1.6.
+Release 1.7's closing run is signoff-13. Every level of the three products
+and both steppings was laid out from a clean checkout of ebd57d1, and the
+sign-off command ran on those layouts from clean checkouts of b8f4b27 (the
+first steppings' fec_stats and the grade's second-stepping fec_stats),
+951d899 (the other second-stepping fec_stats) and 9d8f340 (the slices and
+tops). These differ in the slice's RTL, its testbench and documents only,
+and no stage's inputs changed between them. Two fec_stats runs of b8f4b27
+were ended by the kernel for lack of memory in their coverage builds and
+were run again from 951d899. The verdicts are listed below.
 
 ========================  ===============  ==========================================
 Configuration             Verdict          Open items
 ========================  ===============  ==========================================
 fec_slice                 SIGNOFF PASS     none
-fec_stats                 SIGNOFF OPEN     power_mw, 18.727 mW (18.43)
-dunite_fec                running          no verdict: the run had not ended
-fec_stats_eco             SIGNOFF OPEN     power_mw, 18.750 mW (18.43)
-dunite_fec_eco            running          no verdict: the run had not ended
-fec_slice_compact         stopped          no verdict: out of memory after 71 minutes
+fec_stats                 SIGNOFF OPEN     power_mw, 18.781 mW (18.43)
+dunite_fec                running          no verdict: every check reached passed, run not ended
+fec_stats_eco             SIGNOFF OPEN     power_mw, 18.799 mW (18.43)
+dunite_fec_eco            running          no verdict: every check reached passed, run not ended
+fec_slice_compact         running          no verdict: clocks failed (slew at TT), the run had not ended
 fec_stats_compact         SIGNOFF PASS     none
-dunite_fec_compact        not run          its slice has no passing run
-fec_stats_compact_eco     stopped          electrical failed: slew on scan_en nets
-dunite_fec_compact_eco    not run          its fec_stats failed electrical
-fec_slice_1200            SIGNOFF PASS     none
+dunite_fec_compact        not run          no time left after its slice run
+fec_stats_compact_eco     SIGNOFF PASS     none
+dunite_fec_compact_eco    not run          no time left after its slice run
+fec_slice_1200            running          no verdict: every check reached passed, run not ended
 fec_stats_1200            SIGNOFF PASS     none
-dunite_fec_1200           not run          no time left in the session
+dunite_fec_1200           not run          no time left after its slice run
 fec_stats_1200_eco        SIGNOFF PASS     none
-dunite_fec_1200_eco       not run          no time left in the session
+dunite_fec_1200_eco       not run          no time left after its slice run
 ========================  ===============  ==========================================
 
 The project's own checks ran on the layouts of all three products and both
-steppings. They pass, except the base's insertion delay inside each slice
-(327.4 ps against 320 ps at SS) and the grade's register spread at FF (60.1
-ps against 52.8 ps). Each open item stands in ``signoff/pending`` with its
-figure. ``make handoff`` was not run as a whole in release 1.6. The hand-off views
-of the base's partitions were written from signoff-12's runs, and the
-others were last written in release 1.4.
+steppings from a checkout of ebd57d1. They pass, except the base's
+insertion delay inside each slice (348.0 ps against 320 ps at SS, with the
+whole delay at 573.8 ps of 595 ps). The grade's register spread at FF,
+open in release 1.6, passes at 38.2 ps against 45.0 ps. Each open item
+stands in ``signoff/pending`` with its figure. ``make handoff`` was not run
+as a whole in release 1.7. The hand-off views of the three products'
+fec_stats and of the base's fec_slice were written from signoff-13's runs,
+and the others were last written in release 1.6 or earlier.
 
 4 Results
 =========
@@ -319,11 +323,12 @@ typical-only views with a 10% derate, so those figures are estimates.
 
 The clock trees are built from LVT buffers, against the plan's RVT, because
 RVT trees gave 610 ps of insertion delay (specification, section 6.6). The
-RTL is frozen at commit 8b210fb. Nine changes have been made since, two in
-the slice for the decode rate, one for the revision field, two in release
-1.5 for the merge and the freeze protection, and four in release 1.6 for
-frz_seq, the slot choice and the drops at a freeze, and each is listed in
-the specification, section 1.3.
+RTL is frozen at commit 8b210fb. Thirteen changes have been made since, two
+in the slice for the decode rate, one for the revision field, two in
+release 1.5 for the merge and the freeze protection, four in release 1.6
+for frz_seq, the slot choice and the drops at a freeze, and four in release
+1.7 for the window, the kept decision and cut-short codewords at a freeze,
+and each is listed in the specification, section 1.3.
 
 4.2 Compact derivative
 ----------------------
@@ -489,6 +494,17 @@ all                  The saturation run classifies only flush-sweep boundaries o
                      lane 0.
 all                  The DRC deck runs on a sample of windows, and LVS extracts    signoff-05
                      no device.
+all                  Two interval boundaries after decoded codewords less than 7   repair-03
+                     codewords apart during a capture drop one codeword in each
+                     slice at the nominal rate (design review, R33). This rests
+                     on a count, and no bench run has such boundaries.
+all                  The top bench's late_release trials at the nominal rate do    repair-03
+                     not catch release 1.6's give-up of undecided codewords,
+                     which only their back-to-back trials and the choice case
+                     show.
+compact derivative   The slice's clock tree leaves 53 register clock pins over     signoff-13
+                     the 60 ps slew limit at TT (84.5 ps), 57 registers on one
+                     gated leaf.
 all                  The repair run's enable case passes on release 1.5's RTL      repair-02
                      as well, so only fec_stats_tb's frz check shows frz_seq
                      running ahead while no cause can fire.

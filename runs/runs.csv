@@ -155,3 +155,10 @@ signoff-12,fec_stats_1200_eco,sign-off,25.3,0.0,10.7,0,0,1616.5,feea2a9
 eco-04,fec_stats_compact_eco,sign-off (--only),34.9,0.0,1.7,-,-,-,feea2a9
 eco-04,fec_stats_compact_eco,sign-off (--only),34.3,0.0,5.6,-,-,-,7b7045f
 scan-01,dunite_fec_compact,sign-off (--only),64.9,0.0,6.3,-,-,-,49d61fa
+signoff-13,fec_stats,sign-off,20.2,0.0,11.4,0,0,1570.4,b8f4b27
+signoff-13,fec_stats_compact,sign-off,39.7,0.0,10.9,0,0,1618.8,b8f4b27
+signoff-13,fec_stats_1200,sign-off,36.4,0.0,10.8,0,0,1616.5,b8f4b27
+signoff-13,fec_stats_1200_eco,sign-off,21.7,0.0,10.7,0,0,1616.5,b8f4b27
+signoff-13,fec_stats_eco,sign-off,18.6,0.0,10.6,0,0,1570.4,951d899
+signoff-13,fec_stats_compact_eco,sign-off,34.3,0.0,5.6,0,0,1618.8,951d899
+signoff-13,fec_slice,sign-off,16.2,0.0,12.1,0,0,5943.2,9d8f340

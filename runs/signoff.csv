@@ -237,8 +237,8 @@ fec_slice,bench_back_to_back_trigger_seq,36
 fec_slice,bench_cancelled_reads,3
 fec_slice,bench_capture_dropped_at_nominal_rate,0
 fec_slice,bench_capture_max_latency_cycles,240
-fec_slice,bench_cycles,33841
-fec_slice,bench_dropped_codewords,81
+fec_slice,bench_cycles,33921
+fec_slice,bench_dropped_codewords,78
 fec_slice,bench_first_beat_after_core_reset_cycles,2
 fec_slice,bench_first_frame_after_ring_reset_cycles,3
 fec_slice,bench_first_write_after_core_reset_ring_cycles,5
@@ -250,27 +250,27 @@ fec_slice,bench_intervals_dropped,0
 fec_slice,bench_isolated_codewords,737
 fec_slice,bench_release_crossing_ns,147.2
 fec_slice,bench_slice_cycles_per_codeword,80.3
-fec_slice,bench_throughput_gbps,258.4
-fec_slice,bench_workload_cycles_per_codeword,82.16
-fec_slice,bench_workload_cycles_per_codeword_slice0,79.78
-fec_slice,bench_workload_cycles_per_codeword_slice1,84.92
-fec_slice,bench_workload_cycles_per_codeword_slice2,82.41
-fec_slice,bench_workload_cycles_per_codeword_slice3,82.31
-fec_slice,bench_workload_end_ns,11373
+fec_slice,bench_throughput_gbps,257.9
+fec_slice,bench_workload_cycles_per_codeword,82.12
+fec_slice,bench_workload_cycles_per_codeword_slice0,79.61
+fec_slice,bench_workload_cycles_per_codeword_slice1,84.78
+fec_slice,bench_workload_cycles_per_codeword_slice2,83.36
+fec_slice,bench_workload_cycles_per_codeword_slice3,81.18
+fec_slice,bench_workload_end_ns,11454
 fec_slice,bench_workload_start_ns,2300
-fec_slice,cell_area_um2,5914.32
+fec_slice,cell_area_um2,5943.2
 fec_slice,core_area_um2,16634.6
 fec_slice,die_area_um2,17374.7
 fec_slice,excepted_endpoints,356
 fec_slice,exceptions,10
-fec_slice,hold_slack_ns,0.010269
+fec_slice,hold_slack_ns,0.012111
 fec_slice,max_delays_ns,1
 fec_slice,period_ns,1
-fec_slice,power_mw,17.6132
-fec_slice,setup_slack_ns,0.044516
-fec_slice,synth_cells,32641
-fec_slice,timed_endpoints,24772
-fec_slice,wire_length_um,255567
+fec_slice,power_mw,17.6252
+fec_slice,setup_slack_ns,0.016206
+fec_slice,synth_cells,32831
+fec_slice,timed_endpoints,24796
+fec_slice,wire_length_um,258749
 fec_slice_1200,bench_back_to_back_trigger_seq,36
 fec_slice_1200,bench_cancelled_reads,3
 fec_slice_1200,bench_capture_dropped_at_nominal_rate,0
@@ -351,8 +351,8 @@ fec_stats,bench_back_to_back_trigger_seq,36
 fec_stats,bench_cancelled_reads,3
 fec_stats,bench_capture_dropped_at_nominal_rate,0
 fec_stats,bench_capture_max_latency_cycles,240
-fec_stats,bench_cycles,33841
-fec_stats,bench_dropped_codewords,81
+fec_stats,bench_cycles,33921
+fec_stats,bench_dropped_codewords,78
 fec_stats,bench_first_beat_after_core_reset_cycles,2
 fec_stats,bench_first_frame_after_ring_reset_cycles,3
 fec_stats,bench_first_write_after_core_reset_ring_cycles,5
@@ -364,33 +364,33 @@ fec_stats,bench_intervals_dropped,0
 fec_stats,bench_isolated_codewords,737
 fec_stats,bench_release_crossing_ns,147.2
 fec_stats,bench_slice_cycles_per_codeword,80.3
-fec_stats,bench_throughput_gbps,258.4
-fec_stats,bench_workload_cycles_per_codeword,82.16
-fec_stats,bench_workload_cycles_per_codeword_slice0,79.78
-fec_stats,bench_workload_cycles_per_codeword_slice1,84.92
-fec_stats,bench_workload_cycles_per_codeword_slice2,82.41
-fec_stats,bench_workload_cycles_per_codeword_slice3,82.31
-fec_stats,bench_workload_end_ns,11373
+fec_stats,bench_throughput_gbps,257.9
+fec_stats,bench_workload_cycles_per_codeword,82.12
+fec_stats,bench_workload_cycles_per_codeword_slice0,79.61
+fec_stats,bench_workload_cycles_per_codeword_slice1,84.78
+fec_stats,bench_workload_cycles_per_codeword_slice2,83.36
+fec_stats,bench_workload_cycles_per_codeword_slice3,81.18
+fec_stats,bench_workload_end_ns,11454
 fec_stats,bench_workload_start_ns,2300
-fec_stats,cell_area_um2,1563.01
+fec_stats,cell_area_um2,1570.37
 fec_stats,core_area_um2,7884.27
 fec_stats,die_area_um2,8538.85
 fec_stats,excepted_endpoints,2644
 fec_stats,exceptions,11
-fec_stats,hold_slack_ns,0.009789
+fec_stats,hold_slack_ns,0.011381
 fec_stats,max_delays_ns,1.83
 fec_stats,period_ns,1
-fec_stats,power_mw,18.7273
-fec_stats,setup_slack_ns,0.045772
-fec_stats,synth_cells,8118
+fec_stats,power_mw,18.7807
+fec_stats,setup_slack_ns,0.020215
+fec_stats,synth_cells,8039
 fec_stats,timed_endpoints,8790
-fec_stats,wire_length_um,88547.8
+fec_stats,wire_length_um,90873.1
 fec_stats_1200,bench_back_to_back_trigger_seq,36
 fec_stats_1200,bench_cancelled_reads,3
 fec_stats_1200,bench_capture_dropped_at_nominal_rate,0
 fec_stats_1200,bench_capture_max_latency_cycles,240
-fec_stats_1200,bench_cycles,38752
-fec_stats_1200,bench_dropped_codewords,81
+fec_stats_1200,bench_cycles,38837
+fec_stats_1200,bench_dropped_codewords,78
 fec_stats_1200,bench_first_beat_after_core_reset_cycles,2
 fec_stats_1200,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_1200,bench_first_write_after_core_reset_ring_cycles,5
@@ -402,13 +402,13 @@ fec_stats_1200,bench_intervals_dropped,0
 fec_stats_1200,bench_isolated_codewords,737
 fec_stats_1200,bench_release_crossing_ns,109.2
 fec_stats_1200,bench_slice_cycles_per_codeword,80.3
-fec_stats_1200,bench_throughput_gbps,309.9
-fec_stats_1200,bench_workload_cycles_per_codeword,82.16
-fec_stats_1200,bench_workload_cycles_per_codeword_slice0,79.78
-fec_stats_1200,bench_workload_cycles_per_codeword_slice1,84.92
-fec_stats_1200,bench_workload_cycles_per_codeword_slice2,82.41
-fec_stats_1200,bench_workload_cycles_per_codeword_slice3,82.31
-fec_stats_1200,bench_workload_end_ns,9857
+fec_stats_1200,bench_throughput_gbps,309.2
+fec_stats_1200,bench_workload_cycles_per_codeword,82.12
+fec_stats_1200,bench_workload_cycles_per_codeword_slice0,79.61
+fec_stats_1200,bench_workload_cycles_per_codeword_slice1,84.78
+fec_stats_1200,bench_workload_cycles_per_codeword_slice2,83.36
+fec_stats_1200,bench_workload_cycles_per_codeword_slice3,81.18
+fec_stats_1200,bench_workload_end_ns,9925
 fec_stats_1200,bench_workload_start_ns,2290
 fec_stats_1200,cell_area_um2,1616.48
 fec_stats_1200,core_area_um2,7884.27
@@ -418,7 +418,7 @@ fec_stats_1200,exceptions,11
 fec_stats_1200,hold_slack_ns,0.01082
 fec_stats_1200,max_delays_ns,1.496
 fec_stats_1200,period_ns,0.833
-fec_stats_1200,power_mw,21.9542
+fec_stats_1200,power_mw,21.97
 fec_stats_1200,setup_slack_ns,0.036433
 fec_stats_1200,synth_cells,9023
 fec_stats_1200,timed_endpoints,8654
@@ -427,8 +427,8 @@ fec_stats_1200_eco,bench_back_to_back_trigger_seq,36
 fec_stats_1200_eco,bench_cancelled_reads,3
 fec_stats_1200_eco,bench_capture_dropped_at_nominal_rate,0
 fec_stats_1200_eco,bench_capture_max_latency_cycles,240
-fec_stats_1200_eco,bench_cycles,38752
-fec_stats_1200_eco,bench_dropped_codewords,81
+fec_stats_1200_eco,bench_cycles,38837
+fec_stats_1200_eco,bench_dropped_codewords,78
 fec_stats_1200_eco,bench_first_beat_after_core_reset_cycles,2
 fec_stats_1200_eco,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_1200_eco,bench_first_write_after_core_reset_ring_cycles,5
@@ -441,13 +441,13 @@ fec_stats_1200_eco,bench_intervals_dropped,0
 fec_stats_1200_eco,bench_isolated_codewords,737
 fec_stats_1200_eco,bench_release_crossing_ns,109.2
 fec_stats_1200_eco,bench_slice_cycles_per_codeword,80.3
-fec_stats_1200_eco,bench_throughput_gbps,309.9
-fec_stats_1200_eco,bench_workload_cycles_per_codeword,82.16
-fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice0,79.78
-fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice1,84.92
-fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice2,82.41
-fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice3,82.31
-fec_stats_1200_eco,bench_workload_end_ns,9857
+fec_stats_1200_eco,bench_throughput_gbps,309.2
+fec_stats_1200_eco,bench_workload_cycles_per_codeword,82.12
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice0,79.61
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice1,84.78
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice2,83.36
+fec_stats_1200_eco,bench_workload_cycles_per_codeword_slice3,81.18
+fec_stats_1200_eco,bench_workload_end_ns,9925
 fec_stats_1200_eco,bench_workload_start_ns,2290
 fec_stats_1200_eco,cell_area_um2,1616.48
 fec_stats_1200_eco,core_area_um2,7884.27
@@ -455,20 +455,20 @@ fec_stats_1200_eco,die_area_um2,8538.85
 fec_stats_1200_eco,eco_cells_added_moved,0
 fec_stats_1200_eco,excepted_endpoints,2644
 fec_stats_1200_eco,exceptions,11
-fec_stats_1200_eco,hold_slack_ns,0.010748
+fec_stats_1200_eco,hold_slack_ns,0.010681
 fec_stats_1200_eco,max_delays_ns,1.496
 fec_stats_1200_eco,period_ns,0.833
-fec_stats_1200_eco,power_mw,21.9735
-fec_stats_1200_eco,setup_slack_ns,0.025331
+fec_stats_1200_eco,power_mw,21.99
+fec_stats_1200_eco,setup_slack_ns,0.021739
 fec_stats_1200_eco,synth_cells,9008
 fec_stats_1200_eco,timed_endpoints,8718
-fec_stats_1200_eco,wire_length_um,102268
+fec_stats_1200_eco,wire_length_um,102291
 fec_stats_compact,bench_back_to_back_trigger_seq,36
 fec_stats_compact,bench_cancelled_reads,3
 fec_stats_compact,bench_capture_dropped_at_nominal_rate,0
 fec_stats_compact,bench_capture_max_latency_cycles,240
-fec_stats_compact,bench_cycles,33841
-fec_stats_compact,bench_dropped_codewords,81
+fec_stats_compact,bench_cycles,33921
+fec_stats_compact,bench_dropped_codewords,78
 fec_stats_compact,bench_first_beat_after_core_reset_cycles,2
 fec_stats_compact,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_compact,bench_first_write_after_core_reset_ring_cycles,5
@@ -480,13 +480,13 @@ fec_stats_compact,bench_intervals_dropped,0
 fec_stats_compact,bench_isolated_codewords,737
 fec_stats_compact,bench_release_crossing_ns,147.2
 fec_stats_compact,bench_slice_cycles_per_codeword,80.3
-fec_stats_compact,bench_throughput_gbps,258.4
-fec_stats_compact,bench_workload_cycles_per_codeword,82.16
-fec_stats_compact,bench_workload_cycles_per_codeword_slice0,79.78
-fec_stats_compact,bench_workload_cycles_per_codeword_slice1,84.92
-fec_stats_compact,bench_workload_cycles_per_codeword_slice2,82.41
-fec_stats_compact,bench_workload_cycles_per_codeword_slice3,82.31
-fec_stats_compact,bench_workload_end_ns,11373
+fec_stats_compact,bench_throughput_gbps,257.9
+fec_stats_compact,bench_workload_cycles_per_codeword,82.12
+fec_stats_compact,bench_workload_cycles_per_codeword_slice0,79.61
+fec_stats_compact,bench_workload_cycles_per_codeword_slice1,84.78
+fec_stats_compact,bench_workload_cycles_per_codeword_slice2,83.36
+fec_stats_compact,bench_workload_cycles_per_codeword_slice3,81.18
+fec_stats_compact,bench_workload_end_ns,11454
 fec_stats_compact,bench_workload_start_ns,2300
 fec_stats_compact,cell_area_um2,1618.8
 fec_stats_compact,core_area_um2,7101.32
@@ -496,7 +496,7 @@ fec_stats_compact,exceptions,11
 fec_stats_compact,hold_slack_ns,0.010889
 fec_stats_compact,max_delays_ns,1.83
 fec_stats_compact,period_ns,1
-fec_stats_compact,power_mw,19.2267
+fec_stats_compact,power_mw,19.2406
 fec_stats_compact,setup_slack_ns,0.03967
 fec_stats_compact,synth_cells,9000
 fec_stats_compact,timed_endpoints,8654
@@ -505,8 +505,8 @@ fec_stats_compact_eco,bench_back_to_back_trigger_seq,36
 fec_stats_compact_eco,bench_cancelled_reads,3
 fec_stats_compact_eco,bench_capture_dropped_at_nominal_rate,0
 fec_stats_compact_eco,bench_capture_max_latency_cycles,240
-fec_stats_compact_eco,bench_cycles,33801
-fec_stats_compact_eco,bench_dropped_codewords,74
+fec_stats_compact_eco,bench_cycles,33921
+fec_stats_compact_eco,bench_dropped_codewords,78
 fec_stats_compact_eco,bench_first_beat_after_core_reset_cycles,2
 fec_stats_compact_eco,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_compact_eco,bench_first_write_after_core_reset_ring_cycles,5
@@ -518,35 +518,35 @@ fec_stats_compact_eco,bench_idle_start_ns,3063
 fec_stats_compact_eco,bench_intervals_dropped,0
 fec_stats_compact_eco,bench_isolated_codewords,737
 fec_stats_compact_eco,bench_release_crossing_ns,147.2
-fec_stats_compact_eco,bench_slice_cycles_per_codeword,78.5
-fec_stats_compact_eco,bench_throughput_gbps,263.7
-fec_stats_compact_eco,bench_workload_cycles_per_codeword,80.27
-fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice0,80.39
-fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice1,80.33
-fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice2,80.4
-fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice3,80.01
-fec_stats_compact_eco,bench_workload_end_ns,11335
+fec_stats_compact_eco,bench_slice_cycles_per_codeword,80.3
+fec_stats_compact_eco,bench_throughput_gbps,257.9
+fec_stats_compact_eco,bench_workload_cycles_per_codeword,82.12
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice0,79.61
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice1,84.78
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice2,83.36
+fec_stats_compact_eco,bench_workload_cycles_per_codeword_slice3,81.18
+fec_stats_compact_eco,bench_workload_end_ns,11454
 fec_stats_compact_eco,bench_workload_start_ns,2300
-fec_stats_compact_eco,cell_area_um2,1536.53
+fec_stats_compact_eco,cell_area_um2,1618.8
 fec_stats_compact_eco,core_area_um2,7101.32
 fec_stats_compact_eco,die_area_um2,7697.58
 fec_stats_compact_eco,eco_cells_added_moved,0
 fec_stats_compact_eco,excepted_endpoints,2644
 fec_stats_compact_eco,exceptions,11
-fec_stats_compact_eco,hold_slack_ns,0.01081
+fec_stats_compact_eco,hold_slack_ns,0.005635
 fec_stats_compact_eco,max_delays_ns,1.83
 fec_stats_compact_eco,period_ns,1
-fec_stats_compact_eco,power_mw,19.1663
-fec_stats_compact_eco,setup_slack_ns,0.055076
-fec_stats_compact_eco,synth_cells,8671
-fec_stats_compact_eco,timed_endpoints,8374
-fec_stats_compact_eco,wire_length_um,100752
+fec_stats_compact_eco,power_mw,19.2681
+fec_stats_compact_eco,setup_slack_ns,0.034347
+fec_stats_compact_eco,synth_cells,9121
+fec_stats_compact_eco,timed_endpoints,8718
+fec_stats_compact_eco,wire_length_um,111679
 fec_stats_eco,bench_back_to_back_trigger_seq,36
 fec_stats_eco,bench_cancelled_reads,3
 fec_stats_eco,bench_capture_dropped_at_nominal_rate,0
 fec_stats_eco,bench_capture_max_latency_cycles,240
-fec_stats_eco,bench_cycles,33841
-fec_stats_eco,bench_dropped_codewords,81
+fec_stats_eco,bench_cycles,33921
+fec_stats_eco,bench_dropped_codewords,78
 fec_stats_eco,bench_first_beat_after_core_reset_cycles,2
 fec_stats_eco,bench_first_frame_after_ring_reset_cycles,3
 fec_stats_eco,bench_first_write_after_core_reset_ring_cycles,5
@@ -559,25 +559,25 @@ fec_stats_eco,bench_intervals_dropped,0
 fec_stats_eco,bench_isolated_codewords,737
 fec_stats_eco,bench_release_crossing_ns,147.2
 fec_stats_eco,bench_slice_cycles_per_codeword,80.3
-fec_stats_eco,bench_throughput_gbps,258.4
-fec_stats_eco,bench_workload_cycles_per_codeword,82.16
-fec_stats_eco,bench_workload_cycles_per_codeword_slice0,79.78
-fec_stats_eco,bench_workload_cycles_per_codeword_slice1,84.92
-fec_stats_eco,bench_workload_cycles_per_codeword_slice2,82.41
-fec_stats_eco,bench_workload_cycles_per_codeword_slice3,82.31
-fec_stats_eco,bench_workload_end_ns,11373
+fec_stats_eco,bench_throughput_gbps,257.9
+fec_stats_eco,bench_workload_cycles_per_codeword,82.12
+fec_stats_eco,bench_workload_cycles_per_codeword_slice0,79.61
+fec_stats_eco,bench_workload_cycles_per_codeword_slice1,84.78
+fec_stats_eco,bench_workload_cycles_per_codeword_slice2,83.36
+fec_stats_eco,bench_workload_cycles_per_codeword_slice3,81.18
+fec_stats_eco,bench_workload_end_ns,11454
 fec_stats_eco,bench_workload_start_ns,2300
-fec_stats_eco,cell_area_um2,1563.01
+fec_stats_eco,cell_area_um2,1570.37
 fec_stats_eco,core_area_um2,7884.27
 fec_stats_eco,die_area_um2,8538.85
 fec_stats_eco,eco_cells_added_moved,0
 fec_stats_eco,excepted_endpoints,2644
 fec_stats_eco,exceptions,11
-fec_stats_eco,hold_slack_ns,0.009824
+fec_stats_eco,hold_slack_ns,0.010627
 fec_stats_eco,max_delays_ns,1.83
 fec_stats_eco,period_ns,1
-fec_stats_eco,power_mw,18.75
-fec_stats_eco,setup_slack_ns,0.045015
-fec_stats_eco,synth_cells,8215
+fec_stats_eco,power_mw,18.7986
+fec_stats_eco,setup_slack_ns,0.018641
+fec_stats_eco,synth_cells,8175
 fec_stats_eco,timed_endpoints,8854
-fec_stats_eco,wire_length_um,92242.4
+fec_stats_eco,wire_length_um,95598.2
