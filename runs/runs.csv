@@ -162,3 +162,4 @@ signoff-13,fec_stats_1200_eco,sign-off,21.7,0.0,10.7,0,0,1616.5,b8f4b27
 signoff-13,fec_stats_eco,sign-off,18.6,0.0,10.6,0,0,1570.4,951d899
 signoff-13,fec_stats_compact_eco,sign-off,34.3,0.0,5.6,0,0,1618.8,951d899
 signoff-13,fec_slice,sign-off,16.2,0.0,12.1,0,0,5943.2,9d8f340
+signoff-13,fec_slice_1200,sign-off,24.5,0.0,10.7,0,0,6410.0,9d8f340

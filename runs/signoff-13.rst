@@ -36,7 +36,7 @@ fec_stats_compact         SIGNOFF PASS     none
 dunite_fec_compact        not run          no time left after its slice run
 fec_stats_compact_eco     SIGNOFF PASS     none
 dunite_fec_compact_eco    not run          no time left after its slice run
-fec_slice_1200            running          no verdict: every check reached passed, run not ended
+fec_slice_1200            SIGNOFF PASS     none
 fec_stats_1200            SIGNOFF PASS     none
 dunite_fec_1200           not run          no time left after its slice run
 fec_stats_1200_eco        SIGNOFF PASS     none
@@ -59,4 +59,4 @@ the base's insertion delay inside the slices:
 
    FAIL insertion delay slow (final): max 573.8 ps (limit 595.0), ... inside u_slice0 348.0 ps over 320.0
 
-Not run or not ended: the base's two tops and the grade's and the derivative's slice runs were still running when the session ended, with every check they had reached passed (the derivative's slice but for its clocks), and the derivative's and the grade's tops and second-stepping tops were not started. make handoff was run for the fec_stats of the three products and the base's fec_slice only.
+Not run or not ended: the base's two tops and the derivative's slice run were still running when the session ended, with every check they had reached passed (the derivative's slice but for its clocks), and the derivative's and the grade's tops and second-stepping tops were not started. make handoff was run for the fec_stats of the three products and the base's fec_slice only.

@@ -275,8 +275,8 @@ fec_slice_1200,bench_back_to_back_trigger_seq,36
 fec_slice_1200,bench_cancelled_reads,3
 fec_slice_1200,bench_capture_dropped_at_nominal_rate,0
 fec_slice_1200,bench_capture_max_latency_cycles,240
-fec_slice_1200,bench_cycles,38752
-fec_slice_1200,bench_dropped_codewords,81
+fec_slice_1200,bench_cycles,38837
+fec_slice_1200,bench_dropped_codewords,78
 fec_slice_1200,bench_first_beat_after_core_reset_cycles,2
 fec_slice_1200,bench_first_frame_after_ring_reset_cycles,3
 fec_slice_1200,bench_first_write_after_core_reset_ring_cycles,5
@@ -288,27 +288,27 @@ fec_slice_1200,bench_intervals_dropped,0
 fec_slice_1200,bench_isolated_codewords,737
 fec_slice_1200,bench_release_crossing_ns,109.2
 fec_slice_1200,bench_slice_cycles_per_codeword,80.3
-fec_slice_1200,bench_throughput_gbps,309.9
-fec_slice_1200,bench_workload_cycles_per_codeword,82.16
-fec_slice_1200,bench_workload_cycles_per_codeword_slice0,79.78
-fec_slice_1200,bench_workload_cycles_per_codeword_slice1,84.92
-fec_slice_1200,bench_workload_cycles_per_codeword_slice2,82.41
-fec_slice_1200,bench_workload_cycles_per_codeword_slice3,82.31
-fec_slice_1200,bench_workload_end_ns,9857
+fec_slice_1200,bench_throughput_gbps,309.2
+fec_slice_1200,bench_workload_cycles_per_codeword,82.12
+fec_slice_1200,bench_workload_cycles_per_codeword_slice0,79.61
+fec_slice_1200,bench_workload_cycles_per_codeword_slice1,84.78
+fec_slice_1200,bench_workload_cycles_per_codeword_slice2,83.36
+fec_slice_1200,bench_workload_cycles_per_codeword_slice3,81.18
+fec_slice_1200,bench_workload_end_ns,9925
 fec_slice_1200,bench_workload_start_ns,2290
-fec_slice_1200,cell_area_um2,6578.36
+fec_slice_1200,cell_area_um2,6410.02
 fec_slice_1200,core_area_um2,16634.6
 fec_slice_1200,die_area_um2,17374.7
 fec_slice_1200,excepted_endpoints,356
 fec_slice_1200,exceptions,10
-fec_slice_1200,hold_slack_ns,0.011167
+fec_slice_1200,hold_slack_ns,0.010692
 fec_slice_1200,max_delays_ns,0.833
 fec_slice_1200,period_ns,0.833
-fec_slice_1200,power_mw,21.5936
-fec_slice_1200,setup_slack_ns,0.027844
-fec_slice_1200,synth_cells,40392
-fec_slice_1200,timed_endpoints,24288
-fec_slice_1200,wire_length_um,292519
+fec_slice_1200,power_mw,21.5711
+fec_slice_1200,setup_slack_ns,0.024497
+fec_slice_1200,synth_cells,39239
+fec_slice_1200,timed_endpoints,24312
+fec_slice_1200,wire_length_um,282753
 fec_slice_compact,bench_back_to_back_trigger_seq,36
 fec_slice_compact,bench_cancelled_reads,3
 fec_slice_compact,bench_capture_dropped_at_nominal_rate,0
